@@ -1,0 +1,2114 @@
+// Self-checking top-level testbench, checked at the ports against fce_model_pkg
+`timescale 1ns/1ps
+
+module fce_tb;
+
+  import fce_model_pkg::*;
+
+  localparam int AHB_WAIT_LIMIT = 200;
+  localparam int AHB_WAIT_NOMINAL = 20;
+
+  // The bench moves its inputs this long after a clock edge. Driving at the edge itself races
+  // with flops behind clock gates, which some simulators clock a step later than the rest.
+  localparam real DRIVE_DELAY = 1.0;
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
+
+  // clocks and resets
+  real clk_period_ns = 7.5;
+  real hclk_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  // fail lanes and report stream
+  logic [3:0] fail_valid = '0;
+  logic [127:0] fail_data = '0;
+  logic rpt_ready = 1'b1;
+  wire rpt_valid;
+  wire [63:0] rpt_data;
+
+  // register port
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = HTRANS_IDLE;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'b010;
+  logic [2:0] hburst = 3'b000;
+  logic [3:0] hprot = 4'b0011;
+  logic hmastlock = 1'b0;
+  logic [31:0] hwdata = '0;
+  logic hready_hold = 1'b0;
+  wire hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+
+  // test
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [21:0] scan_in = '0;
+  wire [21:0] scan_out;
+
+  // Test code runs in a class, and one simulator neither re-evaluates continuous assignments nor
+  // wakes a plain @(signal) process after a class writes a module variable. Tests therefore write
+  // these requests, and edge-triggered processes move them onto the pins.
+  logic rst_n_request = 1'b1;
+  logic hresetn_request = 1'b1;
+  logic rpt_ready_request = 1'b1;
+  logic [10:0] sideband_request = {3'b010, 3'b000, 4'b0011, 1'b0};
+  logic sideband_strobe = 1'b0;
+
+  always @(posedge rst_n_request or negedge rst_n_request)
+    rst_n = rst_n_request;
+
+  always @(posedge hresetn_request or negedge hresetn_request)
+    hresetn = hresetn_request;
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    rpt_ready = rpt_ready_request;
+  end
+
+  always @(posedge sideband_strobe or negedge sideband_strobe)
+    {hsize, hburst, hprot, hmastlock} = sideband_request;
+
+  // pins as the next rising edge of hclk takes them
+  logic sample_hready = 1'b1;
+  logic sample_hresp;
+  logic [31:0] sample_hrdata;
+
+  // Bus ready as an AHB-Lite decoder makes it: our hreadyout while our slave owns the data phase,
+  // else the default slave's, which is always ready. The resets test runs the bus as a system with
+  // this one slave and no decoder, where hready is our own hreadyout all the time.
+  logic single_slave = 1'b0;
+  logic data_phase_ours = 1'b0;
+
+  always @(posedge hclk or negedge hresetn)
+    if (hresetn !== 1'b1)
+      data_phase_ours <= 1'b0;
+    else if (sample_hready === 1'b1)
+      data_phase_ours <= hsel;
+
+  assign hready = hready_hold ? 1'b0 : (single_slave || data_phase_ours) ? hreadyout : 1'b1;
+
+  fce dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fail_valid(fail_valid),
+    .fail_data(fail_data),
+    .rpt_valid(rpt_valid),
+    .rpt_data(rpt_data),
+    .rpt_ready(rpt_ready),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hmastlock(hmastlock),
+    .hready(hready),
+    .hwdata(hwdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // bookkeeping
+
+  fce_model model;
+  string test_name = "";
+  int errors = 0;
+  longint unsigned clk_cycles = 0;
+  longint unsigned hclk_cycles = 0;
+  int watchdog_cycles = 200000;
+  bit [31:0] random_state = 32'h1234_5678;
+
+  initial model = new();
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %s: %s (clk cycle %0d, %0t)", test_name, text, clk_cycles, $realtime);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%s: %s", test_name, text);
+  endfunction
+
+  // xorshift, so that every simulator draws the same sequence
+  function automatic bit [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // clocks; hclk starts off the clk grid
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
+    if (hclk_period_ns == 10.0 && clk_period_ns > 7.42 && clk_period_ns < 7.58)
+      ahb_wait_limit = AHB_WAIT_NOMINAL;
+    #(1.3);
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  always @(posedge clk) begin
+    clk_cycles <= clk_cycles + 1;
+    if (clk_cycles > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d clk cycles", clk_cycles));
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    end
+  end
+
+  always @(posedge hclk)
+    hclk_cycles <= hclk_cycles + 1;
+
+  // ---------------------------------------------------------------------------------------------
+  // fail lanes: one queue of pin values per lane, one entry a clk cycle
+
+  typedef struct {
+    bit valid;
+    logic [31:0] raw;
+  } lane_slot_t;
+
+  lane_slot_t lane_queue[LANES][$];
+
+  // The model takes the values that the pins hold at this edge, before the bench moves them
+  always @(posedge clk) begin
+    lane_slot_t slots[LANES];
+    if (model != null)
+      model.step(rst_n !== 1'b1, fail_valid, fail_data);
+    for (int lane = 0; lane < LANES; lane++) begin
+      slots[lane].valid = 1'b0;
+      slots[lane].raw = random32();
+      if (lane_queue[lane].size() > 0) begin
+        slots[lane] = lane_queue[lane].pop_front();
+        if (!slots[lane].valid)
+          slots[lane].raw = random32();
+      end
+    end
+    #(DRIVE_DELAY);
+    for (int lane = 0; lane < LANES; lane++) begin
+      fail_valid[lane] = slots[lane].valid;
+      fail_data[32*lane +: 32] = slots[lane].raw;
+    end
+  end
+
+  function automatic void push_fail(int lane, logic [31:0] word);
+    lane_slot_t slot;
+    slot.valid = 1'b1;
+    slot.raw = model.scramble(lane, word);
+    lane_queue[lane].push_back(slot);
+  endfunction
+
+  function automatic void push_raw(int lane, logic [31:0] raw);
+    lane_slot_t slot;
+    slot.valid = 1'b1;
+    slot.raw = raw;
+    lane_queue[lane].push_back(slot);
+  endfunction
+
+  function automatic void push_idle(int lane, int cycles);
+    lane_slot_t slot;
+    slot.valid = 1'b0;
+    slot.raw = '0;
+    repeat (cycles)
+      lane_queue[lane].push_back(slot);
+  endfunction
+
+  task automatic lanes_drain();
+    while (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() > 0)
+      @(posedge clk);
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic set_ready(bit ready);
+    @(posedge clk);
+    rpt_ready_request = ready;
+  endtask
+
+  task automatic clk_wait(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // report stream monitor
+  //
+  // Every monitor samples at the falling edge, where the pins hold what the next rising edge takes.
+  // A process that resumes on a rising edge may run before or after the design's flops update, and
+  // simulators differ in that order.
+
+  bit stream_judged = 0;
+  bit stream_held = 0;
+  logic [63:0] stream_held_data;
+  int records_taken = 0;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      stream_held = 0;
+      if (stream_judged && rpt_valid !== 1'b0)
+        fail("rpt_valid not low while rst_n is low");
+    end else if (stream_judged) begin
+      if ($isunknown(rpt_valid))
+        fail("rpt_valid unknown");
+      else if (stream_held && (rpt_valid !== 1'b1 || rpt_data !== stream_held_data))
+        fail($sformatf("record withdrawn or changed before it was taken (held %h, now valid %b data %h)",
+                       stream_held_data, rpt_valid, rpt_data));
+      stream_held = 0;
+      if (rpt_valid === 1'b1) begin
+        if (rpt_ready === 1'b1) begin
+          string fault;
+          fault = record_fault(rpt_data);
+          if (fault != "")
+            fail($sformatf("record %h: %s", rpt_data, fault));
+          else
+            model.take_record(rpt_data);
+          records_taken++;
+        end else begin
+          stream_held = 1;
+          stream_held_data = rpt_data;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // AHB protocol monitor: response shapes and a bound on wait states
+
+  bit ahb_judged = 0;
+  int ahb_phase = 0;          // 0 none, 1 transfer in its data phase, 2 idle or busy data phase
+  int ahb_waits = 0;
+  int ahb_wait_limit = AHB_WAIT_LIMIT;
+  bit ahb_error_first = 0;
+  int ahb_reset_edges = 0;
+
+
+  // Outputs are judged at the falling edge. The address phase is taken at the rising edge, where
+  // the bench's own signals are steady, with hready as the falling edge saw it.
+  bit ahb_phase_ends = 0;
+
+  always @(negedge hclk) begin
+    sample_hready = hready;
+    sample_hresp = hresp;
+    sample_hrdata = hrdata;
+    if (hresetn !== 1'b1) begin
+      ahb_phase = 0;
+      ahb_waits = 0;
+      ahb_error_first = 0;
+      ahb_phase_ends = 0;
+      ahb_reset_edges++;
+      if (ahb_judged && ahb_reset_edges > 1 && !(hreadyout === 1'b1 && hresp === 1'b0 && hrdata === '0))
+        fail($sformatf("AHB outputs hreadyout %b hresp %b hrdata %h while hresetn is low", hreadyout, hresp,
+                       hrdata));
+    end else if (ahb_judged) begin
+      ahb_reset_edges = 0;
+      if ($isunknown({hreadyout, hresp}))
+        fail($sformatf("hreadyout %b hresp %b", hreadyout, hresp));
+      if (ahb_phase != 0) begin
+        if (ahb_error_first && !(hresp === 1'b1 && hreadyout === 1'b1))
+          fail("ERROR response not completed in its second cycle");
+        if (hresp === 1'b1 && hreadyout === 1'b1 && !ahb_error_first)
+          fail("ERROR response without its first cycle");
+        if (ahb_phase == 2 && !(hreadyout === 1'b1 && hresp === 1'b0))
+          fail("IDLE or BUSY transfer not given a zero-wait OKAY");
+        if (hreadyout === 1'b1) begin
+          ahb_phase_ends = 1;
+        end else begin
+          ahb_error_first = hresp === 1'b1;
+          ahb_waits++;
+          if (ahb_waits == ahb_wait_limit)
+            fail($sformatf("AHB transfer not completed after %0d wait states", ahb_waits));
+        end
+      end else if (hresp === 1'b1) begin
+        fail("hresp high outside a data phase");
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b1 && ahb_judged) begin
+      if (ahb_phase_ends) begin
+        ahb_phase = 0;
+        ahb_waits = 0;
+        ahb_error_first = 0;
+        ahb_phase_ends = 0;
+      end
+      if (sample_hready === 1'b1 && hsel === 1'b1) begin
+        if (htrans == HTRANS_NONSEQ || htrans == HTRANS_SEQ)
+          ahb_phase = 1;
+        else
+          ahb_phase = 2;
+      end
+    end
+  end
+
+  // report stream trace for debugging, +rpt_trace
+  bit rpt_trace = 0;
+  initial rpt_trace = $test$plusargs("rpt_trace");
+
+  always @(negedge clk)
+    if (rpt_trace && (rpt_valid !== 1'b0 || rpt_ready !== 1'b1))
+      $display("%0t clk %0d rpt valid %b ready %b data %h", $realtime, clk_cycles, rpt_valid, rpt_ready, rpt_data);
+
+  // bus trace for debugging, +ahb_trace
+  bit ahb_trace = 0;
+  initial ahb_trace = $test$plusargs("ahb_trace");
+
+  always @(negedge hclk)
+    if (ahb_trace)
+      $display("%0t hclk sel %b addr %h trans %b write %b wdata %h | ready %b readyout %b resp %b rdata %h",
+               $realtime, hsel, haddr, htrans, hwrite, hwdata, hready, hreadyout, hresp, hrdata);
+
+  // ---------------------------------------------------------------------------------------------
+  // AHB master
+
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [1:0] trans;
+    bit select;
+    bit hold_ready;
+  } ahb_request_t;
+
+  typedef struct {
+    bit done;
+    bit error;
+    logic [31:0] rdata;
+    int waits;
+    longint unsigned end_cycle;
+  } ahb_response_t;
+
+  typedef ahb_request_t ahb_request_list_t[$];
+  typedef ahb_response_t ahb_response_list_t[$];
+
+  function automatic ahb_request_t ahb_request(bit write, logic [11:0] addr, logic [31:0] wdata = '0);
+    ahb_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.trans = HTRANS_NONSEQ;
+    request.select = 1'b1;
+    return request;
+  endfunction
+
+  // Transfers back to back, each address phase in the data phase of the one before. With now set,
+  // the first address phase goes on the bus at once instead of after the next edge. One master
+  // process serves every test, which keeps the code that each call site inlines small.
+  typedef struct {
+    ahb_request_list_t requests;
+    bit now;
+  } ahb_job_t;
+
+  ahb_job_t ahb_jobs[$];
+  ahb_response_list_t ahb_result;
+  int ahb_jobs_posted = 0;
+  int ahb_jobs_done = 0;
+
+  initial begin
+    forever begin
+      ahb_job_t job;
+      ahb_response_list_t responses;
+      wait (ahb_jobs.size() > 0);
+      job = ahb_jobs.pop_front();
+      ahb_master(job.requests, responses, job.now);
+      ahb_result = responses;
+      ahb_jobs_done++;
+    end
+  end
+
+  task automatic ahb_master(input ahb_request_list_t requests, output ahb_response_list_t responses,
+                         input bit now = 0);
+    int count = requests.size();
+    int issued = 0;
+    int address_index = -1;
+    int data_index = -1;
+    int waits = 0;
+    responses = {};
+    for (int i = 0; i < count; i++) begin
+      ahb_response_t empty;
+      empty.done = 0;
+      empty.error = 0;
+      empty.rdata = '0;
+      empty.waits = 0;
+      empty.end_cycle = 0;
+      responses.push_back(empty);
+    end
+    if (count == 0)
+      return;
+    if (requests[0].hold_ready) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      hready_hold = 1'b1;
+      hsel = 1'b1;
+      haddr = requests[0].addr;
+      htrans = requests[0].trans;
+      hwrite = requests[0].write;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      hready_hold = 1'b0;
+      hsel = 1'b0;
+      htrans = HTRANS_IDLE;
+      hwrite = 1'b0;
+      return;
+    end
+    if (now) begin
+      hsel = requests[0].select;
+      haddr = requests[0].addr;
+      htrans = requests[0].trans;
+      hwrite = requests[0].write;
+    end else begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      hsel = requests[0].select;
+      haddr = requests[0].addr;
+      htrans = requests[0].trans;
+      hwrite = requests[0].write;
+    end
+    address_index = 0;
+    issued = 1;
+    while (address_index >= 0 || data_index >= 0) begin
+      @(posedge hclk);
+      if (hresetn !== 1'b1) begin
+        hsel = 1'b0;
+        htrans = HTRANS_IDLE;
+        return;
+      end
+      if (sample_hready === 1'b1) begin
+        if (data_index >= 0) begin
+          responses[data_index].done = 1;
+          responses[data_index].error = sample_hresp === 1'b1;
+          responses[data_index].rdata = sample_hrdata;
+          responses[data_index].waits = waits;
+          responses[data_index].end_cycle = hclk_cycles;
+        end
+        waits = 0;
+        data_index = address_index;
+        #(DRIVE_DELAY);
+        if (data_index >= 0)
+          hwdata = requests[data_index].wdata;
+        if (issued < count) begin
+          hsel = requests[issued].select;
+          haddr = requests[issued].addr;
+          htrans = requests[issued].trans;
+          hwrite = requests[issued].write;
+          address_index = issued;
+          issued++;
+        end else begin
+          hsel = 1'b0;
+          htrans = HTRANS_IDLE;
+          hwrite = 1'b0;
+          address_index = -1;
+        end
+      end else begin
+        waits++;
+        if (waits > AHB_WAIT_LIMIT) begin
+          fail("AHB master gave up waiting for hready");
+          hsel = 1'b0;
+          htrans = HTRANS_IDLE;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Test sequences live in a class, whose methods each simulator keeps out of line
+  class fce_tests;
+
+    task automatic ahb_run(input ahb_request_list_t requests, output ahb_response_list_t responses,
+                           input bit now = 0);
+      ahb_job_t job;
+      int ticket;
+      job.requests = requests;
+      job.now = now;
+      ahb_jobs_posted++;
+      ticket = ahb_jobs_posted;
+      ahb_jobs.push_back(job);
+      wait (ahb_jobs_done == ticket);
+      responses = ahb_result;
+    endtask
+
+    task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output ahb_response_t response, input bit now = 0);
+      ahb_request_list_t requests;
+      ahb_response_list_t responses;
+      requests.push_back(ahb_request(write, addr, wdata));
+      ahb_run(requests, responses, now);
+      response = responses[0];
+    endtask
+
+    // A write returns the register's old value on hrdata
+    task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+      ahb_response_t response;
+      bit known;
+      logic [31:0] previous = model.reg_expected(addr, known);
+      ahb_access(1, addr, data, response);
+      if (!response.done)
+        fail($sformatf("write %h not completed", addr));
+      else if (response.error)
+        fail($sformatf("write %h ended with ERROR", addr));
+      else begin
+        if (known && response.rdata !== previous)
+          fail($sformatf("write %h returned %h, its old value is %h", addr, response.rdata, previous));
+        model.reg_write(addr, data);
+      end
+    endtask
+
+    task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input bit check = 1);
+      ahb_response_t response;
+      bit known;
+      logic [31:0] expected;
+      ahb_access(0, addr, '0, response);
+      data = response.rdata;
+      if (!response.done)
+        fail($sformatf("read %h not completed", addr));
+      else if (response.error)
+        fail($sformatf("read %h ended with ERROR", addr));
+      else if (check) begin
+        expected = model.reg_expected(addr, known);
+        if ($isunknown(data))
+          fail($sformatf("read %h returned unknown bits %h", addr, data));
+        else if (known && data !== expected)
+          fail($sformatf("read %h returned %h, expected %h", addr, data, expected));
+      end
+    endtask
+
+    function automatic logic [11:0] part_addr(int site, int offset);
+      return 12'(int'(ADDR_PART) + 'h20 * site + offset);
+    endfunction
+
+    function automatic logic [11:0] perm_addr(int lane, int group);
+      return 12'(int'(ADDR_PERM) + 'h20 * lane + 4 * group);
+    endfunction
+
+    function automatic logic [11:0] fails_addr(int lane);
+      return 12'(int'(ADDR_FAILS) + 4 * lane);
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // configuration
+
+    function automatic bit zero_after_reset(logic [11:0] addr);
+      reg_slot_t slot = model.decode(addr);
+      return slot.kind inside {REG_STATUS, REG_OPENED, REG_MERGED, REG_PROMOTED, REG_REPORTED, REG_DROPPED,
+                               REG_PARITY, REG_DRAIN_HWM};
+    endfunction
+
+    function automatic bit is_mapped(logic [11:0] addr);
+      reg_slot_t slot = model.decode(addr);
+      return slot.kind != REG_NONE;
+    endfunction
+
+    task automatic set_enable(bit on);
+      reg_write(ADDR_CTRL, {31'b0, on});
+    endtask
+
+    task automatic clear_counters();
+      reg_write(ADDR_CTRL, {29'b0, 1'b1, 1'b0, model.enable});
+    endtask
+
+    task automatic set_radius(int radius);
+      reg_write(ADDR_RADIUS, 32'(radius));
+    endtask
+
+    task automatic set_permutation(int lane, bit [4:0] select[32]);
+      for (int group = 0; group < 6; group++) begin
+        logic [31:0] value = '0;
+        for (int j = 0; j < 6; j++)
+          if (6 * group + j < 32)
+            value[5*j +: 5] = select[6 * group + j];
+        reg_write(perm_addr(lane, group), value);
+      end
+    endtask
+
+    task automatic random_permutation(int lane);
+      bit [4:0] select[32];
+      for (int i = 0; i < 32; i++)
+        select[i] = 5'(i);
+      for (int i = 31; i > 0; i--) begin
+        int j = random_below(i + 1);
+        bit [4:0] swap = select[i];
+        select[i] = select[j];
+        select[j] = swap;
+      end
+      set_permutation(lane, select);
+    endtask
+
+    task automatic identity_permutation(int lane);
+      bit [4:0] select[32];
+      for (int i = 0; i < 32; i++)
+        select[i] = 5'(i);
+      set_permutation(lane, select);
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // resets
+
+    task automatic reset_clk_domain(real low_ns);
+      rst_n_request = 1'b0;
+      model.reset_clk_domain();
+      #(low_ns);
+      rst_n_request = 1'b1;
+    endtask
+
+    // Power-on reset in two pulses. The first falls before the first clock edge, so that no
+    // assertion meets a clock edge before it. The second follows once the synchronized resets have
+    // released, so that they fall again: flops behind clock gates get no clock during a reset and
+    // take their reset values only from that falling edge, which a two-state start at 0 never gives.
+    task automatic reset_both();
+      #(0.5);
+      rst_n_request = 1'b0;
+      hresetn_request = 1'b0;
+      model.reset_clk_domain();
+      #(1.0);
+      stream_judged = 1;
+      ahb_judged = 1;
+      #(48.0);
+      rst_n_request = 1'b1;
+      hresetn_request = 1'b1;
+      #(41.3);
+      rst_n_request = 1'b0;
+      hresetn_request = 1'b0;
+      #(97.0);
+      rst_n_request = 1'b1;
+      #(3.1);
+      hresetn_request = 1'b1;
+      clk_wait(8);
+    endtask
+
+    // Tests program the identity permutation themselves, so that each starts from a known one
+    task automatic start();
+      reset_both();
+      wait_registers_ready();
+      for (int lane = 0; lane < LANES; lane++)
+        identity_permutation(lane);
+    endtask
+
+    // While the hclk side still sees the clk domain in reset, accesses end in ERROR; wait that out
+    task automatic wait_registers_ready();
+      ahb_response_t response;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        ahb_access(0, ADDR_CTRL, '0, response);
+        if (response.done && !response.error)
+          return;
+      end
+      fail("registers still answer ERROR long after reset");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // epochs: counters cleared at the start, a flush and checks at the end
+
+    task automatic epoch_begin();
+      lanes_drain();
+      clear_counters();
+      model.forget_traffic();
+    endtask
+
+    task automatic wait_flush_done(int limit_cycles);
+      logic [31:0] status;
+      longint unsigned start = clk_cycles;
+      do begin
+        reg_read(ADDR_STATUS, status, 0);
+      end while (status[3:0] != 0 && clk_cycles - start < limit_cycles);
+      if (status[3:0] != 0)
+        fail($sformatf("STATUS still %h after %0d cycles of flush", status, limit_cycles));
+    endtask
+
+    // Flush all four partitions and wait until every record they sent has left the drain
+    task automatic flush_all(int limit_cycles = 20000);
+      logic [31:0] status;
+      logic [31:0] sent[LANES];
+      longint unsigned start;
+      bit waiting;
+      lanes_drain();
+      clk_wait(8);
+      reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+      reg_read(ADDR_STATUS, status, 0);
+      if (status !== 32'hF)
+        fail($sformatf("STATUS %h right after FLUSH, all four partitions busy expected", status));
+      wait_flush_done(limit_cycles);
+      for (int site = 0; site < LANES; site++)
+        reg_read(part_addr(site, OFS_REPORTED), sent[site], 0);
+      start = clk_cycles;
+      waiting = 1;
+      while (waiting && clk_cycles - start < limit_cycles) begin
+        @(posedge clk);
+        waiting = 0;
+        for (int site = 0; site < LANES; site++)
+          if (model.reported[site] < sent[site])
+            waiting = 1;
+      end
+      clk_wait(16);
+      for (int site = 0; site < LANES; site++)
+        if (model.reported[site] != sent[site])
+          fail($sformatf("site %0d: REPORTED %0d but %0d records left the stream", site, sent[site],
+                         model.reported[site]));
+    endtask
+
+    typedef struct {
+      logic [31:0] fails;
+      logic [31:0] opened;
+      logic [31:0] merged;
+      logic [31:0] promoted;
+      logic [31:0] reported;
+      logic [31:0] dropped;
+      logic [31:0] parity;
+    } counters_t;
+
+    counters_t counters[LANES];
+
+    task automatic read_counters();
+      logic [31:0] value[7];
+      int offsets[6] = '{OFS_OPENED, OFS_MERGED, OFS_PROMOTED, OFS_REPORTED, OFS_DROPPED, OFS_PARITY};
+      for (int site = 0; site < LANES; site++) begin
+        for (int k = 0; k < 7; k++)
+          reg_read(k == 0 ? fails_addr(site) : part_addr(site, offsets[k - 1]), value[k]);
+        counters[site].fails = value[0];
+        counters[site].opened = value[1];
+        counters[site].merged = value[2];
+        counters[site].promoted = value[3];
+        counters[site].reported = value[4];
+        counters[site].dropped = value[5];
+        counters[site].parity = value[6];
+      end
+    endtask
+
+    // After a flush: every fail is either in a record or counted as dropped, and the record counters agree
+    task automatic check_conservation(bit no_drops);
+      read_counters();
+      for (int site = 0; site < LANES; site++) begin
+        longint sum = 0;
+        bit saturated = 0;
+        foreach (model.records[site][i]) begin
+          sum += model.records[site][i].count;
+          if (model.records[site][i].count == COUNT_MAX)
+            saturated = 1;
+        end
+        if (counters[site].fails != model.fails[site])
+          fail($sformatf("site %0d: FAILS %0d, fails applied %0d", site, counters[site].fails, model.fails[site]));
+        if (counters[site].reported != model.reported[site])
+          fail($sformatf("site %0d: REPORTED %0d, records seen %0d", site, counters[site].reported,
+                         model.reported[site]));
+        if (counters[site].opened - counters[site].merged != counters[site].reported)
+          fail($sformatf("site %0d: OPENED %0d - MERGED %0d differs from REPORTED %0d", site,
+                         counters[site].opened, counters[site].merged, counters[site].reported));
+        if (counters[site].parity != 0)
+          fail($sformatf("site %0d: PARITY %0d", site, counters[site].parity));
+        if (!saturated && sum + counters[site].dropped != counters[site].fails)
+          fail($sformatf("site %0d: counts %0d + DROPPED %0d differ from FAILS %0d", site, sum,
+                         counters[site].dropped, counters[site].fails));
+        if (saturated && sum + counters[site].dropped > counters[site].fails)
+          fail($sformatf("site %0d: counts %0d + DROPPED %0d exceed FAILS %0d", site, sum,
+                         counters[site].dropped, counters[site].fails));
+        if (no_drops && counters[site].dropped != 0)
+          fail($sformatf("site %0d: %0d fails dropped where none may be", site, counters[site].dropped));
+      end
+    endtask
+
+    // Every fail lies in a record of its site, and no record counts more fails than its box holds
+    task automatic check_cover(int site, int allowed_missing = 0);
+      int by_tile[int][$];
+      int held_count[];
+      int missing = 0;
+      held_count = new[model.records[site].size()];
+      foreach (model.records[site][i])
+        by_tile[box_tile(model.records[site][i])].push_back(i);
+      foreach (model.accepted[site][f]) begin
+        logic [31:0] word = model.accepted[site][f];
+        int key = tile_key(word_bank(word), word_row(word), word_col(word));
+        bit found = 0;
+        if (by_tile.exists(key))
+          foreach (by_tile[key][k])
+            if (box_contains(model.records[site][by_tile[key][k]], word)) begin
+              held_count[by_tile[key][k]]++;
+              found = 1;
+            end
+        if (!found) begin
+          missing++;
+          if (missing <= 5 && missing > allowed_missing)
+            fail($sformatf("site %0d: fail %h (bank %0d row %0d col %0d) lies in no record", site, word,
+                           word_bank(word), word_row(word), word_col(word)));
+        end
+      end
+      if (missing > allowed_missing)
+        fail($sformatf("site %0d: %0d fails lie in no record, %0d dropped", site, missing, allowed_missing));
+      foreach (model.records[site][i])
+        if (model.records[site][i].count > held_count[i])
+          fail($sformatf("site %0d: record %s counts more fails than its box holds (%0d)", site,
+                         box_text(model.records[site][i]), held_count[i]));
+    endtask
+
+    task automatic check_exact(int site, box_list_t expected, string what);
+      string text = compare_boxes(expected, model.records[site]);
+      if (text != "")
+        fail($sformatf("site %0d %s: records differ from the expected set:%s", site, what, text));
+    endtask
+
+    task automatic check_exact_bank(int site, int bank, box_list_t expected, string what);
+      string text = compare_boxes(expected, records_in_bank(site, bank));
+      if (text != "")
+        fail($sformatf("site %0d bank %0d %s: records differ from the expected set:%s", site, bank, what, text));
+    endtask
+
+    function automatic box_list_t records_in_bank(int site, int bank);
+      box_list_t result;
+      foreach (model.records[site][i])
+        if (model.records[site][i].bank == bank)
+          result.push_back(model.records[site][i]);
+      return result;
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // fail placement helpers
+
+    // Fail at an offset inside the tile that maps to the given set
+    function automatic logic [31:0] set_fail(int set, int bank, int col_tile, int row_offset, int col_offset);
+      int row_tile = (set ^ ((col_tile << 4) | bank)) & 255;
+      return fail_word(bank, row_tile * 256 + row_offset, col_tile * 256 + col_offset);
+    endfunction
+
+    // Serpentine walk that stays inside the box grown by one around the fails before it
+    function automatic logic [31:0] walk_fail(int bank, int row_base, int col_base, int step, int width);
+      int row = step / width;
+      int col = (row % 2 == 0) ? step % width : width - 1 - step % width;
+      return fail_word(bank, row_base + row, col_base + col);
+    endfunction
+
+    function automatic logic [31:0] set_walk(int set, int bank, int col_tile, int step, int width);
+      logic [31:0] base = set_fail(set, bank, col_tile, 40, 60);
+      return walk_fail(bank, word_row(base), word_col(base), step, width);
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // test: every register
+
+    task automatic test_regs();
+      logic [31:0] value;
+      ahb_request_list_t requests;
+      ahb_response_list_t responses;
+      bit [4:0] select[32];
+
+      reset_both();
+      wait_registers_ready();
+
+      // reset values over the whole map; counters and status are zero after reset
+      for (int addr = 0; addr < 'h300; addr += 4) begin
+        reg_read(12'(addr), value);
+        if (zero_after_reset(12'(addr)) &&
+            value !== 0)
+          fail($sformatf("register %h is %h after reset", addr, value));
+      end
+      for (int i = 0; i < 24; i++)
+        reg_read(12'('h300 + 4 * random_below('h340)), value);
+
+      // all ones everywhere but CTRL: RW fields keep their bits, read-only and unmapped words ignore it
+      for (int addr = 4; addr < 'h300; addr += 4)
+        reg_write(12'(addr), 32'hFFFF_FFFF);
+      for (int i = 0; i < 8; i++)
+        reg_write(12'('h300 + 4 * random_below('h340)), 32'hFFFF_FFFF);
+      for (int addr = 0; addr < 'h300; addr += 4) begin
+        reg_read(12'(addr), value);
+        if (zero_after_reset(12'(addr)) &&
+            value !== 0)
+          fail($sformatf("read-only register %h took a write (%h)", addr, value));
+      end
+
+      // random values into every RW word, then read back
+      for (int lane = 0; lane < LANES; lane++)
+        for (int group = 0; group < 6; group++)
+          reg_write(perm_addr(lane, group), random32());
+      reg_write(ADDR_RADIUS, random32());
+      for (int lane = 0; lane < LANES; lane++)
+        for (int group = 0; group < 6; group++)
+          reg_read(perm_addr(lane, group), value);
+      reg_read(ADDR_RADIUS, value);
+
+      // CTRL: ENABLE reads back, FLUSH and CLEAR read 0
+      reg_write(ADDR_CTRL, 32'hFFFF_FFF9);
+      reg_read(ADDR_CTRL, value);
+      reg_write(ADDR_CTRL, 32'h0);
+      reg_read(ADDR_CTRL, value);
+
+      // haddr[1:0], hsize, hburst, hprot and hmastlock play no part
+      sideband_request = {3'b000, 3'b001, 4'b1111, 1'b1};
+      sideband_strobe = !sideband_strobe;
+      reg_write(12'(ADDR_RADIUS + 1), 32'h0000_0005);
+      reg_read(12'(ADDR_RADIUS + 3), value);
+      sideband_request = {3'b010, 3'b000, 4'b0011, 1'b0};
+      sideband_strobe = !sideband_strobe;
+
+      // back to back: write then read of the same word, and a SEQ transfer
+      requests = {};
+      requests.push_back(ahb_request(1, ADDR_RADIUS, 32'h0000_0009));
+      requests.push_back(ahb_request(0, ADDR_RADIUS));
+      requests.push_back(ahb_request(1, perm_addr(2, 1), 32'h1234_5678));
+      requests[2].trans = HTRANS_SEQ;
+      requests.push_back(ahb_request(0, perm_addr(2, 1)));
+      requests[3].trans = HTRANS_SEQ;
+      ahb_run(requests, responses);
+      foreach (responses[i])
+        if (!responses[i].done || responses[i].error)
+          fail($sformatf("back-to-back transfer %0d ended badly", i));
+      model.reg_write(ADDR_RADIUS, 32'h9);
+      model.reg_write(perm_addr(2, 1), 32'h1234_5678);
+      if (responses[1].rdata !== 32'h9)
+        fail($sformatf("read right after a write of RADIUS returned %h", responses[1].rdata));
+      if (responses[3].rdata !== model.perm_value(2, 1))
+        fail($sformatf("read right after a write of PERM2_1 returned %h", responses[3].rdata));
+
+      // IDLE and BUSY get zero-wait OKAY, a transfer without hsel does nothing
+      requests = {};
+      requests.push_back(ahb_request(1, ADDR_RADIUS, 32'h3));
+      requests[0].trans = HTRANS_IDLE;
+      requests.push_back(ahb_request(1, ADDR_RADIUS, 32'h4));
+      requests[1].trans = HTRANS_BUSY;
+      requests.push_back(ahb_request(1, ADDR_RADIUS, 32'h6));
+      requests[2].select = 1'b0;
+      ahb_run(requests, responses);
+      foreach (responses[i])
+        if (responses[i].waits != 0 && requests[i].select)
+          fail($sformatf("IDLE or BUSY transfer %0d took %0d wait states", i, responses[i].waits));
+      reg_read(ADDR_RADIUS, value);
+
+      // hready low from another slave holds the address phase off
+      requests = {};
+      requests.push_back(ahb_request(1, ADDR_RADIUS, 32'h2));
+      requests[0].hold_ready = 1'b1;
+      ahb_run(requests, responses);
+      reg_read(ADDR_RADIUS, value);
+
+      // permutations read back, then fails through a random and a duplicate-select permutation
+      for (int lane = 0; lane < LANES; lane++)
+        identity_permutation(lane);
+      set_radius(1);
+      set_enable(1);
+      epoch_begin();
+      random_permutation(1);
+      for (int i = 0; i < 32; i++)
+        select[i] = 5'((i * 7) % 32);
+      select[3] = 5'd0;
+      select[30] = 5'd0;
+      set_permutation(2, select);
+      random_permutation(3);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int group = 0; group < 6; group++)
+          reg_read(perm_addr(lane, group), value);
+      for (int i = 0; i < 40; i++) begin
+        push_fail(0, fail_word(i % 16, 1000 + 37 * i, 50 + 11 * i));
+        push_fail(1, fail_word(15 - i % 16, 40000 + 53 * i, 3000 + 7 * i));
+        push_raw(2, random32());
+        push_fail(3, walk_fail(4, 6000, 700, i, 5));
+        push_idle(0, 2);
+        push_idle(1, 1);
+      end
+      lanes_drain();
+
+      // counters count, CLEAR zeroes them, and a flush accounts for every fail
+      for (int lane = 0; lane < LANES; lane++)
+        reg_read(fails_addr(lane), value);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        check_cover(site);
+        check_exact(site, settle(site, model.accepted[site], model.radius), "permutation");
+      end
+      reg_read(ADDR_DRAIN_HWM, value, 0);
+      if (value == 0 || value > 256)
+        fail($sformatf("DRAIN_HWM %0d after a flush of %0d records", value, records_taken));
+      clear_counters();
+      model.forget_traffic();
+      for (int addr = 'h200; addr < 'h2A4; addr += 4) begin
+        reg_read(12'(addr), value);
+        if (is_mapped(12'(addr)) && value !== 0)
+          fail($sformatf("counter %h is %h after CLEAR", addr, value));
+      end
+
+      // ENABLE low: fails are ignored
+      set_enable(0);
+      for (int i = 0; i < 20; i++)
+        for (int lane = 0; lane < LANES; lane++)
+          push_fail(lane, fail_word(1, 500 + i, 500));
+      lanes_drain();
+      clk_wait(10);
+      for (int lane = 0; lane < LANES; lane++)
+        reg_read(fails_addr(lane), value);
+      set_enable(1);
+      flush_all();
+      for (int site = 0; site < LANES; site++)
+        if (model.records[site].size() != 0)
+          fail($sformatf("site %0d reported %0d records with ENABLE low", site, model.records[site].size()));
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: sustained workload on all four lanes
+
+    typedef struct {
+      int bank;
+      int row_base;
+      int col_base;
+      int height;
+      int width;
+      int shape;
+      int step;
+    } cluster_t;
+
+    // Lane 0 crowds its clusters into a few sets and fills blocks at random, so that its store
+    // evicts at up to one record a cycle. Lanes 1 to 3 give every cluster a set of its own and walk
+    // it, so that their stores never evict and the reports of all four stay within one a cycle.
+    int set_count = 64;
+    int next_set[LANES];
+
+    function automatic cluster_t new_cluster(int lane);
+      cluster_t cluster;
+      int set;
+      int col_tile = random_below(16);
+      int row_tile;
+      if (lane == 0) begin
+        set = random_below(set_count);
+        cluster.shape = random_below(8);
+      end else begin
+        set = next_set[lane] % 256;
+        next_set[lane]++;
+        cluster.shape = random_below(6);
+      end
+      cluster.bank = random_below(16);
+      row_tile = (set ^ ((col_tile << 4) | cluster.bank)) & 255;
+      case (cluster.shape)
+        0, 1: begin cluster.height = 1; cluster.width = 1; end
+        2: begin cluster.height = 1; cluster.width = 2 + random_below(200); end
+        3: begin cluster.height = 2 + random_below(200); cluster.width = 1; end
+        4, 5: begin cluster.height = 2 + random_below(16); cluster.width = 2 + random_below(16); end
+        default: begin cluster.height = 4 + random_below(48); cluster.width = 4 + random_below(48); end
+      endcase
+      cluster.row_base = row_tile * 256 + random_below(256 - cluster.height + 1);
+      cluster.col_base = col_tile * 256 + random_below(256 - cluster.width + 1);
+      cluster.step = 0;
+      return cluster;
+    endfunction
+
+    // Fails of walking shapes follow a path, so most of them extend; blocks are filled at random
+    function automatic logic [31:0] cluster_fail(inout cluster_t cluster);
+      int row;
+      int col;
+      if (cluster.shape >= 6) begin
+        row = random_below(cluster.height);
+        col = random_below(cluster.width);
+      end else begin
+        int area = cluster.height * cluster.width;
+        int step = cluster.step % area;
+        row = step / cluster.width;
+        col = (row % 2 == 0) ? step % cluster.width : cluster.width - 1 - step % cluster.width;
+        cluster.step++;
+      end
+      return fail_word(cluster.bank, cluster.row_base + row, cluster.col_base + col);
+    endfunction
+
+    task automatic test_workload();
+      int window = 4000;
+      int new_percent = 12;
+      cluster_t clusters[LANES][16];
+      int current[LANES];
+      int run_left[LANES];
+      real start_ns;
+      real end_ns;
+      longint absorbed = 0;
+      longint applied = 0;
+      logic [31:0] hwm;
+      real per_cycle;
+
+      void'($value$plusargs("window=%d", window));
+      void'($value$plusargs("new_percent=%d", new_percent));
+      void'($value$plusargs("set_count=%d", set_count));
+      start();
+      for (int lane = 0; lane < LANES; lane++)
+        random_permutation(lane);
+      set_radius(2);
+      set_enable(1);
+      epoch_begin();
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 16; k++)
+          clusters[lane][k] = new_cluster(lane);
+        current[lane] = 0;
+        run_left[lane] = 0;
+      end
+      for (int cycle = 0; cycle < window; cycle++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (run_left[lane] == 0) begin
+            int pick = random_below(100);
+            current[lane] = random_below(16);
+            if (pick < new_percent)
+              clusters[lane][current[lane]] = new_cluster(lane);
+            if (pick >= 97)
+              run_left[lane] = 100 + random_below(300);
+            else
+              run_left[lane] = 1 + random_below(6);
+          end
+          begin
+            cluster_t cluster = clusters[lane][current[lane]];
+            push_fail(lane, cluster_fail(cluster));
+            clusters[lane][current[lane]] = cluster;
+          end
+          run_left[lane]--;
+        end
+
+      @(posedge clk);
+      start_ns = $realtime;
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      lanes_drain();
+      end_ns = $realtime;
+      $display("FIGURE workload_end_ns %0.1f", end_ns);
+      note($sformatf("%0d evictions reported during the window", model.records[0].size()));
+      if (model.records[0].size() == 0)
+        fail("no eviction reached the report stream during the window");
+
+      flush_all(40000);
+      check_conservation(1);
+      reg_read(ADDR_DRAIN_HWM, hwm, 0);
+      note($sformatf("DRAIN_HWM %0d", hwm));
+      if (hwm > 256)
+        fail($sformatf("DRAIN_HWM %0d beyond the drain's 256 entries", hwm));
+      for (int site = 0; site < LANES; site++) begin
+        check_cover(site, counters[site].dropped);
+        applied += counters[site].fails;
+        absorbed += counters[site].fails - counters[site].dropped;
+        note($sformatf("site %0d: %0d fails, %0d opened, %0d merged, %0d promoted, %0d records, %0d dropped",
+                       site, counters[site].fails, counters[site].opened, counters[site].merged,
+                       counters[site].promoted, counters[site].reported, counters[site].dropped));
+      end
+      if (applied != 4 * window)
+        fail($sformatf("FAILS sum %0d, but %0d fails were applied", applied, 4 * window));
+      per_cycle = real'(absorbed) / real'(window);
+      $display("FIGURE fails_per_cycle %0.3f", per_cycle);
+      if (absorbed != 4 * window)
+        fail($sformatf("fails per cycle %0.3f, 4.0 required", per_cycle));
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: full store, one new record a cycle, and all four partitions reporting at once
+
+    // Distinct single fails, two to a set first, far enough apart that no two touch at radius 0
+    function automatic logic [31:0] single_fail(int index, int bank_base);
+      int set = index % 256;
+      int round = index / 256;
+      return set_fail(set, (bank_base + round / 16) % 16, round % 16, 3 * (round % 7) + 1, 2 * (round % 11) + 1);
+    endfunction
+
+    task automatic test_store();
+      int fill = 524;
+      int stream = 1200;
+      int seen_before;
+      int seen_during;
+      box_list_t expected;
+
+      start();
+      set_radius(0);
+      set_enable(1);
+      epoch_begin();
+
+      // fill the store of partition 0, then one new record a cycle against the full store
+      for (int i = 0; i < fill; i++)
+        push_fail(0, single_fail(i, 0));
+      lanes_drain();
+      clk_wait(20);
+      seen_before = model.records[0].size();
+      for (int i = 0; i < stream; i++)
+        push_fail(0, single_fail(fill + i, 0));
+      lanes_drain();
+      clk_wait(20);
+      seen_during = model.records[0].size() - seen_before;
+      note($sformatf("%0d records left during %0d new records against a full store", seen_during, stream));
+      if (seen_during < stream - 40)
+        fail($sformatf("only %0d evictions reported during %0d cycles of new records", seen_during, stream));
+      flush_all();
+      check_conservation(1);
+      expected = {};
+      foreach (model.accepted[0][i])
+        expected.push_back(fail_box(0, model.accepted[0][i]));
+      check_exact(0, expected, "full store");
+      if (counters[0].opened != fill + stream || counters[0].merged != 0)
+        fail($sformatf("OPENED %0d MERGED %0d after %0d distinct fails", counters[0].opened, counters[0].merged,
+                       fill + stream));
+
+      // one new record a cycle, alternating between full sets, which evict, and empty sets, which
+      // take a plain write
+      epoch_begin();
+      for (int i = 0; i < 512; i++)
+        push_fail(0, single_fail(i, 0));
+      lanes_drain();
+      clk_wait(20);
+      for (int i = 0; i < 600; i++)
+        push_fail(0, i % 2 == 0 ? single_fail(512 + i, 0) : set_fail(i % 256, 8 + i / 256, 15, 5, 5));
+      lanes_drain();
+      flush_all();
+      check_conservation(1);
+      expected = {};
+      foreach (model.accepted[0][i])
+        expected.push_back(fail_box(0, model.accepted[0][i]));
+      check_exact(0, expected, "evictions between plain writes");
+
+      // four partitions with many records each, then one flush
+      epoch_begin();
+      for (int i = 0; i < 300; i++)
+        for (int lane = 0; lane < LANES; lane++)
+          push_fail(lane, single_fail(7 * i + lane, 4 * lane));
+      lanes_drain();
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        expected = {};
+        foreach (model.accepted[site][i])
+          expected.push_back(fail_box(site, model.accepted[site][i]));
+        check_exact(site, expected, "flush of all four");
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: interleaved clusters and merges
+
+    // Clusters that each walk inside their own box, taken in turn, one fail a cycle or with gaps
+    task automatic interleaved_clusters(int clusters, int rounds, int gap, int radius, output int fails);
+      box_list_t expected;
+      fails = 0;
+      set_radius(radius);
+      epoch_begin();
+      for (int round = 0; round < rounds; round++)
+        for (int k = 0; k < clusters; k++) begin
+          push_fail(0, set_walk(10 + 7 * k, k % 16, k % 16, round, 6));
+          push_idle(0, gap);
+          fails++;
+        end
+      lanes_drain();
+      flush_all();
+      check_conservation(1);
+      check_exact(0, settle(0, model.accepted[0], model.radius), $sformatf("%0d interleaved clusters", clusters));
+      if (model.records[0].size() != clusters)
+        fail($sformatf("%0d interleaved clusters gave %0d records", clusters, model.records[0].size()));
+      if (counters[0].opened != clusters || counters[0].merged != 0)
+        fail($sformatf("%0d interleaved clusters: OPENED %0d MERGED %0d", clusters, counters[0].opened,
+                       counters[0].merged));
+    endtask
+
+    task automatic chain_merge(int gap);
+      word_list_t words;
+      int opened;
+      int merged;
+      set_radius(2);
+      epoch_begin();
+      words.push_back(fail_word(3, 100, 100));
+      for (int row = 100; row <= 130; row += 2)
+        words.push_back(fail_word(3, row, 110));
+      words.push_back(fail_word(3, 120, 100));
+      words.push_back(fail_word(3, 100, 102));
+      words.push_back(fail_word(3, 100, 104));
+      words.push_back(fail_word(3, 100, 106));
+      words.push_back(fail_word(3, 100, 108));
+      foreach (words[i]) begin
+        push_fail(0, words[i]);
+        if (i < 17 || gap > 0)
+          push_idle(0, gap > 0 ? gap : 8);
+      end
+      lanes_drain();
+      flush_all();
+      check_conservation(1);
+      check_exact(0, settle(0, model.accepted[0], model.radius), $sformatf("chain merge, gap %0d", gap));
+      settle_counts(0, model.accepted[0], model.radius, opened, merged);
+      if (gap > 0 && (counters[0].opened != opened || counters[0].merged != merged))
+        fail($sformatf("chain merge: OPENED %0d MERGED %0d, expected %0d and %0d", counters[0].opened,
+                       counters[0].merged, opened, merged));
+    endtask
+
+    // The last fail before the flush joins A to B and D. Each lane sends it at its own offset from
+    // the FLUSH write, so the flush meets it at every stage, merges included.
+    task automatic flush_while_merging(int first_offset);
+      logic [31:0] a = fail_word(5, 1000, 1000);
+      logic [31:0] b = fail_word(5, 998, 1004);
+      logic [31:0] d = fail_word(5, 1004, 998);
+      logic [31:0] last = fail_word(5, 1002, 1002);
+      set_radius(2);
+      epoch_begin();
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_fail(lane, a);
+        push_idle(lane, 6);
+        push_fail(lane, b);
+        push_idle(lane, 6);
+        push_fail(lane, d);
+        push_idle(lane, 12);
+      end
+      lanes_drain();
+      fork
+        reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+        for (int lane = 0; lane < LANES; lane++) begin
+          push_idle(lane, first_offset + 2 * lane);
+          push_fail(lane, last);
+        end
+      join
+      lanes_drain();
+      wait_flush_done(5000);
+      clk_wait(40);
+      read_counters();
+      for (int site = 0; site < LANES; site++) begin
+        word_list_t kept;
+        box_list_t expected;
+        if (counters[site].dropped > 1)
+          fail($sformatf("site %0d dropped %0d fails, at most the last one may go", site, counters[site].dropped));
+        foreach (model.accepted[site][i])
+          if (i < 3 || counters[site].dropped == 0)
+            kept.push_back(model.accepted[site][i]);
+        expected = settle(site, kept, model.radius);
+        if (counters[site].dropped == 0)
+          note($sformatf("last fail %0d cycles into the FLUSH write: merged", first_offset + 2 * site));
+        else
+          note($sformatf("last fail %0d cycles into the FLUSH write: dropped", first_offset + 2 * site));
+        check_exact(site, expected, $sformatf("last fail %0d cycles into the FLUSH write",
+                                              first_offset + 2 * site));
+        if (counters[site].reported != model.records[site].size())
+          fail($sformatf("site %0d: REPORTED %0d, %0d records seen", site, counters[site].reported,
+                         model.records[site].size()));
+      end
+    endtask
+
+    task automatic test_hot();
+      int fails;
+      start();
+      set_enable(1);
+
+      // one more cluster than hot entries, then more clusters than any allowed size
+      interleaved_clusters(HOT_ENTRIES_DEFAULT + 1, 24, 0, 1, fails);
+      interleaved_clusters(HOT_ENTRIES_DEFAULT + 1, 16, 1, 1, fails);
+      interleaved_clusters(HOT_ENTRIES_DEFAULT + 1, 16, 2, 1, fails);
+      interleaved_clusters(13, 20, 0, 1, fails);
+      if (counters[0].promoted != fails - 13)
+        fail($sformatf("13 interleaved clusters: PROMOTED %0d, expected %0d", counters[0].promoted, fails - 13));
+
+      // chain merge at radius 2, back to back and spread out
+      chain_merge(0);
+      chain_merge(10);
+
+      // flush right behind a merging fail
+      for (int offset = 0; offset < 16; offset += 8)
+        flush_while_merging(offset);
+      flush_while_merging(1);
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: tiles, radius and permutation changes
+
+    task automatic test_tiles();
+      int order[$];
+      start();
+      set_enable(1);
+
+      // a column across 200 rows, displaced and promoted back inside its tile while eight others run
+      set_radius(1);
+      epoch_begin();
+      for (int step = 0; step < 200; step++) begin
+        push_fail(0, fail_word(0, step, 100));
+        for (int k = 1; k <= 8; k++)
+          if (step % 3 == 0)
+            push_fail(0, walk_fail(k, 4096 + 512 * k, 256 * k, step / 3, 4));
+      end
+      // across a row edge and a column edge of the tile, and a corner
+      for (int step = 0; step < 100; step++) begin
+        push_fail(1, fail_word(14, 200 + step, 300));
+        push_fail(1, fail_word(14, 1000, 250 + step % 12));
+        for (int k = 1; k <= 8; k++)
+          if (step % 4 == 0)
+            push_fail(1, walk_fail(k, 8192 + 512 * k, 256 * k, step / 4, 3));
+      end
+      push_fail(2, fail_word(6, 255, 255));
+      push_fail(2, fail_word(6, 256, 256));
+      push_fail(2, fail_word(6, 256, 255));
+      push_fail(2, fail_word(7, 255, 256));
+      push_fail(2, fail_word(6, 511, 4095));
+      push_fail(2, fail_word(6, 512, 4095));
+      push_fail(3, fail_word(9, 65535, 4095));
+      push_fail(3, fail_word(9, 65534, 4094));
+      push_fail(3, fail_word(10, 65535, 4095));
+      lanes_drain();
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++)
+        check_exact(site, settle(site, model.accepted[site], model.radius), "tiles");
+      if (records_in_bank(0, 0).size() != 1)
+        fail($sformatf("the column inside one tile gave %0d records", records_in_bank(0, 0).size()));
+      if (records_in_bank(1, 14).size() != 4) begin
+        box_list_t seen = records_in_bank(1, 14);
+        fail($sformatf("the two lines across tile edges gave %0d records, 4 expected",
+                       records_in_bank(1, 14).size()));
+        foreach (seen[i])
+          note(box_text(seen[i]));
+      end
+
+      // radius sweep: a pair r apart in columns joins, a pair r + 1 apart in rows does not
+      begin
+        box_list_t expected[LANES];
+        epoch_begin();
+        for (int radius = 0; radius < 16; radius++) begin
+          set_radius(radius);
+          for (int lane = 0; lane < LANES; lane++) begin
+            box_t box;
+            int row = 256 * radius + 100;
+            int col = 256 * lane + 50;
+            push_fail(lane, fail_word(5, row, col));
+            push_idle(lane, 8);
+            push_fail(lane, fail_word(5, row, col + radius));
+            push_idle(lane, 8);
+            push_fail(lane, fail_word(5, row + 50, col));
+            push_idle(lane, 8);
+            push_fail(lane, fail_word(5, row + 51 + radius, col));
+            push_idle(lane, 8);
+            box = fail_box(lane, fail_word(5, row, col));
+            box.col_hi = col + radius;
+            box.count = 2;
+            expected[lane].push_back(box);
+            expected[lane].push_back(fail_box(lane, fail_word(5, row + 50, col)));
+            expected[lane].push_back(fail_box(lane, fail_word(5, row + 51 + radius, col)));
+          end
+          lanes_drain();
+        end
+        flush_all();
+        check_conservation(1);
+        for (int site = 0; site < LANES; site++)
+          check_exact(site, expected[site], "radius sweep");
+      end
+
+      // radius and permutation change between tests; fails spaced so that every merge finishes first
+      for (int pass = 0; pass < 3; pass++) begin
+        int radius = pass == 0 ? 15 : 3 + 5 * pass;
+        set_radius(radius);
+        for (int lane = 0; lane < LANES; lane++)
+          random_permutation(lane);
+        epoch_begin();
+        // groups of five in their own tiles, so that a group never holds more records than the
+        // smallest hot array and every record stays hot until its merges are done
+        for (int group = 0; group < 10; group++)
+          for (int i = 0; i < 5; i++)
+            for (int lane = 0; lane < LANES; lane++) begin
+              int bank = random_below(2);
+              int row = 256 * (16 * lane + group + 1) + 80 + random_below(40);
+              int col = 256 * pass + 80 + random_below(40);
+              push_fail(lane, fail_word(bank, row, col));
+              push_idle(lane, 9);
+            end
+        lanes_drain();
+        flush_all();
+        check_conservation(1);
+        for (int site = 0; site < LANES; site++) begin
+          int opened;
+          int merged;
+          check_exact(site, settle(site, model.accepted[site], model.radius), $sformatf("radius %0d", radius));
+          settle_counts(site, model.accepted[site], model.radius, opened, merged);
+          if (counters[site].opened != opened || counters[site].merged != merged)
+            fail($sformatf("site %0d radius %0d: OPENED %0d MERGED %0d, expected %0d and %0d", site, radius,
+                           counters[site].opened, counters[site].merged, opened, merged));
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: flush with the drain stalled and victims pending
+
+    task automatic test_flush();
+      logic [31:0] status;
+      box_list_t expected;
+      int stalled_fails = 0;
+
+      start();
+      set_radius(0);
+      set_enable(1);
+      epoch_begin();
+
+      for (int i = 0; i < 524; i++)
+        push_fail(0, single_fail(i, 0));
+      lanes_drain();
+      clk_wait(10);
+      set_ready(1'b0);
+      for (int i = 0; i < 400; i++)
+        push_fail(0, single_fail(524 + i, 0));
+      lanes_drain();
+      clk_wait(10);
+
+      // flush while stalled; a second FLUSH during the first and fails on lane 1 are ignored
+      reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+      clk_wait(100);
+      reg_read(ADDR_STATUS, status, 0);
+      if (status[0] !== 1'b1)
+        fail($sformatf("STATUS %h: partition 0 not busy with its flush while the drain is stalled", status));
+      for (int i = 0; i < 20; i++) begin
+        push_fail(1, fail_word(1, 300 + 2 * i, 40));
+        stalled_fails++;
+      end
+      lanes_drain();
+      reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+      clk_wait(300);
+      reg_read(ADDR_STATUS, status, 0);
+      if (status[0] !== 1'b1)
+        fail($sformatf("STATUS %h: flush finished while records could not leave", status));
+      set_ready(1'b1);
+      wait_flush_done(20000);
+      flush_all();
+      check_conservation(0);
+
+      // every record is one of the fails, none twice, and the missing ones are exactly the drops
+      begin
+        int seen[logic [31:0]];
+        foreach (model.accepted[0][i])
+          seen[model.accepted[0][i]] = 0;
+        foreach (model.records[0][i]) begin
+          box_t box = model.records[0][i];
+          logic [31:0] word = fail_word(box.bank, box.row_lo, box.col_lo);
+          if (box.count != 1 || box.row_lo != box.row_hi || box.col_lo != box.col_hi || !seen.exists(word))
+            fail($sformatf("record %s is none of the fails", box_text(box)));
+          else if (seen[word] != 0)
+            fail($sformatf("record %s reported twice", box_text(box)));
+          else
+            seen[word] = 1;
+        end
+        if (model.accepted[0].size() - model.records[0].size() != counters[0].dropped)
+          fail($sformatf("%0d fails missing from the records, DROPPED %0d",
+                         model.accepted[0].size() - model.records[0].size(), counters[0].dropped));
+        note($sformatf("%0d records after the stalled flush, %0d dropped", model.records[0].size(),
+                       counters[0].dropped));
+      end
+      if (counters[1].dropped != stalled_fails || model.records[1].size() != 0)
+        fail($sformatf("fails during the flush: DROPPED %0d of %0d, %0d records", counters[1].dropped,
+                       stalled_fails, model.records[1].size()));
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: long stall of the report stream with drops
+
+    task automatic test_stall();
+      logic [31:0] hwm;
+      int hits = 0;
+      logic [31:0] hot = fail_word(12, 3000, 3000);
+
+      start();
+      set_radius(0);
+      set_enable(1);
+      epoch_begin();
+      set_ready(1'b0);
+
+      // new records on all lanes; lane 2 hits one hot record between every two of them
+      for (int i = 0; i < 1400; i++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == 2 && i % 2 == 1) begin
+            push_fail(lane, hot);
+            hits++;
+          end else begin
+            push_fail(lane, single_fail(i, 4 * lane));
+          end
+        end
+      lanes_drain();
+      clk_wait(200);
+      set_ready(1'b1);
+      clk_wait(50);
+      flush_all();
+      check_conservation(0);
+      reg_read(ADDR_DRAIN_HWM, hwm, 0);
+      note($sformatf("DRAIN_HWM %0d", hwm));
+      if (hwm != 256)
+        fail($sformatf("DRAIN_HWM %0d after a stall that filled the drain, 256 expected", hwm));
+
+      for (int site = 0; site < LANES; site++) begin
+        int seen[logic [31:0]];
+        int singles = 0;
+        foreach (model.accepted[site][i])
+          if (model.accepted[site][i] != hot)
+            seen[model.accepted[site][i]] = 0;
+        foreach (model.records[site][i]) begin
+          box_t box = model.records[site][i];
+          logic [31:0] word = fail_word(box.bank, box.row_lo, box.col_lo);
+          if (site == 2 && word == hot) begin
+            if (box.count != hits)
+              fail($sformatf("hot record counts %0d of %0d hits, hot hits may never drop", box.count, hits));
+          end else if (box.count != 1 || !seen.exists(word) || seen[word] != 0)
+            fail($sformatf("record %s is none of the fails, or a repeat", box_text(box)));
+          else begin
+            seen[word] = 1;
+            singles++;
+          end
+        end
+        if (counters[site].dropped == 0)
+          fail($sformatf("site %0d: no drops in a long stall", site));
+        note($sformatf("site %0d: %0d fails, %0d records, %0d dropped", site, counters[site].fails,
+                       model.records[site].size(), counters[site].dropped));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: count saturation
+
+    task automatic test_saturate();
+      start();
+      set_radius(2);
+      set_enable(1);
+      epoch_begin();
+
+      // one record past 8191, two of 4100 that a bridge merges, exactly 8191, and 8192
+      for (int i = 0; i < 8200; i++) begin
+        push_fail(0, fail_word(1, 5000 + i % 3, 77));
+        if (i < 8200)
+          push_fail(1, fail_word(2, 7000, i % 2 == 0 ? 10 + i % 4 / 2 : 20 + i % 4 / 2));
+        if (i < 8191)
+          push_fail(2, fail_word(3, 9000, 9000));
+        if (i < 8192)
+          push_fail(3, fail_word(4, 100, 4000));
+      end
+      for (int col = 13; col <= 19; col += 2)
+        push_fail(1, fail_word(2, 7000, col));
+      lanes_drain();
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++)
+        check_exact(site, settle(site, model.accepted[site], model.radius), "saturation");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: promotion against eviction on one store slot, and a stale store hit
+
+    int hot_entries = HOT_ENTRIES_DEFAULT;
+    int set_use[256];
+
+    task automatic measure_hot_entries();
+      int count = 14;
+      logic [31:0] promoted;
+      epoch_begin();
+      for (int k = 0; k < count; k++) begin
+        push_fail(0, set_fail(200 + k, 15, 0, 10, 10));
+        push_idle(0, 6);
+      end
+      for (int k = count - 1; k >= 0; k--) begin
+        push_fail(0, set_fail(200 + k, 15, 0, 10, 10));
+        push_idle(0, 6);
+      end
+      lanes_drain();
+      clk_wait(10);
+      reg_read(part_addr(0, OFS_PROMOTED), promoted, 0);
+      hot_entries = count - int'(promoted);
+      note($sformatf("hot array holds %0d entries, measured", hot_entries));
+      if (hot_entries < 6 || hot_entries > 12)
+        fail($sformatf("hot array measured at %0d entries", hot_entries));
+      flush_all();
+    endtask
+
+    // A set other than the ones that the test fills, so that fillers never cause evictions
+    function automatic int free_set(int avoid);
+      for (int tries = 0; tries < 1000; tries++) begin
+        int set = random_below(200);
+        if (set != avoid && set_use[set] == 0) begin
+          set_use[set] = 1;
+          return set;
+        end
+      end
+      return 199;
+    endfunction
+
+    // Set S holds R0 and R1, V becomes the least recently used hot entry and G displaces it into S,
+    // while F, which only R covers, arrives offset cycles after G.
+    task automatic race_trial(int trial, int target, int offset, output int joined);
+      int set = 2 * trial + 1;
+      logic [31:0] r[2];
+      logic [31:0] v;
+      logic [31:0] g;
+      logic [31:0] f;
+      box_list_t seen;
+      box_list_t together;
+      box_list_t apart;
+      int bank = 8 + trial % 8;
+      foreach (set_use[i])
+        set_use[i] = 0;
+      set_use[set] = 1;
+      r[0] = set_fail(set, bank, trial / 8, 10, 10);
+      r[1] = set_fail(set, bank, trial / 8, 200, 200);
+      v = set_fail(set, bank, trial / 8, 100, 100);
+      f = r[target];
+      epoch_begin();
+      for (int i = 0; i < 3; i++) begin
+        push_fail(0, r[0]);
+        push_fail(0, r[1]);
+      end
+      push_idle(0, 4);
+      for (int k = 0; k < hot_entries + 1; k++) begin
+        push_fail(0, set_fail(free_set(set), bank, 15, 30 + trial, 30));
+        push_idle(0, 4);
+      end
+      push_fail(0, v);
+      push_idle(0, 4);
+      for (int k = 0; k < hot_entries - 1; k++) begin
+        push_fail(0, set_fail(free_set(set), bank, 15, 30 + trial, 30));
+        push_idle(0, 4);
+      end
+      g = set_fail(free_set(set), bank, 15, 30 + trial, 30);
+      if (offset < 0) begin
+        push_fail(0, f);
+        push_idle(0, -offset - 1);
+        push_fail(0, g);
+      end else begin
+        push_fail(0, g);
+        push_idle(0, offset - 1);
+        push_fail(0, f);
+      end
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+
+      // F either joins R once or opens its own record while R leaves once without it
+      seen = records_in_bank(0, bank);
+      foreach (seen[i])
+        if (box_tile(seen[i]) == tile_key(bank, word_row(r[0]), word_col(r[0])))
+          together.push_back(seen[i]);
+      seen = together;
+      together = {};
+      apart = {};
+      for (int i = 0; i < 2; i++) begin
+        box_t box = fail_box(0, r[i]);
+        box.count = 3;
+        apart.push_back(box);
+        if (i == target)
+          box.count = 4;
+        together.push_back(box);
+      end
+      together.push_back(fail_box(0, v));
+      apart.push_back(fail_box(0, v));
+      apart.push_back(fail_box(0, f));
+      if (compare_boxes(together, seen) == "")
+        joined = 1;
+      else if (compare_boxes(apart, seen) == "")
+        joined = 0;
+      else begin
+        joined = -1;
+        fail($sformatf("R%0d with F %0d cycles after G: records of set %0d wrong:%s", target, offset, set,
+                       compare_boxes(together, seen)));
+      end
+      check_cover(0);
+    endtask
+
+    task automatic test_race();
+      int joined;
+      string outcome;
+      start();
+      set_radius(0);
+      set_enable(1);
+      measure_hot_entries();
+      for (int target = 0; target < 2; target++) begin
+        outcome = "";
+        for (int offset = -1; offset <= 6; offset++) begin
+          if (offset == 0)
+            continue;
+          race_trial(8 * target + offset + 1, target, offset, joined);
+          if (joined == 1)
+            outcome = {outcome, $sformatf(" %0d:promoted", offset)};
+          else if (joined == 0)
+            outcome = {outcome, $sformatf(" %0d:new", offset)};
+          else
+            outcome = {outcome, $sformatf(" %0d:wrong", offset)};
+        end
+        note($sformatf("F on R%0d, offset from G and outcome:%s", target, outcome));
+      end
+      cover_choice(0);
+      cover_choice(1);
+    endtask
+
+    // A fail covered by two records of one set: with both in the store, way 0 (written first) is
+    // promoted and the other stays; with one hot and one stored, the hot one is extended.
+    task automatic cover_choice(bit one_hot);
+      int bank = 6 + one_hot;
+      logic [31:0] first = fail_word(bank, 5000, 100);
+      logic [31:0] second = fail_word(bank, 5000, 104);
+      logic [31:0] both = fail_word(bank, 5000, 102);
+      box_list_t expected;
+      box_t box;
+      int set = int'(set_index(first));
+      set_radius(2);
+      epoch_begin();
+      foreach (set_use[i])
+        set_use[i] = 0;
+      set_use[set] = 1;
+      push_fail(0, first);
+      push_idle(0, 4);
+      if (!one_hot) begin
+        push_fail(0, second);
+        push_idle(0, 4);
+      end
+      for (int k = 0; k < hot_entries + 1; k++) begin
+        push_fail(0, set_fail(free_set(set), 13, 14, 40, 40));
+        push_idle(0, 4);
+      end
+      if (one_hot) begin
+        push_fail(0, second);
+        push_idle(0, 6);
+      end
+      push_fail(0, both);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      box = fail_box(0, one_hot ? second : first);
+      if (one_hot)
+        box.col_lo = 102;
+      else
+        box.col_hi = 102;
+      box.count = 2;
+      expected.push_back(box);
+      expected.push_back(fail_box(0, one_hot ? first : second));
+      check_exact_bank(0, bank, expected, one_hot ? "fail covered by a hot and a stored record" :
+                                                   "fail covered by both store ways");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // test: one-sided resets
+
+    // An access that may meet the clk domain in reset: an OKAY write must have landed, an ERROR one must not
+    task automatic write_and_check(logic [11:0] addr, logic [31:0] data, bit now, string what,
+                                   output bit accepted);
+      ahb_response_t response;
+      logic [31:0] value;
+      ahb_access(1, addr, data, response, now);
+      accepted = 0;
+      if (!response.done) begin
+        fail($sformatf("%s: write not completed", what));
+        return;
+      end
+      if (!response.error) begin
+        model.reg_write(addr, data);
+        accepted = 1;
+      end
+      wait_registers_ready();
+      reg_read(addr, value);
+    endtask
+
+    int traffic_step = 0;
+
+    // Four walks a lane, taken in turn; each walk stays inside its own record wherever that is
+    task automatic traffic_burst(int cycles, int bank, int lanes = LANES);
+      for (int i = 0; i < cycles; i++)
+        for (int lane = 0; lane < lanes; lane++)
+          push_fail(lane, walk_fail(bank, 256 * (8 + lane) + 20, 64 * (i % 4) + 10, traffic_step + i / 4, 8));
+      traffic_step += cycles / 4;
+    endtask
+
+    task automatic test_resets();
+      logic [31:0] value;
+      ahb_response_t response;
+      bit accepted;
+      box_list_t expected[LANES];
+      real phases[6] = '{0.4, 1.9, 3.3, 5.0, 6.8, 9.2};
+      longint unsigned start_cycle;
+
+      start();
+      set_radius(1);
+      set_enable(1);
+      epoch_begin();
+      start_cycle = clk_cycles;
+
+      // rst_n alone in mid-traffic, with reads going on
+      traffic_burst(600, 1);
+      while (clk_cycles < 300 + start_cycle)
+        reg_read(fails_addr(clk_cycles % 4), value, 0);
+      #(2.7);
+      rst_n_request = 1'b0;
+      model.reset_clk_domain();
+      for (int lane = 0; lane < LANES; lane++)
+        lane_queue[lane].delete();
+      #(23.0);
+
+      // accesses during the reset end in a two-cycle ERROR and change nothing
+      ahb_access(1, ADDR_RADIUS, 32'h7, response);
+      if (!response.done || !response.error)
+        fail("write during rst_n did not end with ERROR");
+      ahb_access(0, ADDR_CTRL, '0, response);
+      if (!response.done || !response.error)
+        fail("read during rst_n did not end with ERROR");
+      #(7.1);
+      rst_n_request = 1'b1;
+      write_and_check(ADDR_RADIUS, 32'h5, 1, "write at the end of rst_n", accepted);
+      if (accepted)
+        fail("write in the first cycle after rst_n rose ended OKAY while the clk domain was in reset");
+      lanes_drain();
+      for (int addr = 0; addr < 'h2A4; addr += 4) begin
+        reg_read(12'(addr), value);
+        if (zero_after_reset(12'(addr)) &&
+            value !== 0)
+          fail($sformatf("register %h is %h after rst_n", addr, value));
+      end
+      if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
+        fail("records appeared after rst_n without fails behind them");
+
+      // the clk domain works after its reset
+      for (int lane = 0; lane < LANES; lane++)
+        identity_permutation(lane);
+      set_radius(1);
+      set_enable(1);
+      epoch_begin();
+      traffic_burst(200, 2);
+      lanes_drain();
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++)
+        check_exact(site, settle(site, model.accepted[site], model.radius), "after rst_n");
+
+      // hresetn alone in mid-traffic and in the middle of a write, several phases
+      epoch_begin();
+      traffic_burst(900, 3, 3);
+      foreach (phases[p]) begin
+        logic [31:0] old_value = model.perm_value(3, 2);
+        logic [31:0] new_value = random32() & 32'h3FFF_FFFF;
+        fork
+          ahb_access(1, perm_addr(3, 2), new_value, response);
+          begin
+            @(posedge hclk);
+            @(posedge hclk);
+            #(phases[p]);
+            hresetn_request = 1'b0;
+          end
+        join
+        #(42.0);
+        hresetn_request = 1'b1;
+        // first hclk cycle after the reset: the write lands or waits, never vanishes
+        ahb_access(1, perm_addr(3, 4), 32'(p + 1), response, 1);
+        if (!response.done || response.error)
+          fail($sformatf("write in the first hclk cycle after hresetn (phase %0.1f) ended badly", phases[p]));
+        else
+          model.reg_write(perm_addr(3, 4), 32'(p + 1));
+        reg_read(perm_addr(3, 4), value);
+        reg_read(perm_addr(3, 2), value, 0);
+        if (value === new_value)
+          model.reg_write(perm_addr(3, 2), new_value);
+        else if (value !== old_value)
+          fail($sformatf("write cut by hresetn left %h, neither %h nor %h", value, old_value, new_value));
+        // and again in the second and third cycle
+        #(hclk_period_ns * 0.3);
+        hresetn_request = 1'b0;
+        #(45.0);
+        hresetn_request = 1'b1;
+        @(posedge hclk);
+        for (int k = 0; k < 2; k++) begin
+          ahb_access(1, perm_addr(3, 3), 32'(16 * p + k), response, 1);
+          if (!response.done || response.error)
+            fail("write just after hresetn ended badly");
+          else
+            model.reg_write(perm_addr(3, 3), 32'(16 * p + k));
+          reg_read(perm_addr(3, 3), value);
+        end
+      end
+      lanes_drain();
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++)
+        check_exact(site, settle(site, model.accepted[site], model.radius), "across hresetn");
+
+      // rst_n falls while an access waits for its acknowledge
+      for (int p = 0; p < 8; p++) begin
+        longint unsigned fall_cycle;
+        bit write = p % 2 == 0;
+        fork
+          ahb_access(write, ADDR_RADIUS, 32'(p), response);
+          begin
+            @(posedge hclk);
+            @(posedge hclk);
+            #(0.9 + 1.7 * p);
+            rst_n_request = 1'b0;
+            model.reset_clk_domain();
+            fall_cycle = hclk_cycles;
+          end
+        join
+        if (!response.done)
+          fail($sformatf("access cut by rst_n (phase %0d) never completed", p));
+        else if (!response.error && response.end_cycle > fall_cycle + 4)
+          fail($sformatf("access cut by rst_n (phase %0d) ended OKAY %0d hclk cycles after the reset", p,
+                         response.end_cycle - fall_cycle));
+        note($sformatf("access cut by rst_n, phase %0d: %s after %0d wait states", p,
+                       response.error ? "ERROR" : "OKAY", response.waits));
+        ahb_access(0, ADDR_RADIUS, '0, response);
+        if (!response.done || !response.error)
+          fail("access during rst_n did not end with ERROR");
+        #(37.0);
+        rst_n_request = 1'b1;
+        wait_registers_ready();
+        reg_read(ADDR_RADIUS, value);
+      end
+    endtask
+
+  endclass
+
+  // ---------------------------------------------------------------------------------------------
+  // run
+
+  fce_tests tests;
+
+  initial begin
+    string name;
+    int seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    if (!$value$plusargs("test=%s", name))
+      name = "regs";
+    test_name = name;
+    single_slave = name == "resets";
+    tests = new();
+
+    // record format against the worked example of the specification
+    begin
+      box_t example;
+      example.site = 2;
+      example.bank = 3;
+      example.row_lo = 'h1230;
+      example.row_hi = 'h1234;
+      example.col_lo = 'h5A0;
+      example.col_hi = 'h5A6;
+      example.count = 10;
+      if (record_pack(example) !== 64'h4624_6008_B400_C00A)
+        fail($sformatf("model packs the worked example as %h", record_pack(example)));
+    end
+
+    case (name)
+      "regs": begin watchdog_cycles = 60000; tests.test_regs(); end
+      "workload": begin watchdog_cycles = 60000; tests.test_workload(); end
+      "store": begin watchdog_cycles = 60000; tests.test_store(); end
+      "hot": begin watchdog_cycles = 60000; tests.test_hot(); end
+      "tiles": begin watchdog_cycles = 60000; tests.test_tiles(); end
+      "flush": begin watchdog_cycles = 60000; tests.test_flush(); end
+      "stall": begin watchdog_cycles = 60000; tests.test_stall(); end
+      "saturate": begin watchdog_cycles = 60000; tests.test_saturate(); end
+      "race": begin watchdog_cycles = 80000; tests.test_race(); end
+      "resets": begin watchdog_cycles = 60000; tests.test_resets(); end
+      default: fail($sformatf("no test named %s", name));
+    endcase
+    clk_wait(4);
+    $display("FIGURE cycles %0d", clk_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
