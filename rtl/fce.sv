@@ -74,6 +74,7 @@ module fce (
     fce_ahb_bridge u_bridge (
         .hclk         (hclk),
         .hrst_n       (hclk_rst_n),
+        .bus_rst_n    (hresetn),
         .clk_rst_n    (clk_rst_n),
         .hsel         (hsel),
         .haddr        (haddr[11:2]),

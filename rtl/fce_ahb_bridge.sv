@@ -2,11 +2,12 @@
 // Every NONSEQ or SEQ transfer raises a four-phase request whose address, direction and write data stay
 // in flops until the synchronized acknowledge returns, and the data phase waits until then. A transfer
 // ends with a two-cycle ERROR when the clk domain is in reset, or enters reset before the acknowledge
-// arrives. The address phase is captured in flops without reset, so a transfer accepted while the
-// synchronized hclk reset is still asserted waits for its release and then completes.
+// arrives. The address phase is captured in flops that the synchronized hclk reset leaves alone, so a
+// transfer accepted while that reset is still asserted waits for its release and then completes.
 module fce_ahb_bridge (
     input  logic        hclk,
     input  logic        hrst_n,
+    input  logic        bus_rst_n,
     input  logic        clk_rst_n,
 
     // AHB-Lite
@@ -96,9 +97,19 @@ module fce_ahb_bridge (
     logic       phase_write_q;
     logic [9:0] phase_index_q;
 
+    // The valid bit alone is cleared by the bus reset straight from the pin, so hreadyout is high from the
+    // first moment of a reset even at power-up, when nothing else of the bridge has a defined value. Its
+    // release needs no synchronizer because a master leaves reset with an IDLE address phase.
+    always_ff @(posedge hclk or negedge bus_rst_n) begin
+        if (!bus_rst_n) begin
+            phase_valid_q <= 1'b0;
+        end else if (hready || reset_entry) begin
+            phase_valid_q <= hsel & hready & htrans[1];
+        end
+    end
+
     always_ff @(posedge hclk) begin
         if (hready || reset_entry) begin
-            phase_valid_q <= hsel & hready & htrans[1];
             phase_write_q <= hwrite;
             phase_index_q <= haddr[11:2];
         end
