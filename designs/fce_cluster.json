@@ -1,0 +1,46 @@
+{
+  "top": "fce_cluster",
+  "files": [
+    "rtl/fce_clock_gate.sv",
+    "rtl/fce_sram_2p.sv",
+    "rtl/fce_cluster_input.sv",
+    "rtl/fce_store.sv",
+    "rtl/fce_hot_array.sv",
+    "rtl/fce_report_queue.sv",
+    "rtl/fce_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "fce_tb",
+    "instance": "dut.u_cluster0",
+    "files": [
+      "rtl/fce_sync.sv",
+      "rtl/fce_reset_sync.sv",
+      "rtl/fce_lane.sv",
+      "rtl/fce_ahb_bridge.sv",
+      "rtl/fce_regs.sv",
+      "rtl/fce_stats.sv",
+      "rtl/fce_spine_queue.sv",
+      "rtl/fce_report_arbiter.sv",
+      "rtl/fce_drain.sv",
+      "rtl/fce.sv",
+      "model/fce_model.sv",
+      "tb/fce_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=regs", "+test=workload", "+test=store", "+test=hot", "+test=tiles", "+test=flush", "+test=stall", "+test=saturate", "+test=race", "+test=resets"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fce_model.sv",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/cluster/settings.tcl", "sdc": ["constraints/fce_cluster.sdc"]},
+  "goal": {"figure": "period_ns", "claimed": 7.5},
+  "lineage": {"kind": "own", "documents": []}
+}
