@@ -1,0 +1,134 @@
+# Placement of the partition and the top by laypnr
+
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+PNR_THREADS ?= 4
+PNR_CLUSTER := build/fce_cluster
+PNR_TOP := build/fce
+PNR_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/area.tcl
+PNR_MODES := func flow
+PNR_ABSTRACT := $(PNR_CLUSTER)/abstract/fce_cluster.lef \
+                $(foreach corner,slow typ fast,$(PNR_CLUSTER)/abstract/fce_cluster.$(corner).lib)
+
+# One laypnr session: $(1) results folder, $(2) level, $(3) script, $(4) log name,
+# $(5) more of the environment. The scripts take all they need from it.
+# The flow mode of the SDC leaves scan_en and test_mode free.
+define pnr_run
+	@mkdir -p $(1)/logs
+	TECH_SETUP=$(abspath build/tech/setup.tcl) LEVEL=$(2) SDC=$(abspath constraints/$(2).sdc) \
+	RESULTS=$(abspath $(1)) NETLIST=$(abspath $(1)/synth.v) CLUSTER_RESULTS=$(abspath $(PNR_CLUSTER)) \
+	SIGNOFF_MODE=flow THREADS=$(PNR_THREADS) $(5) \
+	laypnr -exit $(3) > $(1)/logs/$(4).log 2>&1 || { tail -30 $(1)/logs/$(4).log; exit 1; }
+	@grep -h "^FLOW:" $(1)/logs/$(4).log || true
+endef
+
+.PHONY: place place-cluster place-fce abstract-cluster ci-place pictures
+place: place-cluster place-fce
+place-cluster: $(PNR_CLUSTER)/3_place.def $(PNR_CLUSTER)/3_place.checked \
+        $(foreach mode,$(PNR_MODES),$(PNR_CLUSTER)/reports/3_place.$(mode).figures)
+abstract-cluster: $(PNR_ABSTRACT)
+place-fce: $(PNR_TOP)/3_place.def $(PNR_TOP)/3_place.checked \
+        $(foreach mode,$(PNR_MODES),$(PNR_TOP)/reports/3_place.$(mode).figures)
+pictures: $(PNR_CLUSTER)/3_place.png $(PNR_TOP)/3_place.png
+
+# CI takes the partition through global placement, then holds the result to
+# its constraints, macro placement and supplies.
+ci-place: $(PNR_CLUSTER)/3_gplace.checked
+
+# Partition stages, each redone when the content of its inputs changes. Every
+# stage reads the settings, the constraints and the technology set-up again.
+PNR_CLUSTER_INPUTS := flow/cluster/settings.tcl $(PNR_COMMON) constraints/fce_cluster.sdc \
+                      $(TECH_FILES) $(SIGNOFF_SDC) tools/pnr.mk
+PNR_STAGES := 1_floorplan 2_grid 3_gplace 3_place
+$(foreach stage,$(PNR_STAGES),$(PNR_CLUSTER)/$(stage).hash): STAMP_TEXT = $(PNR_VERSION) $(PNR_THREADS)
+
+$(PNR_CLUSTER)/1_floorplan.hash: flow/cluster/floorplan.tcl $(PNR_CLUSTER)/synth.v $(PNR_CLUSTER_INPUTS) FORCE
+	$(stamp)
+
+$(PNR_CLUSTER)/1_floorplan.odb: $(PNR_CLUSTER)/1_floorplan.hash
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/floorplan.tcl,1_floorplan)
+
+$(PNR_CLUSTER)/2_grid.hash: $(PNR_CLUSTER)/1_floorplan.odb flow/cluster/grid.tcl $(PNR_CLUSTER_INPUTS) FORCE
+	$(stamp)
+
+$(PNR_CLUSTER)/2_grid.odb: $(PNR_CLUSTER)/2_grid.hash
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/grid.tcl,2_grid)
+
+$(PNR_CLUSTER)/3_gplace.hash: $(PNR_CLUSTER)/2_grid.odb flow/cluster/gplace.tcl $(PNR_CLUSTER_INPUTS) FORCE
+	$(stamp)
+
+$(PNR_CLUSTER)/3_gplace.odb: $(PNR_CLUSTER)/3_gplace.hash
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/gplace.tcl,3_gplace)
+
+$(PNR_CLUSTER)/3_place.hash: $(PNR_CLUSTER)/3_gplace.odb flow/cluster/place.tcl $(PNR_CLUSTER_INPUTS) FORCE
+	$(stamp)
+
+$(PNR_CLUSTER)/3_place.odb $(PNR_CLUSTER)/3_place.def $(PNR_CLUSTER)/3_place.v &: $(PNR_CLUSTER)/3_place.hash
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/place.tcl,3_place)
+
+# Partition abstract for the top: the LEF, and each timing view in a session
+# of its own, from a copy of the SDC without its set_driving_cell lines
+$(PNR_CLUSTER)/abstract/fce_cluster.lef: $(PNR_CLUSTER)/3_place.odb flow/cluster/abstract.tcl $(PNR_CLUSTER_INPUTS)
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/abstract.tcl,abstract_lef,ABSTRACT_VIEW=lef)
+
+$(PNR_CLUSTER)/abstract/fce_cluster.%.lib: $(PNR_CLUSTER)/3_place.odb flow/cluster/abstract.tcl $(PNR_CLUSTER_INPUTS)
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/abstract.tcl,abstract_$*,ABSTRACT_VIEW=$*)
+
+# Top stages
+PNR_TOP_INPUTS := flow/fce/settings.tcl $(PNR_COMMON) $(PNR_ABSTRACT) constraints/fce.sdc \
+                  $(TECH_FILES) $(SIGNOFF_SDC) tools/pnr.mk
+$(foreach stage,$(PNR_STAGES),$(PNR_TOP)/$(stage).hash): STAMP_TEXT = $(PNR_VERSION) $(PNR_THREADS)
+
+$(PNR_TOP)/1_floorplan.hash: flow/fce/floorplan.tcl $(PNR_TOP)/synth.v $(PNR_TOP_INPUTS) FORCE
+	$(stamp)
+
+$(PNR_TOP)/1_floorplan.odb: $(PNR_TOP)/1_floorplan.hash
+	$(call pnr_run,$(PNR_TOP),fce,flow/fce/floorplan.tcl,1_floorplan)
+
+$(PNR_TOP)/2_grid.hash: $(PNR_TOP)/1_floorplan.odb flow/fce/grid.tcl $(PNR_TOP_INPUTS) FORCE
+	$(stamp)
+
+$(PNR_TOP)/2_grid.odb: $(PNR_TOP)/2_grid.hash
+	$(call pnr_run,$(PNR_TOP),fce,flow/fce/grid.tcl,2_grid)
+
+$(PNR_TOP)/3_gplace.hash: $(PNR_TOP)/2_grid.odb flow/fce/gplace.tcl $(PNR_TOP_INPUTS) FORCE
+	$(stamp)
+
+$(PNR_TOP)/3_gplace.odb: $(PNR_TOP)/3_gplace.hash
+	$(call pnr_run,$(PNR_TOP),fce,flow/fce/gplace.tcl,3_gplace)
+
+$(PNR_TOP)/3_place.hash: $(PNR_TOP)/3_gplace.odb flow/fce/place.tcl $(PNR_TOP_INPUTS) FORCE
+	$(stamp)
+
+$(PNR_TOP)/3_place.odb $(PNR_TOP)/3_place.def $(PNR_TOP)/3_place.v &: $(PNR_TOP)/3_place.hash
+	$(call pnr_run,$(PNR_TOP),fce,flow/fce/place.tcl,3_place)
+
+# Figures in each mode: placement runs in the SDC's flow mode, which leaves
+# the test pins free, while the functional mode is the one that counts.
+$(PNR_CLUSTER)/reports/3_place.%.figures: $(PNR_CLUSTER)/3_place.odb flow/common/report.tcl $(PNR_CLUSTER_INPUTS)
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/common/report.tcl,report_3_place_$*,REPORT_STAGE=3_place SIGNOFF_MODE=$*)
+
+$(PNR_TOP)/reports/3_place.%.figures: $(PNR_TOP)/3_place.odb flow/common/report.tcl $(PNR_TOP_INPUTS)
+	$(call pnr_run,$(PNR_TOP),fce,flow/common/report.tcl,report_3_place_$*,REPORT_STAGE=3_place SIGNOFF_MODE=$*)
+
+# Stage checks: constraints clean, macros legal, supplies joined
+$(PNR_CLUSTER)/%.checked: $(PNR_CLUSTER)/%.odb flow/common/check.tcl $(PNR_CLUSTER_INPUTS)
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/common/check.tcl,check_$*,CHECK_STAGE=$*)
+	@touch $@
+
+$(PNR_TOP)/%.checked: $(PNR_TOP)/%.odb flow/common/check.tcl $(PNR_TOP_INPUTS)
+	$(call pnr_run,$(PNR_TOP),fce,flow/common/check.tcl,check_$*,CHECK_STAGE=$*)
+	@touch $@
+
+# Pictures of the placed levels, drawn by OpenROAD from the DEF
+PNR_KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(PNR_CLUSTER)/3_place.png: $(PNR_CLUSTER)/3_place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_KIT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
+	    openroad -exit -no_init flow/common/picture.tcl > $(@D)/logs/picture.log 2>&1 || { tail $(@D)/logs/picture.log; exit 1; }
+
+$(PNR_TOP)/3_place.png: $(PNR_TOP)/3_place.def $(PNR_CLUSTER)/abstract/fce_cluster.lef flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
+	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
+	    openroad -exit -no_init flow/common/picture.tcl > $(@D)/logs/picture.log 2>&1 || { tail $(@D)/logs/picture.log; exit 1; }
