@@ -1,0 +1,139 @@
+# Partition floorplan
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join $flow_root flow common scan.tcl]
+source [file join $flow_root flow cluster settings.tcl]
+
+read_lefs
+read_views
+read_verilog $::env(NETLIST)
+link_design fce_cluster
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cell area as placed, with every flop already counted as its scan twin.
+# Timing-driven placement takes out the synthesized buffers and buffers anew,
+# so they are left out here as repair buffers are.
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[string match sg13g2_buf_* [$master getName]]} continue
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {[llength $macros] != 4} {
+  error "expected four store macros, found [llength $macros]"
+}
+
+# Hold at the slow corner wants about two delay cells on every driven macro input.
+set macro_inputs 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    set driven 0
+    foreach driver [$net getITerms] {
+      set cell [[$driver getInst] getMaster]
+      if {[$driver isOutputSignal] && ![string match *tie* [$cell getName]]} {
+        set driven 1
+      }
+    }
+    incr macro_inputs $driven
+  }
+}
+set delay_master [$db findMaster $hold_delay_cell]
+set delay_area [expr {2 * $macro_inputs * [$delay_master getWidth] * [$delay_master getHeight] / double($dbu * $dbu)}]
+
+# Band sizing
+set site_width 0.48
+set row_height 3.78
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set slot_height [expr {$halo_pin + $macro_height + $halo_side}]
+set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_width [expr {floor(($die_width - 2 * $core_x) / $site_width) * $site_width}]
+set column_width [expr {$core_width - $macro_width - 2 * $halo_side}]
+set band_s [expr {round($band_s / $row_height) * $row_height}]
+set free_needed [expr {($cell_area + $delay_area) / $utilization}]
+set band_total [expr {($free_needed - 4 * $column_width * $slot_height) / $core_width - $band_s}]
+set band_a [expr {ceil($band_total * $band_a_share / $row_height) * $row_height}]
+set band_b [expr {ceil($band_total * (1 - $band_a_share) / $row_height) * $row_height}]
+set slot_rows [expr {ceil($slot_height / $row_height)}]
+set slot_height [expr {$slot_rows * $row_height}]
+set core_height [expr {$band_s + $band_a + $band_b + 4 * $slot_height}]
+set die_height [expr {$core_y + $core_height + $core_margin}]
+set free_area [expr {$core_width * ($band_s + $band_a + $band_b) + 4 * $column_width * $slot_height}]
+
+stage_log [format "cells %.0f um2, %d macro inputs, delay cells %.0f um2" $cell_area $macro_inputs $delay_area]
+stage_log [format "bands S %.2f A %.2f B %.2f, macro slot %.2f um" $band_s $band_a $band_b $slot_height]
+stage_log [format "die %.2f x %.2f um, free %.0f um2, start utilization %.1f%%" \
+  $die_width $die_height $free_area [expr {100 * ($cell_area + $delay_area) / $free_area}]]
+if {$die_height > $die_height_limit} {
+  stage_log [format "die height %.2f over the %.0f um that the top allows" $die_height $die_height_limit]
+}
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+tech_tracks
+tech_routing_layers
+
+# Macro stack from the south, each pin edge facing its band.
+# The macro's pins lie on its south edge in R0, so MX turns them north.
+set macro_x [expr {$core_x + round(($core_width - $macro_width) / 2 / $site_width) * $site_width}]
+set y [expr {$core_y + $band_s}]
+set stack [list \
+  u_way0_lo MX [expr {$y + $halo_side}] \
+  u_way0_hi R0 [expr {$y + $slot_height + $band_a + $halo_pin}] \
+  u_way1_lo MX [expr {$y + 2 * $slot_height + $band_a + $halo_side}] \
+  u_way1_hi R0 [expr {$y + 3 * $slot_height + $band_a + $band_b + $halo_pin}]]
+foreach {path orient macro_y} $stack {
+  set found {}
+  foreach inst $macros {
+    if {[string match "*${path}*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "no single macro under $path"
+  }
+  set inst [lindex $found 0]
+  place_macro -macro_name [$inst getName] -location [list $macro_x $macro_y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  stage_log [format "macro %s %s %s at %.2f %.2f" $path [$inst getName] $orient $macro_x $macro_y]
+}
+
+# Halos kept free of cells, deeper on the pin edge
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pins_north [expr {[$inst getOrient] eq "MX"}]
+  set below [expr {round(($pins_north ? $halo_side : $halo_pin) * $dbu)}]
+  set above [expr {round(($pins_north ? $halo_pin : $halo_side) * $dbu)}]
+  set side [expr {round($halo_side * $dbu)}]
+  set_macro_halo -macro_name [$inst getName] -halo [list $halo_side $halo_side $halo_side $halo_side]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $side}] [expr {[$box yMin] - $below}] \
+    [expr {[$box xMax] + $side}] [expr {[$box yMax] + $above}]
+}
+cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
+
+# Pins on the south edge, clk in the middle
+set_io_pin_constraint -region bottom:* -pin_names [get_ports *]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_margin -min_distance 2 -min_distance_in_tracks
+
+scan_swap
+
+write_db [file join $results 1_floorplan.odb]

@@ -1,0 +1,8 @@
+# Layout picture of a placed level, from its DEF
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

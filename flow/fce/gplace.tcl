@@ -1,0 +1,22 @@
+# Top global placement
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join $flow_root flow common scan.tcl]
+source [file join $flow_root flow fce settings.tcl]
+
+open_stage [file join $results 2_grid.odb]
+
+global_placement -density $place_density -skip_io
+
+# Chains follow the first placement; the second pass then sees their wires.
+set chains [scan_stitch $scan_chains $scan_max_length $scan_strip]
+set chain_file [open [file join $reports scan_chains.txt] w]
+foreach chain $chains {
+  puts $chain_file $chain
+  stage_log "scan chain $chain"
+}
+close $chain_file
+
+global_placement -timing_driven -density $place_density -skip_initial_place -random_seed $place_seed
+
+write_db [file join $results 3_gplace.odb]
