@@ -1,0 +1,102 @@
+# Baseline-FCE build, checks and sign-off
+
+SHELL := bash
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+comma := ,
+space := $(subst ,, )
+
+# Build folder, a link to a cache on the developers' machines and a plain folder in a fresh clone
+$(shell mkdir -p build)
+
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+SIGNOFF_JOBS ?= 4
+
+# Sources, as the design files list them for sign-off
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+CLUSTER_RTL := $(call design_files,designs/fce_cluster.json)
+TOP_RTL := $(call design_files,design.json)
+ifeq ($(CLUSTER_RTL)$(TOP_RTL),)
+$(error no source list read from the design files)
+endif
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates. Its stamp rule
+# runs every time, hashes the prerequisites and STAMP_TEXT, and rewrites the stamp only when
+# that hash differs, so the stage's own rule sees a newer stamp only after a real change.
+# Give STAMP_TEXT as a private target variable, or the prerequisites inherit it and their
+# stamps change with the target that asked for them.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Layout products that CI reads, from the rules of tools/pnr.mk
+CLUSTER_PLACED_DEF := build/fce_cluster/3_place.def
+CLUSTER_PLACED_NETLIST := build/fce_cluster/3_place.v
+CI_PLACE_TARGETS ?= ci-place place-cluster
+CLUSTER_FINAL := build/fce_cluster/final.def build/fce_cluster/final.gds
+TOP_FINAL := build/fce/final.def build/fce/final.gds
+FLOORPLAN_CHECK ?= scripts/check_floorplan
+
+# Technology set-up
+TECH_FILES := build/tech/setup.tcl build/tech/rc.tcl build/tech/cells.tcl
+TECH_KIT_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+.PHONY: all tech
+all: synth
+
+tech: $(TECH_FILES)
+
+build/tech/tech.hash: private STAMP_TEXT = $(shell echo 'puts [info patchlevel]' | tclsh)
+build/tech/tech.hash: flow/tech/make_tech.tcl flow/tech/settings.tcl $(TECH_KIT_FILES) FORCE
+	$(stamp)
+
+$(TECH_FILES) &: build/tech/tech.hash
+	tclsh flow/tech/make_tech.tcl build/tech
+
+# Tool steps, the layout and the models
+include $(wildcard tools/*.mk) $(wildcard model/model.mk)
+
+# Bench on the RTL through sign-off's function checks
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: bench
+bench:
+	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/cluster
+	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/top
+
+# Continuous integration, stopping at the first failure
+.PHONY: ci
+ci:
+	$(MAKE) bench
+	$(MAKE) $(CI_PLACE_TARGETS) $(CLUSTER_PLACED_DEF) $(CLUSTER_PLACED_NETLIST)
+	$(MAKE) eqcheck
+	$(MAKE) synth-top
+	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_PLACED_DEF) --out build/signoff-ci/cluster-early
+	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --early build/fce/synth.v --out build/signoff-ci/top-early
+	$(FLOORPLAN_CHECK)
+
+# Sign-off of every level from its routed layout, one run at a time
+SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK)
+
+.PHONY: signoff
+signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
+	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS)
+	set -e; for script in $(SIGNOFF_SCRIPTS); do ./$$script; done
+
+.PHONY: clean
+clean:
+	rm -rf build/tech build/fce_cluster build/fce build/signoff-ci build/signoff
