@@ -1,0 +1,205 @@
+============================
+Baseline-FCE design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked only from the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets, and each finding below comes with
+the case that fails. Findings R1 to R12 are from that review. S1 to S4 are from
+a second review of the revised plan. Every fix is now part of the
+*Baseline-FCE specification*.
+
+Testbench runs are named by their ``+test=`` argument. The Murphi models run
+with ``make model``. Rows that name a layout run are covered once that run has
+been made, and its record in ``runs/`` gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lane 0 opens a record every cycle against a full store, so one report
+       leaves per cycle. A victim stayed searchable until the lookup that read
+       its set had left C4, five cycles in all, and four entries then take
+       only 0.8 fails a cycle.
+     - high
+     - A victim leaves the buffer when its write issues. C3 compares the port
+       B writes of the last three cycles of each way instead.
+     - ``store`` (one new record per cycle per lane against a full store, no
+       drops), store pipeline model
+   * - R2
+     - Set S holds R0 and R1, and fail F hits R1 in C3. While F promotes R1 in
+       C4, an eviction for victim V reads R1 out of way 1. R1 is then both
+       reported and hot, and a cycle later the promotion's clear and V's write
+       land on one edge.
+     - high
+     - An eviction clears the slot's valid bit when its read issues, and C4
+       promotes only from a slot that is still valid. A promotion beats an
+       eviction read of the same slot, and the eviction then writes V into the
+       freed slot.
+     - ``race``, store pipeline model
+   * - R3
+     - Nine clusters interleave on one lane with eight hot entries. Cluster k
+       is displaced at t-1, and its next fail reaches C4 at t, when its only
+       match is the victim whose write issues at t. With no victim outcome a
+       second record opens, and every cluster ends up split in two.
+     - high
+     - A fail that covers a victim promotes it back, extended, and its write is
+       cancelled, or turned into a clear of the valid bit when it issues in the
+       same cycle.
+     - ``hot`` (``HOT_ENTRIES`` + 1 and 13 interleaved clusters, one record
+       each), store pipeline model
+   * - R4
+     - A column of fails at column 100, rows 0 to 199, is interleaved with
+       eight other clusters. Under an index of 64-row regions the fail at row
+       64 reads another set, misses the stored record and opens a second one,
+       and again at rows 128 and 192.
+     - high
+     - The store is indexed by bank and an aligned 256 by 256 tile, and a
+       record never leaves its tile. A cluster across a tile edge gives two
+       records, which the specification states with its reason.
+     - ``tiles`` (displaced and revisited inside one tile, and across a tile
+       edge)
+   * - R5
+     - With one register per partition in the spine, and ``rpt_ready``
+       registered in the partition, P0 still sees the previous cycle's ready
+       when the arbiter serves another partition, and sends a record that the
+       spine cannot take. Waiting for a registered empty flag halves the rate.
+     - high
+     - A three-entry queue per partition in the spine drives ``rpt_ready``
+       from a flop, with the two-cycle credit rule at the partition.
+     - ``store`` (a flush of all four partitions at once, every record once,
+       and one partition evicting one record per cycle)
+   * - R6
+     - With ``rpt_ready`` low, the report queue full and four victims waiting,
+       the flush walked the hot array and the store but not the victim buffer,
+       and fails still in C1 to C3 opened entries in slots already sent. The
+       leftovers came out with the next test's reports.
+     - high
+     - The flush stops taking fails at C1, waits until C1 to C4 are empty,
+       then sends the hot entries, then the victims, then walks the store.
+       ``flush_busy`` falls after all of them. A flush requested during a flush
+       is ignored.
+     - ``flush`` (drain stalled, victims waiting, every fail in exactly one
+       record), store pipeline model
+   * - R7
+     - A: ``rst_n`` is released at 0 ns, the ``hclk`` copy of its state clears
+       at 10.1 ns, but the ``clk`` domain leaves reset only at 14.9 ns, so an
+       access at 10.1 ns is taken while the registers are in reset. B: a short
+       ``hresetn`` drops the request while the ``clk`` side holds its
+       acknowledge for three more edges, so the first access after the reset
+       meets the old acknowledge and completes with stale data.
+     - high
+     - The bridge's reset flag comes from the ``clk`` domain's synchronized
+       reset, set asynchronously and cleared through two ``hclk`` flops, and is
+       a listed crossing. After its own reset the bridge waits for the
+       synchronized acknowledge to be low. Every reset lasts at least four
+       periods of the slower clock.
+     - ``resets`` (each reset alone in mid-traffic, an access in the first
+       cycle after each), bridge model
+   * - R8
+     - Every sink was planned at 3.8 ns while the neighbors balance to 5.1 ns.
+       The report outputs then leave 1.3 ns early and fail hold at the DMA flop
+       by about 0.8 ns, and the fail lanes lose 1.3 ns of their budget.
+     - high
+     - About 4.8 ns at every sink (3.0 ns in the top, 1.8 ns in the
+       partition) with 0.4 ns of skew, the port registers at the late end.
+     - Later layout run: the insertion and skew script on the flat routed
+       design, with the port registers' arrivals against 5.1 ns
+   * - R9
+     - At radius 2, E1 is extended over three cycles until it overlaps E2, and
+       the merged box also overlaps E3. The merged entry was not the one that
+       C4 wrote, so nothing checked it, and overlapping records were reported
+       apart.
+     - medium
+     - Every write to a hot entry, merges included, sets its check-pending
+       bit, and the merge unit checks the newest pending entry every cycle.
+     - ``hot`` (chain merge, back to back and spread out)
+   * - R10
+     - The two drain macros span 1.4 mm. With the read data registered at the
+       pin edge, a two-entry output stage delivers two reports in three
+       cycles. Taking the data straight to the east edge leaves 0.39 ns before
+       skew and margin.
+     - medium
+     - The read data are registered at the macros' pin edge, and a four-entry
+       output FIFO whose registered occupancy issues the reads feeds the port.
+     - ``store`` and ``workload`` (one report per cycle with ``rpt_ready``
+       high), and a later layout run with placed timing of the drain read path
+   * - R11
+     - The top's own cells (247,000 to 267,000 um²) start a 200 um spine at
+       about 60% after the drain macros, and the outline freezes at RTL
+       freeze.
+     - medium
+     - A 230 um spine and a 1,400 um partition within the same 1,650 um
+       outline.
+     - Later layout run: the floorplan check's utilization of the top at the
+       first placement
+   * - R12
+     - The macros need 1.00 to 1.06 ns of hold on data and address at the slow
+       corner against 0.38 ns of flop clock to output. A later macro clock
+       would need 0.67 to 0.71 ns of lag plus 0.4 ns of flop skew, over the
+       0.7 ns limit.
+     - medium
+     - No late macro clock. About two delay cells on each of the 954 driven
+       macro inputs, counted when the bands are sized.
+     - Later layout runs: hold slack at both corners in the sign-off run, and
+       the band sizing in the floorplan record
+   * - S1
+     - Victim V is written into a free slot of set S in the C3 cycle of fail F,
+       whose port A read took the slot's old word. C3 counts the slot as valid
+       because of V's write but compares the old word. If that stale or
+       undefined word covers F, F promotes it: a record that had already left
+       comes back, and V's valid bit is cleared, so V is lost.
+     - high
+     - In C3 the newest port B write to the same set and way, including one
+       issued in that same cycle, replaces the word read from the macro before
+       the compare.
+     - ``race`` (stale store hit), store pipeline model. The model's shorter
+       form, a victim written into a free way, is not yet a testbench case.
+   * - S2
+     - A: the bridge's reset flag is set asynchronously to ``hclk`` and was read
+       by several ``hclk`` flops at once, which can disagree in one cycle, for
+       example a state change to ERROR while the request stays high. B: the
+       ``clk``-side read data register was reset by ``rst_n``, so a read
+       whose acknowledge is already in the synchronizer when ``rst_n`` asserts
+       completes OKAY with zeros.
+     - medium
+     - The flag passes two more ``hclk`` flops before any ``hclk`` logic reads
+       it. The ``clk``-side read data are held in flops without reset.
+     - ``resets``, bridge model
+   * - S3
+     - A fail in C4 extends E1 into touching E2 just before a flush starts.
+       With only C1 to C4 empty as the condition, the flush sends E1 and E2 as
+       two records while their merge is owed, or while the merge unit holds
+       the pair it is about to join. A merge that then goes ahead counts a
+       record that has already been sent a second time.
+     - high
+     - A flush sends hot entries only when C1 to C4 are empty, no
+       check-pending bit is set and the merge unit holds no pair.
+     - ``hot`` (a flush right behind a merging fail), store pipeline model
+   * - S4
+     - An AHB transfer starts in the first ``hclk`` cycle after ``hresetn``
+       rises, while the bridge's synchronized reset is still asserted. Its
+       address phase was lost and the data phase completed with OKAY, so a
+       write had no effect and a read returned 0.
+     - medium
+     - The address phase is captured in flops without reset, and
+       ``hreadyout`` is held low for it until the synchronized reset releases.
+       The transfer then completes normally.
+     - ``resets`` (an access in the first cycle after ``hresetn`` rises),
+       bridge model
+
+The reviewers also checked these and found them sound: the record and fail
+word fields and the 13-bit count, 532 M fails/s from four lanes at 133 MHz, the
+latency of five register stages against six, the one-cycle visibility of the
+C4 loop, eviction alternation between the ways, the true two-port macro, the
+macro read time in C2 (about 6.2 ns of 7.5 ns), the 2.8 mm lane in C1, the C4
+loop at 8 to 12 entries with both box edges in flops (5.5 to 6.2 ns), the pin
+counts and pitch on every edge, TopMetal1 tracks for the crossings between
+bands A and B, insertion to the farthest macro, macro hold at the fast corner,
+and the IR drop at both levels with at least 72 um of TopMetal2 for ``VDD``.
