@@ -29,14 +29,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test pins
-# The flow mode leaves scan_en and test_mode free, so that repair also times their nets,
-# which both sign-off modes hold constant.
+# The flow mode leaves scan_en free, so that repair also times the shift paths, which both
+# sign-off modes hold constant. It holds test_mode low: in the flow's 7.5 ns clock the reset
+# bypass would otherwise put a test pin in front of every asynchronous reset, a path that only
+# the 40 ns shift mode uses.
 if {$sdc_mode eq "func"} {
     # Scan and the reset bypass are off in functional mode
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$sdc_mode eq "shift"} {
     # Shift mode holds the clock gates open and drives every reset from its port
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+    # Reset bypass off while the flow repairs at the functional clock
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads
