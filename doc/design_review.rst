@@ -159,8 +159,8 @@ been made, and its record in ``runs/`` gives the figures.
      - In C3 the newest port B write to the same set and way, including one
        issued in that same cycle, replaces the word read from the macro before
        the compare.
-     - ``race`` (stale store hit), store pipeline model. The model's shorter
-       form, a victim written into a free way, is not yet a testbench case.
+     - ``race`` (stale store hit, and the model's shorter form, a victim
+       written into a free way), store pipeline model.
    * - S2
      - A: the bridge's reset flag is set asynchronously to ``hclk`` and was read
        by several ``hclk`` flops at once, which can disagree in one cycle, for

@@ -1310,13 +1310,13 @@ Each of these counterexamples is a directed test.
      - Eight hot entries, one set, radius 0, single-cell clusters: open a,
        seven others one a cycle, then y (displacing a), an idle cycle, then a
        again two cycles after y. Cluster a must end in one record with count
-       2. Not yet in the testbench.
+       2. In ``race``, swept over one to five cycles after y.
    * - the C1 cycle in the write history (two cycles only)
      - The victim write of a free way issues in the lookup's C1 cycle, so port
        A reads the word that port B writes, and C3 compares an undefined word.
      - The same sequence with a four cycles after y. The kit's model returns
        the old word there, so the test checks the outcome, one record of a.
-       Not yet in the testbench.
+       In ``race``.
    * - the valid check before a promotion
      - A fail hits Ra in C3 in the cycle an eviction read of Ra's slot issues.
        Promoted in C4, Ra would be hot and reported at once.
@@ -1330,8 +1330,8 @@ Each of these counterexamples is a directed test.
        written.
      - ``rst_n`` pulsed for exactly four ``hclk`` periods with a write in the
        first ``hclk`` cycle after a reset rises, checking either OKAY with the
-       write made or ERROR with ``CTRL`` unchanged. ``resets`` covers
-       longer resets, and the four-period pulse is not yet in the testbench.
+       write made or ERROR with ``CTRL`` unchanged. In ``resets``, at ten
+       phases of a write and at four phases of the model's own sequence.
 
 Rules decided in the models
 ---------------------------

@@ -133,6 +133,7 @@ module fce_tb;
   int errors = 0;
   longint unsigned clk_cycles = 0;
   longint unsigned hclk_cycles = 0;
+  realtime hclk_rise_ns = 0.0;
   int watchdog_cycles = 200000;
   bit [31:0] random_state = 32'h1234_5678;
 
@@ -184,8 +185,10 @@ module fce_tb;
     end
   end
 
-  always @(posedge hclk)
+  always @(posedge hclk) begin
     hclk_cycles <= hclk_cycles + 1;
+    hclk_rise_ns = $realtime;
+  end
 
   // ---------------------------------------------------------------------------------------------
   // fail lanes: one queue of pin values per lane, one entry a clk cycle
@@ -238,6 +241,17 @@ module fce_tb;
     slot.raw = '0;
     repeat (cycles)
       lane_queue[lane].push_back(slot);
+  endfunction
+
+  // The same fail or gap on every lane, so that all four partitions run the same sequence
+  function automatic void push_all(logic [31:0] word);
+    for (int lane = 0; lane < LANES; lane++)
+      push_fail(lane, word);
+  endfunction
+
+  function automatic void idle_all(int cycles);
+    for (int lane = 0; lane < LANES; lane++)
+      push_idle(lane, cycles);
   endfunction
 
   task automatic lanes_drain();
@@ -863,6 +877,13 @@ module fce_tb;
                          box_text(model.records[site][i]), held_count[i]));
     endtask
 
+    task automatic check_events(int site, int opened, int merged, int promoted, string what);
+      if (counters[site].opened != opened || counters[site].merged != merged || counters[site].promoted != promoted)
+        fail($sformatf("site %0d %s: OPENED %0d MERGED %0d PROMOTED %0d, expected %0d, %0d and %0d", site, what,
+                       counters[site].opened, counters[site].merged, counters[site].promoted, opened, merged,
+                       promoted));
+    endtask
+
     task automatic check_exact(int site, box_list_t expected, string what);
       string text = compare_boxes(expected, model.records[site]);
       if (text != "")
@@ -1286,6 +1307,11 @@ module fce_tb;
           expected.push_back(fail_box(site, model.accepted[site][i]));
         check_exact(site, expected, "flush of all four");
       end
+
+      // valid bits next to a victim write, and victims that wait for their port
+      for (int round = 0; round < 2; round++)
+        valid_group_trial(round);
+      waiting_victims();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1293,25 +1319,28 @@ module fce_tb;
 
     // Clusters that each walk inside their own box, taken in turn, one fail a cycle or with gaps
     task automatic interleaved_clusters(int clusters, int rounds, int gap, int radius, output int fails);
-      box_list_t expected;
       fails = 0;
       set_radius(radius);
       epoch_begin();
       for (int round = 0; round < rounds; round++)
         for (int k = 0; k < clusters; k++) begin
-          push_fail(0, set_walk(10 + 7 * k, k % 16, k % 16, round, 6));
-          push_idle(0, gap);
+          push_all(set_walk(10 + 7 * k, k % 16, k % 16, round, 6));
+          idle_all(gap);
           fails++;
         end
       lanes_drain();
       flush_all();
       check_conservation(1);
-      check_exact(0, settle(0, model.accepted[0], model.radius), $sformatf("%0d interleaved clusters", clusters));
-      if (model.records[0].size() != clusters)
-        fail($sformatf("%0d interleaved clusters gave %0d records", clusters, model.records[0].size()));
-      if (counters[0].opened != clusters || counters[0].merged != 0)
-        fail($sformatf("%0d interleaved clusters: OPENED %0d MERGED %0d", clusters, counters[0].opened,
-                       counters[0].merged));
+      for (int site = 0; site < LANES; site++) begin
+        check_exact(site, settle(site, model.accepted[site], model.radius),
+                    $sformatf("%0d interleaved clusters", clusters));
+        if (model.records[site].size() != clusters)
+          fail($sformatf("site %0d: %0d interleaved clusters gave %0d records", site, clusters,
+                         model.records[site].size()));
+        if (counters[site].opened != clusters || counters[site].merged != 0)
+          fail($sformatf("site %0d: %0d interleaved clusters: OPENED %0d MERGED %0d", site, clusters,
+                         counters[site].opened, counters[site].merged));
+      end
     endtask
 
     task automatic chain_merge(int gap);
@@ -1329,18 +1358,68 @@ module fce_tb;
       words.push_back(fail_word(3, 100, 106));
       words.push_back(fail_word(3, 100, 108));
       foreach (words[i]) begin
-        push_fail(0, words[i]);
+        push_all(words[i]);
         if (i < 17 || gap > 0)
-          push_idle(0, gap > 0 ? gap : 8);
+          idle_all(gap > 0 ? gap : 8);
       end
       lanes_drain();
       flush_all();
       check_conservation(1);
-      check_exact(0, settle(0, model.accepted[0], model.radius), $sformatf("chain merge, gap %0d", gap));
-      settle_counts(0, model.accepted[0], model.radius, opened, merged);
-      if (gap > 0 && (counters[0].opened != opened || counters[0].merged != merged))
-        fail($sformatf("chain merge: OPENED %0d MERGED %0d, expected %0d and %0d", counters[0].opened,
-                       counters[0].merged, opened, merged));
+      for (int site = 0; site < LANES; site++) begin
+        check_exact(site, settle(site, model.accepted[site], model.radius), $sformatf("chain merge, gap %0d", gap));
+        settle_counts(site, model.accepted[site], model.radius, opened, merged);
+        if (gap > 0 && (counters[site].opened != opened || counters[site].merged != merged))
+          fail($sformatf("site %0d chain merge: OPENED %0d MERGED %0d, expected %0d and %0d", site,
+                         counters[site].opened, counters[site].merged, opened, merged));
+      end
+    endtask
+
+    // P and Q lie apart at radius 0 and touch at radius 2. With the radius raised, F extends Q and the
+    // merge unit pairs Q with P (entry 0, least recently written), while N, offset cycles behind F,
+    // opens a record. At offset 1 N displaces P in the check cycle and at offset 2 the loop writes entry
+    // 0 in the merge cycle, so both merges must be abandoned; at offset 3 the merge comes first.
+    task automatic merge_abort_trial(int offset);
+      int bank = 9;
+      logic [31:0] p = fail_word(bank, 1000, 1000);
+      logic [31:0] q = fail_word(bank, 1000, 1002);
+      logic [31:0] f = fail_word(bank, 1000, 1003);
+      logic [31:0] n = fail_word(bank, 2000 + 256 * offset, 500);
+      box_list_t expected[LANES];
+      set_radius(0);
+      epoch_begin();
+      push_all(p);
+      for (int k = 1; k < HOT_ENTRIES_DEFAULT - 1; k++)
+        push_all(fail_word(bank, 4096 + 256 * k, 40 + 2 * k));
+      push_all(q);
+      lanes_drain();
+      clk_wait(10);
+      set_radius(2);
+      clk_wait(10);
+      push_all(f);
+      idle_all(offset - 1);
+      push_all(n);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_t joined = fail_box(site, q);
+        joined.col_hi = 1003;
+        joined.count = 2;
+        if (offset >= 3) begin
+          joined.col_lo = 1000;
+          joined.count = 3;
+        end else begin
+          expected[site].push_back(fail_box(site, p));
+        end
+        expected[site].push_back(joined);
+        expected[site].push_back(fail_box(site, n));
+        for (int k = 1; k < HOT_ENTRIES_DEFAULT - 1; k++)
+          expected[site].push_back(fail_box(site, fail_word(bank, 4096 + 256 * k, 40 + 2 * k)));
+        check_exact(site, expected[site], $sformatf("merge with N %0d cycles behind F", offset));
+        check_events(site, HOT_ENTRIES_DEFAULT + 1, offset >= 3, 0, $sformatf("merge with N %0d cycles behind F",
+                                                                              offset));
+      end
     endtask
 
     // The last fail before the flush joins A to B and D. Each lane sends it at its own offset from
@@ -1403,12 +1482,18 @@ module fce_tb;
       interleaved_clusters(HOT_ENTRIES_DEFAULT + 1, 16, 1, 1, fails);
       interleaved_clusters(HOT_ENTRIES_DEFAULT + 1, 16, 2, 1, fails);
       interleaved_clusters(13, 20, 0, 1, fails);
-      if (counters[0].promoted != fails - 13)
-        fail($sformatf("13 interleaved clusters: PROMOTED %0d, expected %0d", counters[0].promoted, fails - 13));
+      for (int site = 0; site < LANES; site++)
+        if (counters[site].promoted != fails - 13)
+          fail($sformatf("site %0d: 13 interleaved clusters: PROMOTED %0d, expected %0d", site,
+                         counters[site].promoted, fails - 13));
 
       // chain merge at radius 2, back to back and spread out
       chain_merge(0);
       chain_merge(10);
+
+      // a merge whose partner is displaced or rewritten before it is made
+      for (int offset = 1; offset <= 3; offset++)
+        merge_abort_trial(offset);
 
       // flush right behind a merging fail
       for (int offset = 0; offset < 16; offset += 8)
@@ -1606,6 +1691,7 @@ module fce_tb;
 
     task automatic test_stall();
       logic [31:0] hwm;
+      logic [31:0] dropped[LANES];
       int hits = 0;
       logic [31:0] hot = fail_word(12, 3000, 3000);
 
@@ -1628,7 +1714,26 @@ module fce_tb;
       lanes_drain();
       clk_wait(200);
       set_ready(1'b1);
-      clk_wait(50);
+
+      // Once the drain has emptied, the victims held up by the stall have left, so new records at half
+      // a report a cycle in total must not drop
+      clk_wait(700);
+      for (int site = 0; site < LANES; site++)
+        reg_read(part_addr(site, OFS_DROPPED), dropped[site], 0);
+      for (int i = 0; i < 40; i++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          push_fail(lane, single_fail(1400 + i, 4 * lane));
+          push_idle(lane, 7);
+        end
+      lanes_drain();
+      clk_wait(20);
+      for (int site = 0; site < LANES; site++) begin
+        logic [31:0] value;
+        reg_read(part_addr(site, OFS_DROPPED), value, 0);
+        if (value != dropped[site])
+          fail($sformatf("site %0d dropped %0d fails after the stall had cleared", site, value - dropped[site]));
+      end
+
       flush_all();
       check_conservation(0);
       reg_read(ADDR_DRAIN_HWM, hwm, 0);
@@ -1731,16 +1836,15 @@ module fce_tb;
     endfunction
 
     // Set S holds R0 and R1, V becomes the least recently used hot entry and G displaces it into S,
-    // while F, which only R covers, arrives offset cycles after G.
-    task automatic race_trial(int trial, int target, int offset, output int joined);
+    // while F, which only R covers, arrives offset cycles after G. With offset 0 F itself displaces V,
+    // so the promotion of R and the eviction for V are decided in the same cycle, and the outcome is
+    // fixed: whichever slot the eviction takes, R joins F and nothing is reported twice.
+    task automatic race_trial(int trial, int target, int offset, output int joined[LANES]);
       int set = 2 * trial + 1;
       logic [31:0] r[2];
       logic [31:0] v;
       logic [31:0] g;
       logic [31:0] f;
-      box_list_t seen;
-      box_list_t together;
-      box_list_t apart;
       int bank = 8 + trial % 8;
       foreach (set_use[i])
         set_use[i] = 0;
@@ -1751,29 +1855,31 @@ module fce_tb;
       f = r[target];
       epoch_begin();
       for (int i = 0; i < 3; i++) begin
-        push_fail(0, r[0]);
-        push_fail(0, r[1]);
+        push_all(r[0]);
+        push_all(r[1]);
       end
-      push_idle(0, 4);
+      idle_all(4);
       for (int k = 0; k < hot_entries + 1; k++) begin
-        push_fail(0, set_fail(free_set(set), bank, 15, 30 + trial, 30));
-        push_idle(0, 4);
+        push_all(set_fail(free_set(set), bank, 15, 30 + trial, 30));
+        idle_all(4);
       end
-      push_fail(0, v);
-      push_idle(0, 4);
+      push_all(v);
+      idle_all(4);
       for (int k = 0; k < hot_entries - 1; k++) begin
-        push_fail(0, set_fail(free_set(set), bank, 15, 30 + trial, 30));
-        push_idle(0, 4);
+        push_all(set_fail(free_set(set), bank, 15, 30 + trial, 30));
+        idle_all(4);
       end
       g = set_fail(free_set(set), bank, 15, 30 + trial, 30);
       if (offset < 0) begin
-        push_fail(0, f);
-        push_idle(0, -offset - 1);
-        push_fail(0, g);
+        push_all(f);
+        idle_all(-offset - 1);
+        push_all(g);
+      end else if (offset == 0) begin
+        push_all(f);
       end else begin
-        push_fail(0, g);
-        push_idle(0, offset - 1);
-        push_fail(0, f);
+        push_all(g);
+        idle_all(offset - 1);
+        push_all(f);
       end
       lanes_drain();
       clk_wait(20);
@@ -1781,38 +1887,48 @@ module fce_tb;
       check_conservation(1);
 
       // F either joins R once or opens its own record while R leaves once without it
-      seen = records_in_bank(0, bank);
-      foreach (seen[i])
-        if (box_tile(seen[i]) == tile_key(bank, word_row(r[0]), word_col(r[0])))
-          together.push_back(seen[i]);
-      seen = together;
-      together = {};
-      apart = {};
-      for (int i = 0; i < 2; i++) begin
-        box_t box = fail_box(0, r[i]);
-        box.count = 3;
-        apart.push_back(box);
-        if (i == target)
-          box.count = 4;
-        together.push_back(box);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t seen;
+        box_list_t together;
+        box_list_t apart;
+        seen = records_in_bank(site, bank);
+        foreach (seen[i])
+          if (box_tile(seen[i]) == tile_key(bank, word_row(r[0]), word_col(r[0])))
+            together.push_back(seen[i]);
+        seen = together;
+        together = {};
+        for (int i = 0; i < 2; i++) begin
+          box_t box = fail_box(site, r[i]);
+          box.count = 3;
+          apart.push_back(box);
+          if (i == target)
+            box.count = 4;
+          together.push_back(box);
+        end
+        together.push_back(fail_box(site, v));
+        apart.push_back(fail_box(site, v));
+        apart.push_back(fail_box(site, f));
+        if (compare_boxes(together, seen) == "")
+          joined[site] = 1;
+        else if (offset != 0 && compare_boxes(apart, seen) == "")
+          joined[site] = 0;
+        else begin
+          joined[site] = -1;
+          fail($sformatf("site %0d, R%0d with F %0d cycles after G: records of set %0d wrong:%s", site, target,
+                         offset, set, compare_boxes(together, seen)));
+        end
+        check_cover(site);
+        if (offset == 0)
+          check_events(site, 2 * hot_entries + 3, 0, 1, $sformatf("R%0d promoted by the fail that displaces V",
+                                                                  target));
+        else if (joined[site] >= 0)
+          check_events(site, 2 * hot_entries + 4 + (joined[site] == 0), 0, joined[site],
+                       $sformatf("R%0d with F %0d cycles after G", target, offset));
       end
-      together.push_back(fail_box(0, v));
-      apart.push_back(fail_box(0, v));
-      apart.push_back(fail_box(0, f));
-      if (compare_boxes(together, seen) == "")
-        joined = 1;
-      else if (compare_boxes(apart, seen) == "")
-        joined = 0;
-      else begin
-        joined = -1;
-        fail($sformatf("R%0d with F %0d cycles after G: records of set %0d wrong:%s", target, offset, set,
-                       compare_boxes(together, seen)));
-      end
-      check_cover(0);
     endtask
 
     task automatic test_race();
-      int joined;
+      int joined[LANES];
       string outcome;
       start();
       set_radius(0);
@@ -1824,17 +1940,24 @@ module fce_tb;
           if (offset == 0)
             continue;
           race_trial(8 * target + offset + 1, target, offset, joined);
-          if (joined == 1)
-            outcome = {outcome, $sformatf(" %0d:promoted", offset)};
-          else if (joined == 0)
-            outcome = {outcome, $sformatf(" %0d:new", offset)};
-          else
-            outcome = {outcome, $sformatf(" %0d:wrong", offset)};
+          outcome = {outcome, $sformatf(" %0d:", offset)};
+          for (int site = 0; site < LANES; site++)
+            outcome = {outcome, joined[site] == 1 ? "p" : joined[site] == 0 ? "n" : "x"};
         end
-        note($sformatf("F on R%0d, offset from G and outcome:%s", target, outcome));
+        note($sformatf("F on R%0d, offset from G and outcome per site (p promoted, n new):%s", target, outcome));
       end
+
+      // promotion and eviction of one slot decided together, four times so that each way's record meets
+      // an eviction of its own slot (evictions alternate between the ways)
+      for (int trial = 0; trial < 4; trial++)
+        race_trial(17 + trial, trial / 2, 0, joined);
       cover_choice(0);
       cover_choice(1);
+
+      // a victim written into a free way while the next fail of its cluster reads the set
+      set_radius(0);
+      for (int offset = 1; offset <= 5; offset++)
+        free_way_trial(offset);
     endtask
 
     // A fail covered by two records of one set: with both in the store, way 0 (written first) is
@@ -1844,43 +1967,142 @@ module fce_tb;
       logic [31:0] first = fail_word(bank, 5000, 100);
       logic [31:0] second = fail_word(bank, 5000, 104);
       logic [31:0] both = fail_word(bank, 5000, 102);
-      box_list_t expected;
-      box_t box;
       int set = int'(set_index(first));
       set_radius(2);
       epoch_begin();
       foreach (set_use[i])
         set_use[i] = 0;
       set_use[set] = 1;
-      push_fail(0, first);
-      push_idle(0, 4);
+      push_all(first);
+      idle_all(4);
       if (!one_hot) begin
-        push_fail(0, second);
-        push_idle(0, 4);
+        push_all(second);
+        idle_all(4);
       end
       for (int k = 0; k < hot_entries + 1; k++) begin
-        push_fail(0, set_fail(free_set(set), 13, 14, 40, 40));
-        push_idle(0, 4);
+        push_all(set_fail(free_set(set), 13, 14, 40, 40));
+        idle_all(4);
       end
       if (one_hot) begin
-        push_fail(0, second);
-        push_idle(0, 6);
+        push_all(second);
+        idle_all(6);
       end
-      push_fail(0, both);
+      push_all(both);
       lanes_drain();
       clk_wait(20);
       flush_all();
       check_conservation(1);
-      box = fail_box(0, one_hot ? second : first);
-      if (one_hot)
-        box.col_lo = 102;
-      else
-        box.col_hi = 102;
-      box.count = 2;
-      expected.push_back(box);
-      expected.push_back(fail_box(0, one_hot ? first : second));
-      check_exact_bank(0, bank, expected, one_hot ? "fail covered by a hot and a stored record" :
-                                                   "fail covered by both store ways");
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t box = fail_box(site, one_hot ? second : first);
+        if (one_hot)
+          box.col_lo = 102;
+        else
+          box.col_hi = 102;
+        box.count = 2;
+        expected.push_back(box);
+        expected.push_back(fail_box(site, one_hot ? first : second));
+        check_exact_bank(site, bank, expected, one_hot ? "fail covered by a hot and a stored record" :
+                                                        "fail covered by both store ways");
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // victim writes that meet a lookup or a promotion, used by the race and store tests
+
+    // Cluster a and seven others fill the hot array, all single cells in one set. Cluster y then
+    // displaces a, whose record goes into a free way of the set, and a fails again offset cycles after
+    // y. At offset 2 that write issues in the second fail's C3 cycle, at offset 4 in its C1 cycle, where
+    // port A reads the word that port B writes. The second fail must extend a in every case.
+    task automatic free_way_trial(int offset);
+      int set = 60 + 3 * offset;
+      int bank = offset;
+      logic [31:0] a = set_fail(set, bank, 3, 10, 10);
+      epoch_begin();
+      push_all(a);
+      for (int k = 1; k < hot_entries; k++)
+        push_all(set_fail(set, bank, 3, 10 + 20 * k, 10 + 20 * k));
+      push_all(set_fail(set, bank, 3, 200, 30));
+      idle_all(offset - 1);
+      push_all(a);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        string what = $sformatf("a again %0d cycles after y", offset);
+        check_exact(site, settle(site, model.accepted[site], 0), what);
+        check_events(site, hot_entries + 1, 0, 1, what);
+      end
+    endtask
+
+    // Records R(s) in sets 0 to 15 are promoted from the store, each in the cycle in which a victim
+    // write to one of sets 16 to 31 issues. W(s) lies in the same way of set 16 + s, which differs from
+    // R's set in one index bit, and must stay valid. Each round covers half of the sets, and the other
+    // half takes the victims.
+    task automatic valid_group_trial(int round);
+      int bank = 4;
+      int trap_base = 16 + 8 * round;
+      int victim_base = 24 - 8 * round;
+      epoch_begin();
+      for (int s = 8 * round; s < 8 * round + 8; s++) begin
+        push_all(set_fail(s, bank, 2, 10, 10));
+        push_all(set_fail(16 + s, bank, 2, 10, 10));
+      end
+      for (int k = 0; k < 8; k++)
+        push_all(set_fail(victim_base + k, bank, 2, 10, 10));
+      idle_all(12);
+      for (int k = 0; k < 8; k++) begin
+        push_all(set_fail(victim_base + k, bank, 2, 50, 50));
+        push_all(set_fail(8 * round + k, bank, 2, 10, 10));
+      end
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        string what = $sformatf("promotions next to victim writes, sets %0d to %0d", trap_base - 16, trap_base - 9);
+        check_exact(site, settle(site, model.accepted[site], 0), what);
+        check_events(site, 32, 0, 8, what);
+      end
+    endtask
+
+    // Sets T(i) are full and sets S(i) hold one record in way 0. X(i) and V(i) are displaced back to
+    // back into T(i) and S(i). X(i) evicts, and when its eviction takes way 1, V(i) finds the port of
+    // its free way busy and waits a cycle in the victim buffer. Evictions alternate between the ways,
+    // so half of the V(i) wait, which over three rounds is more than the buffer holds.
+    task automatic waiting_victims();
+      int bank = 11;
+      foreach (set_use[i])
+        set_use[i] = 0;
+      for (int set = 0; set < 100; set++)
+        set_use[set] = 1;
+      epoch_begin();
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < 4; i++) begin
+          int set_t = 64 + 8 * round + 2 * i;
+          push_all(set_fail(set_t, bank, 5, 10, 10));
+          push_all(set_fail(set_t, bank, 5, 200, 200));
+          push_all(set_fail(set_t + 1, bank, 5, 10, 10));
+        end
+        for (int i = 0; i < 4; i++) begin
+          int set_t = 64 + 8 * round + 2 * i;
+          push_all(set_fail(set_t, bank, 5, 100, 100));
+          push_all(set_fail(set_t + 1, bank, 5, 100, 100));
+        end
+        idle_all(8);
+        for (int k = 0; k < hot_entries; k++)
+          push_all(set_fail(free_set(-1), bank, 13, 20, 20));
+        idle_all(8);
+      end
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        check_exact(site, settle(site, model.accepted[site], 0), "victims waiting for their port");
+        check_events(site, 3 * (20 + hot_entries), 0, 0, "victims waiting for their port");
+      end
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1961,6 +2183,39 @@ module fce_tb;
       end
       if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
         fail("records appeared after rst_n without fails behind them");
+
+      // rst_n in the middle of a flush, while fails arrive and are dropped. Every partition must come
+      // out of the reset idle, with nothing left to report.
+      set_radius(1);
+      set_enable(1);
+      epoch_begin();
+      traffic_burst(200, 4);
+      lanes_drain();
+      reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+      traffic_burst(100, 5);
+      clk_wait(40);
+      reg_read(ADDR_STATUS, value, 0);
+      if (value[3:0] !== 4'hF)
+        fail($sformatf("STATUS %h during the flush, all four partitions busy expected", value));
+      #(2.7);
+      rst_n_request = 1'b0;
+      model.reset_clk_domain();
+      for (int lane = 0; lane < LANES; lane++)
+        lane_queue[lane].delete();
+      traffic_burst(20, 5);
+      #(4.5 * hclk_period_ns);
+      rst_n_request = 1'b1;
+      wait_registers_ready();
+      lanes_drain();
+      clk_wait(20);
+      for (int addr = 0; addr < 'h2A4; addr += 4)
+        if (addr < 'h100 || addr >= 'h200) begin
+          reg_read(12'(addr), value);
+          if (zero_after_reset(12'(addr)) && value !== 0)
+            fail($sformatf("register %h is %h after rst_n during a flush", addr, value));
+        end
+      if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
+        fail("records appeared after rst_n during a flush");
 
       // the clk domain works after its reset
       for (int lane = 0; lane < LANES; lane++)
@@ -2052,6 +2307,82 @@ module fce_tb;
           fail("access during rst_n did not end with ERROR");
         #(37.0);
         rst_n_request = 1'b1;
+        wait_registers_ready();
+        reg_read(ADDR_RADIUS, value);
+      end
+
+      // rst_n held for exactly four hclk periods, falling before or during a write. The write may end
+      // OKAY or with ERROR, but the reset clears RADIUS after it either way, so RADIUS must read 0.
+      for (int p = 0; p < 10; p++) begin
+        fork
+          ahb_access(1, ADDR_RADIUS, 32'(p + 1), response);
+          begin
+            @(posedge hclk);
+            #(0.7 + 7.3 * p);
+            rst_n_request = 1'b0;
+            model.reset_clk_domain();
+            #(4.0 * hclk_period_ns);
+            rst_n_request = 1'b1;
+          end
+        join
+        if (!response.done)
+          fail($sformatf("write with a four-period rst_n (phase %0d) never completed", p));
+        note($sformatf("write with a four-period rst_n, phase %0d: %s", p, response.error ? "ERROR" : "OKAY"));
+        wait_registers_ready();
+        reg_read(ADDR_RADIUS, value);
+      end
+
+      // rst_n rises, hresetn follows two hclk periods later, and a write in the first hclk cycle after
+      // hresetn meets a second four-period rst_n pulse
+      for (int p = 0; p < 4; p++) begin
+        rst_n_request = 1'b0;
+        hresetn_request = 1'b0;
+        model.reset_clk_domain();
+        #(4.5 * hclk_period_ns);
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        rst_n_request = 1'b1;
+        repeat (2) @(posedge hclk);
+        #(DRIVE_DELAY + 1.0);
+        hresetn_request = 1'b1;
+        fork
+          ahb_access(1, ADDR_RADIUS, 32'(p + 11), response, 1);
+          begin
+            #(0.5 + 2.9 * p);
+            rst_n_request = 1'b0;
+            model.reset_clk_domain();
+            #(4.0 * hclk_period_ns);
+            rst_n_request = 1'b1;
+          end
+        join
+        if (!response.done)
+          fail($sformatf("write after hresetn with a four-period rst_n (phase %0d) never completed", p));
+        note($sformatf("write after hresetn with a four-period rst_n, phase %0d: %s", p,
+                       response.error ? "ERROR" : "OKAY"));
+        wait_registers_ready();
+        reg_read(ADDR_RADIUS, value);
+      end
+
+      // rst_n rises just after a clk edge and shortly before an hclk edge. The clk domain leaves reset
+      // at the second clk edge and the bridge learns of it four hclk edges later, so a write whose
+      // address phase comes at the third hclk edge after that must still end with ERROR.
+      for (int p = 0; p < 2; p++) begin
+        rst_n_request = 1'b0;
+        model.reset_clk_domain();
+        #(4.5 * hclk_period_ns);
+        do
+          @(posedge clk);
+        while (!(hclk_rise_ns + hclk_period_ns - $realtime > 1.5 &&
+                 hclk_rise_ns + hclk_period_ns - $realtime < 4.5));
+        #(0.2 + 1.0 * p);
+        rst_n_request = 1'b1;
+        repeat (2) @(posedge clk);
+        repeat (2) @(posedge hclk);
+        #(DRIVE_DELAY);
+        ahb_access(1, ADDR_RADIUS, 32'h9, response, 1);
+        if (!response.done || !response.error)
+          fail($sformatf("write at the third hclk edge after the clk domain left reset ended without ERROR (phase %0d)",
+                         p));
         wait_registers_ready();
         reg_read(ADDR_RADIUS, value);
       end
