@@ -89,13 +89,17 @@ ci:
 	$(FLOORPLAN_CHECK)
 
 # Sign-off of every level from its routed layout, one run at a time
-SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK)
+SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
+                   scripts/check_flat_timing scripts/check_rc scripts/check_stage_margin \
+                   scripts/check_utilization
 
 .PHONY: signoff
 signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
-	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS)
-	set -e; for script in $(SIGNOFF_SCRIPTS); do ./$$script; done
+	failed=; \
+	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) || failed="$$failed fce_cluster"; \
+	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) || failed="$$failed fce"; \
+	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: clean
 clean:
