@@ -1312,6 +1312,11 @@ module fce_tb;
       for (int round = 0; round < 2; round++)
         valid_group_trial(round);
       waiting_victims();
+
+      // eviction ways, promotion of every slot, and records with every extent bit set
+      alternate_trial();
+      promote_every_slot();
+      wide_record_trial();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1499,6 +1504,51 @@ module fce_tb;
       for (int offset = 0; offset < 16; offset += 8)
         flush_while_merging(offset);
       flush_while_merging(1);
+
+      // a merged entry that waits for its check behind a stream of writes
+      merge_stream_trial();
+    endtask
+
+    // At radius 1, P (0,0), Q (2,2) and K (0,3) lie apart, and F (1,1) extends P so that it touches Q.
+    // The union of P and Q also touches K. F is followed by a stream of hits on the other entries, one
+    // a cycle, so the merge of P and Q lands in a cycle with a newer loop write and the merged entry
+    // stays pending until the stream ends. It must then be checked and merged with K. Entries are opened in
+    // slot order, and lane n puts P into slot 2n, so the merged entry sits in a different slot on each.
+    task automatic merge_stream_trial();
+      int bank = 14;
+      word_list_t others[LANES];
+      set_radius(1);
+      epoch_begin();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int slot_p = 2 * lane;
+        for (int slot = 0; slot < HOT_ENTRIES_DEFAULT; slot++) begin
+          if (slot == slot_p)
+            push_fail(lane, fail_word(bank, 5000, 500));
+          else if (slot == slot_p + 1)
+            push_fail(lane, fail_word(bank, 5002, 502));
+          else if (slot == (slot_p + 2) % HOT_ENTRIES_DEFAULT)
+            push_fail(lane, fail_word(bank, 5000, 503));
+          else begin
+            logic [31:0] other = fail_word(slot, 20000, 300 * slot + 100);
+            others[lane].push_back(other);
+            push_fail(lane, other);
+          end
+        end
+        push_idle(lane, 8);
+        push_fail(lane, fail_word(bank, 5001, 501));
+        for (int round = 0; round < 3; round++)
+          foreach (others[lane][k])
+            push_fail(lane, others[lane][k]);
+      end
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        string what = $sformatf("merged entry in slot %0d checked after a stream of writes", 2 * site);
+        check_exact(site, settle(site, model.accepted[site], 1), what);
+        check_events(site, HOT_ENTRIES_DEFAULT, 2, 0, what);
+      end
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1639,6 +1689,27 @@ module fce_tb;
       lanes_drain();
       clk_wait(10);
 
+      // Once the drops have started nothing can leave, so the last twelve records taken are the four
+      // stuck victims and the eight hot entries. Every one of them is hit again, victims first, and
+      // none of these hits may drop.
+      begin
+        logic [31:0] dropped_before;
+        logic [31:0] dropped_after;
+        int taken;
+        reg_read(part_addr(0, OFS_DROPPED), dropped_before, 0);
+        taken = 400 - int'(dropped_before);
+        if (dropped_before == 0 || taken < 12)
+          fail($sformatf("stalled store: %0d of 400 new records dropped, some drops and 12 taken expected",
+                         dropped_before));
+        for (int i = taken - 12; i < taken; i++)
+          push_fail(0, single_fail(524 + i, 0));
+        lanes_drain();
+        clk_wait(10);
+        reg_read(part_addr(0, OFS_DROPPED), dropped_after, 0);
+        if (dropped_after != dropped_before)
+          fail($sformatf("%0d hits on stuck victims and hot entries dropped", dropped_after - dropped_before));
+      end
+
       // flush while stalled; a second FLUSH during the first and fails on lane 1 are ignored
       reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
       clk_wait(100);
@@ -1660,24 +1731,29 @@ module fce_tb;
       flush_all();
       check_conservation(0);
 
-      // every record is one of the fails, none twice, and the missing ones are exactly the drops
+      // every record is one cell of the fails with the count of its hits, none twice, and the missing
+      // fails are exactly the drops
       begin
-        int seen[logic [31:0]];
+        int hits[logic [31:0]];
+        bit seen[logic [31:0]];
+        int counted = 0;
         foreach (model.accepted[0][i])
-          seen[model.accepted[0][i]] = 0;
+          hits[model.accepted[0][i]]++;
         foreach (model.records[0][i]) begin
           box_t box = model.records[0][i];
           logic [31:0] word = fail_word(box.bank, box.row_lo, box.col_lo);
-          if (box.count != 1 || box.row_lo != box.row_hi || box.col_lo != box.col_hi || !seen.exists(word))
-            fail($sformatf("record %s is none of the fails", box_text(box)));
-          else if (seen[word] != 0)
+          if (box.row_lo != box.row_hi || box.col_lo != box.col_hi || !hits.exists(word) ||
+              box.count > hits[word] || (hits[word] > 1 && box.count != hits[word]))
+            fail($sformatf("record %s is none of the fails, or a hit again that lost a fail", box_text(box)));
+          else if (seen.exists(word))
             fail($sformatf("record %s reported twice", box_text(box)));
           else
             seen[word] = 1;
+          counted += box.count;
         end
-        if (model.accepted[0].size() - model.records[0].size() != counters[0].dropped)
+        if (model.accepted[0].size() - counted != counters[0].dropped)
           fail($sformatf("%0d fails missing from the records, DROPPED %0d",
-                         model.accepted[0].size() - model.records[0].size(), counters[0].dropped));
+                         model.accepted[0].size() - counted, counters[0].dropped));
         note($sformatf("%0d records after the stalled flush, %0d dropped", model.records[0].size(),
                        counters[0].dropped));
       end
@@ -1779,13 +1855,11 @@ module fce_tb;
       // one record past 8191, two of 4100 that a bridge merges, exactly 8191, and 8192
       for (int i = 0; i < 8200; i++) begin
         push_fail(0, fail_word(1, 5000 + i % 3, 77));
-        if (i < 8200)
-          push_fail(1, fail_word(2, 7000, i % 2 == 0 ? 10 + i % 4 / 2 : 20 + i % 4 / 2));
-        if (i < 8191)
-          push_fail(2, fail_word(3, 9000, 9000));
+        push_fail(1, fail_word(2, 7000, i % 2 == 0 ? 10 + i % 4 / 2 : 20 + i % 4 / 2));
         if (i < 8192)
           push_fail(3, fail_word(4, 100, 4000));
       end
+      saturate_from_victim(2);
       for (int col = 13; col <= 19; col += 2)
         push_fail(1, fail_word(2, 7000, col));
       lanes_drain();
@@ -1793,6 +1867,27 @@ module fce_tb;
       check_conservation(1);
       for (int site = 0; site < LANES; site++)
         check_exact(site, settle(site, model.accepted[site], model.radius), "saturation");
+    endtask
+
+    // X reaches 8190 and takes its last fail as a promotion from victim slot 1. Set S holds S0 and S1,
+    // and A, the least recently written entry, is displaced into S one cycle before X, so A's eviction
+    // keeps slot 0 and X goes into slot 1. The last fail on X meets it there one cycle later.
+    task automatic saturate_from_victim(int lane);
+      int set = 20;
+      logic [31:0] x = set_fail(50, 3, 0, 40, 40);
+      push_fail(lane, set_fail(set, 3, 1, 10, 10));
+      push_fail(lane, set_fail(set, 3, 2, 10, 10));
+      for (int k = 0; k < HOT_ENTRIES_DEFAULT; k++)
+        push_fail(lane, set_fail(30 + k, 6, 7, 40, 40));
+      push_fail(lane, set_fail(set, 3, 3, 10, 10));
+      for (int i = 0; i < COUNT_MAX - 1; i++)
+        push_fail(lane, x);
+      for (int k = 0; k < HOT_ENTRIES_DEFAULT - 2; k++)
+        push_fail(lane, set_fail(40 + k, 6, 7, 40, 40));
+      push_idle(lane, 4);
+      push_fail(lane, set_fail(60, 6, 7, 40, 40));
+      push_fail(lane, set_fail(61, 6, 7, 40, 40));
+      push_fail(lane, x);
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2102,6 +2197,107 @@ module fce_tb;
       for (int site = 0; site < LANES; site++) begin
         check_exact(site, settle(site, model.accepted[site], 0), "victims waiting for their port");
         check_events(site, 3 * (20 + hot_entries), 0, 0, "victims waiting for their port");
+      end
+    endtask
+
+    // Set S holds R0 and R1. V0 and V1 are displaced into S five cycles apart with no other eviction
+    // in between, so the second eviction must take the other way and both old records leave. Only R0
+    // and R1 may be reported before the flush.
+    task automatic alternate_trial();
+      int set = 222;
+      int bank = 3;
+      logic [31:0] r[2];
+      logic [31:0] v[2];
+      r[0] = set_fail(set, bank, 1, 10, 10);
+      r[1] = set_fail(set, bank, 1, 200, 200);
+      v[0] = set_fail(set, bank, 1, 100, 100);
+      v[1] = set_fail(set, bank, 1, 150, 150);
+      set_radius(0);
+      foreach (set_use[i])
+        set_use[i] = 0;
+      epoch_begin();
+      push_all(r[0]);
+      push_all(r[1]);
+      for (int k = 0; k < hot_entries; k++)
+        push_all(set_fail(free_set(set), 13, 14, 40, 40));
+      push_all(v[0]);
+      push_all(v[1]);
+      idle_all(4);
+      for (int k = 0; k < hot_entries; k++) begin
+        push_all(set_fail(free_set(set), 13, 14, 40, 40));
+        idle_all(4);
+      end
+      lanes_drain();
+      clk_wait(20);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        for (int i = 0; i < 2; i++)
+          expected.push_back(fail_box(site, r[i]));
+        check_exact(site, expected, "two evictions into one full set");
+      end
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++)
+        check_exact(site, settle(site, model.accepted[site], 0), "two evictions into one full set, flushed");
+    endtask
+
+    // Each lane fills both ways of its own 64 sets, and every stored record is then promoted once.
+    // A promoted slot must leave the store: a stale copy would come out at the flush.
+    task automatic promote_every_slot();
+      word_list_t words[LANES];
+      set_radius(0);
+      epoch_begin();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int set = 64 * lane; set < 64 * lane + 64; set++) begin
+          words[lane].push_back(set_fail(set, 5, 0, 10, 10));
+          words[lane].push_back(set_fail(set, 6, 0, 20, 20));
+        end
+        foreach (words[lane][i])
+          push_fail(lane, words[lane][i]);
+        for (int k = 0; k < hot_entries; k++)
+          push_fail(lane, set_fail((64 * lane + 64 + k) % 256, 7, 0, 30, 30));
+        push_idle(lane, 8);
+        foreach (words[lane][i])
+          push_fail(lane, words[lane][i]);
+      end
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        check_exact(site, settle(site, model.accepted[site], 0), "every store slot promoted");
+        check_events(site, 128 + hot_entries, 0, 128, "every store slot promoted");
+      end
+    endtask
+
+    // Two records of one set whose row and column extents are 255, one in each way, promoted from the
+    // store by a fail in their middle. At radius 15 a diagonal of 18 fails spans the tile.
+    task automatic wide_record_trial();
+      int set = 77;
+      logic [31:0] base[2];
+      base[0] = set_fail(set, 9, 4, 0, 0);
+      base[1] = set_fail(set, 10, 5, 0, 0);
+      set_radius(15);
+      foreach (set_use[i])
+        set_use[i] = 0;
+      epoch_begin();
+      for (int i = 0; i < 2; i++)
+        for (int step = 0; step < 18; step++) begin
+          int offset = step < 17 ? 15 * step : 255;
+          push_all(fail_word(word_bank(base[i]), word_row(base[i]) + offset, word_col(base[i]) + offset));
+        end
+      for (int k = 0; k < hot_entries; k++)
+        push_all(set_fail(free_set(set), 12, 6, 100, 100));
+      idle_all(8);
+      for (int i = 0; i < 2; i++)
+        push_all(fail_word(word_bank(base[i]), word_row(base[i]) + 128, word_col(base[i]) + 60));
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        check_exact(site, settle(site, model.accepted[site], 15), "records with full extents promoted");
+        check_events(site, 2 + hot_entries, 0, 2, "records with full extents promoted");
       end
     endtask
 
