@@ -70,7 +70,7 @@ $(TECH_FILES) &: build/tech/tech.hash
 include $(wildcard tools/*.mk) $(wildcard model/model.mk)
 
 # Bench on the RTL through sign-off's function checks
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench
 bench:
