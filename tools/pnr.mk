@@ -1,4 +1,4 @@
-# Placement of the partition and the top by laypnr
+# Layout of the partition and the top by laypnr
 
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 PNR_THREADS ?= 4
@@ -21,11 +21,17 @@ define pnr_run
 	@grep -h "^FLOW:" $(1)/logs/$(4).log || true
 endef
 
-.PHONY: place place-cluster place-fce abstract-cluster ci-place pictures
+.PHONY: place place-cluster place-fce abstract-cluster ci-place pictures \
+        route-cluster route-fce gds-cluster gds-fce views-cluster
 place: place-cluster place-fce
 place-cluster: $(PNR_CLUSTER)/3_place.def $(PNR_CLUSTER)/3_place.checked \
         $(foreach mode,$(PNR_MODES),$(PNR_CLUSTER)/reports/3_place.$(mode).figures)
 abstract-cluster: $(PNR_ABSTRACT)
+views-cluster: $(PNR_ABSTRACT)
+route-cluster: $(PNR_CLUSTER)/final.def $(PNR_CLUSTER)/final.png
+gds-cluster: $(PNR_CLUSTER)/final.gds
+route-fce: $(PNR_TOP)/final.def $(PNR_TOP)/final.png
+gds-fce: $(PNR_TOP)/final.gds
 place-fce: $(PNR_TOP)/3_place.def $(PNR_TOP)/3_place.checked \
         $(foreach mode,$(PNR_MODES),$(PNR_TOP)/reports/3_place.$(mode).figures)
 pictures: $(PNR_CLUSTER)/3_place.png $(PNR_TOP)/3_place.png
@@ -65,12 +71,13 @@ $(PNR_CLUSTER)/3_place.hash: $(PNR_CLUSTER)/3_gplace.odb flow/cluster/place.tcl 
 $(PNR_CLUSTER)/3_place.odb $(PNR_CLUSTER)/3_place.def $(PNR_CLUSTER)/3_place.v &: $(PNR_CLUSTER)/3_place.hash
 	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/place.tcl,3_place)
 
-# Partition abstract for the top: the LEF, and each timing view in a session
-# of its own, from a copy of the SDC without its set_driving_cell lines
-$(PNR_CLUSTER)/abstract/fce_cluster.lef: $(PNR_CLUSTER)/3_place.odb flow/cluster/abstract.tcl $(PNR_CLUSTER_INPUTS)
+# Partition abstract for the top, from the routed partition: the LEF, and each
+# timing view in a session of its own, from a copy of the SDC without its
+# set_driving_cell lines
+$(PNR_CLUSTER)/abstract/fce_cluster.lef: $(PNR_CLUSTER)/6_final.odb flow/cluster/abstract.tcl $(PNR_CLUSTER_INPUTS)
 	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/abstract.tcl,abstract_lef,ABSTRACT_VIEW=lef)
 
-$(PNR_CLUSTER)/abstract/fce_cluster.%.lib: $(PNR_CLUSTER)/3_place.odb flow/cluster/abstract.tcl $(PNR_CLUSTER_INPUTS)
+$(PNR_CLUSTER)/abstract/fce_cluster.%.lib: $(PNR_CLUSTER)/6_final.odb flow/cluster/abstract.tcl flow/common/route.tcl $(PNR_CLUSTER_INPUTS)
 	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/abstract.tcl,abstract_$*,ABSTRACT_VIEW=$*)
 
 # Top stages
@@ -132,3 +139,71 @@ $(PNR_TOP)/3_place.png: $(PNR_TOP)/3_place.def $(PNR_CLUSTER)/abstract/fce_clust
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
 	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
 	    openroad -exit -no_init flow/common/picture.tcl > $(@D)/logs/picture.log 2>&1 || { tail $(@D)/logs/picture.log; exit 1; }
+
+# Clock tree, global route, detailed route and fill of both levels. These
+# stages run on more threads than placement, pinned as well.
+PNR_ROUTE_THREADS ?= 8
+PNR_ROUTE_COMMON := flow/common/clock.tcl flow/common/cts.tcl flow/common/figures.tcl flow/common/route.tcl flow/common/finish.tcl
+PNR_ROUTE_STAGES := 4_cts 5_grt 5_route 6_final
+PNR_ROUTE_ENV := THREADS=$(PNR_ROUTE_THREADS) FLOW_HOME=$(FLOW_HOME)
+$(foreach level,$(PNR_CLUSTER) $(PNR_TOP),$(foreach stage,$(PNR_ROUTE_STAGES),$(level)/$(stage).hash)): \
+    STAMP_TEXT = $(PNR_VERSION) $(PNR_ROUTE_THREADS)
+
+# Each stage: $(1) level folder, $(2) level, $(3) script folder, $(4) inputs
+define pnr_route_stages
+$(1)/4_cts.hash: $(1)/3_place.odb flow/$(3)/cts.tcl $(4) $(PNR_ROUTE_COMMON) FORCE
+	$$(stamp)
+
+$(1)/4_cts.odb: $(1)/4_cts.hash
+	$$(call pnr_run,$(1),$(2),flow/$(3)/cts.tcl,4_cts,$(PNR_ROUTE_ENV))
+
+$(1)/5_grt.hash: $(1)/4_cts.odb flow/$(3)/grt.tcl $(4) $(PNR_ROUTE_COMMON) FORCE
+	$$(stamp)
+
+$(1)/5_grt.odb: $(1)/5_grt.hash
+	$$(call pnr_run,$(1),$(2),flow/$(3)/grt.tcl,5_grt,$(PNR_ROUTE_ENV))
+
+$(1)/5_route.hash: $(1)/5_grt.odb flow/$(3)/route.tcl $(4) $(PNR_ROUTE_COMMON) FORCE
+	$$(stamp)
+
+$(1)/5_route.odb: $(1)/5_route.hash
+	$$(call pnr_run,$(1),$(2),flow/$(3)/route.tcl,5_route,$(PNR_ROUTE_ENV))
+
+$(1)/6_final.hash: $(1)/5_route.odb flow/$(3)/finish.tcl $(4) $(PNR_ROUTE_COMMON) FORCE
+	$$(stamp)
+
+$(1)/6_final.odb $(1)/final.def $(1)/final.v &: $(1)/6_final.hash
+	$$(call pnr_run,$(1),$(2),flow/$(3)/finish.tcl,6_final,$(PNR_ROUTE_ENV))
+endef
+$(eval $(call pnr_route_stages,$(PNR_CLUSTER),fce_cluster,cluster,$(PNR_CLUSTER_INPUTS)))
+$(eval $(call pnr_route_stages,$(PNR_TOP),fce,fce,$(PNR_TOP_INPUTS)))
+
+# GDS by KLayout: the DEF with the layouts of the cells, the SRAM and, at the
+# top, the routed partition
+PNR_KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+PNR_KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+# $(1) level folder, $(2) design, $(3) LEFs, $(4) blocks as NAME=GDS
+define pnr_gds
+	klayout -zz -r flow/common/gds.py -rd design=$(2) -rd def=$(abspath $(1)/final.def) \
+	    -rd lefs="$(3)" -rd cells="$(PNR_KIT_GDS)" -rd blocks="$(4)" -rd tech=$(PNR_KLAYOUT_TECH) \
+	    -rd out=$(abspath $(1)/final.gds) > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+	@grep -h "^gds:" $(1)/logs/gds.log
+endef
+
+$(PNR_CLUSTER)/final.gds: $(PNR_CLUSTER)/final.def flow/common/gds.py
+	$(call pnr_gds,$(PNR_CLUSTER),fce_cluster,$(PNR_KIT_LEFS),)
+
+$(PNR_TOP)/final.gds: $(PNR_TOP)/final.def $(PNR_CLUSTER)/final.gds $(PNR_CLUSTER)/abstract/fce_cluster.lef flow/common/gds.py
+	$(call pnr_gds,$(PNR_TOP),fce,$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef),fce_cluster=$(abspath $(PNR_CLUSTER)/final.gds))
+
+# Pictures of the routed levels
+$(PNR_CLUSTER)/final.png: $(PNR_CLUSTER)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_KIT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
+	    openroad -exit -no_init flow/common/picture.tcl > $(@D)/logs/picture_final.log 2>&1 || { tail $(@D)/logs/picture_final.log; exit 1; }
+
+$(PNR_TOP)/final.png: $(PNR_TOP)/final.def $(PNR_CLUSTER)/abstract/fce_cluster.lef flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
+	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
+	    openroad -exit -no_init flow/common/picture.tcl > $(@D)/logs/picture_final.log 2>&1 || { tail $(@D)/logs/picture_final.log; exit 1; }
