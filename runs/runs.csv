@@ -16,3 +16,30 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-20,place-3,fce,3_place,0.478,0.000,-0.670,0,0,539965,19292,e7a3ddd
 2026-12-20,place-4,fce_cluster,3_place,0.585,0.000,-0.198,0,0,745605,23953,f5acae5
 2026-12-20,place-4,fce,3_place,0.675,0.000,-0.661,0,0,539361,19247,f5acae5
+2026-12-20,checks-first,flat,final,-0.148,-0.606,0.025,,,,,3056a15
+2026-12-20,route-1,fce_cluster,4_cts,0.453,0.000,0.141,,,753847,24595,3056a15
+2026-12-20,route-1,fce_cluster,5_grt,-0.346,-6.646,0.084,0,,768998,25601,3056a15
+2026-12-20,route-1,fce_cluster,6_final,0.092,0.000,0.057,,0,769143,25614,3056a15
+2026-12-20,route-1,fce_cluster,signoff-timing,0.092,0.000,0.058,,,,,3056a15
+2026-12-20,route-trial-no-adjustment,fce_cluster,5_grt,-0.644,-16.343,0.063,0,,768900,25528,3056a15
+2026-12-20,route-trial-no-adjustment,fce_cluster,5_route,0.233,0.000,-0.001,,0,768900,25528,3056a15
+2026-12-20,route-2,fce_cluster,4_cts,0.385,0.000,0.141,,,758380,24752,3056a15
+2026-12-20,route-2,fce_cluster,5_grt,-0.258,-0.640,0.006,0,,765478,25400,3056a15
+2026-12-20,route-2,fce_cluster,6_final,0.449,0.000,0.054,,0,765492,25404,3056a15
+2026-12-20,route-2,fce_cluster,signoff-timing,0.426,0.000,0.051,,,,,3056a15
+2026-12-20,route-2,fce,4_cts,-0.039,-0.039,0.126,,,553361,20450,3056a15
+2026-12-20,route-2,fce,5_grt,-0.043,-0.102,0.120,0,,565399,21712,3056a15
+2026-12-20,route-2,fce,6_final,0.170,0.000,0.066,,0,565585,21736,3056a15
+2026-12-20,route-2,fce,signoff-timing,0.284,0.000,0.049,,,,,3056a15
+2026-12-20,route-3,fce,4_cts,-0.077,-0.173,0.150,,,556730,20702,3056a15
+2026-12-20,route-3,fce,5_grt,-0.111,-0.788,0.119,0,,567780,22039,3056a15
+2026-12-20,route-3,fce,6_final,0.009,0.000,0.057,,0,567834,22046,3056a15
+2026-12-20,route-3,fce,signoff-timing,0.089,0.000,0.021,,,,,3056a15
+2026-12-20,route-4,fce_cluster,6_final,0.449,0.000,0.054,,0,765492,25404,3056a15
+2026-12-20,route-4,fce_cluster,signoff-timing,0.426,0.000,0.051,,,,,3056a15
+2026-12-20,route-4,fce,4_cts,-0.077,-0.173,0.150,,,556730,20702,3056a15
+2026-12-20,route-4,fce,5_grt,-0.111,-0.788,0.119,0,,567780,22039,3056a15
+2026-12-20,route-4,fce,6_final,0.009,0.000,0.107,,0,568003,22059,3056a15
+2026-12-20,route-4,fce,signoff-timing,0.089,0.000,0.086,,,,,3056a15
+2026-12-20,route-5,fce,6_final,0.034,0.000,0.107,,0,568003,22059,3056a15
+2026-12-20,route-5,fce,signoff-timing,0.112,0.000,0.086,,,,,3056a15

@@ -38,3 +38,28 @@ set place_seed 1
 set scan_chains 4
 set scan_max_length 700
 set scan_strip 30.0
+
+# Clock tree
+# The fanout limit of 8 in the cells' Liberty binds the tree as well.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.30
+# Delay at the root, beside the clk pin: {cell x y}, x and y in um
+set clock_delay_chain {
+  sg13g2_dlygate4sd2_1 380.0 12.0
+  sg13g2_buf_4         380.0 16.0
+}
+
+# Hold repair at both corners
+set hold_margin 0.15
+set hold_margin_routed 0.05
+
+# Global route
+# Capacity taken off each layer for pin access and vias. Metal2 carries most
+# pin access, and a crowded Metal2 slows detailed routing most.
+set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 15
+
+# Fill, without the decap cells, which break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -69,3 +69,27 @@ proc open_stage {db_file} {
   read_constraints
   tech_routing_layers
 }
+
+# Slow and fast corners in one session, from the clock tree on. Hold is
+# repaired at both, and every Liberty file is read for its own corner.
+set timing_corners {slow fast}
+
+proc read_corner_views {} {
+  global level timing_corners
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [tech_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    if {$level eq "fce"} {
+      read_liberty -corner $corner [file join $::env(CLUSTER_RESULTS) abstract fce_cluster.$corner.lib]
+    }
+  }
+}
+
+proc open_corners {db_file} {
+  read_corner_views
+  read_db $db_file
+  read_constraints
+  tech_routing_layers
+}

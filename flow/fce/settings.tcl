@@ -44,3 +44,46 @@ set place_seed 1
 set scan_chains {{clk 16 5} {hclk 21 1}}
 set scan_max_length 700
 set scan_strip 30.0
+
+# Clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.30
+
+# The chain at the clk root is the trunk along the spine: three delay cells at
+# the pin, then buffers east to the spine's middle, where the tree starts.
+# It gives the tree the insertion that the port registers need. hclk gets a
+# plain tree. Each cell is {cell x y}, x and y in um.
+set clock_delay_chain {
+  sg13g2_dlygate4sd3_1   30.0 190.0
+  sg13g2_dlygate4sd3_1   40.0 190.0
+  sg13g2_dlygate4sd3_1   50.0 190.0
+  sg13g2_buf_8          420.0 190.0
+  sg13g2_buf_8          810.0 190.0
+  sg13g2_buf_8         1200.0 190.0
+  sg13g2_buf_8         1590.0 190.0
+}
+
+# The registers at the lane and report ports are clocked later than the rest,
+# toward the 5.1 ns at which the neighbours clock theirs. The partitions'
+# registers set how late the whole tree may be.
+set port_inputs {fail_valid[*] fail_data[*] rpt_ready}
+set port_outputs {rpt_valid rpt_data[*]}
+set port_register_chain {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+
+# Hold repair at both corners
+set hold_margin 0.15
+set hold_margin_routed 0.10
+
+# Setup on routed wires
+# The rpt_ready paths carry the hold cells that the late report registers need,
+# and end near zero without a margin.
+set setup_margin_routed 0.05
+
+# Global route
+set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 15
+
+# Fill, without the decap cells, which break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,119 @@
+# Routing steps shared by both levels
+
+proc route_layer_adjustments {adjustments} {
+  foreach {layer share} $adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
+proc count_congestion {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Global route with the repairs that follow it: setup to the global-route
+# margin, hold at both corners, antennas, each change routed again.
+proc global_route_stage {adjustments hold_margin antenna_cell antenna_margin} {
+  global reports
+  route_layer_adjustments $adjustments
+  set congestion [file join $reports 5_grt.congestion.rpt]
+  file delete $congestion
+  global_route -congestion_report_file $congestion -allow_congestion
+  set congested [count_congestion $congestion]
+  stage_log "global route: $congested gcells over the adjusted capacity"
+
+  estimate_parasitics -global_routing
+  stage_figures 5_grt.first [list congested_gcells $congested]
+
+  global_route -start_incremental
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::margin_grt -skip_pin_swap
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+  detailed_placement
+  global_route -end_incremental
+
+  global_route -start_incremental
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_placement
+  global_route -end_incremental
+  set antennas [check_antennas -report_file [file join $reports 5_grt.antenna.rpt]]
+  set congested [count_congestion $congestion]
+
+  estimate_parasitics -global_routing
+  return [list congested_gcells $congested antenna_nets $antennas]
+}
+
+proc extraction_rules {} {
+  file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules
+}
+
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Antenna diodes around hardened blocks, given by master name. The blocks'
+# abstracts carry no antenna values, so the checker cannot see gates inside
+# them, or the wire that reaches a gate of ours from a block. A diode goes
+# beside each block input (offset um below its pin), beside each gate that
+# drives one, and beside each gate that a block output drives.
+proc block_antenna_diodes {masters diode_cell offset} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_cell]
+  set dbu [$block getDbUnitsPerMicron]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend places $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round($offset * $dbu)}]
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+            lappend places $net {*}[diode_beside [$other getInst]]
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+            lappend places $net {*}[diode_beside [$other getInst]]
+          }
+        }
+      }
+    }
+  }
+  set count 0
+  set names {}
+  foreach {net x y} $places {
+    set diode [odb::dbInst_create $block $master "block_antenna_$count"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend names [$diode getName]
+    incr count
+  }
+  global_connect
+  detailed_placement
+  set_dont_touch [get_cells $names]
+  stage_log "block antenna diodes: $count"
+  return $count
+}
+
+proc diode_beside {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMax] [$box yMin]]
+}
