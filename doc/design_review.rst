@@ -194,7 +194,7 @@ been made, and its record in ``runs/`` gives the figures.
      - ``resets`` (an access in the first cycle after ``hresetn`` rises),
        bridge model
 
-The reviewers also checked these and found them sound: the record and fail
+The design review also found these sound: the record and fail
 word fields and the 13-bit count, 532 M fails/s from four lanes at 133 MHz, the
 latency of five register stages against six, the one-cycle visibility of the
 C4 loop, eviction alternation between the ways, the true two-port macro, the

@@ -166,8 +166,12 @@ stream on ``clk``.
 * ``rpt_ready`` may be high without ``rpt_valid`` and may fall at any time.
 * One record a cycle can be sustained while ``rpt_ready`` stays high.
 * Records of one partition leave in the order that the partition sent them.
-  Between partitions the order is the arbiter's and is free as far as
-  verification is concerned.
+* Between partitions the spine serves its queues round robin in ascending
+  partition order with wrap-around. Each turn starts after the partition
+  served last and skips queues that are empty, and the port gives the records
+  in the order served. Partitions that all have records waiting therefore take
+  turns record by record. While partitions 0, 2 and 3 flush full stores, for
+  example, the sites at the port run 0, 2, 3, 0, 2, 3.
 * No record is ever lost or repeated between a partition and the port, however
   long ``rpt_ready`` stays low.
 * ``rpt_valid`` is low while the ``clk`` domain is in reset, and falls
@@ -755,10 +759,11 @@ that is low from time zero never gives them that edge.
    * - An AHB transfer while the ``clk`` domain is in reset
      - Two-cycle ERROR, no effect.
    * - An AHB transfer right after ``rst_n`` rises
-     - ERROR. The ``clk`` domain leaves reset two ``clk`` edges after
-       ``rst_n`` rises, and the bridge learns of it four ``hclk`` edges after
-       that, 40 to 55 ns in all at the nominal clocks. Transfers whose data
-       phase starts later are served normally and read the reset values.
+     - ERROR. The ``clk`` domain leaves reset at the second rising ``clk``
+       edge after ``rst_n`` rises, and the bridge learns of it at the fourth
+       rising ``hclk`` edge after that, 40 to 55 ns in all at the nominal
+       clocks. A transfer whose address phase is at that fourth edge or later
+       is served normally and reads the reset values.
    * - An AHB transfer in flight when ``rst_n`` asserts
      - The reset flag reaches the bridge's logic two ``hclk`` edges after
        ``rst_n`` falls, and the first ERROR cycle starts at the third. If the
@@ -776,9 +781,12 @@ that is low from time zero never gives them that edge.
        seen the request, and never otherwise.
    * - An AHB transfer in the first cycles after ``hresetn`` rises
      - The address phase is kept although the bridge's own reset is still held
-       by its synchronizer. ``hreadyout`` stays low while the bridge leaves
-       reset and sees the acknowledge low (about four ``hclk`` cycles) and then
-       for the transfer's usual wait states (8 or 9 in all at the nominal
-       clocks), and the transfer completes normally with OKAY.
+       by its synchronizer. That reset releases at the second rising ``hclk``
+       edge at which ``hresetn`` is high, and the bridge sees the acknowledge
+       low two edges later. A transfer whose address phase is at any of the
+       first four such edges therefore starts its handshake, and completes
+       with OKAY, at the same edges as a transfer at the fourth edge would
+       without the reset. ``hreadyout`` stays low until then, so a transfer at
+       the first edge has three wait states more.
    * - Fails and reports during ``hresetn``
      - Not affected. The registers keep their values.

@@ -190,6 +190,11 @@ module fce_tb;
     hclk_rise_ns = $realtime;
   end
 
+  realtime clk_rise_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
   // ---------------------------------------------------------------------------------------------
   // fail lanes: one queue of pin values per lane, one entry a clk cycle
 
@@ -282,9 +287,14 @@ module fce_tb;
   logic [63:0] stream_held_data;
   int records_taken = 0;
 
+  // Sites in the order the port gave them, for the round-robin checks
+  int port_sites[$];
+  int last_port_site = -1;
+
   always @(negedge clk) begin
     if (rst_n !== 1'b1) begin
       stream_held = 0;
+      last_port_site = -1;
       if (stream_judged && rpt_valid !== 1'b0)
         fail("rpt_valid not low while rst_n is low");
     end else if (stream_judged) begin
@@ -303,6 +313,8 @@ module fce_tb;
           else
             model.take_record(rpt_data);
           records_taken++;
+          port_sites.push_back(int'(rpt_data[62:61]));
+          last_port_site = int'(rpt_data[62:61]);
         end else begin
           stream_held = 1;
           stream_held_data = rpt_data;
@@ -1308,6 +1320,11 @@ module fce_tb;
         check_exact(site, expected, "flush of all four");
       end
 
+      // round robin between partitions that all keep records waiting
+      round_robin_trial(4'b0011);
+      round_robin_trial(4'b1101);
+      round_robin_trial(4'b1111);
+
       // valid bits next to a victim write, and victims that wait for their port
       for (int round = 0; round < 2; round++)
         valid_group_trial(round);
@@ -1317,6 +1334,52 @@ module fce_tb;
       alternate_trial();
       promote_every_slot();
       wide_record_trial();
+    endtask
+
+    // The chosen partitions fill both ways of the same 48 sets, so their flushes run in step and each
+    // keeps its spine queue filled. The port must then give their records in turn, in ascending order
+    // with wrap-around, each turn starting after the site of the record before it.
+    task automatic round_robin_trial(bit [3:0] sites);
+      int previous;
+      int misses = 0;
+      string order = "";
+      set_radius(0);
+      epoch_begin();
+      for (int lane = 0; lane < LANES; lane++)
+        if (sites[lane])
+          for (int set = 0; set < 48; set++) begin
+            push_fail(lane, set_fail(set, 5, 0, 10, 10));
+            push_fail(lane, set_fail(set, 6, 0, 20, 20));
+          end
+      lanes_drain();
+      clk_wait(20);
+      previous = last_port_site;
+      port_sites.delete();
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++)
+        check_exact(site, settle(site, model.accepted[site], 0), $sformatf("round robin over sites %b", sites));
+      if (port_sites.size() != 96 * $countones(sites))
+        fail($sformatf("round robin over sites %b: %0d records, %0d expected", sites, port_sites.size(),
+                       96 * $countones(sites)));
+      foreach (port_sites[i]) begin
+        if (i < 24)
+          order = {order, $sformatf("%0d", port_sites[i])};
+        if (previous >= 0) begin
+          int expected = previous;
+          do
+            expected = (expected + 1) % LANES;
+          while (!sites[expected]);
+          if (port_sites[i] != expected) begin
+            misses++;
+            if (misses <= 3)
+              fail($sformatf("round robin over sites %b: record %0d from site %0d follows site %0d, site %0d expected",
+                             sites, i, port_sites[i], previous, expected));
+          end
+        end
+        previous = port_sites[i];
+      end
+      note($sformatf("round robin over sites %b: %0d records out of turn, order %s...", sites, misses, order));
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2582,6 +2645,109 @@ module fce_tb;
         wait_registers_ready();
         reg_read(ADDR_RADIUS, value);
       end
+
+      // release edges of both reset synchronizers, at each phase of hclk against clk
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int edge_index = 3; edge_index <= 4; edge_index++)
+          clk_release_trial(phase, edge_index);
+        hclk_release_trial(phase);
+      end
+    endtask
+
+    // Wait for an hclk edge that comes a set fraction of a clk period after a clk edge. At the nominal
+    // clocks the three phases are all that occur, 2.5 ns apart.
+    task automatic align_hclk(int phase, output longint unsigned edge_cycle);
+      real target = phase * clk_period_ns / 3.0;
+      real offset;
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        @(posedge hclk);
+        offset = $realtime - clk_rise_ns;
+        if (offset > target - clk_period_ns / 6.0 && offset < target + clk_period_ns / 6.0) begin
+          edge_cycle = hclk_cycles;
+          return;
+        end
+      end
+      fail($sformatf("no hclk edge found at phase %0d of clk", phase));
+      edge_cycle = hclk_cycles;
+    endtask
+
+    // rst_n rises just after an aligned hclk edge. A write whose address phase is at hclk edge
+    // edge_index after the clk domain leaves reset must end with ERROR before the fourth and OKAY from it.
+    task automatic clk_release_trial(int phase, int edge_index);
+      ahb_response_t response;
+      logic [31:0] value;
+      longint unsigned aligned;
+      logic [31:0] data = 32'(4 * phase + edge_index);
+      rst_n_request = 1'b0;
+      model.reset_clk_domain();
+      #(4.5 * hclk_period_ns);
+      align_hclk(phase, aligned);
+      #(DRIVE_DELAY);
+      rst_n_request = 1'b1;
+      repeat (2) @(posedge clk);
+      repeat (edge_index - 1) @(posedge hclk);
+      #(DRIVE_DELAY);
+      ahb_access(1, ADDR_RADIUS, data, response, 1);
+      if (!response.done)
+        fail($sformatf("write at hclk edge %0d after the clk domain left reset never completed (phase %0d)",
+                       edge_index, phase));
+      else if (response.error && edge_index >= 4)
+        fail($sformatf("write at hclk edge %0d after the clk domain left reset ended with ERROR (phase %0d)",
+                       edge_index, phase));
+      else if (!response.error && edge_index < 4)
+        fail($sformatf("write at hclk edge %0d after the clk domain left reset ended OKAY (phase %0d)",
+                       edge_index, phase));
+      if (response.done && !response.error)
+        model.reg_write(ADDR_RADIUS, data);
+      wait_registers_ready();
+      reg_read(ADDR_RADIUS, value);
+    endtask
+
+    // hresetn rises just after an aligned hclk edge, and a write has its address phase at one of the
+    // first four hclk edges after that. Each must end at the same edge as a write whose address phase
+    // is four edges after an aligned edge long after the reset.
+    task automatic hclk_release_trial(int phase);
+      ahb_response_t response;
+      logic [31:0] value;
+      longint unsigned aligned;
+      longint unsigned reference;
+      longint unsigned finish[4];
+
+      clk_wait(4);
+      align_hclk(phase, aligned);
+      repeat (3) @(posedge hclk);
+      #(DRIVE_DELAY);
+      ahb_access(1, ADDR_RADIUS, 32'(phase), response, 1);
+      if (!response.done || response.error)
+        fail($sformatf("reference write at phase %0d ended badly", phase));
+      else
+        model.reg_write(ADDR_RADIUS, 32'(phase));
+      reference = response.end_cycle - aligned;
+      reg_read(ADDR_RADIUS, value);
+
+      for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+        logic [31:0] data = 32'(4 * phase + edge_index);
+        hresetn_request = 1'b0;
+        #(4.5 * hclk_period_ns);
+        align_hclk(phase, aligned);
+        #(DRIVE_DELAY);
+        hresetn_request = 1'b1;
+        repeat (edge_index - 1) @(posedge hclk);
+        if (edge_index > 1)
+          #(DRIVE_DELAY);
+        ahb_access(1, ADDR_RADIUS, data, response, 1);
+        finish[edge_index - 1] = response.end_cycle - aligned;
+        if (!response.done || response.error)
+          fail($sformatf("write at hclk edge %0d after hresetn rose ended badly (phase %0d)", edge_index, phase));
+        else if (finish[edge_index - 1] != reference)
+          fail($sformatf("write at hclk edge %0d after hresetn rose ended %0d edges after the aligned edge, %0d expected (phase %0d)",
+                         edge_index, finish[edge_index - 1], reference, phase));
+        if (response.done && !response.error)
+          model.reg_write(ADDR_RADIUS, data);
+        reg_read(ADDR_RADIUS, value);
+      end
+      note($sformatf("writes after hresetn at phase %0d end %0d, %0d, %0d and %0d edges after it, reference %0d",
+                     phase, finish[0], finish[1], finish[2], finish[3], reference));
     endtask
 
   endclass
