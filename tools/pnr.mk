@@ -160,8 +160,12 @@ $(1)/4_cts.odb: $(1)/4_cts.hash
 $(1)/5_grt.hash: $(1)/4_cts.odb flow/$(3)/grt.tcl $(4) $(PNR_ROUTE_COMMON) FORCE
 	$$(stamp)
 
+# Detailed routing starts only where global routing left every gcell edge
+# within its free tracks (GRT-9014 counts the edges that are not).
 $(1)/5_grt.odb: $(1)/5_grt.hash
 	$$(call pnr_run,$(1),$(2),flow/$(3)/grt.tcl,5_grt,$(PNR_ROUTE_ENV))
+	@if grep -h "GRT-9014" $(1)/logs/5_grt.log; then \
+	    echo "global routing overflowed; detailed routing is not started"; rm -f $$@; exit 1; fi
 
 $(1)/5_route.hash: $(1)/5_grt.odb flow/$(3)/route.tcl $(4) $(PNR_ROUTE_COMMON) FORCE
 	$$(stamp)
