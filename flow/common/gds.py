@@ -71,5 +71,8 @@ empty = [name for name in placed if layout.cell(name) is None or layout.cell(nam
 if empty:
     fail(f"cells without a layout: {' '.join(sorted(empty))}")
 
-layout.write(out)
+# No timestamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: wrote {out} with {layout.cells()} cells")

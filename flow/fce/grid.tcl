@@ -18,8 +18,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $topmetal1_spacing \
   -pitch $topmetal1_pitch -offset $topmetal1_offset
+# TopMetal2 straps run out to the west and east edges, where the chip's ring joins them
 add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
-  -pitch $topmetal2_pitch -offset $topmetal2_offset
+  -pitch $topmetal2_pitch -offset $topmetal2_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -66,8 +66,11 @@ set clock_delay_chain {
 
 # The registers at the lane and report ports are clocked later than the rest,
 # toward the 5.1 ns at which the neighbours clock theirs. The partitions'
-# registers set how late the whole tree may be.
-set port_inputs {fail_valid[*] fail_data[*] rpt_ready}
+# registers set how late the whole tree may be. Those behind rpt_ready keep the
+# plain tree: its minimum input delay is 0, so a later clock there buys only
+# hold cells, and these cost about 2.5 times as much setup at the slow corner
+# as the hold they give at the fast one.
+set port_inputs {fail_valid[*] fail_data[*]}
 set port_outputs {rpt_valid rpt_data[*]}
 set port_register_chain {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 
