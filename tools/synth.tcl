@@ -20,7 +20,7 @@ read_lef $kit/sg13g2_sram/lef/$sram.lef
 # Technology set-up
 source build/tech/cells.tcl
 set_dont_use [concat $::tech_dont_use $::tech_dont_use_synthesis]
-flow_source build/tech/rc.tcl
+flow_source build/tech/rc.$level.tcl
 
 # Sources
 set channel [open $design_file r]
