@@ -49,7 +49,7 @@ TOP_FINAL := build/fce/final.def build/fce/final.gds
 FLOORPLAN_CHECK ?= scripts/check_floorplan
 
 # Technology set-up
-TECH_FILES := build/tech/setup.tcl build/tech/rc.tcl build/tech/cells.tcl
+TECH_FILES := build/tech/setup.tcl build/tech/rc.fce_cluster.tcl build/tech/rc.fce.tcl build/tech/cells.tcl
 TECH_KIT_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

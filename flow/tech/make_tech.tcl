@@ -156,85 +156,75 @@ proc table_rows {tables names} {
     fail "none of the tables '[join $names {', '}]' in the extraction rules"
 }
 set layer_rc {}
-set level 0
-foreach layer $stack {
-    incr level
-    lassign [table_rows $tables [list "Metal $level RESOVER 0"]] -> rows
-    set resistance [lindex $rows 0 3]
+foreach level [dict keys $track_occupancy] {
+    set index 0
+    foreach layer $stack {
+        incr index
+        lassign [table_rows $tables [list "Metal $index RESOVER 0"]] -> rows
+        set resistance [lindex $rows 0 3]
 
-    set width [dict get $routing $layer width]
-    if {[dict exists $track_pitch $layer]} {
-        lassign [dict get $track_pitch $layer] x_pitch y_pitch
-        set pitch [expr {[dict get $routing $layer direction] eq "HORIZONTAL" ? $y_pitch : $x_pitch}]
-    } else {
-        set pitch [dict get $routing $layer pitch]
-    }
-    set spacing [expr {$pitch - $width}]
+        set width [dict get $routing $layer width]
+        if {[dict exists $track_pitch $layer]} {
+            lassign [dict get $track_pitch $layer] x_pitch y_pitch
+            set pitch [expr {[dict get $routing $layer direction] eq "HORIZONTAL" ? $y_pitch : $x_pitch}]
+        } else {
+            set pitch [dict get $routing $layer pitch]
+        }
+        set spacing [expr {$pitch - $width}]
 
-    set below [expr {$level - 1}]
-    set above [expr {$level + 1}]
-    lassign [table_rows $tables [list "Metal $level OVER 0" "Metal $level UNDER $above"]] open_table open_rows
-    set covered [list "Metal $level OVER $below UNDER $above" "Metal $level OVER $below"]
-    if {$level == 1} {
-        set covered [list "Metal 1 UNDER 2"]
+        set below [expr {$index - 1}]
+        set above [expr {$index + 1}]
+        lassign [table_rows $tables [list "Metal $index OVER 0" "Metal $index UNDER $above"]] open_table open_rows
+        set covered [list "Metal $index OVER $below UNDER $above" "Metal $index OVER $below"]
+        if {$index == 1} {
+            set covered [list "Metal 1 UNDER 2"]
+        }
+        lassign [table_rows $tables $covered] covered_table covered_rows
+        set cover [dict get $track_cover $level $layer]
+        set near [expr {(1 - $cover) * [side_capacitance $open_rows $spacing] + $cover * [side_capacitance $covered_rows $spacing]}]
+        set far [expr {(1 - $cover) * [side_capacitance $open_rows 1e9] + $cover * [side_capacitance $covered_rows 1e9]}]
+        set occupancy [dict get $track_occupancy $level $layer]
+        set capacitance [expr {2.0 * ($occupancy * $near + (1 - $occupancy) * $far)}]
+        dict set layer_rc $level $layer [dict create resistance $resistance capacitance $capacitance \
+            near [expr {2.0 * $near}] far [expr {2.0 * $far}] spacing $spacing width $width \
+            occupancy $occupancy cover $cover source "$open_table / $covered_table"]
     }
-    lassign [table_rows $tables $covered] covered_table covered_rows
-    set cover [dict get $track_cover $layer]
-    set near [expr {(1 - $cover) * [side_capacitance $open_rows $spacing] + $cover * [side_capacitance $covered_rows $spacing]}]
-    set far [expr {(1 - $cover) * [side_capacitance $open_rows 1e9] + $cover * [side_capacitance $covered_rows 1e9]}]
-    set occupancy [dict get $track_occupancy $layer]
-    set factor 1.0
-    if {[dict exists $capacitance_factor $layer]} {
-        set factor [dict get $capacitance_factor $layer]
-    }
-    set capacitance [expr {$factor * 2.0 * ($occupancy * $near + (1 - $occupancy) * $far)}]
-    dict set layer_rc $layer [dict create resistance $resistance capacitance $capacitance \
-        near [expr {2.0 * $near}] far [expr {2.0 * $far}] spacing $spacing width $width \
-        occupancy $occupancy cover $cover factor $factor source "$open_table / $covered_table"]
 }
 
-proc mean_rc {layer_rc weights key} {
-    set sum 0.0
-    set total 0.0
-    foreach {layer weight} $weights {
-        set sum [expr {$sum + $weight * [dict get $layer_rc $layer $key]}]
-        set total [expr {$total + $weight}]
+# rc.LEVEL.tcl, read by synthesis and every layout stage of that level
+foreach level [dict keys $layer_rc] {
+    set level_rc [dict get $layer_rc $level]
+    set channel [open $out/rc.$level.tcl w]
+    puts $channel "# Layer RC of $level from [file tail $kit_rcx_rules] and via RC from [file tail $kit_tech_lef] (kohm/um, pF/um, kohm)"
+    foreach layer $stack {
+        puts $channel [format "set_layer_rc -layer %-9s -resistance %.5e -capacitance %.5e" $layer \
+            [dict get $level_rc $layer resistance] [dict get $level_rc $layer capacitance]]
     }
-    return [expr {$sum / $total}]
-}
-
-# rc.tcl, read by synthesis and every layout stage
-set channel [open $out/rc.tcl w]
-puts $channel "# Layer RC from [file tail $kit_rcx_rules] and via RC from [file tail $kit_tech_lef] (kohm/um, pF/um, kohm)"
-foreach layer $stack {
-    puts $channel [format "set_layer_rc -layer %-9s -resistance %.5e -capacitance %.5e" $layer \
-        [dict get $layer_rc $layer resistance] [dict get $layer_rc $layer capacitance]]
-}
-foreach {cut ohms} $cut_resistance {
-    if {[string match Via* $cut] || [string match TopVia* $cut]} {
-        puts $channel [format "set_layer_rc -via %-9s -resistance %.5e" $cut [expr {$ohms / 1000.0}]]
+    foreach {cut ohms} $cut_resistance {
+        if {[string match Via* $cut] || [string match TopVia* $cut]} {
+            puts $channel [format "set_layer_rc -via %-9s -resistance %.5e" $cut [expr {$ohms / 1000.0}]]
+        }
     }
+    foreach kind {signal clock} {
+        puts $channel [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" $kind \
+            [expr {[dict get $wire_estimate $kind resistance] / 1000.0}] \
+            [expr {[dict get $wire_estimate $kind capacitance] / 1000.0}]]
+    }
+    close $channel
 }
-set cut_mean [expr {([dict get $cut_resistance Via1] + [dict get $cut_resistance Via2] + \
-    [dict get $cut_resistance Via3] + [dict get $cut_resistance Via4]) / 4000.0}]
-foreach kind {signal clock} {
-    set weights [dict get $estimate_layers $kind]
-    set resistance [expr {[mean_rc $layer_rc $weights resistance] + $via_density * $cut_mean}]
-    puts $channel [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" $kind \
-        $resistance [mean_rc $layer_rc $weights capacitance]]
-}
-close $channel
 
 # layer_rc.csv, the table for the correlation record
 set channel [open $out/layer_rc.csv w]
-puts $channel "layer,width_um,spacing_um,r_ohm_per_um,c_ff_per_um,c_between_ff_per_um,c_alone_ff_per_um,occupancy,cover,factor,tables"
-foreach layer $stack {
-    set values [dict get $layer_rc $layer]
-    puts $channel [format "%s,%s,%.2f,%.4f,%.4f,%.4f,%.4f,%.2f,%.2f,%.2f,%s" $layer [dict get $values width] \
-        [dict get $values spacing] [expr {1000.0 * [dict get $values resistance]}] \
-        [expr {1000.0 * [dict get $values capacitance]}] [expr {1000.0 * [dict get $values near]}] \
-        [expr {1000.0 * [dict get $values far]}] [dict get $values occupancy] [dict get $values cover] \
-        [dict get $values factor] [dict get $values source]]
+puts $channel "level,layer,width_um,spacing_um,r_ohm_per_um,c_ff_per_um,c_between_ff_per_um,c_alone_ff_per_um,occupancy,cover,tables"
+foreach level [dict keys $layer_rc] {
+    foreach layer $stack {
+        set values [dict get $layer_rc $level $layer]
+        puts $channel [format "%s,%s,%s,%.2f,%.4f,%.4f,%.4f,%.4f,%.2f,%.2f,%s" $level $layer [dict get $values width] \
+            [dict get $values spacing] [expr {1000.0 * [dict get $values resistance]}] \
+            [expr {1000.0 * [dict get $values capacitance]}] [expr {1000.0 * [dict get $values near]}] \
+            [expr {1000.0 * [dict get $values far]}] [dict get $values occupancy] [dict get $values cover] \
+            [dict get $values source]]
+    }
 }
 close $channel
 
@@ -335,6 +325,7 @@ if {![info exists ::level] || ![dict exists $::tech_routing_layers $::level]} {
     error "setup.tcl: LEVEL must name fce or fce_cluster"
 }
 set ::signal_layers [dict get $::tech_routing_layers $::level signal]
+set ::clock_layers [dict get $::tech_routing_layers $::level clock]
 set ::power_layers [dict get $::tech_routing_layers $::level power]
 
 # Cells
@@ -356,12 +347,12 @@ proc tech_layer_rc {} {
             error "setup.tcl: $name is not $direction in the database"
         }
     }
-    source [file join $::tech_dir rc.tcl]
+    source [file join $::tech_dir rc.$::level.tcl]
     set_dont_use $::tech_dont_use
 }
 
 proc tech_routing_layers {} {
-    set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
 # Tracks on a new floorplan, up to the level's top power layer
@@ -381,4 +372,4 @@ set channel [open $out/setup.tcl w]
 puts -nonewline $channel $setup
 close $channel
 
-puts "make_tech: wrote setup.tcl, rc.tcl, cells.tcl and layer_rc.csv in $out"
+puts "make_tech: wrote setup.tcl, rc.fce_cluster.tcl, rc.fce.tcl, cells.tcl and layer_rc.csv in $out"

@@ -36,9 +36,10 @@ set dont_use_synthesis {
 }
 
 # Routing layers by level
+# Clock nets that reach no register or macro (the trunks) keep to the clock range.
 set routing_layers {
-    fce_cluster {signal {Metal1 TopMetal1} power {Metal1 TopMetal1}}
-    fce         {signal {Metal1 TopMetal1} power {Metal1 TopMetal2}}
+    fce_cluster {signal {Metal1 TopMetal1} clock {Metal1 TopMetal1} power {Metal1 TopMetal1}}
+    fce         {signal {Metal1 TopMetal1} clock {Metal4 TopMetal1} power {Metal1 TopMetal2}}
 }
 
 # Tracks on the cell grid
@@ -52,42 +53,28 @@ set track_pitch {
     Metal5 {0.48 0.42}
 }
 
-# Layer capacitance
+# Layer capacitance by level
 # Share of the neighbouring tracks that carry a wire (occupancy), and share of the adjacent layers
-# that are covered (cover), fitted to the first extraction of a routed partition. Metal2 and Metal3
-# carry more than even full neighbours give, mostly short pin-access segments whose via pads and
-# line ends add capacitance, so a factor makes up the rest there.
+# that are covered (cover), fitted to the extracted nets over 100 um of each routed level: the mean
+# of runs route-6b and route-7, and for the top's Metal3 and Metal5 of route-7 and route-9.
+# Metal1 and TopMetal2 carry no such nets and keep estimates.
 set track_occupancy {
-    Metal1    0.50
-    Metal2    1.00
-    Metal3    1.00
-    Metal4    0.89
-    Metal5    0.50
-    TopMetal1 0.06
-    TopMetal2 0.20
+    fce_cluster {Metal1 0.50 Metal2 0.07 Metal3 0.16 Metal4 0.36 Metal5 0.19 TopMetal1 0.46 TopMetal2 0.20}
+    fce         {Metal1 0.50 Metal2 0.07 Metal3 0.35 Metal4 0.21 Metal5 0.35 TopMetal1 0.66 TopMetal2 0.20}
 }
 set track_cover {
-    Metal1    0.40
-    Metal2    1.00
-    Metal3    1.00
-    Metal4    0.80
-    Metal5    0.80
-    TopMetal1 0.50
-    TopMetal2 0.20
-}
-set capacitance_factor {
-    Metal2 1.47
-    Metal3 1.03
+    fce_cluster {Metal1 0.40 Metal2 1.00 Metal3 1.00 Metal4 0.80 Metal5 0.80 TopMetal1 0.50 TopMetal2 0.20}
+    fce         {Metal1 0.40 Metal2 0.80 Metal3 1.00 Metal4 0.80 Metal5 0.80 TopMetal1 0.50 TopMetal2 0.20}
 }
 
-# Wire estimate before global routing
-# Signal wire is weighted by the share of length that each layer carried in the same extraction,
-# and every um of it holds 0.10 vias, whose resistance is three quarters of a net's.
-set estimate_layers {
-    signal {Metal2 0.05 Metal3 0.13 Metal4 0.40 Metal5 0.40 TopMetal1 0.02}
-    clock  {Metal3 1 Metal4 1 Metal5 1}
+# Wire estimate before global routing, ohm/um and fF/um, the same for both levels
+# These are the figures of the first layer table, kept when the layers were refitted. With the
+# refitted layer mix (0.175 fF/um) placement changed, and global routing overflowed over the
+# partition's middle macros (run route-6a).
+set wire_estimate {
+    signal {resistance 2.43142 capacitance 0.229003}
+    clock  {resistance 2.44000 capacitance 0.237139}
 }
-set via_density 0.10
 
 # Setup margin at each pre-route stage, ns
 # Placement times ideal clocks, so its margin holds the planned 0.4 ns of partition skew as well.
