@@ -965,13 +965,15 @@ utilization as the standard-cell area of the netlist as placed (scan flops in,
 no clock tree or repair buffers) over the core area less the macros and their
 halos.
 
-The floorplan script measures the synthesized netlist, with every flop counted
-as its scan twin and the synthesized buffers left out, adds two delay cells
-(``sg13g2_dlygate4sd3_1``, 16.33 um²) on every macro input that logic drives,
-and sizes the bands from that. Band S keeps its 21 rows, the macro slots are
-the macro with its halos, and the rest is split between bands A and B in the
-ratio 520 to 190. For the netlist of the RTL at HOT_ENTRIES = 8 (run
-``place-4``):
+Until RTL freeze the floorplan script measured the synthesized netlist, with
+every flop counted as its scan twin and the synthesized buffers left out, added
+two delay cells (``sg13g2_dlygate4sd3_1``, 16.33 um²) on every macro input that
+logic drives, and sized the bands from that. Band S keeps its 21 rows, the
+macro slots are the macro with its halos, and the rest is split between bands A
+and B in the ratio 520 to 190. Since the freeze the outline and the bands are
+fixed at the sizes below, and the script only reports the starting utilization
+of the netlist that it is given. For the netlist of the RTL at HOT_ENTRIES = 8
+(run ``place-4``):
 
 .. list-table:: Partition bands from the measured netlist
    :header-rows: 1

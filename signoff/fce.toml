@@ -109,65 +109,65 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize", "hburst", "hprot", "hmastlock", "hwdata[30]", "hwdata[31]"]
 reason = "registers are whole words chosen by haddr[11:2], size, burst, protection and lock change no access, SEQ and NONSEQ are handled alike, and no register stores write data bits 31:30"
 
-# Supply feeds at the west and east ends of every TopMetal2 strap pair (10 um straps,
-# 5 um apart, 60 um pitch, first VDD strap 10 um above the core's lower edge)
+# Supply feeds at the west and east ends of every TopMetal2 strap, where the chip's ring joins
+# them (10 um straps at a 60 um pitch, VSS centred 10 um above the core's lower edge and VDD
+# 15 um above each VSS strap)
 [power]
 sources.VDD = [
-  ["TopMetal2", 5.0, 18.78], ["TopMetal2", 3195.0, 18.78],
-  ["TopMetal2", 5.0, 78.78], ["TopMetal2", 3195.0, 78.78],
-  ["TopMetal2", 5.0, 138.78], ["TopMetal2", 3195.0, 138.78],
-  ["TopMetal2", 5.0, 198.78], ["TopMetal2", 3195.0, 198.78],
-  ["TopMetal2", 5.0, 258.78], ["TopMetal2", 3195.0, 258.78],
-  ["TopMetal2", 5.0, 318.78], ["TopMetal2", 3195.0, 318.78],
-  ["TopMetal2", 5.0, 378.78], ["TopMetal2", 3195.0, 378.78],
-  ["TopMetal2", 5.0, 438.78], ["TopMetal2", 3195.0, 438.78],
-  ["TopMetal2", 5.0, 498.78], ["TopMetal2", 3195.0, 498.78],
-  ["TopMetal2", 5.0, 558.78], ["TopMetal2", 3195.0, 558.78],
-  ["TopMetal2", 5.0, 618.78], ["TopMetal2", 3195.0, 618.78],
-  ["TopMetal2", 5.0, 678.78], ["TopMetal2", 3195.0, 678.78],
-  ["TopMetal2", 5.0, 738.78], ["TopMetal2", 3195.0, 738.78],
-  ["TopMetal2", 5.0, 798.78], ["TopMetal2", 3195.0, 798.78],
-  ["TopMetal2", 5.0, 858.78], ["TopMetal2", 3195.0, 858.78],
-  ["TopMetal2", 5.0, 918.78], ["TopMetal2", 3195.0, 918.78],
-  ["TopMetal2", 5.0, 978.78], ["TopMetal2", 3195.0, 978.78],
-  ["TopMetal2", 5.0, 1038.78], ["TopMetal2", 3195.0, 1038.78],
-  ["TopMetal2", 5.0, 1098.78], ["TopMetal2", 3195.0, 1098.78],
-  ["TopMetal2", 5.0, 1158.78], ["TopMetal2", 3195.0, 1158.78],
-  ["TopMetal2", 5.0, 1218.78], ["TopMetal2", 3195.0, 1218.78],
-  ["TopMetal2", 5.0, 1278.78], ["TopMetal2", 3195.0, 1278.78],
-  ["TopMetal2", 5.0, 1338.78], ["TopMetal2", 3195.0, 1338.78],
-  ["TopMetal2", 5.0, 1398.78], ["TopMetal2", 3195.0, 1398.78],
-  ["TopMetal2", 5.0, 1458.78], ["TopMetal2", 3195.0, 1458.78],
-  ["TopMetal2", 5.0, 1518.78], ["TopMetal2", 3195.0, 1518.78],
-  ["TopMetal2", 5.0, 1578.78], ["TopMetal2", 3195.0, 1578.78],
-  ["TopMetal2", 5.0, 1638.78], ["TopMetal2", 3195.0, 1638.78]
+  ["TopMetal2", 5.0, 28.78], ["TopMetal2", 3195.0, 28.78],
+  ["TopMetal2", 5.0, 88.78], ["TopMetal2", 3195.0, 88.78],
+  ["TopMetal2", 5.0, 148.78], ["TopMetal2", 3195.0, 148.78],
+  ["TopMetal2", 5.0, 208.78], ["TopMetal2", 3195.0, 208.78],
+  ["TopMetal2", 5.0, 268.78], ["TopMetal2", 3195.0, 268.78],
+  ["TopMetal2", 5.0, 328.78], ["TopMetal2", 3195.0, 328.78],
+  ["TopMetal2", 5.0, 388.78], ["TopMetal2", 3195.0, 388.78],
+  ["TopMetal2", 5.0, 448.78], ["TopMetal2", 3195.0, 448.78],
+  ["TopMetal2", 5.0, 508.78], ["TopMetal2", 3195.0, 508.78],
+  ["TopMetal2", 5.0, 568.78], ["TopMetal2", 3195.0, 568.78],
+  ["TopMetal2", 5.0, 628.78], ["TopMetal2", 3195.0, 628.78],
+  ["TopMetal2", 5.0, 688.78], ["TopMetal2", 3195.0, 688.78],
+  ["TopMetal2", 5.0, 748.78], ["TopMetal2", 3195.0, 748.78],
+  ["TopMetal2", 5.0, 808.78], ["TopMetal2", 3195.0, 808.78],
+  ["TopMetal2", 5.0, 868.78], ["TopMetal2", 3195.0, 868.78],
+  ["TopMetal2", 5.0, 928.78], ["TopMetal2", 3195.0, 928.78],
+  ["TopMetal2", 5.0, 988.78], ["TopMetal2", 3195.0, 988.78],
+  ["TopMetal2", 5.0, 1048.78], ["TopMetal2", 3195.0, 1048.78],
+  ["TopMetal2", 5.0, 1108.78], ["TopMetal2", 3195.0, 1108.78],
+  ["TopMetal2", 5.0, 1168.78], ["TopMetal2", 3195.0, 1168.78],
+  ["TopMetal2", 5.0, 1228.78], ["TopMetal2", 3195.0, 1228.78],
+  ["TopMetal2", 5.0, 1288.78], ["TopMetal2", 3195.0, 1288.78],
+  ["TopMetal2", 5.0, 1348.78], ["TopMetal2", 3195.0, 1348.78],
+  ["TopMetal2", 5.0, 1408.78], ["TopMetal2", 3195.0, 1408.78],
+  ["TopMetal2", 5.0, 1468.78], ["TopMetal2", 3195.0, 1468.78],
+  ["TopMetal2", 5.0, 1528.78], ["TopMetal2", 3195.0, 1528.78],
+  ["TopMetal2", 5.0, 1588.78], ["TopMetal2", 3195.0, 1588.78]
 ]
 sources.VSS = [
-  ["TopMetal2", 5.0, 33.78], ["TopMetal2", 3195.0, 33.78],
-  ["TopMetal2", 5.0, 93.78], ["TopMetal2", 3195.0, 93.78],
-  ["TopMetal2", 5.0, 153.78], ["TopMetal2", 3195.0, 153.78],
-  ["TopMetal2", 5.0, 213.78], ["TopMetal2", 3195.0, 213.78],
-  ["TopMetal2", 5.0, 273.78], ["TopMetal2", 3195.0, 273.78],
-  ["TopMetal2", 5.0, 333.78], ["TopMetal2", 3195.0, 333.78],
-  ["TopMetal2", 5.0, 393.78], ["TopMetal2", 3195.0, 393.78],
-  ["TopMetal2", 5.0, 453.78], ["TopMetal2", 3195.0, 453.78],
-  ["TopMetal2", 5.0, 513.78], ["TopMetal2", 3195.0, 513.78],
-  ["TopMetal2", 5.0, 573.78], ["TopMetal2", 3195.0, 573.78],
-  ["TopMetal2", 5.0, 633.78], ["TopMetal2", 3195.0, 633.78],
-  ["TopMetal2", 5.0, 693.78], ["TopMetal2", 3195.0, 693.78],
-  ["TopMetal2", 5.0, 753.78], ["TopMetal2", 3195.0, 753.78],
-  ["TopMetal2", 5.0, 813.78], ["TopMetal2", 3195.0, 813.78],
-  ["TopMetal2", 5.0, 873.78], ["TopMetal2", 3195.0, 873.78],
-  ["TopMetal2", 5.0, 933.78], ["TopMetal2", 3195.0, 933.78],
-  ["TopMetal2", 5.0, 993.78], ["TopMetal2", 3195.0, 993.78],
-  ["TopMetal2", 5.0, 1053.78], ["TopMetal2", 3195.0, 1053.78],
-  ["TopMetal2", 5.0, 1113.78], ["TopMetal2", 3195.0, 1113.78],
-  ["TopMetal2", 5.0, 1173.78], ["TopMetal2", 3195.0, 1173.78],
-  ["TopMetal2", 5.0, 1233.78], ["TopMetal2", 3195.0, 1233.78],
-  ["TopMetal2", 5.0, 1293.78], ["TopMetal2", 3195.0, 1293.78],
-  ["TopMetal2", 5.0, 1353.78], ["TopMetal2", 3195.0, 1353.78],
-  ["TopMetal2", 5.0, 1413.78], ["TopMetal2", 3195.0, 1413.78],
-  ["TopMetal2", 5.0, 1473.78], ["TopMetal2", 3195.0, 1473.78],
-  ["TopMetal2", 5.0, 1533.78], ["TopMetal2", 3195.0, 1533.78],
-  ["TopMetal2", 5.0, 1593.78], ["TopMetal2", 3195.0, 1593.78]
+  ["TopMetal2", 5.0, 13.78], ["TopMetal2", 3195.0, 13.78],
+  ["TopMetal2", 5.0, 73.78], ["TopMetal2", 3195.0, 73.78],
+  ["TopMetal2", 5.0, 133.78], ["TopMetal2", 3195.0, 133.78],
+  ["TopMetal2", 5.0, 193.78], ["TopMetal2", 3195.0, 193.78],
+  ["TopMetal2", 5.0, 253.78], ["TopMetal2", 3195.0, 253.78],
+  ["TopMetal2", 5.0, 313.78], ["TopMetal2", 3195.0, 313.78],
+  ["TopMetal2", 5.0, 373.78], ["TopMetal2", 3195.0, 373.78],
+  ["TopMetal2", 5.0, 433.78], ["TopMetal2", 3195.0, 433.78],
+  ["TopMetal2", 5.0, 493.78], ["TopMetal2", 3195.0, 493.78],
+  ["TopMetal2", 5.0, 553.78], ["TopMetal2", 3195.0, 553.78],
+  ["TopMetal2", 5.0, 613.78], ["TopMetal2", 3195.0, 613.78],
+  ["TopMetal2", 5.0, 673.78], ["TopMetal2", 3195.0, 673.78],
+  ["TopMetal2", 5.0, 733.78], ["TopMetal2", 3195.0, 733.78],
+  ["TopMetal2", 5.0, 793.78], ["TopMetal2", 3195.0, 793.78],
+  ["TopMetal2", 5.0, 853.78], ["TopMetal2", 3195.0, 853.78],
+  ["TopMetal2", 5.0, 913.78], ["TopMetal2", 3195.0, 913.78],
+  ["TopMetal2", 5.0, 973.78], ["TopMetal2", 3195.0, 973.78],
+  ["TopMetal2", 5.0, 1033.78], ["TopMetal2", 3195.0, 1033.78],
+  ["TopMetal2", 5.0, 1093.78], ["TopMetal2", 3195.0, 1093.78],
+  ["TopMetal2", 5.0, 1153.78], ["TopMetal2", 3195.0, 1153.78],
+  ["TopMetal2", 5.0, 1213.78], ["TopMetal2", 3195.0, 1213.78],
+  ["TopMetal2", 5.0, 1273.78], ["TopMetal2", 3195.0, 1273.78],
+  ["TopMetal2", 5.0, 1333.78], ["TopMetal2", 3195.0, 1333.78],
+  ["TopMetal2", 5.0, 1393.78], ["TopMetal2", 3195.0, 1393.78],
+  ["TopMetal2", 5.0, 1453.78], ["TopMetal2", 3195.0, 1453.78],
+  ["TopMetal2", 5.0, 1513.78], ["TopMetal2", 3195.0, 1513.78],
+  ["TopMetal2", 5.0, 1573.78], ["TopMetal2", 3195.0, 1573.78]
 ]

@@ -55,35 +55,29 @@ foreach inst $macros {
 set delay_master [$db findMaster $hold_delay_cell]
 set delay_area [expr {2 * $macro_inputs * [$delay_master getWidth] * [$delay_master getHeight] / double($dbu * $dbu)}]
 
-# Band sizing
+# Macro slots and bands
 set site_width 0.48
 set row_height 3.78
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set slot_height [expr {$halo_pin + $macro_height + $halo_side}]
+set slot_rows [expr {ceil(($halo_pin + $macro_height + $halo_side) / $row_height)}]
+set slot_height [expr {$slot_rows * $row_height}]
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_width [expr {floor(($die_width - 2 * $core_x) / $site_width) * $site_width}]
 set column_width [expr {$core_width - $macro_width - 2 * $halo_side}]
-set band_s [expr {round($band_s / $row_height) * $row_height}]
-set free_needed [expr {($cell_area + $delay_area) / $utilization}]
-set band_total [expr {($free_needed - 4 * $column_width * $slot_height) / $core_width - $band_s}]
-set band_a [expr {ceil($band_total * $band_a_share / $row_height) * $row_height}]
-set band_b [expr {ceil($band_total * (1 - $band_a_share) / $row_height) * $row_height}]
-set slot_rows [expr {ceil($slot_height / $row_height)}]
-set slot_height [expr {$slot_rows * $row_height}]
 set core_height [expr {$band_s + $band_a + $band_b + 4 * $slot_height}]
-set die_height [expr {$core_y + $core_height + $core_margin}]
+if {abs($core_y + $core_height + $core_margin - $die_height) > 0.01} {
+  error [format "bands and macro slots fill %.2f um, not the die height of %.2f um" \
+    [expr {$core_y + $core_height + $core_margin}] $die_height]
+}
 set free_area [expr {$core_width * ($band_s + $band_a + $band_b) + 4 * $column_width * $slot_height}]
 
 stage_log [format "cells %.0f um2, %d macro inputs, delay cells %.0f um2" $cell_area $macro_inputs $delay_area]
 stage_log [format "bands S %.2f A %.2f B %.2f, macro slot %.2f um" $band_s $band_a $band_b $slot_height]
 stage_log [format "die %.2f x %.2f um, free %.0f um2, start utilization %.1f%%" \
   $die_width $die_height $free_area [expr {100 * ($cell_area + $delay_area) / $free_area}]]
-if {$die_height > $die_height_limit} {
-  stage_log [format "die height %.2f over the %.0f um that the top allows" $die_height $die_height_limit]
-}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -2,12 +2,14 @@
 
 # Floorplan
 set site_name CoreSite
+# The outline and bands are fixed at RTL freeze, at the sizes that the cells' area
+# gave for 52% starting utilization in run place-4
 set die_width 760.0
-set die_height_limit 1400.0
+set die_height 1375.14
 set core_margin 3.0
-set band_s 80.0
-set band_a_share [expr {520.0 / 710.0}]
-set utilization 0.52
+set band_s 79.38
+set band_a 510.30
+set band_b 189.00
 set halo_pin 7.56
 set halo_side 2.5
 set hold_delay_cell sg13g2_dlygate4sd3_1

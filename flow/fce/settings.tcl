@@ -50,14 +50,13 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_max_skew 0.30
 
-# The chain at the clk root is the trunk along the spine: three delay cells at
+# The chain at the clk root is the trunk along the spine: two delay cells at
 # the pin, then buffers east to the spine's middle, where the tree starts.
 # It gives the tree the insertion that the port registers need. hclk gets a
 # plain tree. Each cell is {cell x y}, x and y in um.
 set clock_delay_chain {
   sg13g2_dlygate4sd3_1   30.0 190.0
   sg13g2_dlygate4sd3_1   40.0 190.0
-  sg13g2_dlygate4sd3_1   50.0 190.0
   sg13g2_buf_8          420.0 190.0
   sg13g2_buf_8          810.0 190.0
   sg13g2_buf_8         1200.0 190.0
