@@ -22,7 +22,7 @@ define pnr_run
 endef
 
 .PHONY: place place-cluster place-fce abstract-cluster ci-place pictures \
-        route-cluster route-fce gds-cluster gds-fce views-cluster
+        route-cluster route-fce gds-cluster gds-fce views-cluster views-fce
 place: place-cluster place-fce
 place-cluster: $(PNR_CLUSTER)/3_place.def $(PNR_CLUSTER)/3_place.checked \
         $(foreach mode,$(PNR_MODES),$(PNR_CLUSTER)/reports/3_place.$(mode).figures)
@@ -71,14 +71,24 @@ $(PNR_CLUSTER)/3_place.hash: $(PNR_CLUSTER)/3_gplace.odb flow/cluster/place.tcl 
 $(PNR_CLUSTER)/3_place.odb $(PNR_CLUSTER)/3_place.def $(PNR_CLUSTER)/3_place.v &: $(PNR_CLUSTER)/3_place.hash
 	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/place.tcl,3_place)
 
-# Partition abstract for the top, from the routed partition: the LEF, and each
-# timing view in a session of its own, from a copy of the SDC without its
-# set_driving_cell lines
-$(PNR_CLUSTER)/abstract/fce_cluster.lef: $(PNR_CLUSTER)/6_final.odb flow/cluster/abstract.tcl $(PNR_CLUSTER_INPUTS)
-	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/abstract.tcl,abstract_lef,ABSTRACT_VIEW=lef)
+# Views of a routed level, each written in a session of its own: the abstract
+# LEF, a timing view for each corner from a copy of the SDC without its
+# set_driving_cell lines, and the SPEF. $(1) level folder, $(2) level, $(3) inputs
+PNR_VIEW_SCRIPTS := flow/common/abstract.tcl flow/common/route.tcl
 
-$(PNR_CLUSTER)/abstract/fce_cluster.%.lib: $(PNR_CLUSTER)/6_final.odb flow/cluster/abstract.tcl flow/common/route.tcl $(PNR_CLUSTER_INPUTS)
-	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/abstract.tcl,abstract_$*,ABSTRACT_VIEW=$*)
+define pnr_views
+$(1)/abstract/$(2).lef: $(1)/6_final.odb $(PNR_VIEW_SCRIPTS) $(3)
+	$$(call pnr_run,$(1),$(2),flow/common/abstract.tcl,abstract_lef,ABSTRACT_VIEW=lef)
+
+$(1)/abstract/$(2).%.lib: $(1)/6_final.odb $(PNR_VIEW_SCRIPTS) $(3)
+	$$(call pnr_run,$(1),$(2),flow/common/abstract.tcl,abstract_$$*,ABSTRACT_VIEW=$$*)
+
+$(1)/abstract/$(2).spef: $(1)/6_final.odb $(PNR_VIEW_SCRIPTS) $(3)
+	$$(call pnr_run,$(1),$(2),flow/common/abstract.tcl,abstract_spef,ABSTRACT_VIEW=spef)
+endef
+
+# Partition abstract for the top, from the routed partition
+$(eval $(call pnr_views,$(PNR_CLUSTER),fce_cluster,$(PNR_CLUSTER_INPUTS)))
 
 # Top stages
 PNR_TOP_INPUTS := flow/fce/settings.tcl $(PNR_COMMON) $(PNR_ABSTRACT) constraints/fce.sdc \
@@ -211,3 +221,13 @@ $(PNR_TOP)/final.png: $(PNR_TOP)/final.def $(PNR_CLUSTER)/abstract/fce_cluster.l
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
 	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
 	    openroad -exit -no_init flow/common/picture.tcl > $(@D)/logs/picture_final.log 2>&1 || { tail $(@D)/logs/picture_final.log; exit 1; }
+
+# Views of the routed top for the hand-off, with the SDC of each sign-off mode
+PNR_TOP_VIEWS := $(PNR_TOP)/abstract/fce.lef $(foreach corner,slow typ fast,$(PNR_TOP)/abstract/fce.$(corner).lib) \
+                 $(PNR_TOP)/abstract/fce.spef $(foreach mode,func shift,$(PNR_TOP)/abstract/fce.$(mode).sdc)
+views-fce: $(PNR_TOP_VIEWS)
+
+$(eval $(call pnr_views,$(PNR_TOP),fce,$(PNR_TOP_INPUTS)))
+
+$(PNR_TOP)/abstract/fce.%.sdc: $(PNR_TOP)/6_final.odb $(PNR_VIEW_SCRIPTS) $(PNR_TOP_INPUTS)
+	$(call pnr_run,$(PNR_TOP),fce,flow/common/abstract.tcl,abstract_sdc_$*,ABSTRACT_VIEW=sdc SIGNOFF_MODE=$*)
