@@ -101,6 +101,35 @@ signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
 	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# Hand-off views of the top, and the partition's views for a flat sign-off
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_TOP_LAYOUT := fce.gds fce.def fce.v
+HANDOFF_TOP_VIEWS := fce.lef $(HANDOFF_CORNERS:%=fce.%.lib) fce.spef $(HANDOFF_MODES:%=fce.%.sdc)
+HANDOFF_CLUSTER_LAYOUT := fce_cluster.gds fce_cluster.v
+HANDOFF_CLUSTER_VIEWS := fce_cluster.lef $(HANDOFF_CORNERS:%=fce_cluster.%.lib) fce_cluster.spef
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIEWS) \
+                                 $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS))
+
+$(HANDOFF_TOP_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce.%: build/fce/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_CLUSTER_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce_cluster.%: build/fce_cluster/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP_VIEWS:%=$(HANDOFF)/%): $(HANDOFF)/%: build/fce/abstract/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_CLUSTER_VIEWS:%=$(HANDOFF)/%): $(HANDOFF)/%: build/fce_cluster/abstract/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: clean
 clean:
-	rm -rf build/tech build/fce_cluster build/fce build/signoff-ci build/signoff
+	rm -rf build/tech build/fce_cluster build/fce build/signoff-ci build/signoff $(HANDOFF)

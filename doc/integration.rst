@@ -48,12 +48,19 @@ Clocks
 two are asynchronous, and the only crossing is inside the register bridge. In
 scan shift the tester drives both at 25 MHz (40 ns).
 
-The block's ``clk`` tree reaches every flop and macro at about 4.8 ns from the
-``clk`` pin, at most 5.1 ns, with at most 0.7 ns of skew (0.4 ns planned). The
-port registers sit at the late end, close to 5.1 ns. The comparator and the DMA
-neighbor must balance their own trees to 5.1 ns for the port budgets below to
-hold. ``hclk`` has no insertion target, and the AHB budgets assume a short
-tree on both sides.
+The block's ``clk`` tree reaches every flop and macro at most 5.1 ns from the
+``clk`` pin, with at most 0.7 ns of skew (4.8 ns and 0.4 ns planned). The port
+registers sit at the late end. The comparator and the DMA neighbor must
+balance their own trees to 5.1 ns for the port budgets below to hold.
+``hclk`` has no insertion target, and the AHB budgets assume a short tree on
+both sides.
+
+In the layout of record the flat tree spans 4.04 to 4.68 ns at the slow corner
+(0.64 ns). The lane input registers are clocked at 4.64 to 4.68 ns and the
+report output registers at 4.62 to 4.66 ns, so the report outputs leave 0.44
+to 0.48 ns before the DMA neighbor's clock edge. The DMA neighbor's capture
+flop must tolerate that much on hold. By the design review's estimate it has
+about 0.5 ns, so only a few tens of ps remain there.
 
 Resets
 ======
@@ -146,8 +153,11 @@ not kept in the repository.
      - for placement in the chip
      - used by the top
    * - Liberty timing model
-     - slow and fast corners, for chip timing
-     - slow and fast corners, used by the top
+     - slow, typical and fast corners, for chip timing
+     - slow, typical and fast corners, used by the top
+   * - DEF
+     - routed, as sign-off reads it
+     - none
    * - netlist
      - routed, with scan
      - routed, with scan
@@ -155,7 +165,8 @@ not kept in the repository.
      - extracted from the routed top
      - extracted from the routed partition
    * - SDC
-     - ``constraints/fce.sdc``, ``func`` and ``shift`` modes
+     - written from ``constraints/fce.sdc`` for the ``func`` and ``shift``
+       modes
      - ``constraints/fce_cluster.sdc``, both modes
 
 The scripted technology set-up is handed over too. It generates the cell lists,
@@ -166,3 +177,53 @@ kit's DRC and LVS decks apply unchanged.
 The cell areas behind the floorplan are estimates until the synthesis figures
 are inserted into the *Baseline-FCE specification*. The macro timing comes from
 the kit's Liberty models at the slow and fast corners.
+
+Building the views
+------------------
+
+``make handoff`` gathers the views in ``build/handoff/``. It routes both levels
+first where they are not yet routed, and a second run does nothing unless an
+input has changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``fce.gds``, ``fce.def``, ``fce.v``
+     - the routed top as the layout flow wrote it
+   * - ``fce.lef``
+     - abstract of the top, with every layer blocked over the die
+   * - ``fce.slow.lib``, ``fce.typ.lib``, ``fce.fast.lib``
+     - timing model of the top at each corner
+   * - ``fce.spef``
+     - parasitics of the top's own nets
+   * - ``fce.func.sdc``, ``fce.shift.sdc``
+     - constraints of each mode
+   * - ``fce_cluster.gds``, ``fce_cluster.v``
+     - the routed partition
+   * - ``fce_cluster.lef``, ``fce_cluster.slow.lib``, ``fce_cluster.typ.lib``,
+       ``fce_cluster.fast.lib``
+     - the partition's abstract and timing models, which the top's netlist
+       needs
+   * - ``fce_cluster.spef``
+     - parasitics of the partition
+
+The GDS, DEF and netlists are copies of the routed layouts. The other views are
+written from the routed database, each in a layout session of its own. A timing
+model reads only the Liberty of its own corner, for the cells, the SRAM and, at
+the top, the partition. It takes the ``flow`` mode of the constraints, in which
+``scan_en`` is free and ``test_mode`` is held low, and leaves out the
+``set_driving_cell`` lines, since the chip times the ports with its own
+drivers. The timing models leave out the exceptions between ``clk`` and
+``hclk``, which lie inside the block and touch no port.
+
+The kit's extraction rules hold a single model, so one SPEF serves every
+corner. Each SDC is written after the constraints have been read on the
+extracted wires at the slow and fast corners. The port delays then refer to
+the register clock pin that stands for the mean clock arrival in this layout.
+
+For a flat sign-off the top's netlist is linked with the partition's as a
+hierarchy, and the partition's SPEF is read once for each of ``u_cluster0`` to
+``u_cluster3``.

@@ -10,4 +10,5 @@ open_corners [file join $results 3_place.odb]
 
 clock_tree_stage [dict create clock_buffers $clock_buffers clock_cluster_size $clock_cluster_size \
   clock_max_skew $clock_max_skew clock_delay_chain $clock_delay_chain hold_margin $hold_margin \
-  port_inputs {} port_outputs {} port_register_chain {}]
+  port_inputs {} port_outputs {} port_register_chain {} ready_inputs {} ready_register_chain {} \
+  block_clock_pins {} block_clock_chain {}]

@@ -128,7 +128,7 @@ proc port_register_clock_pins {inputs outputs} {
 
 # Later clock for the port registers: on each leaf net of the tree, its port
 # registers get a chain of their own, given in signal order.
-proc delay_register_clocks {clock_pins chain} {
+proc delay_register_clocks {clock_pins chain label} {
   set by_net {}
   foreach pin $clock_pins {
     dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
@@ -146,5 +146,5 @@ proc delay_register_clocks {clock_pins chain} {
   if {[llength $names]} {
     set_dont_touch [get_cells $names]
   }
-  stage_log "port register clocks: [llength $clock_pins] registers on [dict size $by_net] leaf nets, [llength $names] cells"
+  stage_log "$label clocks: [llength $clock_pins] sinks on [dict size $by_net] leaf nets, [llength $names] cells"
 }

@@ -16,8 +16,26 @@ proc clock_tree_stage {settings} {
   clock_delay_chain clk $clock_delay_chain
   clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
     -max_skew $clock_max_skew
+  set port_pins {}
   if {[llength $port_register_chain]} {
-    delay_register_clocks [port_register_clock_pins $port_inputs $port_outputs] $port_register_chain
+    set port_pins [port_register_clock_pins $port_inputs $port_outputs]
+    delay_register_clocks $port_pins $port_register_chain "port register"
+  }
+  if {[llength $ready_register_chain]} {
+    set ready_pins {}
+    foreach pin [port_register_clock_pins $ready_inputs {}] {
+      if {$pin ni $port_pins} {
+        lappend ready_pins $pin
+      }
+    }
+    delay_register_clocks $ready_pins $ready_register_chain "ready register"
+  }
+  if {[llength $block_clock_chain]} {
+    set block_pins {}
+    foreach pin [get_pins $block_clock_pins] {
+      lappend block_pins [get_full_name $pin]
+    }
+    delay_register_clocks $block_pins $block_clock_chain "block"
   }
 
   # Port budgets now count from the mean arrival of the tree.

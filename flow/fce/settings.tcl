@@ -64,22 +64,33 @@ set clock_delay_chain {
 }
 
 # The registers at the lane and report ports are clocked later than the rest,
-# toward the 5.1 ns at which the neighbours clock theirs. The partitions'
-# registers set how late the whole tree may be. Those behind rpt_ready keep the
-# plain tree: its minimum input delay is 0, so a later clock there buys only
-# hold cells, and these cost about 2.5 times as much setup at the slow corner
-# as the hold they give at the fast one.
+# toward the 5.1 ns at which the neighbours clock theirs. Two buffers put them
+# about 0.25 ns late. A delay cell in their place put them 0.4 ns late, and the
+# partitions' store macros, which are clocked about 0.35 ns ahead of the
+# partitions' registers, then ended 0.78 ns ahead of them (run route-10).
 set port_inputs {fail_valid[*] fail_data[*]}
 set port_outputs {rpt_valid rpt_data[*]}
-set port_register_chain {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set port_register_chain {sg13g2_buf_2 sg13g2_buf_4}
+
+# The registers behind rpt_ready get a buffer only. Its minimum input delay is 0,
+# so the port registers' full delay would buy hold cells there, and these cost
+# about 2.5 times as much setup at the slow corner as the hold they give at the
+# fast one.
+set ready_inputs {rpt_ready}
+set ready_register_chain {sg13g2_buf_4}
+
+# No delay at the partitions' clock pins. Delaying them moved the flat mean
+# arrival, from which the port budgets count, 0.2 ns later, and the rpt_ready
+# paths failed flat timing (run route-11).
+set block_clock_pins {u_cluster*/clk}
+set block_clock_chain {}
 
 # Hold repair at both corners
 set hold_margin 0.15
 set hold_margin_routed 0.10
 
 # Setup on routed wires
-# The rpt_ready paths carry the hold cells that the late report registers need,
-# and end near zero without a margin.
+# The rpt_ready paths carry hold cells and end near zero without a margin.
 set setup_margin_routed 0.05
 
 # Global route
