@@ -62,6 +62,14 @@ to 0.48 ns before the DMA neighbor's clock edge. The DMA neighbor's capture
 flop must tolerate that much on hold. By the design review's estimate it has
 about 0.5 ns, so only a few tens of ps remain there.
 
+The port budgets of the constraints and of sign-off count from the mean clock
+arrival of the layout, 4.55 ns in the flat design, not from 5.1 ns. A
+``rpt_ready`` launched from a DMA flop clocked at 5.1 ns arrives 0.55 ns later
+than timed, and the paths from ``rpt_ready`` into the drain's head register,
+which keep +0.15 ns as timed, would then miss setup by about 0.4 ns. The
+neighbors' clock arrival at the ports must be agreed before the block is
+placed in the chip.
+
 Resets
 ======
 

@@ -43,3 +43,30 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-20,route-4,fce,signoff-timing,0.089,0.000,0.086,,,,,3056a15
 2026-12-20,route-5,fce,6_final,0.034,0.000,0.107,,0,568003,22059,3056a15
 2026-12-20,route-5,fce,signoff-timing,0.112,0.000,0.086,,,,,3056a15
+2026-12-20,route-6a,fce_cluster,5_grt,-0.268,-1.029,0.112,12593,,749034,24827,de080d6
+2026-12-20,route-6b,fce_cluster,5_grt,0.120,0.000,0.079,0,,758824,24983,de080d6
+2026-12-20,route-6b,fce_cluster,6_final,0.264,0.000,0.037,,0,759032,24995,de080d6
+2026-12-20,route-6b,fce,5_grt,-0.009,-0.009,0.040,0,,571626,22356,de080d6
+2026-12-20,route-6b,fce,6_final,0.035,0.000,0.110,,0,571672,22362,de080d6
+2026-12-20,route-7,fce_cluster,5_grt,0.180,0.000,0.150,0,,757086,24932,de080d6
+2026-12-20,route-7,fce_cluster,6_final,0.401,0.000,0.087,,0,757096,24934,de080d6
+2026-12-20,route-7,fce,5_grt,-0.304,-1.665,0.116,0,,569547,22062,de080d6
+2026-12-20,route-7,fce,6_final,0.118,0.000,0.105,,0,569587,22071,de080d6
+2026-12-20,route-8,fce,4_cts,-0.057,-0.132,0.150,,,556093,20683,8c58d96
+2026-12-20,route-8,fce,5_grt,-0.082,-0.380,0.130,0,,571456,22076,8c58d96
+2026-12-20,route-8,fce,6_final,0.080,0.000,0.104,,0,571766,22102,8c58d96
+2026-12-20,route-9,fce,5_grt,-0.060,-0.060,0.103,0,,569132,22062,de080d6
+2026-12-20,route-9,fce,6_final,0.127,0.000,0.103,,0,569153,22067,de080d6
+2026-12-20,route-10,fce_cluster,4_cts,0.102,0.000,0.150,,,754674,24758,ae6488d
+2026-12-20,route-10,fce_cluster,5_grt,0.154,0.000,0.091,0,,756440,25225,ae6488d
+2026-12-20,route-10,fce_cluster,6_final,0.439,0.000,0.085,,0,756446,25226,ae6488d
+2026-12-20,route-10,fce,4_cts,0.002,0.000,0.150,,,555545,20472,ae6488d
+2026-12-20,route-10,fce,5_grt,-0.063,-0.119,0.119,0,,567034,21884,ae6488d
+2026-12-20,route-10,fce,6_final,0.041,0.000,0.109,,0,567058,21888,ae6488d
+2026-12-20,route-11,fce,6_final,0.033,0.000,0.111,,0,566005,21871,4a2962b
+2026-12-20,route-12,fce,4_cts,0.072,0.000,0.150,,,554852,20431,bed8885
+2026-12-20,route-12,fce,5_grt,-0.052,-0.105,0.127,0,,565144,21830,bed8885
+2026-12-20,route-12,fce,6_final,0.059,0.000,0.110,,0,565156,21832,bed8885
+2026-12-20,signoff-3,fce_cluster,signoff-timing,0.359,0.000,0.083,,0,756447,25226,ae6488d
+2026-12-20,signoff-3,fce,signoff-timing,0.132,0.000,0.079,,0,567058,21888,ae6488d
+2026-12-20,signoff-4,fce,signoff-timing,0.155,0.000,0.084,,0,565156,21832,bed8885
