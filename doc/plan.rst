@@ -813,6 +813,23 @@ The top's own sinks are balanced to the same 4.8 ns. The port registers (L1,
 the drain's output FIFO and the flops that take ``rpt_ready``) sit at the late
 end of the 0.4 ns window. No macro gets a late clock.
 
+As built, the trunk starts with two delay cells at the ``clk`` pin and four
+buffers east along the spine, and the tree builder balances the rest below it.
+After the tree, the registers at the lane inputs and report outputs get two
+buffers of their own on each leaf net (about 0.25 ns), and the flops that take
+``rpt_ready`` one buffer. In the layout of record (run ``route-12``) the flat
+tree spans 4.04 to 4.68 ns with 0.64 ns of skew. Inside each partition the
+store macros are clocked about 0.35 ns ahead of the partition's registers, and
+they set the early end, so the port registers could not be clocked later
+without breaking the skew limit. They sit at 4.52 to 4.68 ns, 0.42 to 0.58 ns
+ahead of the neighbors.
+
+The constraints count the port budgets from the mean clock arrival of the
+layout, as sign-off does. Where the neighbors' flops are clocked at 5.1 ns, a
+port path starts or ends later than timed by the difference, which is about
+0.55 ns on the flat design. See the integration notes for what that means at
+the report port.
+
 The ``clk`` pin is on the west edge at the spine. A trunk runs along the spine
 to its middle and branches as a balanced tree to the four partition clock pins,
 which are at the middle of each partition's south edge, and to taps for the
