@@ -81,3 +81,8 @@ load_ff = 20.0
 figure = "block_fail_rate_mfps"
 value = "bench_fails_per_cycle * 1000 / period_clk_ns"
 min = 532.0
+
+# outline fixed at RTL freeze: 3,200 x 1,650 um, from the partition's 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5280000

@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline fixed at RTL freeze: 760.00 x 1,375.14 um, from its 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1045107
