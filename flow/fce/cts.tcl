@@ -3,13 +3,146 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join $flow_root flow common clock.tcl]
 source [file join $flow_root flow common figures.tcl]
-source [file join $flow_root flow common cts.tcl]
 source [file join $flow_root flow fce settings.tcl]
 
-open_corners [file join $results 3_place.odb]
+# Chain of cells on a net, each {cell x y} in um, the last driving every load
+# that the net had. Returns the last cell's output net.
+proc net_delay_chain {net_name chain prefix} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set names {}
+  set index 0
+  foreach {cell x y} $chain {
+    set inst [insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+    set odb_inst [$block findInst [get_full_name $inst]]
+    set net [[$odb_inst findITerm [clock_output_pin $odb_inst]] getNet]
+    lappend names [get_full_name $inst]
+    incr index
+  }
+  if {[llength $names]} {
+    set_dont_touch [get_cells $names]
+  }
+  stage_log "$prefix: [llength $names] cells, ends on [$net getName]"
+  return [$net getName]
+}
 
-clock_tree_stage [dict create clock_buffers $clock_buffers clock_cluster_size $clock_cluster_size \
-  clock_max_skew $clock_max_skew clock_delay_chain $clock_delay_chain hold_margin $hold_margin \
-  port_inputs $port_inputs port_outputs $port_outputs port_register_chain $port_register_chain \
-  ready_inputs $ready_inputs ready_register_chain $ready_register_chain \
-  block_clock_pins $block_clock_pins block_clock_chain $block_clock_chain]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+open_corners [file join $results 3_place.odb]
+set block [ord::get_db_block]
+
+# Port buffers, which repair keeps
+set_opt_config -keep_port_buffers 1
+buffer_ports
+detailed_placement
+
+# The partitions' clock pins leave the clock net while the tree is built, so
+# that the tree builder balances the top's own sinks only. Left on, the pins
+# carry the partitions' 1.6 to 2.0 ns of internal insertion, and the builder
+# matched it with a chain of up to 13 buffer levels sized from the wire
+# estimate, which moved the top's registers by 0.5 ns between layouts.
+set partition_pins {}
+foreach pin [get_pins $partition_clock_pins] {
+  set name [get_full_name $pin]
+  set iterm [$block findITerm $name]
+  $iterm disconnect
+  lappend partition_pins $name
+}
+stage_log "partition clock pins off the tree: [llength $partition_pins]"
+
+# Root chain and trunk, common to every sink
+set trunk_net [clock_delay_chain clk $clock_root_chain]
+set trunk_end [net_driver [$block findNet $trunk_net]]
+
+# The top's own delay, then its tree. The trunk's end is let go for a moment,
+# since a kept driver takes no buffer behind it.
+unset_dont_touch [get_cells [$trunk_end getName]]
+net_delay_chain $trunk_net $top_clock_delay top_clock_delay
+set_dont_touch [get_cells [$trunk_end getName]]
+
+# The port registers and the drain's registers are built a little later than
+# the rest, so that the port registers sit at the late end of the top's tree.
+# The drain goes with them whole, or its paths into the head register need
+# hold cells, which sit on the rpt_ready paths as well.
+set late_pins [port_register_clock_pins $port_inputs $port_outputs]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match $late_clock_pins $name]} {
+    lappend late_pins $name
+  }
+}
+set late_pins [lsort -unique $late_pins]
+set_clock_latency $late_clock_lead [get_pins $late_pins]
+stage_log "registers to be clocked $late_clock_lead ns late: [llength $late_pins]"
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  -max_skew $clock_max_skew -latency_as_skew
+
+# Partition branches from the trunk's end, each level a buffer in front of
+# the pins below it, from the root down
+set branch_net [[$trunk_end findITerm [clock_output_pin $trunk_end]] getNet]
+foreach name $partition_pins {
+  [$block findITerm $name] connect $branch_net
+}
+set names {}
+set index 0
+foreach {cell x y pins} $partition_clock_branches {
+  set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name partition_clock_$index -net_name partition_clock_$index]
+  lappend names [get_full_name $inst]
+  incr index
+}
+set_dont_touch [get_cells $names]
+stage_log "partition clock branches: [llength $names] cells from [$branch_net getName]"
+detailed_placement
+
+# Port budgets now count from the mean arrival of the tree.
+set ::clock_tree_built 1
+read_constraints
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+foreach name $partition_pins {
+  stage_log [format "clock arrival at %s: %.3f ns" $name \
+    [expr {[get_property [get_pins $name] arrival_max_rise] * 1.0}]]
+}
+stage_figures 4_cts.tree
+
+# Setup, then hold at both corners. scan_en is held low for setup, because
+# shift runs at 40 ns, and let go for hold, so that the shift paths get their
+# delay cells as well.
+set_case_analysis 0 [get_ports scan_en]
+
+# Placement strung the rpt_ready select through four buffers in series, each
+# with eight loads (0.8 ns). They are taken out, and setup repair may rebuild
+# the logic of the cone, which brought the rpt_ready paths from +0.19 to
+# +0.67 ns against the neighbor's clock in a trial.
+set chain {}
+foreach cell [get_fanout -from [get_ports $ready_input] -only_cells -levels 12] {
+  set name [get_full_name $cell]
+  if {[string match rebuffer* $name] && [get_property [get_property $cell liberty_cell] is_buffer]} {
+    lappend chain $name
+  }
+}
+if {[llength $chain]} {
+  remove_buffers {*}$chain
+}
+stage_log "buffers taken off the $ready_input cone: [llength $chain]"
+repair_timing -setup -setup_margin $::margin_cts -skip_pin_swap -remap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+write_db [file join $results 4_cts.odb]
+
+set ::SIGNOFF_MODE func
+read_constraints
+estimate_parasitics -placement
+stage_figures 4_cts.func

@@ -48,42 +48,63 @@ set scan_strip 30.0
 # Clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
-set clock_max_skew 0.30
+# The top's registers spread by 0.18 ns after routing with a limit of 0.3 ns
+# and by 0.15 ns with 0.1 ns, which leaves the port registers room in their
+# window of 4.9 to 5.1 ns.
+set clock_max_skew 0.10
 
-# The chain at the clk root is the trunk along the spine: two delay cells at
-# the pin, then buffers east to the spine's middle, where the tree starts.
-# It gives the tree the insertion that the port registers need. hclk gets a
-# plain tree. Each cell is {cell x y}, x and y in um.
-set clock_delay_chain {
+# The clk tree is planned in three parts: a root chain and trunk that every
+# sink shares, branches of our own to the four partitions' clock pins, and a
+# delay of our own in front of the tree that the builder makes over the top's
+# own sinks. The partitions add 1.6 to 2.0 ns of their own behind their pins,
+# and the top's delay stands in for it. Each cell is {cell x y}, x and y in um.
+
+# Root chain at the clk pin, then buffers east along the spine to its middle
+set clock_root_chain {
   sg13g2_dlygate4sd3_1   30.0 190.0
   sg13g2_dlygate4sd3_1   40.0 190.0
+  sg13g2_dlygate4sd2_1   50.0 190.0
+  sg13g2_dlygate4sd1_1   60.0 190.0
+  sg13g2_buf_8           70.0 190.0
   sg13g2_buf_8          420.0 190.0
   sg13g2_buf_8          810.0 190.0
   sg13g2_buf_8         1200.0 190.0
   sg13g2_buf_8         1590.0 190.0
 }
 
-# The registers at the lane and report ports are clocked later than the rest,
-# toward the 5.1 ns at which the neighbours clock theirs. Two buffers put them
-# about 0.25 ns late. A delay cell in their place put them 0.4 ns late, and the
-# partitions' store macros, which are clocked about 0.35 ns ahead of the
-# partitions' registers, then ended 0.78 ns ahead of them (run route-10).
-set port_inputs {fail_valid[*] fail_data[*]}
+# Top's own delay, at the spine's middle, where its tree starts. The builder's
+# tree below it takes about 1.4 ns to the registers, and sign-off's slow-corner
+# wires about 0.08 ns more than the flow's, which puts the top's registers at
+# 4.85 to 5.0 ns. The buffer at the end drives the tree, whose depth followed
+# the strength of its driver by up to 0.2 ns.
+set top_clock_delay {
+  sg13g2_dlygate4sd3_1 1600.0 180.0
+  sg13g2_dlygate4sd1_1 1610.0 180.0
+  sg13g2_dlygate4sd1_1 1620.0 180.0
+  sg13g2_buf_4         1630.0 180.0
+}
+
+# Partition branches: a buffer each way from the trunk's end, one at each
+# half's middle, and one at each pin. Each entry is {cell x y pins}, root first.
+set partition_clock_pins {u_cluster*/clk}
+set partition_clock_branches {
+  sg13g2_buf_16 1600.0 200.0 {u_cluster0/clk u_cluster1/clk}
+  sg13g2_buf_16 1600.0 200.0 {u_cluster2/clk u_cluster3/clk}
+  sg13g2_buf_8   800.0 200.0 {u_cluster0/clk u_cluster1/clk}
+  sg13g2_buf_8  2400.0 200.0 {u_cluster2/clk u_cluster3/clk}
+  sg13g2_buf_8   400.0 236.0 {u_cluster0/clk}
+  sg13g2_buf_8  1200.0 236.0 {u_cluster1/clk}
+  sg13g2_buf_8  2000.0 236.0 {u_cluster2/clk}
+  sg13g2_buf_8  2800.0 236.0 {u_cluster3/clk}
+}
+
+# Registers that the tree builder clocks later than the rest of the top: the
+# port registers of the lanes and the report stream, and the whole drain.
+set port_inputs {fail_valid[*] fail_data[*] rpt_ready}
 set port_outputs {rpt_valid rpt_data[*]}
-set port_register_chain {sg13g2_buf_2 sg13g2_buf_4}
-
-# The registers behind rpt_ready get a buffer only. Its minimum input delay is 0,
-# so the port registers' full delay would buy hold cells there, and these cost
-# about 2.5 times as much setup at the slow corner as the hold they give at the
-# fast one.
-set ready_inputs {rpt_ready}
-set ready_register_chain {sg13g2_buf_4}
-
-# No delay at the partitions' clock pins. Delaying them moved the flat mean
-# arrival, from which the port budgets count, 0.2 ns later, and the rpt_ready
-# paths failed flat timing (run route-11).
-set block_clock_pins {u_cluster*/clk}
-set block_clock_chain {}
+set late_clock_pins {u_drain.*/CLK}
+set late_clock_lead 0.08
+set ready_input rpt_ready
 
 # Hold repair at both corners
 set hold_margin 0.15
