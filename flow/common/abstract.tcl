@@ -64,5 +64,21 @@ read_db $final_db
 read_constraints
 tech_routing_layers
 
-extract_parasitics -ext_model_file [extraction_rules] -for_timing
+# Sign-off reads the one extracted model with its capacitance 12% higher at the
+# slow corner and 12% lower at the fast one. The view is written on the same
+# wires, or it comes out up to 0.11 ns optimistic at the slow corner.
+set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $view]
+set spef [file join $abstract $level.$view.parasitics.spef]
+extract_parasitics -ext_model_file [extraction_rules]
+write_spef $spef
+set handle [open $spef]
+set text [read $handle]
+close $handle
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale PF" text]} {
+  error "no capacitance unit line in $spef"
+}
+set handle [open $spef w]
+puts -nonewline $handle $text
+close $handle
+read_spef $spef
 write_timing_model -library_name ${level}_$view [file join $abstract $level.$view.lib]
