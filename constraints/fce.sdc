@@ -83,11 +83,11 @@ set_input_delay {*}$clk_outside -min 0.0 [get_ports rpt_ready]
 set report_outputs [get_ports {rpt_valid rpt_data[*]}]
 set_output_delay {*}$clk_outside -max $report_delay $report_outputs
 set_output_delay {*}$clk_outside -min 0.0 $report_outputs
-# The flow repairs the report outputs' hold 0.15 ns beyond the budget. At the fast
+# The flow repairs the report outputs' hold 0.3 ns beyond the budget. At the fast
 # corner the DMA neighbor's flop may be clocked up to 0.1 ns after our mean arrival,
 # from which the budget counts (integration notes, section Clocks).
 if {$sdc_mode eq "flow"} {
-    set_output_delay {*}$clk_outside -min -0.15 $report_outputs
+    set_output_delay {*}$clk_outside -min -0.3 $report_outputs
 }
 
 # AHB-Lite register port

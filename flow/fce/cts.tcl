@@ -68,22 +68,8 @@ unset_dont_touch [get_cells [$trunk_end getName]]
 net_delay_chain $trunk_net $top_clock_delay top_clock_delay
 set_dont_touch [get_cells [$trunk_end getName]]
 
-# The port registers and the drain's registers are built a little later than
-# the rest, so that the port registers sit at the late end of the top's tree.
-# The drain goes with them whole, or its paths into the head register need
-# hold cells, which sit on the rpt_ready paths as well.
-set late_pins [port_register_clock_pins $port_inputs $port_outputs]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set name [get_full_name $pin]
-  if {[string match $late_clock_pins $name]} {
-    lappend late_pins $name
-  }
-}
-set late_pins [lsort -unique $late_pins]
-set_clock_latency $late_clock_lead [get_pins $late_pins]
-stage_log "registers to be clocked $late_clock_lead ns late: [llength $late_pins]"
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-  -max_skew $clock_max_skew -latency_as_skew
+  -max_skew $clock_max_skew
 
 # Partition branches from the trunk's end, each level a buffer in front of
 # the pins below it, from the root down
@@ -136,6 +122,19 @@ if {[llength $chain]} {
 stage_log "buffers taken off the $ready_input cone: [llength $chain]"
 repair_timing -setup -setup_margin $::margin_cts -skip_pin_swap -remap
 unset_case_analysis [get_ports scan_en]
+
+# The rpt_ready paths need about 0.5 ns of delay for hold against the budget,
+# which counts from the mean arrival with the early derate. Repair put it on the
+# port's own buffer, where the long paths into the head register carried it as
+# well. The port's buffer and nets are kept, so that it goes further down.
+set ready_nets [get_nets -of_objects [get_ports $ready_input]]
+set ready_cells [get_cells -of_objects [get_pins -of_objects $ready_nets -filter "direction == input"]]
+foreach cell $ready_cells {
+  lappend ready_nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+set_dont_touch $ready_cells
+set_dont_touch $ready_nets
+stage_log "kept at $ready_input: [llength $ready_cells] cells, [llength $ready_nets] nets"
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose

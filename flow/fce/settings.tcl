@@ -49,7 +49,7 @@ set scan_strip 30.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 # The top's registers spread by 0.18 ns after routing with a limit of 0.3 ns
-# and by 0.15 ns with 0.1 ns, which leaves the port registers room in their
+# and by 0.11 ns with 0.1 ns, which leaves the port registers room in their
 # window of 4.9 to 5.1 ns.
 set clock_max_skew 0.10
 
@@ -75,12 +75,13 @@ set clock_root_chain {
 # Top's own delay, at the spine's middle, where its tree starts. The builder's
 # tree below it takes about 1.4 ns to the registers, and sign-off's slow-corner
 # wires about 0.08 ns more than the flow's, which puts the top's registers at
-# 4.85 to 5.0 ns. The buffer at the end drives the tree, whose depth followed
-# the strength of its driver by up to 0.2 ns.
+# 4.97 to 5.08 ns. The tree's depth followed the cell that drives it, by up to
+# 0.2 ns between a buffer and a delay cell there, so delay is added ahead of
+# the last buffer.
 set top_clock_delay {
   sg13g2_dlygate4sd3_1 1600.0 180.0
   sg13g2_dlygate4sd1_1 1610.0 180.0
-  sg13g2_dlygate4sd1_1 1620.0 180.0
+  sg13g2_buf_2         1620.0 180.0
   sg13g2_buf_4         1630.0 180.0
 }
 
@@ -98,12 +99,7 @@ set partition_clock_branches {
   sg13g2_buf_8  2800.0 236.0 {u_cluster3/clk}
 }
 
-# Registers that the tree builder clocks later than the rest of the top: the
-# port registers of the lanes and the report stream, and the whole drain.
-set port_inputs {fail_valid[*] fail_data[*] rpt_ready}
-set port_outputs {rpt_valid rpt_data[*]}
-set late_clock_pins {u_drain.*/CLK}
-set late_clock_lead 0.08
+# Port whose fan-out cone the tree stage rebuilds and keeps its buffer
 set ready_input rpt_ready
 
 # Hold repair at both corners
@@ -111,8 +107,10 @@ set hold_margin 0.15
 set hold_margin_routed 0.10
 
 # Setup on routed wires
-# The rpt_ready paths carry hold cells and end near zero without a margin.
-set setup_margin_routed 0.05
+# The rpt_ready paths carry about 0.5 ns of hold delay. The flow's wires read
+# about 0.1 ns better than sign-off's at the slow corner, and these paths must
+# keep 0.2 ns against the neighbor's clock.
+set setup_margin_routed 0.25
 
 # Global route
 set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
