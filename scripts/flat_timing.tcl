@@ -1,7 +1,9 @@
-# Flat timing session of the top and its four partitions, for check_clock and check_flat_timing
+# Flat timing session of the top and its four partitions, for check_clock, check_flat_timing
+# and check_interface
 #
-# Environment: FLAT_TASK (clock or slack), FLAT_MODE (func or shift), FLAT_CORNER (slow or fast),
-# FLAT_REPORTS (folder for the reports), SIGNOFF_OUT (default build/signoff).
+# Environment: FLAT_TASK (clock, slack, or load to stop after loading), FLAT_MODE (func or shift),
+# FLAT_CORNER (slow or fast), FLAT_REPORTS (folder for the reports), SIGNOFF_OUT (default
+# build/signoff).
 # Netlists and parasitics are the ones that sign-off wrote for each level: layout/final.v and
 # parasitics/CORNER.spef under its output folder.
 
@@ -109,6 +111,11 @@ foreach line [split $annotation "\n"] {
   }
 }
 puts "FLAT unannotated_drivers $unannotated with loads, of $found unannotated, and $partial partly annotated"
+
+# Design and constraints only, for scripts/interface_timing.tcl
+if {$task eq "load"} {
+  return
+}
 
 # Slack of every check, late and early
 if {$task eq "slack"} {
