@@ -1,20 +1,45 @@
 #!/usr/bin/env tclsh
-# Writes the technology set-up into the folder given as the only argument
+# Writes the technology set-up into the folder given first, for the levels named after it
 
 set here [file dirname [file normalize [info script]]]
 source $here/settings.tcl
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: make_tech.tcl OUTPUT_FOLDER"
+if {[llength $argv] < 1} {
+    puts stderr "usage: make_tech.tcl OUTPUT_FOLDER ?LEVEL ...?"
     exit 2
 }
 set out [lindex $argv 0]
-file mkdir $out
 
 proc fail {message} {
     puts stderr "make_tech: $message"
     exit 1
 }
+
+# Levels, those of the routing layers unless named
+# A level without fitted shares gets the default ones, and one without routing layers the
+# default ranges.
+set levels [lrange $argv 1 end]
+if {$levels eq {}} {
+    set levels [dict keys $routing_layers]
+}
+set default_levels {}
+foreach level $levels {
+    if {![regexp {^[A-Za-z]\w*$} $level] || [llength [lsearch -all -exact $levels $level]] > 1} {
+        fail "bad or repeated level name '$level'"
+    }
+    if {[dict exists $track_occupancy $level] != [dict exists $track_cover $level]} {
+        fail "$level has only one of its two layer shares in the settings"
+    }
+    if {![dict exists $track_occupancy $level]} {
+        dict set track_occupancy $level $default_occupancy
+        dict set track_cover $level $default_cover
+        lappend default_levels $level
+    }
+    if {![dict exists $routing_layers $level]} {
+        dict set routing_layers $level $default_routing_layers
+    }
+}
+file mkdir $out
 
 proc read_text {path} {
     if {![file readable $path]} {
@@ -156,7 +181,7 @@ proc table_rows {tables names} {
     fail "none of the tables '[join $names {', '}]' in the extraction rules"
 }
 set layer_rc {}
-foreach level [dict keys $track_occupancy] {
+foreach level $levels {
     set index 0
     foreach layer $stack {
         incr index
@@ -196,6 +221,9 @@ foreach level [dict keys $layer_rc] {
     set level_rc [dict get $layer_rc $level]
     set channel [open $out/rc.$level.tcl w]
     puts $channel "# Layer RC of $level from [file tail $kit_rcx_rules] and via RC from [file tail $kit_tech_lef] (kohm/um, pF/um, kohm)"
+    if {$level in $default_levels} {
+        puts $channel "# Default layer shares of a new level, not yet fitted to a routed layout"
+    }
     foreach layer $stack {
         puts $channel [format "set_layer_rc -layer %-9s -resistance %.5e -capacitance %.5e" $layer \
             [dict get $level_rc $layer resistance] [dict get $level_rc $layer capacitance]]
@@ -292,12 +320,21 @@ foreach file $lefs {
 }
 
 # setup.tcl, sourced at the start of every layout stage
+set routing_text "\n"
+foreach level $levels {
+    append routing_text [format "    %-11s {%s}\n" $level [dict get $routing_layers $level]]
+}
+set level_names [lsort $levels]
+if {[llength $level_names] > 1} {
+    set level_names "[join [lrange $level_names 0 end-1] {, }] or [lindex $level_names end]"
+}
 set setup [string map [list \
     @MARGINS@ [join [lmap {stage margin} $margins {format "set ::margin_%s %s" $stage $margin}] "\n"] \
     @VIEWS@ [list $views] \
     @LEFS@ [list $lefs] \
     @DIRECTIONS@ [list $directions] \
-    @ROUTING@ [list $routing_layers] \
+    @ROUTING@ [list $routing_text] \
+    @LEVELS@ $level_names \
     @TRACKS@ [list $tracks] \
     @VIAS@ [list $via_names] \
 ] {# Technology set-up, written by flow/tech/make_tech.tcl from the kit's LEF, Liberty and extraction rules
@@ -322,7 +359,7 @@ if {[info exists ::env(LEVEL)]} {
     set ::level $::env(LEVEL)
 }
 if {![info exists ::level] || ![dict exists $::tech_routing_layers $::level]} {
-    error "setup.tcl: LEVEL must name fce or fce_cluster"
+    error "setup.tcl: LEVEL must name @LEVELS@"
 }
 set ::signal_layers [dict get $::tech_routing_layers $::level signal]
 set ::clock_layers [dict get $::tech_routing_layers $::level clock]
@@ -372,4 +409,4 @@ set channel [open $out/setup.tcl w]
 puts -nonewline $channel $setup
 close $channel
 
-puts "make_tech: wrote setup.tcl, rc.fce_cluster.tcl, rc.fce.tcl, cells.tcl and layer_rc.csv in $out"
+puts "make_tech: wrote setup.tcl, [join [lmap level $levels {format rc.%s.tcl $level}] {, }], cells.tcl and layer_rc.csv in $out"

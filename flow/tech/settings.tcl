@@ -42,6 +42,10 @@ set routing_layers {
     fce         {signal {Metal1 TopMetal1} clock {Metal4 TopMetal1} power {Metal1 TopMetal2}}
 }
 
+# A level named only on the generator's command line routes as the partition does, and leaves
+# TopMetal2 to the level that places it.
+set default_routing_layers {signal {Metal1 TopMetal1} clock {Metal1 TopMetal1} power {Metal1 TopMetal1}}
+
 # Tracks on the cell grid
 # The site is 0.48 by 3.78 um, so these pitches put a track over every pin column and nine in a row.
 # TopMetal1 and TopMetal2 keep the pitch and offset of the LEF.
@@ -66,6 +70,11 @@ set track_cover {
     fce_cluster {Metal1 0.40 Metal2 1.00 Metal3 1.00 Metal4 0.80 Metal5 0.80 TopMetal1 0.50 TopMetal2 0.20}
     fce         {Metal1 0.40 Metal2 0.80 Metal3 1.00 Metal4 0.80 Metal5 0.80 TopMetal1 0.50 TopMetal2 0.20}
 }
+
+# Shares of a level not listed above, until a routed trial of its own is fitted
+# The mean of the two levels above, rounded to two places.
+set default_occupancy {Metal1 0.50 Metal2 0.07 Metal3 0.26 Metal4 0.29 Metal5 0.27 TopMetal1 0.56 TopMetal2 0.20}
+set default_cover     {Metal1 0.40 Metal2 0.90 Metal3 1.00 Metal4 0.80 Metal5 0.80 TopMetal1 0.50 TopMetal2 0.20}
 
 # Wire estimate before global routing, ohm/um and fF/um, the same for both levels
 # These are the figures of the first layer table, kept when the layers were refitted. With the
