@@ -54,10 +54,26 @@ TECH_KIT_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-.PHONY: all tech
+.PHONY: all tech tech-check tech-new
 all: synth
 
 tech: $(TECH_FILES)
+
+# The set-up against the kit, and a set-up with a level that has no layout yet
+TECH_NEW := build/tech-new
+TECH_NEW_LEVEL ?= next_block
+
+tech-check: $(TECH_FILES)
+	scripts/check_tech build/tech
+
+# The fitted levels' own files must not change when a level is added.
+tech-new: $(TECH_FILES)
+	rm -rf $(TECH_NEW)
+	tclsh flow/tech/make_tech.tcl $(TECH_NEW) fce_cluster fce $(TECH_NEW_LEVEL)
+	test -s $(TECH_NEW)/rc.$(TECH_NEW_LEVEL).tcl
+	grep -q '^# Default layer shares of a new level' $(TECH_NEW)/rc.$(TECH_NEW_LEVEL).tcl
+	for file in rc.fce_cluster.tcl rc.fce.tcl cells.tcl; do cmp build/tech/$$file $(TECH_NEW)/$$file || exit 1; done
+	scripts/check_tech --new-level $(TECH_NEW_LEVEL) $(TECH_NEW)
 
 build/tech/tech.hash: private STAMP_TEXT = $(shell echo 'puts [info patchlevel]' | tclsh)
 build/tech/tech.hash: flow/tech/make_tech.tcl flow/tech/settings.tcl $(TECH_KIT_FILES) FORCE
@@ -80,6 +96,8 @@ bench:
 # Continuous integration, stopping at the first failure
 .PHONY: ci
 ci:
+	$(MAKE) tech-check tech-new
+	$(MAKE) model MODEL_THREADS=8
 	$(MAKE) bench
 	$(MAKE) $(CI_PLACE_TARGETS) $(CLUSTER_PLACED_DEF) $(CLUSTER_PLACED_NETLIST)
 	$(MAKE) eqcheck
@@ -90,8 +108,8 @@ ci:
 
 # Sign-off of every level from its routed layout, one run at a time
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
-                   scripts/check_flat_timing scripts/check_rc scripts/check_stage_margin \
-                   scripts/check_utilization
+                   scripts/check_flat_timing scripts/check_interface scripts/check_abstract \
+                   scripts/check_rc scripts/check_stage_margin scripts/check_utilization scripts/check_tech
 
 .PHONY: signoff
 signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
@@ -109,10 +127,15 @@ HANDOFF_TOP_LAYOUT := fce.gds fce.def fce.v
 HANDOFF_TOP_VIEWS := fce.lef $(HANDOFF_CORNERS:%=fce.%.lib) fce.spef $(HANDOFF_MODES:%=fce.%.sdc)
 HANDOFF_CLUSTER_LAYOUT := fce_cluster.gds fce_cluster.v
 HANDOFF_CLUSTER_VIEWS := fce_cluster.lef $(HANDOFF_CORNERS:%=fce_cluster.%.lib) fce_cluster.spef
+HANDOFF_CLUSTER_SDC := $(HANDOFF_MODES:%=fce_cluster.%.sdc)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIEWS) \
+                   $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS) $(HANDOFF_CLUSTER_SDC))
+
+# Name of the run that the manifest gives for files that change, as in runs/runs.csv
+HANDOFF_RUN ?= unnamed
 
 .PHONY: handoff
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIEWS) \
-                                 $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS))
+handoff: $(HANDOFF)/MANIFEST.tsv
 
 $(HANDOFF_TOP_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce.%: build/fce/final.%
 	@mkdir -p $(@D)
@@ -130,6 +153,18 @@ $(HANDOFF_CLUSTER_VIEWS:%=$(HANDOFF)/%): $(HANDOFF)/%: build/fce_cluster/abstrac
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The partition's constraints of each mode, as written on its routed layout, behind a
+# header that gives each port budget, its split of the cycle and its origin in the source SDC
+$(HANDOFF_CLUSTER_SDC:%=$(HANDOFF)/%): $(HANDOFF)/fce_cluster.%.sdc: build/fce_cluster/abstract/fce_cluster.%.sdc \
+        constraints/fce_cluster.sdc flow/handoff/partition_sdc.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/partition_sdc.py $* constraints/fce_cluster.sdc $< > $@
+
+# The manifest is written on every call. A file that is unchanged keeps the run and commit
+# of the call that delivered it.
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py FORCE
+	python3 flow/handoff/manifest.py '$(HANDOFF_RUN)' $@ $(HANDOFF_FILES)
+
 .PHONY: clean
 clean:
-	rm -rf build/tech build/fce_cluster build/fce build/signoff-ci build/signoff $(HANDOFF)
+	rm -rf build/tech build/tech-new build/fce_cluster build/fce build/signoff-ci build/signoff build/model $(HANDOFF)

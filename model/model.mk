@@ -1,4 +1,4 @@
-# Murphi models of the store pipeline and the register bridge (run outside CI)
+# Murphi models of the store pipeline and the register bridge
 
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
