@@ -27,6 +27,26 @@ proc net_delay_chain {net_name chain prefix} {
   return [$net getName]
 }
 
+# Mean clock arrival at the top's own registers, late and without derates
+proc top_register_mean {} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  if {$count == 0} {
+    error "no top registers on clk"
+  }
+  expr {$sum / $count}
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -70,6 +90,39 @@ set_dont_touch [get_cells [$trunk_end getName]]
 
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   -max_skew $clock_max_skew
+
+# Trim of the top's delay to the planned mean arrival of its registers. The
+# builder's tree moved by 0.1 to 0.2 ns with small changes ahead of it, so the
+# cells ahead of it are sized once it stands: every pair of the candidates is
+# tried, and the pair nearest the target is kept. The estimate's mean came
+# within 0.01 ns of the mean after routing and extraction.
+estimate_parasitics -placement
+set trim_insts {}
+foreach index $top_clock_trim {
+  lappend trim_insts [lindex [get_full_name [get_cells top_clock_delay_${index}*]] 0]
+}
+unset_dont_touch [get_cells $trim_insts]
+set best {}
+foreach first $top_clock_trim_cells {
+  foreach second $top_clock_trim_cells {
+    foreach inst $trim_insts master [list $first $second] {
+      [$block findInst $inst] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    set mean [top_register_mean]
+    set error [expr {abs($mean - $top_clock_target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $first $second $mean]
+    }
+  }
+}
+lassign $best error first second mean
+foreach inst $trim_insts master [list $first $second] {
+  [$block findInst $inst] swapMaster [[ord::get_db] findMaster $master]
+}
+set_dont_touch [get_cells $trim_insts]
+stage_log [format "top delay trimmed with %s and %s: registers' mean %.3f ns, planned %.3f ns" \
+  $first $second $mean $top_clock_target]
 
 # Partition branches from the trunk's end, each level a buffer in front of
 # the pins below it, from the root down

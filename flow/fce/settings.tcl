@@ -75,15 +75,24 @@ set clock_root_chain {
 # Top's own delay, at the spine's middle, where its tree starts. The builder's
 # tree below it takes about 1.4 ns to the registers, and sign-off's slow-corner
 # wires about 0.08 ns more than the flow's, which puts the top's registers at
-# 4.97 to 5.08 ns. The tree's depth followed the cell that drives it, by up to
+# 4.92 to 5.06 ns. The tree's depth followed the cell that drives it, by up to
 # 0.2 ns between a buffer and a delay cell there, so delay is added ahead of
 # the last buffer.
 set top_clock_delay {
   sg13g2_dlygate4sd3_1 1600.0 180.0
   sg13g2_dlygate4sd1_1 1610.0 180.0
-  sg13g2_buf_2         1620.0 180.0
+  sg13g2_buf_8         1620.0 180.0
   sg13g2_buf_4         1630.0 180.0
 }
+
+# Cells 1 and 2 of the top's delay are sized after the tree is built, so that
+# the top's registers arrive at 4.96 ns on average. Their spread after routing
+# is about -0.08 to +0.10 ns around the mean, the port registers within 0.03 ns
+# of it, which leaves the port registers and the 5.1 ns limit about 0.04 ns.
+set top_clock_trim {1 2}
+set top_clock_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1
+                          sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set top_clock_target 4.96
 
 # Partition branches: a buffer each way from the trunk's end, one at each
 # half's middle, and one at each pin. Each entry is {cell x y pins}, root first.
