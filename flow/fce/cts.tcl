@@ -64,6 +64,12 @@ set_opt_config -keep_port_buffers 1
 buffer_ports
 detailed_placement
 
+# Rebuilding a cone of logic took a lane port's buffer away once, so the port
+# buffers are kept from here on.
+set port_buffers [get_cells {input* output*}]
+set_dont_touch $port_buffers
+stage_log "port buffers kept: [llength $port_buffers]"
+
 # The partitions' clock pins leave the clock net while the tree is built, so
 # that the tree builder balances the top's own sinks only. Left on, the pins
 # carry the partitions' 1.6 to 2.0 ns of internal insertion, and the builder
