@@ -64,10 +64,20 @@ set_opt_config -keep_port_buffers 1
 buffer_ports
 detailed_placement
 
-# Rebuilding a cone of logic took a lane port's buffer away once, so the port
-# buffers are kept from here on.
-set port_buffers [get_cells {input* output*}]
-set_dont_touch $port_buffers
+# Rebuilding a cone of logic took a lane port's buffer away once, so every
+# buffer on a port's net is kept from here on. A port that placement had
+# buffered already gets no new buffer, so its own buffers are kept too.
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_property $cell liberty_cell] is_buffer]} {
+      lappend port_buffers [get_full_name $cell]
+    }
+  }
+}
+set port_buffers [lsort -unique $port_buffers]
+set_dont_touch [get_cells $port_buffers]
 stage_log "port buffers kept: [llength $port_buffers]"
 
 # The partitions' clock pins leave the clock net while the tree is built, so
