@@ -108,14 +108,17 @@ ci:
 
 # Sign-off of every level from its routed layout, one run at a time
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
-                   scripts/check_flat_timing scripts/check_interface scripts/check_abstract \
-                   scripts/check_rc scripts/check_stage_margin scripts/check_utilization scripts/check_tech
+                   scripts/check_flat_timing scripts/check_interface scripts/check_rc \
+                   scripts/check_stage_margin scripts/check_utilization scripts/check_tech
+
+# SIGNOFF_FLAGS=--release runs the release bars, and --record writes the figures to runs/.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
 	failed=; \
-	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) || failed="$$failed fce_cluster"; \
-	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) || failed="$$failed fce"; \
+	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce_cluster"; \
+	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce"; \
 	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -134,8 +137,12 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIE
 # Name of the run that the manifest gives for files that change, as in runs/runs.csv
 HANDOFF_RUN ?= unnamed
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(HANDOFF)/MANIFEST.tsv
+
+# Accuracy of the partition's timing view against flat timing, on sign-off's parasitics
+handoff-check:
+	scripts/check_abstract
 
 $(HANDOFF_TOP_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce.%: build/fce/final.%
 	@mkdir -p $(@D)
