@@ -152,6 +152,11 @@ that field i mod 6 of ``PERMn_k``, k = i / 6, selects. A fail that finds no
 room is dropped inside the block and counted in ``DROPPEDp`` (p = n), never
 refused at the port.
 
+A fail finds no room only when its partition's reports come faster than the
+spine takes them, in a burst larger than those given in the *Baseline-FCE
+specification*, section Report bursts, or in a stall of ``rpt_ready`` that
+outlasts the drain.
+
 Report stream
 -------------
 
@@ -508,7 +513,8 @@ read 0 and ignore writes. The address is the byte address on ``haddr``.
      - ``DROPPEDp``
      - RO
      - 0x00000000
-     - fails dropped in partition p, for lack of room or during a flush
+     - fails dropped in partition p, for lack of room or during a flush. Every
+       fail that lane p takes and that ends in no record is counted here.
    * - 0x234 + 0x20p
      - ``PARITYp``
      - RO

@@ -1907,6 +1907,149 @@ module fce_tb;
     endtask
 
     // ---------------------------------------------------------------------------------------------
+    // test: report bursts at the bound that the block absorbs, and one report beyond it
+
+    // Reports a partition absorbs back to back, by the number of partitions that burst in step, and
+    // the stall that one partition at one report a cycle rides out
+    int burst_limit[LANES + 1] = '{0, 0, 13, 12, 11};
+    int stall_limit = 254;
+    int burst_next[LANES];
+
+    // Full store and full hot array on the chosen lanes with an empty report path, so that every new
+    // single fail from here on displaces a hot record into a full set and evicts one stored record
+    task automatic burst_preload(bit [3:0] sites);
+      set_radius(0);
+      epoch_begin();
+      for (int i = 0; i < 512 + HOT_ENTRIES_DEFAULT; i++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (sites[lane])
+            push_fail(lane, single_fail(i, 4 * lane));
+      for (int lane = 0; lane < LANES; lane++)
+        burst_next[lane] = 512 + HOT_ENTRIES_DEFAULT;
+      lanes_drain();
+      clk_wait(20);
+    endtask
+
+    // Lanes in step, one new record each, then gap idle cycles
+    task automatic burst_push(bit [3:0] sites, int length, int gap);
+      for (int i = 0; i < length; i++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (sites[lane]) begin
+            push_fail(lane, single_fail(burst_next[lane], 4 * lane));
+            burst_next[lane]++;
+            push_idle(lane, gap);
+          end
+    endtask
+
+    // After the flush every fail of a burst lane is in exactly one single-cell record or counted in
+    // DROPPED. A fail that is in neither is a silent drop.
+    task automatic check_burst(bit overrun, bit [3:0] must_drop, string what);
+      string dropped = "";
+      check_conservation(!overrun);
+      for (int site = 0; site < LANES; site++) begin
+        int left[logic [31:0]];
+        int missing = 0;
+        foreach (model.accepted[site][i])
+          left[model.accepted[site][i]]++;
+        foreach (model.records[site][i]) begin
+          box_t box = model.records[site][i];
+          logic [31:0] word = fail_word(box.bank, box.row_lo, box.col_lo);
+          if (box.count != 1 || box.row_lo != box.row_hi || box.col_lo != box.col_hi || !left.exists(word) ||
+              left[word] == 0)
+            fail($sformatf("%s: site %0d record %s is none of the fails, or a repeat", what, site, box_text(box)));
+          else
+            left[word]--;
+        end
+        foreach (left[word])
+          missing += left[word];
+        if (missing != int'(counters[site].dropped))
+          fail($sformatf("%s: site %0d has %0d fails in no record but DROPPED %0d", what, site, missing,
+                         counters[site].dropped));
+        if (must_drop[site] && counters[site].dropped == 0)
+          fail($sformatf("%s: site %0d dropped nothing beyond the bound", what, site));
+        dropped = {dropped, $sformatf(" %0d", counters[site].dropped)};
+      end
+      note($sformatf("%s: DROPPED per site%s", what, dropped));
+    endtask
+
+    // The sites burst in step with rpt_ready high. The last site reports once beforehand, so the
+    // arbiter serves it last in every round of the burst.
+    task automatic in_step_trial(bit [3:0] sites, int last, int extra);
+      int length = burst_limit[$countones(sites)] + extra;
+      burst_preload(sites);
+      push_fail(last, single_fail(burst_next[last], 4 * last));
+      burst_next[last]++;
+      lanes_drain();
+      clk_wait(40);
+      burst_push(sites, length, 0);
+      lanes_drain();
+      clk_wait(40);
+      flush_all();
+      check_burst(extra > 0, extra > 0 ? 4'(1 << last) : 4'b0000,
+                  $sformatf("%0d reports on sites %b, site %0d served last", length, sites, last));
+    endtask
+
+    // rpt_ready low and 260 reports at half the arbiter's rate fill the drain, then every partition
+    // bursts against an arbiter that grants nothing
+    task automatic drain_full_trial(int extra);
+      int length = burst_limit[LANES] + extra;
+      logic [31:0] hwm;
+      burst_preload(4'b1111);
+      set_ready(1'b0);
+      burst_push(4'b1111, 65, 7);
+      lanes_drain();
+      clk_wait(40);
+      reg_read(ADDR_DRAIN_HWM, hwm, 0);
+      if (hwm != 256)
+        fail($sformatf("DRAIN_HWM %0d after 260 reports with rpt_ready low, 256 expected", hwm));
+      burst_push(4'b1111, length, 0);
+      lanes_drain();
+      clk_wait(40);
+      set_ready(1'b1);
+      flush_all();
+      check_burst(extra > 0, extra > 0 ? 4'b1111 : 4'b0000,
+                  $sformatf("%0d reports on every site, drain full", length));
+    endtask
+
+    // Partition 0 at one report a cycle while rpt_ready is low for a while. The lanes and rpt_ready
+    // are set between edges, so the stall starts a fixed number of cycles into the stream.
+    task automatic stall_trial(int extra);
+      int stall = stall_limit + extra;
+      burst_preload(4'b0001);
+      @(negedge clk);
+      burst_push(4'b0001, 360, 0);
+      repeat (50) @(negedge clk);
+      rpt_ready_request = 1'b0;
+      repeat (stall) @(negedge clk);
+      rpt_ready_request = 1'b1;
+      lanes_drain();
+      clk_wait(40);
+      flush_all();
+      check_burst(extra > 0, extra > 0 ? 4'b0001 : 4'b0000,
+                  $sformatf("one report a cycle on site 0, rpt_ready low for %0d cycles", stall));
+    endtask
+
+    task automatic test_burst();
+      start();
+      set_enable(1);
+      in_step_trial(4'b1111, 2, 0);
+      in_step_trial(4'b1011, 0, 0);
+      in_step_trial(4'b0110, 2, 0);
+      drain_full_trial(0);
+      stall_trial(0);
+    endtask
+
+    task automatic test_overrun();
+      start();
+      set_enable(1);
+      in_step_trial(4'b1111, 2, 1);
+      in_step_trial(4'b1011, 0, 1);
+      in_step_trial(4'b0110, 2, 1);
+      drain_full_trial(1);
+      stall_trial(1);
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
     // test: count saturation
 
     task automatic test_saturate();
@@ -2793,6 +2936,8 @@ module fce_tb;
       "saturate": begin watchdog_cycles = 60000; tests.test_saturate(); end
       "race": begin watchdog_cycles = 80000; tests.test_race(); end
       "resets": begin watchdog_cycles = 60000; tests.test_resets(); end
+      "burst": begin watchdog_cycles = 60000; tests.test_burst(); end
+      "overrun": begin watchdog_cycles = 60000; tests.test_overrun(); end
       default: fail($sformatf("no test named %s", name));
     endcase
     clk_wait(4);
