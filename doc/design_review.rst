@@ -10,8 +10,9 @@ a second review of the revised plan. Every fix is now part of the
 *Baseline-FCE specification*.
 
 Testbench runs are named by their ``+test=`` argument. The Murphi models run
-with ``make model``. Rows that name a layout run are covered once that run has
-been made, and its record in ``runs/`` gives the figures.
+with ``make model``, in CI. Layout runs have their records in ``runs/``. At
+release 1.0 every finding below is covered as its last column says, and none
+is open.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +110,8 @@ been made, and its record in ``runs/`` gives the figures.
      - high
      - About 4.8 ns at every sink (3.0 ns in the top, 1.8 ns in the
        partition) with 0.4 ns of skew, the port registers at the late end.
-     - Later layout run: the insertion and skew script on the flat routed
-       design, with the port registers' arrivals against 5.1 ns
+     - ``scripts/check_clock`` and ``scripts/check_interface`` on the flat
+       routed design, run ``checks-3`` (see also F1)
    * - R9
      - At radius 2, E1 is extended over three cycles until it overlaps E2, and
        the merged box also overlaps E3. The merged entry was not the one that
@@ -129,7 +130,8 @@ been made, and its record in ``runs/`` gives the figures.
      - The read data are registered at the macros' pin edge, and a four-entry
        output FIFO whose registered occupancy issues the reads feeds the port.
      - ``store`` and ``workload`` (one report per cycle with ``rpt_ready``
-       high), and a later layout run with placed timing of the drain read path
+       high), and the drain's read path in the top's sign-off timing, run
+       ``signoff-6``
    * - R11
      - The top's own cells (247,000 to 267,000 um²) start a 200 um spine at
        about 60% after the drain macros, and the outline freezes at RTL
@@ -137,8 +139,8 @@ been made, and its record in ``runs/`` gives the figures.
      - medium
      - A 230 um spine and a 1,400 um partition within the same 1,650 um
        outline.
-     - Later layout run: the floorplan check's utilization of the top at the
-       first placement
+     - ``scripts/check_floorplan`` on every placement in CI, and
+       ``scripts/check_utilization``, run ``checks-3``
    * - R12
      - The macros need 1.00 to 1.06 ns of hold on data and address at the slow
        corner against 0.38 ns of flop clock to output. A later macro clock
@@ -147,8 +149,8 @@ been made, and its record in ``runs/`` gives the figures.
      - medium
      - No late macro clock. About two delay cells on each of the 954 driven
        macro inputs, counted when the bands are sized.
-     - Later layout runs: hold slack at both corners in the sign-off run, and
-       the band sizing in the floorplan record
+     - hold slack at both corners in runs ``signoff-5`` and ``signoff-6``,
+       and the band sizing in ``place-floorplan.rst``
    * - S1
      - Victim V is written into a free slot of set S in the C3 cycle of fail F,
        whose port A read took the slot's old word. C3 counts the slot as valid
@@ -193,6 +195,86 @@ been made, and its record in ``runs/`` gives the figures.
        The transfer then completes normally.
      - ``resets`` (an access in the first cycle after ``hresetn`` rises),
        bridge model
+
+Layout review
+=============
+
+Findings F1 to F7 come from a reading of the routed layout of ``route-12``, its constraints, its
+clock record and its integration notes. The fixes are in the layout of ``route-13``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The lane registers were clocked at 4.64 to 4.68 ns and the report
+       registers at 4.52 to 4.66 ns, 0.45 ns ahead of the neighbors' 5.1 ns.
+       With the DMA flop at 5.1 ns, ``rpt_ready`` missed setup into the head
+       register by 0.40 ns, the lanes lost 0.35 ns and the report outputs
+       missed hold by 0.24 ns.
+     - high
+     - The whole tree is lifted from its root chain, the top's delay is
+       trimmed to a mean of 4.96 ns, and the port registers sit at the top's
+       mean. The lane and report ports are timed against a neighbor clock at
+       5.1 ns.
+     - ``scripts/check_clock`` (port registers within 4.9 to 5.1 ns) and
+       ``scripts/check_interface``, run ``checks-3``; both failed on
+       ``route-12`` (``clock-tree.rst``, ``interface.rst``)
+   * - F2
+     - ``rpt_ready`` took about 2.8 ns to the head register: 0.65 ns of hold
+       delay on the port's own net and four buffers in series, each with eight
+       loads.
+     - high
+     - The ready registers are no longer clocked after the mean from which the
+       hold budget counts, the buffer chain is taken out and the cone rebuilt
+       at the tree stage, and the port's buffer is kept so that hold delay goes
+       behind the fan-out.
+     - ``scripts/check_interface`` (at least 0.2 ns on every ``rpt_ready``
+       path), run ``checks-3``, record ``interface.rst``
+   * - F3
+     - The top's insertion moved 0.5 ns between ``route-5`` and ``route-7``
+       with the same settings.
+     - medium
+     - The tree builder no longer balances the partitions: scripted branches
+       reach their pins, and two cells of the top's delay are sized to a
+       planned mean once the tree stands.
+     - ``clock-tree.rst`` (cause, trials, the partitions' pins fixed to
+       0.01 ns), ``scripts/check_clock``
+   * - F4
+     - The layer capacitance was fitted to the layouts it was measured on, and
+       the top's Metal3 and Metal5 moved by up to 5% between runs.
+     - medium
+     - The shares were not refitted for ``route-13``. Its correlation is
+       measured as it stands.
+     - ``scripts/check_rc``, run ``checks-3``
+   * - F5
+     - Random report traffic at 0.7 reports a cycle from all four partitions
+       dropped fails in bursts, and the specification stated no burst that the
+       block absorbs.
+     - medium
+     - The specification states the bursts (section Report bursts): 11
+       reports back to back from each of four partitions, 260 records in the
+       drain, a stall of 254 cycles at one report a cycle. Every dropped fail
+       is counted in ``DROPPEDp``.
+     - ``burst`` (at the bounds, no drop) and ``overrun`` (one beyond, every
+       drop counted)
+   * - F6
+     - No stage could fix a routed layout.
+     - low
+     - A scripted ECO stage on the routed database (``make eco-cluster``,
+       ``make eco-fce``).
+     - ``eco.rst``
+   * - F7
+     - Only the top was shown, as abstracts.
+     - low
+     - The routed partition, the spine's global-route congestion and the
+       worst paths of each level are committed.
+     - ``doc/images``, ``signoff-5.rst``
 
 The design review also found these sound: the record and fail
 word fields and the 13-bit count, 532 M fails/s from four lanes at 133 MHz, the

@@ -49,26 +49,122 @@ two are asynchronous, and the only crossing is inside the register bridge. In
 scan shift the tester drives both at 25 MHz (40 ns).
 
 The block's ``clk`` tree reaches every flop and macro at most 5.1 ns from the
-``clk`` pin, with at most 0.7 ns of skew (4.8 ns and 0.4 ns planned). The port
-registers sit at the late end. The comparator and the DMA neighbor must
-balance their own trees to 5.1 ns for the port budgets below to hold.
+``clk`` pin, with at most 0.7 ns of skew (4.8 ns and 0.4 ns planned). The
+comparator and the DMA neighbor balance their own trees to 5.1 ns, so their
+port flops are clocked 5.1 ns after the ``clk`` edge at the slow corner. In the
+layout of record (run ``route-13``) our tree spans 4.569 to 5.013 ns with
+0.444 ns of skew, and the port registers are clocked at 4.931 to 4.985 ns.
 ``hclk`` has no insertion target, and the AHB budgets assume a short tree on
 both sides.
 
-In the layout of record the flat tree spans 4.04 to 4.68 ns at the slow corner
-(0.64 ns). The lane input registers are clocked at 4.64 to 4.68 ns and the
-report output registers at 4.62 to 4.66 ns, so the report outputs leave 0.44
-to 0.48 ns before the DMA neighbor's clock edge. The DMA neighbor's capture
-flop must tolerate that much on hold. By the design review's estimate it has
-about 0.5 ns, so only a few tens of ps remain there.
+Neighbors' insertion at the fast corner
+---------------------------------------
 
-The port budgets of the constraints and of sign-off count from the mean clock
-arrival of the layout, 4.55 ns in the flat design, not from 5.1 ns. A
-``rpt_ready`` launched from a DMA flop clocked at 5.1 ns arrives 0.55 ns later
-than timed, and the paths from ``rpt_ready`` into the drain's head register,
-which keep +0.15 ns as timed, would then miss setup by about 0.4 ns. The
-neighbors' clock arrival at the ports must be agreed before the block is
-placed in the chip.
+The neighbors build their trees from the same library as ours, to the same
+5.1 ns at the slow corner. We therefore take their insertion at the fast corner
+as 5.1 ns scaled by the fast-to-slow ratio of our own tree. The nominal figure
+uses the mean ratio of our port registers. Branches that are built differently
+(deeper, or with more wire) scale a little differently, so the range uses the
+lowest and highest ratio over every ``clk`` sink of the block, flops and macros
+of the top and of the partitions, rounded outwards to 10 ps. The figures below
+are measured without derates on the flat design, with the parasitics that
+sign-off extracted in runs ``signoff-5`` (partition) and ``signoff-6`` (top).
+
+.. list-table:: ``clk`` arrival at our sinks, run ``route-13``
+   :header-rows: 1
+   :widths: 34 10 19 19 18
+
+   * - sinks
+     - count
+     - slow (ns)
+     - fast (ns)
+     - fast over slow
+   * - fail lane registers
+     - 132
+     - 4.939 to 4.962
+     - 2.106 to 2.115
+     - 0.427 (mean)
+   * - registers behind ``rpt_ready``
+     - 74
+     - 4.931 to 4.985
+     - 2.110 to 2.137
+     - 0.428 (mean)
+   * - report stream registers
+     - 65
+     - 4.931 to 4.944
+     - 2.110 to 2.119
+     - 0.428 (mean)
+   * - every ``clk`` sink
+     - 12,770
+     - 4.569 to 5.013
+     - 1.993 to 2.202
+     - 0.424 to 0.443
+
+The mean ratio over all port registers is 0.427, which puts the neighbors'
+flops at 2.18 ns at the fast corner, within a range of 2.16 to 2.27 ns. Each
+check takes the end of the range that is worse for it. A late neighbor clock
+is worse for output hold and input setup, and an early one for input hold and
+output setup. The interface check derives the range again from each layout.
+
+Port timing against the neighbors' clock
+----------------------------------------
+
+The constraints and sign-off count the port budgets from the mean clock
+arrival of our own registers (4.82 ns on the flat design of run ``route-13``).
+The interface check (``scripts/check_interface``) times the same ports against
+the neighbors' clock instead. It reads the flat design (the top's netlist with
+the four partitions, and the parasitics that sign-off extracted) in ``func``
+mode with the constraints of the top. A virtual clock with ``clk``'s period,
+waveform and uncertainties is added, with a source latency equal to the
+neighbors' insertion (5.1 ns at the slow corner, 2.16 to 2.27 ns at the fast
+corner). The budgets of the fail lanes and the report stream, including their
+0 ns minimum delays, are then counted from that clock. Our side keeps its
+propagated tree, and the 5% derates, the driving cell and the output load of
+the constraints still apply.
+
+Setup and hold are timed at both corners. The check fails on any negative
+slack, and also when the worst setup slack of the ``rpt_ready`` paths is under
++0.2 ns, a target of ours. It also fails when a driver lacks parasitics, a
+constraint names nothing, a port group has no timed path or the timing session
+does not finish. Its reports are written to ``build/checks/interface``.
+
+The layout of record passes. The table gives the worst slack of each check in
+run ``route-13``, as the check's run ``checks-3`` reported it.
+
+.. list-table:: Port timing against the neighbors' clock, run ``route-13``
+   :header-rows: 1
+   :widths: 22 18 15 15 15 15
+
+   * - port group
+     - endpoints
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - setup, fast (ns)
+     - hold, fast (ns)
+   * - fail lanes
+     - 132
+     - +0.450
+     - +0.962
+     - +2.659
+     - +0.322
+   * - ``rpt_ready``
+     - 74
+     - +0.301
+     - +1.225
+     - +1.889
+     - +0.464
+   * - report stream
+     - 65
+     - +1.121
+     - +0.801
+     - +2.351
+     - +0.176
+
+The closest margins are the ``rpt_ready`` setup at the slow corner, into the
+drain's head register (``u_drain.head_q[53]``), and the report outputs' hold
+at the fast corner against a DMA flop clocked at the late end of the range
+(``rpt_data[36]``). The flow repairs the report outputs' hold 0.3 ns beyond
+the budget for that reason.
 
 Resets
 ======
@@ -228,7 +324,9 @@ drivers. The timing models leave out the exceptions between ``clk`` and
 ``hclk``, which lie inside the block and touch no port.
 
 The kit's extraction rules hold a single model, so one SPEF serves every
-corner. Each SDC is written after the constraints have been read on the
+corner. Each timing model is written on that extraction with its capacitance
+scaled as sign-off scales it for the corner (1.12 at the slow corner, 0.88 at
+the fast one). Each SDC is written after the constraints have been read on the
 extracted wires at the slow and fast corners. The port delays then refer to
 the register clock pin that stands for the mean clock arrival in this layout.
 

@@ -431,7 +431,9 @@ every fail that needs an entry while none is free is dropped. Hot hits go on.
 Without back-pressure no fail may be dropped. In any pattern whose reports from
 all four partitions stay within one per cycle, with ``rpt_ready`` high, every
 partition takes one fail per cycle, sustained. The ``workload`` run measures
-this.
+this. Bursts above that rate are absorbed up to the bounds in `Report
+bursts`_, and a stall at the port reaches the partitions only once the drain is
+full.
 
 Report queue and the link to the spine
 --------------------------------------
@@ -603,7 +605,115 @@ counting the read register and the output FIFO) feeds ``DRAIN_HWM``.
 
 Between the partitions and the port the top holds up to 3 records in each spine
 queue, 1 in the drain's write register, 256 in the macros, 2 in the read
-pipeline and 4 in the output FIFO.
+pipeline and 4 in the output FIFO. A record in the write register already has
+its place in the macros, and a record in the read pipeline its place in the
+output FIFO, so the drain holds at most 260 records at once.
+
+Report bursts
+-------------
+
+A fail makes a report when it needs a hot entry, the displaced record's set in
+the store is full, and the eviction sends the set's old record out. The arbiter
+moves one record a cycle from the spine queues into the drain, so partitions
+that report at the same time share that cycle. Reports that the arbiter has
+not yet taken wait in their partition, and a fail is dropped once they fill it.
+A partition's report path holds these records:
+
+.. list-table:: Places for reports in one partition
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - place
+     - records
+     - freed by
+   * - victim buffer
+     - 4
+     - the victim's store write, two cycles after its eviction is decided
+   * - report queue credits
+     - 4
+     - the record leaving on the partition's ``rpt_valid``
+   * - spine queue
+     - 3
+     - the arbiter's grant
+
+Take a burst that starts with the partition's report path empty, one evicting
+fail a cycle, the first in C4 in cycle 0. The first four evictions take the
+report queue's credits, and the queue passes three records on to the spine
+queue, which returns three credits. Seven evictions are therefore decided in
+cycles 0 to 6 without any help from the arbiter. From then on a credit comes
+back only when a record leaves the partition, and the new victims wait. The
+fail of cycle 11 finds four waiting victims and is dropped. A partition that
+gets no grant thus absorbs 4 + 3 + 4 = 11 back-to-back reports.
+
+A grant helps only if it comes early. A grant chosen in cycle g raises the
+partition's ``rpt_ready`` in g+1. The partition sends a record in g+3, decides
+the oldest victim's eviction in the same cycle, and that victim's write frees
+its slot in g+5. The first record enters the spine queue in cycle 4, and the
+arbiter serves the queues in turn from then on, so with n partitions bursting
+in step the one served last gets grants chosen in cycles 3+n, 3+2n and so on.
+The fail of cycle k, from cycle 11 on, finds a slot only if k - 10 slots have
+been freed by then.
+
+.. list-table:: Bursts absorbed with ``rpt_ready`` high, partitions in step
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - partitions
+     - grants to the last one served
+     - reports per partition
+     - reports in all
+   * - 1
+     - 4, 5, 6 ...
+     - any number
+     - one a cycle
+   * - 2
+     - 5, 7, 9 ...
+     - 13
+     - 26
+   * - 3
+     - 6, 9, 12 ...
+     - 12
+     - 36
+   * - 4
+     - 7, 11, 15 ...
+     - 11
+     - 44
+
+With four partitions, for example, the last one served gets its first grant in
+cycle 7. Its first freed slot comes in cycle 12, one cycle after its twelfth
+fail found the buffer full. The three partitions served before it fare
+better, but the bound is the same for every partition, because any of them can
+be the one served last. Bursts that start at different times, or that leave a
+cycle free now and then, do better than these. A partition gets the full bound
+again only once its report path is empty, and after 44 reports the arbiter
+needs about 48 cycles to take them all.
+
+While ``rpt_ready`` is low the arbiter goes on filling the drain, one record a
+cycle, until it holds 260 records. Until then a stall makes no difference to
+the partitions, and the table above holds. Once the drain is full the arbiter
+grants nothing, and every partition whose report path was empty absorbs 11
+reports, 44 across the four, however long the stall lasts. When ``rpt_ready``
+rises in cycle r, the port takes a record in r, a macro read issues in r+1 and
+frees a place, and the next grant is chosen in r+2, so no record leaves a
+spine queue in cycles r to r+2.
+
+The longest stall for one partition that sends one report a cycle, the most
+that one partition may, follows from this. At that rate two of its victim
+slots are spare, so it rides out two cycles without a grant and drops a fail at
+the third. The drain holds five records on their way through (two written or
+being written, three being read out), which leaves 255 places. ``rpt_ready``
+can stay low for 254 cycles: the drain takes 255 records during the stall, and
+the partition then goes 254 - 255 + 3 = 2 cycles without a grant. Note that the
+drain does not empty again while the partition keeps its rate, because it then
+takes and gives one record a cycle. It regains places only in cycles in which
+the partitions report less than one record in all, so a second stall soon
+after the first reaches the partitions within a few cycles.
+
+Every fail dropped this way is counted in ``DROPPEDp``, so the check in
+`Events`_ holds after a burst too. The ``burst`` run drives every bound of this
+section exactly, and the ``overrun`` run one report or one stall cycle beyond
+each, where it checks that the partition served last drops and that each
+dropped fail is counted.
 
 Register bridge
 ---------------
@@ -776,69 +886,118 @@ bits and 32 data bits), which makes 954 in the block, 212 in each partition and
 Every partition port is registered, so the partition's port budgets follow from
 the top's floorplan. They are listed with the partition ports in the *Baseline-FCE
 interface* document. They are given as delays relative to a clock that reaches
-the outside flop at the same time as the partition's own flops, which is the
-case when every sink is clocked at about 4.8 ns.
+the outside flop at the same time as the partition's own flops. In the layout
+of record the top's registers are clocked about 0.15 ns after the partitions'
+on average (see `Clocking and insertion`_). The flat timing of both levels
+uses the real arrivals and covers that difference.
 
 Clocking and insertion
 ======================
 
 The comparator and DMA neighbors balance their clock trees to 5.1 ns, which is
 also our limit for insertion at every flop and macro. The skew limit is 0.7 ns,
-measured flat across the hierarchy. Our port registers must be clocked close
-to 5.1 ns, or the port budgets lose the difference. A tree that is early by
-1.3 ns, for example, makes the report outputs fail hold at the DMA flop by
-about 0.8 ns and takes 1.3 ns from the fail lanes' input budget.
+measured flat across the hierarchy. Our port registers (L1, the drain's output
+FIFO and the flops that take ``rpt_ready``) must be clocked at 4.9 to 5.1 ns,
+or the port budgets lose the difference to the neighbors' edge. A tree that is
+early by 1.3 ns, for example, makes the report outputs fail hold at the DMA
+flop by about 0.8 ns and takes 1.3 ns from the fail lanes' input budget.
 
-.. list-table:: Insertion plan for ``clk``
+.. list-table:: Insertion of ``clk``, planned and built (run ``route-13``, flat, sign-off parasitics of runs ``signoff-5`` and ``signoff-6``)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 18 12 30
 
    * - part
      - plan
      - limit
+     - built
    * - top, clock pin to each partition clock pin
      - 3.0 ns
      - 
+     - 2.97 to 2.98 ns
    * - partition, clock pin to every sink
      - 1.8 ns
      - 
+     - 1.60 to 2.01 ns
    * - every flop and macro, from the block's clock pin
      - about 4.8 ns
      - 5.1 ns
+     - 4.57 to 5.01 ns
    * - skew over all sinks
      - 0.4 ns
      - 0.7 ns
+     - 0.44 ns
 
-The top's own sinks are balanced to the same 4.8 ns. The port registers (L1,
-the drain's output FIFO and the flops that take ``rpt_ready``) sit at the late
-end of the 0.4 ns window. No macro gets a late clock.
+The ``clk`` pin is on the west edge at the spine. The tree is planned in three
+parts. A root chain of four delay cells sits at the pin (two ``dlygate4sd3``,
+a ``dlygate4sd2`` and a ``dlygate4sd1``), and a trunk of five ``buf_8`` runs
+east along the spine to x = 1,590 um. Every sink shares these.
+From the trunk's end, branches of our own run to the four partition clock pins
+at the middle of each partition's south edge: a ``buf_16`` each way, a
+``buf_8`` at the middle of each half and a ``buf_8`` at each pin, the same on
+both sides. The top's own registers, clock gates and drain macros hang below a
+delay of their own (a ``dlygate4sd3``, two trim cells and a ``buf_4``), under
+which the tree builder makes their tree.
 
-As built, the trunk starts with two delay cells at the ``clk`` pin and four
-buffers east along the spine, and the tree builder balances the rest below it.
-After the tree, the registers at the lane inputs and report outputs get two
-buffers of their own on each leaf net (about 0.25 ns), and the flops that take
-``rpt_ready`` one buffer. In the layout of record (run ``route-12``) the flat
-tree spans 4.04 to 4.68 ns with 0.64 ns of skew. Inside each partition the
-store macros are clocked about 0.35 ns ahead of the partition's registers, and
-they set the early end, so the port registers could not be clocked later
-without breaking the skew limit. They sit at 4.52 to 4.68 ns, 0.42 to 0.58 ns
-ahead of the neighbors.
+The partition clock pins are taken off the clock net while the tree builder
+works. Left on, they carry the partitions' internal insertion, and the builder
+matched it with a deep chain of buffers sized from the wire estimate, which
+moved the top's registers by 0.5 ns between layouts. The top's own delay
+stands in for the partitions' insertion instead. Its two trim cells are sized
+after the tree is built: every pair of six candidates (``buf_2``, ``buf_4``,
+``buf_8`` and the three delay cells) is tried, and the pair whose estimated
+mean arrival at the top's registers is nearest 4.96 ns is kept. In run
+``route-13`` that was ``buf_8`` and ``buf_2``, at 4.959 ns.
+
+No register is clocked later on purpose. Latency asked of the tree builder for
+the port registers moved the rest of the tree as well, and late drain registers
+put hold delay on the ``rpt_ready`` paths, so the port registers sit at the
+top's mean. No macro gets a late clock. Inside a partition a trunk runs north
+through the middle to bands S, A and B and to the macro clock pins, which sit
+near the middle of each macro's pin edge. The store macros are clocked about
+0.15 ns ahead of the partition's registers and set the early end of the tree.
+
+What was built is later than planned, with the top's registers at 4.96 ns on
+average, and its 0.44 ns of skew is over the planned 0.4 ns. Both stay within
+the limits, and the port registers within their window.
+
+.. list-table:: ``clk`` arrival at the slow corner, run ``route-13`` (``scripts/check_clock``, run ``checks-3``)
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - sinks
+     - count
+     - arrival
+   * - top registers, port registers included
+     - 3,002
+     - 4.91 to 5.01 ns (mean 4.96)
+   * - fail lane registers
+     - 132
+     - 4.939 to 4.962 ns
+   * - registers behind ``rpt_ready``
+     - 74
+     - 4.931 to 4.985 ns
+   * - report stream registers
+     - 65
+     - 4.931 to 4.944 ns
+   * - drain macros
+     - 2
+     - 4.92 to 4.97 ns
+   * - partition registers
+     - 4 x 2,433
+     - 4.72 to 4.99 ns (mean 4.82)
+   * - store macros
+     - 4 x 4
+     - 4.57 to 4.75 ns
 
 The constraints count the port budgets from the mean clock arrival of the
-layout, as sign-off does. Where the neighbors' flops are clocked at 5.1 ns, a
-port path starts or ends later than timed by the difference, which is about
-0.55 ns on the flat design. See the integration notes for what that means at
-the report port.
-
-The ``clk`` pin is on the west edge at the spine. A trunk runs along the spine
-to its middle and branches as a balanced tree to the four partition clock pins,
-which are at the middle of each partition's south edge, and to taps for the
-top's own registers and the drain macros. Inside a partition a trunk runs north
-through the middle to bands S, A and B and to the macro clock pins, which sit
-near the middle of each macro's pin edge.
+layout, as sign-off does. The interface check in the *Baseline-FCE integration
+notes* times the lane and report ports against the neighbors' 5.1 ns instead.
+At the fast corner the DMA flop may be clocked after our mean arrival, so the
+flow repairs the report outputs' hold 0.3 ns beyond the budget.
 
 ``hclk`` has no insertion target. It enters at the east edge next to the AHB
-pins, and its tree serves only the bridge's ``hclk`` side.
+pins, and its tree serves only the bridge's ``hclk`` side (99 sinks at 0.888 to
+0.904 ns in run ``route-13``).
 
 Floorplan
 =========

@@ -1,0 +1,405 @@
+===========================
+Baseline-FCE hand-off notes
+===========================
+
+Baseline-FCE (module ``fce``) is handed over as a hard block of 3,200 by 1,650 um in IHP SG13G2,
+together with the views of its cluster partition ``fce_cluster``, which the top places four
+times (``u_cluster0`` to ``u_cluster3``). The block's ports, clocks and budgets at the chip are
+described in the *Baseline-FCE integration notes*. These notes are for the team that receives
+the views: what each file is, how to read it, what the partition asks of the level above it, and
+how far its timing model can be trusted.
+
+Every figure here comes from the layout of record, run ``route-13``, with the parasitics that
+sign-off extracted in runs ``signoff-5`` (partition) and ``signoff-6`` (top). Each table's caption
+names its run, and ``make handoff-check`` prints the partition's clock insertion and the timing
+model's accuracy again.
+
+Building the views
+==================
+
+``make handoff`` gathers the views in ``build/handoff/`` and writes ``MANIFEST.tsv`` beside
+them. The manifest gives for each file its level, view, corner or mode, size and SHA-256, the
+commit that was checked out, whether the working tree was clean, and the run name given to make.
+The views are gathered and their timing model checked with:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_RUN=route-13
+   make handoff-check
+
+Without ``HANDOFF_RUN`` the run is written as ``unnamed``. The manifest is written on every call,
+and a file whose checksum has not changed keeps the run and commit of the call that delivered it.
+``make handoff-check`` times the partition's timing model against the flat design (see `Accuracy
+of the partition's timing model`_). It is not part of ``make signoff``.
+
+Views
+=====
+
+.. list-table:: Files in ``build/handoff/``, layout of run ``route-13``
+   :header-rows: 1
+   :widths: 26 10 16 48
+
+   * - file
+     - level
+     - corner or mode
+     - contents
+   * - ``fce.gds``
+     - top
+     - 
+     - the routed top with the partitions, the cells and the SRAMs merged in
+   * - ``fce.def``, ``fce.v``
+     - top
+     - 
+     - routed DEF and netlist (with scan), ``fce_cluster`` as a block
+   * - ``fce.lef``
+     - top
+     - 
+     - abstract for placement in the chip, every routing layer blocked over the die
+   * - ``fce.slow.lib``, ``fce.typ.lib``, ``fce.fast.lib``
+     - top
+     - slow, typ, fast
+     - timing model of the block
+   * - ``fce.spef``
+     - top
+     - every corner
+     - parasitics of the top's own nets
+   * - ``fce.func.sdc``, ``fce.shift.sdc``
+     - top
+     - func, shift
+     - constraints as written from the routed top
+   * - ``fce_cluster.gds``, ``fce_cluster.v``
+     - partition
+     - 
+     - the routed partition and its netlist
+   * - ``fce_cluster.lef``
+     - partition
+     - 
+     - abstract of the partition, used by the top
+   * - ``fce_cluster.slow.lib``, ``fce_cluster.typ.lib``, ``fce_cluster.fast.lib``
+     - partition
+     - slow, typ, fast
+     - timing model of the partition, used by the top and its sign-off
+   * - ``fce_cluster.spef``
+     - partition
+     - every corner
+     - parasitics of the partition, read once for each instance
+   * - ``fce_cluster.func.sdc``, ``fce_cluster.shift.sdc``
+     - partition
+     - func, shift
+     - the partition's constraints with a header of its port budgets
+   * - ``MANIFEST.tsv``
+     - both
+     - 
+     - checksums and origin of every file above
+
+The corners are those of the kit's Liberty: slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
+(1.32 V, -40 C; the SRAM's fast view is characterized at -55 C).
+
+Reading the views
+-----------------
+
+The LEF views are read after the kit's own technology and cell LEF, not the copies in the
+OpenROAD platform:
+
+* ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef``
+* ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef``
+* ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef`` (for
+  ``fce.def`` and ``fce_cluster.gds``)
+* ``fce_cluster.lef`` (for ``fce.def``)
+
+A timing model is read with the kit's Liberty of the same corner. To time the top on its own
+views, link ``fce.v`` with ``fce_cluster.CORNER.lib``, read ``fce.spef`` and the SDC of the mode.
+To time both levels flat, link ``fce.v`` with ``fce_cluster.v`` as a hierarchy, read
+``fce.spef``, and read ``fce_cluster.spef`` once for each instance (``read_spef -path
+u_cluster0``, and so on).
+
+Each SDC names the register clock pin that stands for the mean clock arrival of its layout
+(``-reference_pin``). It can be read only with the netlist of its own level, not with that
+level's timing model.
+
+Known limits
+------------
+
+* The SPEF views and the timing models come from the layout flow's extraction, which has one
+  model for every corner. The SPEF views are nominal, with no corner scaling. The timing models
+  are written with the capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88
+  at the fast one), but sign-off also extracts with the kit's own rules and via resistances, and
+  the partition's models differ from flat timing by up to 0.097 ns (see below).
+* The timing models are written in the ``flow`` mode of the constraints, in which the
+  partition's ``scan_en`` and ``test_mode`` are free. They carry arcs of the test pins that the
+  ``func`` mode holds at 0.
+* The timing models hold only the paths that touch a port. Paths from register to register
+  inside a level, and the exceptions between ``clk`` and ``hclk`` inside the top, are not in
+  them. The partition's own closure rests on its sign-off (run ``signoff-5``).
+* The SDC views keep ``set_driving_cell`` on every input, clock pins included, and these lines
+  name the slow library (``sg13g2_stdcell_slow_1p08V_125C``). At the fast corner the ports are
+  then driven by a slow ``sg13g2_buf_4``. The timing models are written without these lines.
+* The SRAMs' BIST pins are tied off inside the block, and no view gives access to them.
+
+The partition as the top sees it
+================================
+
+The partition is a block of 760 by 1375.14 um with a single clock, ``clk``. It is placed in a row
+of four at y = 253.26 um (x = 20, 820, 1620 and 2420 um), unrotated, with its pins facing the
+spine below.
+
+Pins
+----
+
+.. list-table:: Pins of ``fce_cluster.lef``, run ``route-13``
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - pins
+     - layer
+     - place
+   * - every signal pin (126, ``clk`` included)
+     - Metal2
+     - the south edge, x = 3.84 to 755.52 um, 0.2 by 0.72 um each
+   * - ``clk``
+     - Metal2
+     - south edge at x = 380.16 um, beside the root of its tree
+   * - ``VDD``
+     - TopMetal1
+     - 11 straps of 4 um, x = 13.36 um and every 73 um on, y = 3.56 to 1372.36 um
+   * - ``VSS``
+     - TopMetal1
+     - 11 straps of 4 um, 6 um west of each ``VDD`` strap (x = 7.36 um and every 73 um on)
+
+The LEF blocks Metal1 to TopMetal1 over the whole partition. TopMetal2 is left free for the top's
+supply straps, which cross the partition at 10 um width and a 60 um pitch and drop onto every
+TopMetal1 strap through the macro grid of the top (``flow/fce/grid.tcl``). The partition has no
+other supply, and its SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside.
+
+Keep-outs
+---------
+
+The top must keep these, as ``flow/fce/floorplan.tcl`` and ``flow/fce/settings.tcl`` set them:
+
+.. list-table:: Keep-outs around the partitions
+   :header-rows: 1
+   :widths: 35 65
+
+   * - keep-out
+     - rule
+   * - channels
+     - exactly 40 um between neighboring partitions, and 20 um from the die's west edge to
+       ``u_cluster0``
+   * - halos
+     - 7.56 um below the pin edge, 2.5 um on the other three sides
+   * - cells
+     - none in the partition row or its channels: a placement blockage runs from 7.56 um below
+       the row to the top of the core, across the whole width
+   * - signal layers
+     - Metal1 to TopMetal1, none over a partition (every layer up to TopMetal1 is blocked there)
+   * - clock layers at the top
+     - Metal4 to TopMetal1
+   * - TopMetal2
+     - power only, over the whole die, partitions included
+   * - ``clk`` at the pins
+     - only the buffers of the top's branches to the pins, and no delay cell. Delaying the pins
+       moved the flat mean arrival, from which the port budgets count, and the ``rpt_ready``
+       paths failed (run ``route-11``)
+
+Clock insertion
+---------------
+
+The partition's tree starts at a delay cell and a buffer beside the ``clk`` pin. The table gives
+the arrival at its registers and SRAMs, counted from the first cell inside, without derates, in
+the flat design with the top's tree in front of it. The ranges are over all four instances,
+which differ by less than 5 ps.
+
+.. list-table:: Insertion inside the partition, layout of run ``route-13``, sign-off parasitics
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - registers (2,433)
+     - SRAMs (8)
+     - clock tree arcs of the timing model
+   * - slow
+     - 1.748 to 2.005 ns, mean 1.839 ns
+     - 1.598 to 1.767 ns
+     - 1.577 to 2.023 ns
+   * - fast
+     - 0.783 to 0.927 ns, mean 0.835 ns
+     - 0.721 to 0.822 ns
+     - 0.705 to 0.937 ns
+
+The timing model carries the partition's tree in its arcs, not as a clock latency. Its
+clock-to-output arcs and its setup and hold checks at the inputs count from the ``clk`` pin, and
+the clock tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``, read here at the 0.033 to
+0.035 ns slew that the top's tree delivers at the slow corner and 0.014 to 0.015 ns at the fast
+one) give the span of the tree inside. A latency set on the pins, or on the model's clock, would
+count the tree twice.
+
+The top's tree builder does not balance the partitions. Their ``clk`` pins are taken off the
+clock net while it works, and branches of buffers from the end of the top's trunk then clock
+them at 2.971 to 2.982 ns at the slow corner and 1.272 to 1.275 ns at the fast one (flat,
+without derates). The top's own registers sit behind a delay of their own that stands in for
+the partition's insertion. At the slow corner the partitions' registers arrive at 4.72 to
+4.99 ns and the top's at 4.91 to 5.01 ns, so a top register is clocked about 0.15 ns after a
+partition register on average.
+
+Port budgets
+------------
+
+Every port is registered on both sides, so each budget splits one cycle between the top and the
+partition. The delays count from the mean clock arrival at the partition's registers. The
+handed-over SDC repeats this table in its header, with the register clock pin that stands for
+the mean arrival and the origin of each budget as ``constraints/fce_cluster.sdc`` explains it.
+
+.. list-table:: Port budgets in ``func`` mode (7.5 ns, 0.25 ns setup uncertainty)
+   :header-rows: 1
+   :widths: 30 30 13 13 14
+
+   * - ports
+     - from or to at the top
+     - top
+     - partition
+     - minimum
+   * - ``fail_valid``, ``fail_data[31:0]``
+     - the lane register of ``fce_lane``
+     - 3.5 ns
+     - 3.75 ns
+     - 0 ns
+   * - ``rst_n``
+     - the top's reset synchronizer
+     - 4.0 ns
+     - 3.25 ns
+     - 0 ns
+   * - ``cfg_radius``, ``cfg_enable``, ``cfg_flush``, ``rpt_ready``
+     - ``fce_regs``, the spine queue (``rpt_ready``)
+     - 4.5 ns
+     - 2.75 ns
+     - 0 ns
+   * - ``rpt_valid``, ``rpt_data``, ``evt_*``, ``flush_busy``
+     - the spine queue, ``fce_stats``, ``fce_regs``
+     - 4.5 ns
+     - 2.75 ns
+     - 0 ns
+   * - ``scan_in``, ``scan_out``
+     - top scan ports
+     - 1.875 ns
+     - 5.375 ns
+     - 0 ns
+
+``cfg_site`` is tied off at the top and has no path. ``scan_en`` and ``test_mode`` are held at 0
+in ``func`` mode. In ``shift`` mode (40 ns) every budget is 10 ns and the test pins are held at 1.
+
+Accuracy of the partition's timing model
+========================================
+
+``scripts/check_abstract`` times the top twice in ``func`` mode at the slow and fast corners:
+once with the partitions as ``fce_cluster.CORNER.lib``, and once flat with the partition's
+netlist, as ``scripts/flat_timing.tcl`` loads it. Both read the top's netlist and parasitics
+from sign-off. For every signal pin of the four partitions it takes the worst setup and the worst
+hold path through the pin (a top register into the partition, or a partition register out to
+the top) and compares the slacks. The test pins are left out, and ``cfg_site`` has no path. A
+positive difference (model minus flat) means that the model is optimistic.
+
+The bound is 0.05 ns in either direction, the hold uncertainty of ``clk``. A larger error at a
+pin could use up the whole margin that the top's hold sign-off adds, and the top's sign-off times
+the partitions from these models (run ``signoff-6``).
+
+.. list-table:: Model minus flat slack, layout of run ``route-13``, sign-off parasitics
+   :header-rows: 1
+   :widths: 10 10 10 10 14 16 30
+
+   * - corner
+     - check
+     - pins
+     - paths
+     - mean
+     - largest
+     - optimistic paths
+   * - slow
+     - setup
+     - inputs
+     - 164
+     - -0.031 ns
+     - -0.097 ns
+     - 28
+   * - slow
+     - setup
+     - outputs
+     - 288
+     - -0.023 ns
+     - -0.078 ns
+     - none
+   * - slow
+     - hold
+     - inputs
+     - 164
+     - +0.017 ns
+     - +0.070 ns
+     - 106
+   * - slow
+     - hold
+     - outputs
+     - 288
+     - +0.017 ns
+     - +0.059 ns
+     - all 288
+   * - fast
+     - setup
+     - inputs
+     - 164
+     - -0.009 ns
+     - -0.034 ns
+     - 32
+   * - fast
+     - setup
+     - outputs
+     - 288
+     - -0.007 ns
+     - -0.025 ns
+     - none
+   * - fast
+     - hold
+     - inputs
+     - 164
+     - +0.005 ns
+     - +0.019 ns
+     - 101
+   * - fast
+     - hold
+     - outputs
+     - 288
+     - +0.006 ns
+     - +0.019 ns
+     - all 288
+
+The check fails on the layout of record, at the slow corner only. The model is pessimistic for
+setup by up to 0.097 ns and optimistic for hold by up to 0.070 ns. The largest differences are at
+``u_cluster0/fail_data[28]``, whose paths run to the SRAM address, and at the ``evt_open``
+outputs. The models used to be written on the flow's nominal capacitance, and on ``route-12``
+they were up to 0.111 ns optimistic for setup at the slow corner, against sign-off's extraction
+with 12% more capacitance. They are now written with the capacitance scaled as sign-off scales
+it, which removed most of that error. The cause of what remains was not found. With the derates
+switched off in both timings the setup differences grew to -0.31 ns rather than shrinking, so the
+derates do not explain it.
+
+The interface paths keep wide margins either way. The worst flat slacks through a partition pin
+are +0.641 ns for setup (``rst_n`` at the slow corner) and +0.236 ns for hold
+(``fail_data[29]`` to the SRAM address at the fast corner). The top's hold across the partitions
+is also timed flat by ``scripts/check_flat_timing``, which passes with +0.052 ns at the fast
+corner (run ``checks-3``), and the flat figure is the one to trust. The models should be checked
+again before they are used for a chip whose margins are tighter.
+
+The check was seen to fail on two bad inputs. Views with every delay table made 0.1 ns later
+(``tests/cases/liberty_late_arcs.awk``) failed at the outputs. A folder without views stopped the
+first session (``cannot read .../fce_cluster.slow.lib``), and so did a missing timer.
+
+Open items for the receiving team
+=================================
+
+* The partition's timing models differ from flat timing by up to 0.097 ns at the slow corner,
+  more than the check's 0.05 ns bound, for a reason not found (see `Accuracy of the partition's
+  timing model`_).
+* The top's tree follows small changes ahead of it by 0.1 to 0.2 ns, which is why its delay is
+  trimmed once the tree stands. Insertion and port timing must be checked again on every new
+  layout.
+* The layer RC tables are fitted to layouts made with them, so a change of floorplan, wire
+  estimate or clock structure needs the RC correlation check again.
+* No ECO stage has been run on the routed database.
