@@ -175,3 +175,33 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py FORCE
 .PHONY: clean
 clean:
 	rm -rf build/tech build/tech-new build/fce_cluster build/fce build/signoff-ci build/signoff build/model $(HANDOFF)
+
+# Pictures of the README, redrawn from the routed levels
+PICTURES := build/pictures
+
+.PHONY: readme-pictures
+readme-pictures: doc/images/fce_routed.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png
+
+doc/images/fce_routed.png: $(PNR_TOP)/final.png
+	cp $< $@
+
+# Partition: placement with the wires hidden beside the routing, supplies hidden in both
+doc/images/fce_cluster_routed.png: $(PNR_CLUSTER)/final.def flow/common/picture_views.tcl flow/common/join_pictures.py
+	@mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_KIT_LEFS)" PICTURE_DEF=$< PICTURE_RESOLUTION=1.7 \
+	    PICTURE_PLACEMENT=$(PICTURES)/fce_cluster_placement.png PICTURE_ROUTING=$(PICTURES)/fce_cluster_routing.png \
+	    openroad -exit -no_init flow/common/picture_views.tcl > $(PICTURES)/fce_cluster.log 2>&1 \
+	    || { tail $(PICTURES)/fce_cluster.log; exit 1; }
+	klayout -zz -r flow/common/join_pictures.py -rd out=$@ \
+	    -rd pictures="$(PICTURES)/fce_cluster_placement.png $(PICTURES)/fce_cluster_routing.png" \
+	    >> $(PICTURES)/fce_cluster.log 2>&1 || { tail $(PICTURES)/fce_cluster.log; exit 1; }
+
+# Top: overflow of the top's global route over the spine, from the congestion
+# report that the global-route stage writes beside its database
+doc/images/fce_spine_congestion.png: $(PNR_TOP)/5_grt.odb $(PNR_TOP)/final.def $(PNR_CLUSTER)/abstract/fce_cluster.lef \
+        flow/common/congestion.py
+	@mkdir -p $(PICTURES)
+	klayout -zz -r flow/common/congestion.py -rd report=$(PNR_TOP)/reports/5_grt.congestion.rpt \
+	    -rd def=$(PNR_TOP)/final.def -rd lefs="$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
+	    -rd skip="sg13g2_fill_*" -rd out=$@ > $(PICTURES)/fce_spine_congestion.log 2>&1 \
+	    || { tail $(PICTURES)/fce_spine_congestion.log; exit 1; }
