@@ -3,7 +3,7 @@ Project checks on the layout of route-13, run checks-3
 
 The project's own scripts ran on the layout of run ``route-13``: the partition of ``route-10``,
 unchanged byte for byte, and the top of ``route-13`` (commit d69a169 and the two port-buffer
-commits after it, up to 2b6f2f8). The flat scripts read the final netlists and parasitics that
+commits after it, up to 8b514c1). The flat scripts read the final netlists and parasitics that
 sign-off wrote for each level (``build/signoff/fce_cluster`` from run ``signoff-5``,
 ``build/signoff/fce`` from run ``signoff-6``). The layout-only scripts ran while ``signoff-6``
 was still running its decks.

@@ -104,7 +104,8 @@ Partition pins (ns)                    2.43 to 2.45      3.01 to 3.03
 =====================================  ================  ================
 
 A second build of the same commit repeats the layout exactly, since every stage runs on a
-pinned thread count. Between the trials with the same tree settings on two placements (the
-sixth row of the trials against a trial on the earlier placement) the top's registers stayed
-within 0.04 ns. Sign-off's own figures of ``route-13`` are in ``signoff-5.rst`` and the checks'
+pinned thread count (the release run rebuilt it from a fresh clone). With the same tree settings
+on two placements (the seventh row of the trials, and a trial on the placement of the first
+build that added buffers at the lanes after the tree) the top's other registers stayed within
+0.04 ns of each other. Sign-off's own figures of ``route-13`` are in ``signoff-5.rst`` and the checks'
 in ``checks-3.rst``.
