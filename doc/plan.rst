@@ -1369,6 +1369,68 @@ limit with four chains, and would need more scan ports.
 The top's ``clk`` flops spread over five chains and its ``hclk`` flops (the
 bridge's ``hclk`` side, about 100) make the sixth.
 
+Timing ECO
+==========
+
+A level that misses timing by a little after routing is mended on its routed
+database, so that its placement and most of its wires stay. ``make eco-cluster``
+and ``make eco-fce`` read ``build/LEVEL/6_final.odb``, extract its wires once and
+time the functional mode at the slow and fast corners, with the capacitance 12%
+higher at the slow corner and 12% lower at the fast one, as sign-off reads it.
+When every endpoint meets its trigger, the stage copies the database, DEF and
+netlist and says so in its report.
+
+Otherwise it repairs hold first and setup second. The repair may add buffers
+and delay cells and resize cells. It keeps the logic, the clock tree, the ports
+and the place of every other cell. The fillers are taken out, the new and
+resized cells are legalized while all other cells are locked, and the nets
+whose pins changed lose their wires and are routed again. Antenna repair
+follows if the new wires need it, then fill and the finish stage's checks. The
+stage fails if the router leaves a violation, an antenna or a wiring fault, or
+if any slack is still negative.
+
+.. list-table:: ECO triggers (make variables)
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``ECO_HOLD_MARGIN``
+     - 0 ns
+     - less hold slack than this at either corner calls for a repair
+   * - ``ECO_SETUP_MARGIN``
+     - 0 ns
+     - the same for setup
+
+A check that fails is repaired to the larger of its trigger and the level's own
+margin on routed wires (``hold_margin_routed``, and ``setup_margin_routed`` at
+the top). The other check only keeps what it had. A trigger is part of the
+stage's stamp, so every call that makes the patched level must give the same
+value.
+
+The stage writes ``7_eco.odb``, ``eco/final.def``, ``eco/final.v``,
+``eco/final.gds`` and ``eco/final.spef`` beside the level's own products, and
+``reports/7_eco.rpt`` with the slack before and after, the cells added, resized
+and moved, the nets routed again, the router's violations and every changed
+cell by name. A patched partition's views are written with ``make
+views-eco-cluster``, and the top is then timed and patched on them with
+``ECO_CLUSTER_VIEWS=build/fce_cluster/eco`` and
+``ECO_CLUSTER_GDS=build/fce_cluster/eco/final.gds``. Sign-off reads the patched
+products once ``[files]`` of the level's configuration names them, with a
+``[frozen]`` table that lists the moved cells as exceptions.
+
+The stage has these limits:
+
+* Only the functional mode is repaired. Shift hold is reported.
+* It mends timing, not function.
+* Setup repair on a routed database only resizes and buffers. With the clock
+  cut to 6.0 ns it took the top from -1.49 ns to -1.04 ns (run ``eco-1``), so a
+  larger miss needs the layout again.
+* Resized cells are legalized again and may move, and the router rewires some
+  neighbouring nets (48 in run ``eco-1``).
+* The top's hand-off views are written from ``6_final.odb`` and do not describe
+  a patched top.
+
 Verification
 ============
 
