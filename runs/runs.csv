@@ -70,3 +70,8 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-20,signoff-3,fce_cluster,signoff-timing,0.359,0.000,0.083,,0,756447,25226,ae6488d
 2026-12-20,signoff-3,fce,signoff-timing,0.132,0.000,0.079,,0,567058,21888,ae6488d
 2026-12-20,signoff-4,fce,signoff-timing,0.155,0.000,0.084,,0,565156,21832,bed8885
+2026-12-21,signoff-5,fce_cluster,signoff-timing,0.359,0.000,0.083,,0,756447,25226,66b721e
+2026-12-21,route-13,fce,4_cts,0.218,0.000,0.150,,,559536,20688,8b514c1
+2026-12-21,route-13,fce,5_grt,0.160,0.000,0.091,0,,568609,22012,8b514c1
+2026-12-21,route-13,fce,6_final,0.260,0.000,0.114,,0,568631,22016,8b514c1
+2026-12-21,signoff-6,fce,signoff-timing,0.326,0.000,0.107,,0,568631,22016,8b514c1

@@ -4,19 +4,19 @@ fce,bench_fails_per_cycle,4
 fce,bench_workload_end_ns,34938.8
 fce,bench_workload_start_ns,4931.2
 fce,block_fail_rate_mfps,533.333
-fce,cell_area_um2,372623
+fce,cell_area_um2,376096
 fce,core_area_um2,5.13678e+06
 fce,die_area_um2,5.28e+06
 fce,excepted_endpoints,6644
 fce,exceptions,10
-fce,hold_slack_ns,0.08373
+fce,hold_slack_ns,0.106947
 fce,max_delays_ns,57.5
 fce,period_ns,7.5
-fce,power_mw,110.4
-fce,setup_slack_ns,0.155494
+fce,power_mw,110.751
+fce,setup_slack_ns,0.326401
 fce,synth_cells,15575
 fce,timed_endpoints,17182
-fce,wire_length_um,1.84589e+06
+fce,wire_length_um,1.80199e+06
 fce_cluster,bench_cycles,5539
 fce_cluster,bench_fails_per_cycle,4
 fce_cluster,bench_workload_end_ns,34938.8
