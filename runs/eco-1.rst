@@ -60,5 +60,11 @@ Not covered
 
 Shift-mode hold is reported, not repaired. The antenna rounds and the second detailed route
 after router violations never ran, because the router left neither. The patched top's hand-off
-views and a whole sign-off of a patched layout were not run. The layout of record, ``route-13``,
-needed no ECO.
+views and a whole sign-off of a patched layout were not run.
+
+The layout of record
+--------------------
+
+On ``route-13`` (commit ea37938) the stage found nothing to fix at either level and copied the
+layout, with the top at +0.203 ns setup (slow) and +0.095 ns hold (fast) and the partition at +0.272 ns
+and +0.061 ns, as it reads them.
