@@ -268,7 +268,7 @@ clock record and its integration notes. The fixes are in the layout of ``route-1
      - low
      - A scripted ECO stage on the routed database (``make eco-cluster``,
        ``make eco-fce``).
-     - ``eco.rst``
+     - ``eco-1.rst``
    * - F7
      - Only the top was shown, as abstracts.
      - low
