@@ -24,13 +24,15 @@ The views are gathered and their timing model checked with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=route-13
+   make handoff HANDOFF_RUN=release-1.0
    make handoff-check
 
 Without ``HANDOFF_RUN`` the run is written as ``unnamed``. The manifest is written on every call,
 and a file whose checksum has not changed keeps the run and commit of the call that delivered it.
 ``make handoff-check`` times the partition's timing model against the flat design (see `Accuracy
-of the partition's timing model`_). It is not part of ``make signoff``.
+of the partition's timing model`_). It is not part of ``make signoff``. Release 1.0 was gathered
+in this way on the release run, which rebuilt the layout of ``route-13`` from a fresh clone, and
+its manifest is copied into the record ``runs/release-1.0.rst``.
 
 Views
 =====
