@@ -106,6 +106,31 @@ ci:
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --early build/fce/synth.v --out build/signoff-ci/top-early
 	$(FLOORPLAN_CHECK)
 
+# Release 1.1: the drain status change, made as patches to a copy of the tree
+# The frozen RTL, bench and model stay as released. The patches of eco/drained
+# apply to a copy in build/, which the change's design description names.
+ECO_CHANGE := drained
+ECO_CHANGE_DIR := build/eco/$(ECO_CHANGE)
+ECO_CHANGE_TREE := $(ECO_CHANGE_DIR)/tree
+ECO_CHANGE_PATCHES := $(sort $(wildcard eco/$(ECO_CHANGE)/*.patch))
+ECO_CHANGE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv))
+ECO_CHANGE_RTL := $(call design_files,eco/$(ECO_CHANGE)/design.json)
+
+.PHONY: eco-tree
+eco-tree: $(ECO_CHANGE_TREE)/applied
+
+$(ECO_CHANGE_DIR)/tree.hash: $(ECO_CHANGE_PATCHES) $(ECO_CHANGE_SOURCES) FORCE
+	$(stamp)
+
+$(ECO_CHANGE_TREE)/applied $(ECO_CHANGE_RTL) &: $(ECO_CHANGE_DIR)/tree.hash
+	rm -rf $(ECO_CHANGE_TREE)
+	mkdir -p $(ECO_CHANGE_TREE)
+	cp -r rtl tb model $(ECO_CHANGE_TREE)/
+	for patch in $(ECO_CHANGE_PATCHES); do \
+	    patch -d $(ECO_CHANGE_TREE) -p1 --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	touch $(ECO_CHANGE_TREE)/applied
+
 # Sign-off of every level from its routed layout, one run at a time
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
                    scripts/check_flat_timing scripts/check_interface scripts/check_rc \
