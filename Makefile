@@ -131,6 +131,20 @@ $(ECO_CHANGE_TREE)/applied $(ECO_CHANGE_RTL) &: $(ECO_CHANGE_DIR)/tree.hash
 	done
 	touch $(ECO_CHANGE_TREE)/applied
 
+# Release 1.0 as rebuilt, against the checksums of its release run. The
+# change starts from 1.0's routed top only if every file is equal.
+RELEASE_10_FILES := fce.def=build/fce/final.def fce.v=build/fce/final.v fce.gds=build/fce/final.gds \
+                    fce.odb=build/fce/6_final.odb fce_cluster.def=build/fce_cluster/final.def \
+                    fce_cluster.v=build/fce_cluster/final.v fce_cluster.gds=build/fce_cluster/final.gds \
+                    fce_cluster.odb=build/fce_cluster/6_final.odb \
+                    $(foreach view,lef slow.lib typ.lib fast.lib,fce_cluster.$(view)=build/fce_cluster/abstract/fce_cluster.$(view))
+
+$(DRAINED)/release-1.0.checked: $(foreach file,$(RELEASE_10_FILES),$(lastword $(subst =, ,$(file)))) \
+        runs/release-1.0.manifest.tsv runs/release-1.0.layout.tsv flow/handoff/release_match.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/release_match.py runs/release-1.0.manifest.tsv runs/release-1.0.layout.tsv $(RELEASE_10_FILES)
+	touch $@
+
 # Sign-off of every level from its routed layout, one run at a time
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
                    scripts/check_flat_timing scripts/check_interface scripts/check_rc \
