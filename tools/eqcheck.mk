@@ -13,8 +13,8 @@ EQ_LIBS := $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(EQ_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 EQ_RTL  := $(call design_files,$(EQ_DESIGN))
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/pass
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/pass
 
 EQ_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 
