@@ -100,7 +100,7 @@ ci:
 	$(MAKE) model MODEL_THREADS=8
 	$(MAKE) bench
 	$(MAKE) $(CI_PLACE_TARGETS) $(CLUSTER_PLACED_DEF) $(CLUSTER_PLACED_NETLIST)
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) synth-top
 	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER_PLACED_DEF) --out build/signoff-ci/cluster-early
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --early build/fce/synth.v --out build/signoff-ci/top-early
