@@ -10,17 +10,37 @@ cluster_views = "build/fce_cluster/views"
 
 [files]
 synth = "build/fce_drained/synth.v"
-odb = "build/fce_drained/6_final.odb"
 def = "build/fce_drained/final.def"
 gds = "build/fce_drained/final.gds"
 
-# The ECO starts from the routed top of release 1.0. Filler cells are removed
-# where the new cells stand and the gaps are filled again.
+# The change starts from the routed top of release 1.0
 [frozen]
-start = "build/fce/6_final.odb"
+start = "build/fce/final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["FILLER*"]
-reason = "filler cells carry no function and give way to the change's cells"
+
+# The change as planned: 13 gates in free sites, no cell of 1.0 moved, resized
+# or removed, and the 45 nets that the gates join rerouted with at most as many
+# neighbours that the router moves
+[[goal]]
+figure = "cells_added"
+min = 13
+max = 13
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 90
 
 # The layout is made with the kit's own technology and cell LEFs, whose via rules the flow's DEF names
 [platform]
