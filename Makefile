@@ -145,36 +145,65 @@ $(DRAINED)/release-1.0.checked: $(foreach file,$(RELEASE_10_FILES),$(lastword $(
 	python3 flow/handoff/release_match.py runs/release-1.0.manifest.tsv runs/release-1.0.layout.tsv $(RELEASE_10_FILES)
 	touch $@
 
-# Sign-off of every level from its routed layout, one run at a time
+# Sign-off of every level from its routed layout: the partition first, whose
+# pass the tops need, then 1.0's top, the changed top and 1.0's top on the
+# partition's corrected views side by side
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
                    scripts/check_flat_timing scripts/check_interface scripts/check_rc \
                    scripts/check_stage_margin scripts/check_utilization scripts/check_tech
 
+# The scripts that judge a top's products run on the changed top as well. The
+# stage margins, utilization and RC fit judge the flow's stages, which the
+# change did not run.
+DRAINED_SCRIPT_ARGS := --top-dir $(DRAINED) --signoff-out build/signoff/fce_drained --design eco/drained/design.json \
+                       --cluster-views build/fce_cluster/views --expect-cells eco_drained_
+DRAINED_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
+                   scripts/check_flat_timing scripts/check_interface
+
 # SIGNOFF_FLAGS=--release runs the release bars, and --record writes the figures to runs/.
 SIGNOFF_FLAGS ?=
+SIGNOFF_TOP_JOBS ?= 4
 
 .PHONY: signoff
-signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
+signoff: $(CLUSTER_FINAL) $(TOP_FINAL) $(DRAINED)/final.def $(DRAINED)/final.gds $(DRAINED)/synth.v \
+        $(DRAINED_VIEWS) $(ECO_CHANGE_TREE)/applied
 	failed=; \
 	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce_cluster"; \
-	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce"; \
+	tops=("fce|signoff/fce.toml $(SIGNOFF_FLAGS)" "fce_drained|signoff/fce_drained.toml $(SIGNOFF_FLAGS)" \
+	      "fce-views|signoff/fce.toml $(filter-out --record,$(SIGNOFF_FLAGS)) -D cluster_views=$(DRAINED_CLUSTER_VIEWS) --out build/signoff/fce-views"); \
+	declare -A running; \
+	for top in "$${tops[@]}"; do \
+	    name=$${top%%|*}; \
+	    signoff run $${top#*|} -j $(SIGNOFF_TOP_JOBS) > build/signoff-$$name.log 2>&1 & running[$$name]=$$!; \
+	    case " $(SIGNOFF_FLAGS) " in *" --record "*) wait $${running[$$name]} || failed="$$failed $$name"; unset "running[$$name]";; esac; \
+	done; \
+	for name in "$${!running[@]}"; do wait $${running[$$name]} || failed="$$failed $$name"; done; \
+	for top in "$${tops[@]}"; do name=$${top%%|*}; echo "== $$name"; grep -v '^ ' build/signoff-$$name.log; done; \
 	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
+	for script in $(DRAINED_SCRIPTS); do ./$$script $(DRAINED_SCRIPT_ARGS) || failed="$$failed $$script(fce_drained)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Hand-off views of the top, and the partition's views for a flat sign-off
+# Hand-off of release 1.1: the changed top's layout and views, the partition's
+# layout and corrected timing views, and its constraints of each mode
 HANDOFF := build/handoff
+HANDOFF_TOP ?= $(DRAINED)
+HANDOFF_CLUSTER_VIEWS ?= build/fce_cluster/views
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_TOP_LAYOUT := fce.gds fce.def fce.v
 HANDOFF_TOP_VIEWS := fce.lef $(HANDOFF_CORNERS:%=fce.%.lib) fce.spef $(HANDOFF_MODES:%=fce.%.sdc)
 HANDOFF_CLUSTER_LAYOUT := fce_cluster.gds fce_cluster.v
-HANDOFF_CLUSTER_VIEWS := fce_cluster.lef $(HANDOFF_CORNERS:%=fce_cluster.%.lib) fce_cluster.spef
+HANDOFF_CLUSTER_VIEWS_FILES := fce_cluster.lef $(HANDOFF_CORNERS:%=fce_cluster.%.lib)
 HANDOFF_CLUSTER_SDC := $(HANDOFF_MODES:%=fce_cluster.%.sdc)
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIEWS) \
-                   $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS) $(HANDOFF_CLUSTER_SDC))
+                   $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS_FILES) fce_cluster.spef $(HANDOFF_CLUSTER_SDC))
 
-# Name of the run that the manifest gives for files that change, as in runs/runs.csv
+# Names that the manifest gives: the run that made the files that change, as
+# in runs/runs.csv, and the change that the top's files carry. Each file is
+# marked unchanged, changed or new against the manifest of release 1.0.
 HANDOFF_RUN ?= unnamed
+HANDOFF_CHANGE ?= drain status ECO
+HANDOFF_PREVIOUS := runs/release-1.0.manifest.tsv
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF)/MANIFEST.tsv
@@ -183,7 +212,7 @@ handoff: $(HANDOFF)/MANIFEST.tsv
 handoff-check:
 	scripts/check_abstract
 
-$(HANDOFF_TOP_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce.%: build/fce/final.%
+$(HANDOFF_TOP_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce.%: $(HANDOFF_TOP)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -191,11 +220,15 @@ $(HANDOFF_CLUSTER_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce_cluster.%: build/fce_cl
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP_VIEWS:%=$(HANDOFF)/%): $(HANDOFF)/%: build/fce/abstract/%
+$(HANDOFF_TOP_VIEWS:%=$(HANDOFF)/%): $(HANDOFF)/%: $(HANDOFF_TOP)/abstract/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_CLUSTER_VIEWS:%=$(HANDOFF)/%): $(HANDOFF)/%: build/fce_cluster/abstract/%
+$(HANDOFF_CLUSTER_VIEWS_FILES:%=$(HANDOFF)/%): $(HANDOFF)/%: $(HANDOFF_CLUSTER_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/fce_cluster.spef: build/fce_cluster/abstract/fce_cluster.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -208,8 +241,9 @@ $(HANDOFF_CLUSTER_SDC:%=$(HANDOFF)/%): $(HANDOFF)/fce_cluster.%.sdc: build/fce_c
 
 # The manifest is written on every call. A file that is unchanged keeps the run and commit
 # of the call that delivered it.
-$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff/manifest.py FORCE
-	python3 flow/handoff/manifest.py '$(HANDOFF_RUN)' $@ $(HANDOFF_FILES)
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_PREVIOUS) flow/handoff/manifest.py FORCE
+	python3 flow/handoff/manifest.py --previous $(HANDOFF_PREVIOUS) --change '$(HANDOFF_CHANGE)' \
+	    '$(HANDOFF_RUN)' $@ $(HANDOFF_FILES)
 
 .PHONY: clean
 clean:

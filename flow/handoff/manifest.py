@@ -1,8 +1,10 @@
 # Manifest of the hand-off folder: level, view, corner or mode, checksum and origin of each file
 #
-# usage: manifest.py RUN OUT FILE...
+# usage: manifest.py [--previous MANIFEST] [--change TEXT] RUN OUT FILE...
 # A file whose checksum matches the previous manifest keeps the run and commit recorded there,
 # so that a second call names the run that made the file, not the one that listed it again.
+# --previous names an earlier release's manifest, against which each file is marked unchanged,
+# changed or new, and --change names the change that the top's files carry.
 
 import csv
 import hashlib
@@ -10,7 +12,8 @@ import os
 import subprocess
 import sys
 
-COLUMNS = ["file", "level", "view", "corner_or_mode", "bytes", "sha256", "commit", "tree", "run"]
+COLUMNS = ["file", "level", "view", "corner_or_mode", "bytes", "sha256", "commit", "tree", "run",
+           "change", "previous_release"]
 LEVELS = {"fce": "top", "fce_cluster": "partition"}
 VIEWS = {"gds": "GDS", "def": "DEF", "v": "netlist", "lef": "LEF abstract", "lib": "Liberty",
          "spef": "SPEF", "sdc": "SDC"}
@@ -54,9 +57,24 @@ def checksum(path):
 
 
 def main():
-    if len(sys.argv) < 4:
-        fail("usage: manifest.py RUN OUT FILE...")
-    run, out, files = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    options = {"--previous": None, "--change": None}
+    while arguments and arguments[0] in options:
+        if len(arguments) < 2:
+            fail(f"{arguments[0]} needs a value")
+        options[arguments[0]] = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        fail("usage: manifest.py [--previous MANIFEST] [--change TEXT] RUN OUT FILE...")
+    run, out, files = arguments[0], arguments[1], arguments[2:]
+
+    previous = None
+    if options["--previous"]:
+        try:
+            with open(options["--previous"], newline="") as handle:
+                previous = {row["file"]: row["sha256"] for row in csv.DictReader(handle, delimiter="\t")}
+        except (OSError, KeyError) as error:
+            fail(f"cannot read the previous manifest {options['--previous']}: {error}")
     if not run.strip():
         fail("the run name is empty")
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -68,8 +86,8 @@ def main():
     if os.path.exists(out):
         with open(out, newline="") as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
-        if rows and set(COLUMNS) - set(rows[0]):
-            fail(f"{out} lacks the columns {sorted(set(COLUMNS) - set(rows[0]))}")
+        if rows and {"sha256", "commit", "tree", "run"} - set(rows[0]):
+            fail(f"{out} lacks the columns sha256, commit, tree and run")
         earlier = {row["file"]: row for row in rows}
 
     rows = []
@@ -82,7 +100,14 @@ def main():
         digest = checksum(path)
         row = {"file": name, "level": level, "view": view, "corner_or_mode": corner_or_mode,
                "bytes": os.path.getsize(path), "sha256": digest, "commit": commit, "tree": tree,
-               "run": run}
+               "run": run, "change": "-", "previous_release": "-"}
+        if options["--change"] and level == "top":
+            row["change"] = options["--change"]
+        if previous is not None:
+            if name not in previous:
+                row["previous_release"] = "new"
+            else:
+                row["previous_release"] = "unchanged" if previous[name] == digest else "changed"
         before = earlier.get(name)
         if before and before["sha256"] == digest:
             row.update({key: before[key] for key in ("commit", "tree", "run")})
