@@ -116,7 +116,7 @@ foreach {name master inputs output beside} $change {
     error "no cell $master in the library"
   }
   set inst [odb::dbInst_create $block $master_object $change_prefix$name]
-  set net [odb::dbNet_create $block $change_prefix$name]
+  set net [odb::dbNet_create $block ${change_prefix}${name}_out]
   [$inst findITerm $output] connect $net
   dict set cells $name $inst
   dict set nets $name $net
