@@ -253,7 +253,8 @@ clean:
 PICTURES := build/pictures
 
 .PHONY: readme-pictures
-readme-pictures: doc/images/fce_routed.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png
+readme-pictures: doc/images/fce_routed.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png \
+        doc/images/fce_drained_change.png
 
 doc/images/fce_routed.png: $(PNR_TOP)/final.png
 	cp $< $@
@@ -278,3 +279,11 @@ doc/images/fce_spine_congestion.png: $(PNR_TOP)/5_grt.odb $(PNR_TOP)/final.def $
 	    -rd def=$(PNR_TOP)/final.def -rd lefs="$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
 	    -rd skip="sg13g2_fill_*" -rd out=$@ > $(PICTURES)/fce_spine_congestion.log 2>&1 \
 	    || { tail $(PICTURES)/fce_spine_congestion.log; exit 1; }
+
+# The drain status change over the spine: its cells and the wires of every net on their pins
+doc/images/fce_drained_change.png: $(DRAINED)/final.def $(PNR_CLUSTER)/abstract/fce_cluster.lef flow/common/change_picture.py
+	@mkdir -p $(PICTURES)
+	klayout -zz -r flow/common/change_picture.py -rd def=$< \
+	    -rd lefs="$(filter-out %_tech.lef,$(PNR_KIT_LEFS)) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
+	    -rd cells='eco_drained_*' -rd skip='sg13g2_fill_*' -rd area="1000 0 2950 280" -rd out=$@ \
+	    > $(PICTURES)/fce_drained_change.log 2>&1 || { tail $(PICTURES)/fce_drained_change.log; exit 1; }
