@@ -1,8 +1,8 @@
 # Interface timing of the top with the partition as its Liberty view, or flat, for check_abstract
 #
-# Environment: ABSTRACT_MODEL (abstract or flat), ABSTRACT_CORNER (slow or fast), ABSTRACT_REPORTS
+# Environment: ABSTRACT_MODEL (abstract or flat), ABSTRACT_CORNER (slow, typ or fast), ABSTRACT_REPORTS
 # (folder for the tables), ABSTRACT_LIBS (folder of fce_cluster.CORNER.lib, default
-# build/fce_cluster/abstract), CLUSTER_SPEF (partition parasitics of the flat design in place of
+# build/fce_cluster/views), CLUSTER_SPEF (partition parasitics of the flat design in place of
 # sign-off's), SIGNOFF_OUT (default build/signoff).
 # Both designs read the top's netlist and parasitics that sign-off wrote. The flat one adds the
 # partition's, once for each instance, as scripts/flat_timing.tcl does.
@@ -15,7 +15,7 @@ set signoff_out [file join $root build signoff]
 if {[info exists ::env(SIGNOFF_OUT)]} {
   set signoff_out [file normalize $::env(SIGNOFF_OUT)]
 }
-set libs [file join $root build fce_cluster abstract]
+set libs [file join $root build fce_cluster views]
 if {[info exists ::env(ABSTRACT_LIBS)]} {
   set libs [file normalize $::env(ABSTRACT_LIBS)]
 }
@@ -35,7 +35,7 @@ proc level_file {level pattern} {
   return [lindex $found 0]
 }
 
-if {$model ni {abstract flat} || $corner ni {slow fast}} {
+if {$model ni {abstract flat} || $corner ni {slow typ fast}} {
   stop "unknown model $model or corner $corner"
 }
 set ::env(LEVEL) fce
