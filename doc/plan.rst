@@ -1429,7 +1429,63 @@ The stage has these limits:
 * Resized cells are legalized again and may move, and the router rewires some
   neighbouring nets (48 in run ``eco-1``).
 * The top's hand-off views are written from ``6_final.odb`` and do not describe
-  a patched top.
+  a patched top. The drain status change has its own views (below).
+
+Functional ECO: drain status (release 1.1)
+==========================================
+
+Release 1.1 adds ``STATUS[4]`` (``DRAINED``, see *Baseline-FCE interface*,
+section Registers) to the routed top of release 1.0 as a functional ECO. The
+partition is not touched. The released RTL, bench, model and scripts stay as
+they are, so ``make`` still rebuilds 1.0 exactly, and the change lives in three
+places:
+
+* The RTL, bench and model changes are patches in ``eco/drained/``, which
+  ``make eco-tree`` applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in
+  ``build/eco/drained/tree``. The change's design description
+  (``eco/drained/design.json``) names that copy, and synthesis of it
+  (``make synth-drained``) gives the netlist that equivalence compares with.
+* ``flow/fce/eco_drained.tcl`` makes the change on 1.0's routed top
+  (``make eco-drained``). It runs only after the rebuilt 1.0 has been compared
+  with the checksums of the release run (``runs/release-1.0.manifest.tsv`` and
+  ``runs/release-1.0.layout.tsv``): the DEF, netlist, GDS and routed database of
+  both levels and the partition's views. A file that differs stops the build.
+* ``signoff/fce_drained.toml`` signs off the changed top. It includes the same
+  locked limits as the top, starts its ``[frozen]`` table at 1.0's routed top
+  and keeps placement, pins, pin order, outline, ports and clock tree.
+
+The bit is combinational. No register is added, so it is never older than the
+registered ``flush_busy`` that it is read with. Read at word 0x001 it is::
+
+    (index_q == 1) & every spine queue's count_q == 0 & reserved_q == 0
+                   & out_count_q == 0 & !head_valid_q
+
+and it is ORed into the D input of bit 4 of the read data register, whose old
+input is 0 at that word. Thirteen gates make it, in three groups beside the
+registers that they read. The east group (three NOR4 and an AND3) reads
+``reserved_q``, queue 3 and ``head_valid_q`` between and above the drain macros.
+The west group (NOR4, NOR3, NOR2 and an AND4) reads queues 0 to 2 and
+``out_count_q`` west of the low drain macro. The register group (two NOR4, a
+NOR2B, an AND4 and the OR2 at the register) decodes ``index_q``. Global routing
+of 1.0 leaves about 1,900 gcells over capacity in the channel above the low
+drain macro, so only one net of the change (``east_empty``) crosses the drain,
+and the router takes it under the macro along the core's south edge.
+
+The plan gave the change's goals before the run: 13 cells added, no cell of 1.0
+moved, resized or removed, and the 45 nets that the gates join rerouted (31
+register outputs, 13 new nets and the read register's old input), with at most
+as many neighbours that the router moves, so at most 90 nets rerouted.
+
+1.0 has no spare cells, so the change takes free sites. The fillers are removed,
+the new gates are placed at the centre of the cells that they read and
+legalized while every other cell is locked, the nets whose pins changed lose
+their wires and are routed again, and the fill is placed again. Base layers
+change under the new gates and the fill, so this is an all-layer change. A
+metal-only version would need spare gates placed and tied off in 1.0 (a few
+NOR4, AND4 and OR2 cells in each group, about 20 gates in all, left
+``dont_touch`` after placement), and fill cells that can be swapped for logic.
+Only the metal and via layers would then change, and ``[frozen]`` could keep
+``base_layers`` as well.
 
 Verification
 ============
