@@ -89,9 +89,10 @@ include $(wildcard tools/*.mk) $(wildcard model/model.mk)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench
-bench:
+bench: $(ECO_CHANGE_TREE)/applied
 	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/cluster
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/top
+	signoff run signoff/fce_drained.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/drained
 
 # Continuous integration, stopping at the first failure
 .PHONY: ci
