@@ -34,6 +34,23 @@ of the partition's timing model`_). It is not part of ``make signoff``. Release 
 in this way on the release run, which rebuilt the layout of ``route-13`` from a fresh clone, and
 its manifest is copied into the record ``runs/release-1.0.rst``.
 
+The partition's corrected timing models are written on the parasitics that sign-off extracts from
+the routed partition, so they follow the partition's sign-off and come ahead of the top's:
+
+.. code-block:: sh
+
+   signoff run signoff/fce_cluster.toml
+   make cluster-timing-views
+   make handoff-check
+
+``make cluster-timing-views`` writes ``fce_cluster.slow.lib``, ``fce_cluster.typ.lib`` and
+``fce_cluster.fast.lib`` to ``build/fce_cluster/views``, each in a session of its own with one
+corner loaded, and copies ``fce_cluster.lef`` beside them. It stops if sign-off's parasitics are
+missing or were extracted from another layout. Release 1.0's models stay in
+``build/fce_cluster/abstract``, from which the layout of the top reads them. ``make
+handoff-check`` measures the corrected models, and ``make handoff-check
+ABSTRACT_LIBS=build/fce_cluster/abstract`` measures those of release 1.0.
+
 Views
 =====
 
@@ -115,6 +132,11 @@ To time both levels flat, link ``fce.v`` with ``fce_cluster.v`` as a hierarchy, 
 ``fce.spef``, and read ``fce_cluster.spef`` once for each instance (``read_spef -path
 u_cluster0``, and so on).
 
+The partition's timing models carry its 5% derates in their setup and hold checks, while their
+clock-to-output arcs are written without derates and take the top's. Time the top with the 5%
+early and late cell derates that sign-off requires, as the top's constraints set them. Without
+them the ``evt_open`` arcs, for one, come out 0.17 ns short at the slow corner.
+
 Each SDC names the register clock pin that stands for the mean clock arrival of its layout
 (``-reference_pin``). It can be read only with the netlist of its own level, not with that
 level's timing model.
@@ -122,11 +144,12 @@ level's timing model.
 Known limits
 ------------
 
-* The SPEF views and the timing models come from the layout flow's extraction, which has one
-  model for every corner. The SPEF views are nominal, with no corner scaling. The timing models
-  are written with the capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88
-  at the fast one), but sign-off also extracts with the kit's own rules and via resistances, and
-  the partition's models differ from flat timing by up to 0.097 ns (see below).
+* The SPEF views come from the layout flow's extraction, which has one model for every corner,
+  and are nominal, with no corner scaling. Release 1.0's timing models were written on the same
+  extraction with the capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at
+  the fast one), and differ from flat timing by up to 0.097 ns. The corrected timing models are
+  written on sign-off's parasitics of each corner (see `Accuracy of the partition's timing
+  model`_).
 * The timing models are written in the ``flow`` mode of the constraints, in which the
   partition's ``scan_en`` and ``test_mode`` are free. They carry arcs of the test pins that the
   ``func`` mode holds at 0.
@@ -213,19 +236,27 @@ which differ by less than 5 ps.
 
 .. list-table:: Insertion inside the partition, layout of run ``route-13``, sign-off parasitics
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 13 24 21 21 21
 
    * - corner
      - registers (2,433)
      - SRAMs (8)
-     - clock tree arcs of the timing model
+     - clock tree arcs, corrected models
+     - clock tree arcs, 1.0 models
    * - slow
      - 1.748 to 2.005 ns, mean 1.839 ns
      - 1.598 to 1.767 ns
+     - 1.571 to 2.006 ns
      - 1.577 to 2.023 ns
+   * - typ
+     - 1.131 to 1.323 ns, mean 1.201 ns
+     - 1.038 to 1.169 ns
+     - 1.016 to 1.323 ns
+     - 1.020 to 1.338 ns
    * - fast
      - 0.783 to 0.927 ns, mean 0.835 ns
      - 0.721 to 0.822 ns
+     - 0.703 to 0.927 ns
      - 0.705 to 0.937 ns
 
 The timing model carries the partition's tree in its arcs, not as a clock latency. Its
@@ -292,19 +323,66 @@ in ``func`` mode. In ``shift`` mode (40 ns) every budget is 10 ns and the test p
 Accuracy of the partition's timing model
 ========================================
 
-``scripts/check_abstract`` times the top twice in ``func`` mode at the slow and fast corners:
-once with the partitions as ``fce_cluster.CORNER.lib``, and once flat with the partition's
-netlist, as ``scripts/flat_timing.tcl`` loads it. Both read the top's netlist and parasitics
-from sign-off. For every signal pin of the four partitions it takes the worst setup and the worst
-hold path through the pin (a top register into the partition, or a partition register out to
-the top) and compares the slacks. The test pins are left out, and ``cfg_site`` has no path. A
-positive difference (model minus flat) means that the model is optimistic.
+``scripts/check_abstract`` times the top twice in ``func`` mode at the slow, typical and fast
+corners: once with the partitions as ``fce_cluster.CORNER.lib``, and once flat with the
+partition's netlist, as ``scripts/flat_timing.tcl`` loads it. Both read the top's netlist and
+parasitics from sign-off. For every signal pin of the four partitions it takes the worst setup
+and the worst hold path through the pin (a top register into the partition, or a partition
+register out to the top) and compares the slacks. The test pins are left out, and ``cfg_site``
+has no path. A positive difference (model minus flat) means that the model is optimistic. The
+check takes the folder of the models as its argument or as ``ABSTRACT_LIBS``, and measures the
+corrected models in ``build/fce_cluster/views`` by default.
 
 The bound is 0.05 ns in either direction, the hold uncertainty of ``clk``. A larger error at a
 pin could use up the whole margin that the top's hold sign-off adds, and the top's sign-off times
 the partitions from these models (run ``signoff-6``).
 
-.. list-table:: Model minus flat slack, layout of run ``route-13``, sign-off parasitics
+.. list-table:: Corrected models minus flat slack, layout of run ``route-13``, sign-off parasitics
+   :header-rows: 1
+   :widths: 12 12 25 25 26
+
+   * - corner
+     - check
+     - largest, inputs (164 paths)
+     - largest, outputs (288 paths)
+     - most optimistic path
+   * - slow
+     - setup
+     - -0.0006 ns
+     - -0.0016 ns
+     - +0.0016 ns
+   * - slow
+     - hold
+     - +0.0006 ns
+     - -0.0020 ns
+     - +0.0009 ns
+   * - typ
+     - setup
+     - -0.0006 ns
+     - -0.0013 ns
+     - +0.0010 ns
+   * - typ
+     - hold
+     - +0.0005 ns
+     - -0.0014 ns
+     - +0.0006 ns
+   * - fast
+     - setup
+     - -0.0010 ns
+     - -0.0010 ns
+     - +0.0007 ns
+   * - fast
+     - hold
+     - +0.0006 ns
+     - -0.0010 ns
+     - +0.0006 ns
+
+The corrected models pass at every corner, within 0.002 ns of flat timing both ways, so an
+integrator needs no margin for them. They are written on the parasitics that sign-off extracted
+from the partition, which the flat timing reads too. The top's sign-off with the corrected models
+passes every timing check with the figures of run ``signoff-8`` (run ``view-accuracy``).
+
+.. list-table:: Release 1.0's models minus flat slack, layout of run ``route-13``, sign-off parasitics
    :header-rows: 1
    :widths: 10 10 10 10 14 16 30
 
@@ -343,6 +421,34 @@ the partitions from these models (run ``signoff-6``).
      - +0.017 ns
      - +0.059 ns
      - all 288
+   * - typ
+     - setup
+     - inputs
+     - 164
+     - -0.016 ns
+     - -0.049 ns
+     - 29
+   * - typ
+     - setup
+     - outputs
+     - 288
+     - -0.013 ns
+     - -0.045 ns
+     - none
+   * - typ
+     - hold
+     - inputs
+     - 164
+     - +0.009 ns
+     - +0.035 ns
+     - 101
+   * - typ
+     - hold
+     - outputs
+     - 288
+     - +0.011 ns
+     - +0.033 ns
+     - all 288
    * - fast
      - setup
      - inputs
@@ -372,32 +478,36 @@ the partitions from these models (run ``signoff-6``).
      - +0.019 ns
      - all 288
 
-The check fails on the layout of record, at the slow corner only. The model is pessimistic for
-setup by up to 0.097 ns and optimistic for hold by up to 0.070 ns. The largest differences are at
-``u_cluster0/fail_data[28]``, whose paths run to the SRAM address, and at the ``evt_open``
-outputs. The models used to be written on the flow's nominal capacitance, and on ``route-12``
-they were up to 0.111 ns optimistic for setup at the slow corner, against sign-off's extraction
-with 12% more capacitance. They are now written with the capacitance scaled as sign-off scales
-it, which removed most of that error. The cause of what remains was not found. With the derates
-switched off in both timings the setup differences grew to -0.31 ns rather than shrinking, so the
-derates do not explain it.
+Release 1.0's models fail the check at the slow corner. They are pessimistic for setup by up to
+0.097 ns and optimistic for hold by up to 0.070 ns, at ``u_cluster0/fail_data[28]``, whose paths
+run to the SRAM address, and at the ``evt_open`` outputs. They were written on the layout
+flow's own extraction, with the capacitance scaled as sign-off scales it. That extraction reads
+5.5% more capacitance than sign-off's on the median net of the partition, and up to 10% more on
+some of the long nets of the interface paths, which makes the partition's inside slow. Timed
+flat on the flow's extraction, the top agrees with the 1.0 models within 0.002 ns at every pin.
+The derates, the common clock path, the clock pin's driving cell and the slew at the boundary
+were each ruled out (run ``view-accuracy``). The setup differences of -0.31 ns seen with the
+derates switched off in both timings came from the models' checks, which keep the partition's
+5% derates whatever the top sets.
 
 The interface paths keep wide margins either way. The worst flat slacks through a partition pin
 are +0.641 ns for setup (``rst_n`` at the slow corner) and +0.236 ns for hold
-(``fail_data[29]`` to the SRAM address at the fast corner). The top's hold across the partitions
-is also timed flat by ``scripts/check_flat_timing``, which passes with +0.052 ns at the fast
-corner (run ``checks-3``), and the flat figure is the one to trust. The models should be checked
-again before they are used for a chip whose margins are tighter.
+(``fail_data[29]`` to the SRAM address at the fast corner), and the corrected models give the
+same. The top's hold across the partitions is also timed flat by ``scripts/check_flat_timing``,
+which passes with +0.052 ns at the fast corner (run ``checks-3``).
 
-The check was seen to fail on two bad inputs. Views with every delay table made 0.1 ns later
-(``tests/cases/liberty_late_arcs.awk``) failed at the outputs. A folder without views stopped the
-first session (``cannot read .../fce_cluster.slow.lib``), and so did a missing timer.
+The check was seen to fail on these bad inputs: release 1.0's models, models with every hold
+check made 0.06 ns shorter (``tests/cases/liberty_short_hold.awk``, at the inputs) or every delay
+table 0.1 ns later (``tests/cases/liberty_late_arcs.awk``, at the outputs), a folder without one
+corner's model, a folder that does not exist, and a missing timer.
 
 Open items for the receiving team
 =================================
 
-* The partition's timing models differ from flat timing by up to 0.097 ns at the slow corner,
-  more than the check's 0.05 ns bound, for a reason not found (see `Accuracy of the partition's
+* The partition's corrected timing models agree with flat timing because both read sign-off's
+  extraction of the partition, which reads about 5% less capacitance than the layout flow's own
+  on the median net. Which of the two is nearer the silicon was not judged. Release 1.0's models
+  differ from flat timing by up to 0.097 ns at the slow corner (see `Accuracy of the partition's
   timing model`_).
 * The top's tree follows small changes ahead of it by 0.1 to 0.2 ns, which is why its delay is
   trimmed once the tree stands. Insertion and port timing must be checked again on every new
