@@ -33,16 +33,17 @@ endef
 DRAINED_VIEWS := $(DRAINED_CLUSTER_VIEWS)/fce_cluster.lef \
                  $(foreach corner,slow typ fast,$(DRAINED_CLUSTER_VIEWS)/fce_cluster.$(corner).lib)
 
-# The change on 1.0's routed top, once the rebuilt 1.0 equals the release
-$(DRAINED)/7_eco.hash: private STAMP_TEXT = $(PNR_VERSION) $(PNR_ROUTE_THREADS) $(DRAINED_CLUSTER_VIEWS)
+# The change on 1.0's routed top, once the rebuilt 1.0 equals the release.
+# The stage times the top on 1.0's partition views, as 1.0's layout was made:
+# the corrected views need the partition's sign-off, which comes later.
+$(DRAINED)/7_eco.hash: private STAMP_TEXT = $(PNR_VERSION) $(PNR_ROUTE_THREADS)
 $(DRAINED)/7_eco.hash: $(DRAINED)/release-1.0.checked $(PNR_TOP)/6_final.odb flow/fce/eco_drained.tcl \
-        flow/common/eco.tcl $(PNR_TOP_INPUTS) $(PNR_ROUTE_COMMON) $(DRAINED_VIEWS) tools/status_eco.mk FORCE
+        flow/common/eco.tcl $(PNR_TOP_INPUTS) $(PNR_ROUTE_COMMON) tools/status_eco.mk FORCE
 	$(stamp)
 
 $(DRAINED)/6_final.odb $(DRAINED)/final.def $(DRAINED)/final.v &: $(DRAINED)/7_eco.hash
-	$(drained_cluster_link)
 	$(call pnr_run,$(DRAINED),fce,flow/fce/eco_drained.tcl,7_eco,$(PNR_ROUTE_ENV) \
-	    ECO_START=$(abspath $(PNR_TOP)/6_final.odb) CLUSTER_RESULTS=$(abspath $(DRAINED_CLUSTER)))
+	    ECO_START=$(abspath $(PNR_TOP)/6_final.odb))
 
 $(DRAINED)/final.gds: $(DRAINED)/final.def $(PNR_CLUSTER)/final.gds $(PNR_CLUSTER)/abstract/fce_cluster.lef flow/common/gds.py
 	$(call pnr_gds,$(DRAINED),fce,$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef),fce_cluster=$(abspath $(PNR_CLUSTER)/final.gds))
