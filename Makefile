@@ -147,8 +147,9 @@ $(DRAINED)/release-1.0.checked: $(foreach file,$(RELEASE_10_FILES),$(lastword $(
 	touch $@
 
 # Sign-off of every level from its routed layout: the partition first, whose
-# pass the tops need, then 1.0's top, the changed top and 1.0's top on the
-# partition's corrected views side by side
+# pass the tops need and whose parasitics the corrected views are written on,
+# then 1.0's top, the changed top and 1.0's top on the corrected views side by
+# side
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
                    scripts/check_flat_timing scripts/check_interface scripts/check_rc \
                    scripts/check_stage_margin scripts/check_utilization scripts/check_tech
@@ -167,9 +168,10 @@ SIGNOFF_TOP_JOBS ?= 4
 
 .PHONY: signoff
 signoff: $(CLUSTER_FINAL) $(TOP_FINAL) $(DRAINED)/final.def $(DRAINED)/final.gds $(DRAINED)/synth.v \
-        $(DRAINED_VIEWS) $(ECO_CHANGE_TREE)/applied
+        $(ECO_CHANGE_TREE)/applied
 	failed=; \
 	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce_cluster"; \
+	$(MAKE) cluster-timing-views || failed="$$failed cluster-timing-views"; \
 	tops=("fce|signoff/fce.toml $(SIGNOFF_FLAGS)" "fce_drained|signoff/fce_drained.toml $(SIGNOFF_FLAGS)" \
 	      "fce-views|signoff/fce.toml $(filter-out --record,$(SIGNOFF_FLAGS)) -D cluster_views=$(DRAINED_CLUSTER_VIEWS) --out build/signoff/fce-views"); \
 	declare -A running; \
