@@ -2,8 +2,10 @@
 # and check_interface
 #
 # Environment: FLAT_TASK (clock, slack, or load to stop after loading), FLAT_MODE (func or shift),
-# FLAT_CORNER (slow or fast), FLAT_REPORTS (folder for the reports), SIGNOFF_OUT (default
-# build/signoff).
+# FLAT_CORNER (slow or fast), FLAT_REPORTS (folder for the reports), FLAT_TOP_OUT and
+# FLAT_CLUSTER_OUT (each level's sign-off output folder, default SIGNOFF_OUT/fce and
+# SIGNOFF_OUT/fce_cluster, SIGNOFF_OUT itself defaulting to build/signoff), FLAT_EXPECT_CELLS
+# (an instance name prefix that must be found in the linked design).
 # Netlists and parasitics are the ones that sign-off wrote for each level: layout/final.v and
 # parasitics/CORNER.spef under its output folder.
 
@@ -16,6 +18,14 @@ set signoff_out [file join $root build signoff]
 if {[info exists ::env(SIGNOFF_OUT)]} {
   set signoff_out [file normalize $::env(SIGNOFF_OUT)]
 }
+set top_out [file join $signoff_out fce]
+if {[info exists ::env(FLAT_TOP_OUT)]} {
+  set top_out [file join [pwd] $::env(FLAT_TOP_OUT)]
+}
+set cluster_out [file join $signoff_out fce_cluster]
+if {[info exists ::env(FLAT_CLUSTER_OUT)]} {
+  set cluster_out [file join [pwd] $::env(FLAT_CLUSTER_OUT)]
+}
 set partitions {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
 
 proc stop {text} {
@@ -23,13 +33,16 @@ proc stop {text} {
   exit 1
 }
 
-proc level_file {level pattern} {
-  global signoff_out
-  set found [glob -nocomplain -directory [file join $signoff_out $level] $pattern]
+proc level_file {folder pattern} {
+  set found [glob -nocomplain -directory $folder $pattern]
   if {[llength $found] != 1} {
-    stop "expected one [file join $signoff_out $level $pattern], found [llength $found]"
+    stop "expected one [file join $folder $pattern], found [llength $found]"
   }
   return [lindex $found 0]
+}
+
+proc read_note {kind path} {
+  puts "FLAT read $kind $path"
 }
 
 set ::env(LEVEL) fce
@@ -37,23 +50,35 @@ source [file join $root build tech setup.tcl]
 file mkdir $reports
 
 # Design
-set top_netlist [level_file fce layout/final.v]
-set cluster_netlist [level_file fce_cluster layout/final.v]
-set top_spef [level_file fce parasitics/*${corner}*.spef]
-set cluster_spef [level_file fce_cluster parasitics/*${corner}*.spef]
-puts "FLAT netlists $top_netlist $cluster_netlist"
-puts "FLAT parasitics $top_spef $cluster_spef"
+set top_netlist [level_file $top_out layout/final.v]
+set cluster_netlist [level_file $cluster_out layout/final.v]
+set top_spef [level_file $top_out parasitics/*${corner}*.spef]
+set cluster_spef [level_file $cluster_out parasitics/*${corner}*.spef]
 
 foreach lib [tech_libs $corner] {
+  read_note liberty $lib
   read_liberty $lib
 }
+read_note netlist $cluster_netlist
 read_verilog $cluster_netlist
+read_note netlist $top_netlist
 read_verilog $top_netlist
 link_design fce
+
+# Cells of a change, counted where the timer sees them
+if {[info exists ::env(FLAT_EXPECT_CELLS)] && $::env(FLAT_EXPECT_CELLS) ne ""} {
+  set prefix $::env(FLAT_EXPECT_CELLS)
+  set expected [get_cells -quiet -hierarchical ${prefix}*]
+  puts "FLAT expected_cells $prefix [llength $expected]"
+  if {[llength $expected] == 0} {
+    stop "no cell named ${prefix}* in the linked design"
+  }
+}
 
 # Constraints as after the tree, then the parasitics, so that the SDC's loads are timed
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
+read_note constraints [file join $root constraints fce.sdc]
 sta::redirect_string_begin
 read_sdc [file join $root constraints fce.sdc]
 set messages [sta::redirect_string_end]
@@ -61,7 +86,9 @@ puts -nonewline $messages
 if {[regexp -line {not found|does nothing} $messages]} {
   stop "the constraints name objects that the flat design lacks"
 }
+read_note parasitics $top_spef
 read_spef $top_spef
+read_note parasitics $cluster_spef
 foreach partition $partitions {
   read_spef -path $partition $cluster_spef
 }

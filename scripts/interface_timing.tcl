@@ -1,8 +1,8 @@
 # Fail-lane and report-stream port timing against the neighbours' clock, for check_interface
 #
 # Environment: INTERFACE_CORNER (slow or fast), INTERFACE_REPORTS (folder for the reports) and, at
-# the fast corner, INTERFACE_SLOW_SINKS (the clock_sinks file of the slow session). SIGNOFF_OUT as
-# for flat_timing.tcl.
+# the fast corner, INTERFACE_SLOW_SINKS (the clock_sinks file of the slow session). SIGNOFF_OUT,
+# FLAT_TOP_OUT, FLAT_CLUSTER_OUT and FLAT_EXPECT_CELLS as for flat_timing.tcl.
 
 set ::env(FLAT_TASK) load
 set ::env(FLAT_MODE) func
