@@ -80,3 +80,4 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21,signoff-8,fce,signoff-timing,0.326,0.000,0.107,,0,568631,22016,ea37938
 2026-12-21,checks-4,flat,final,0.290,0.000,0.052,,,,,ea37938
 2026-12-21,view-accuracy,fce,signoff-timing,0.326,0.000,0.107,,,,,cdb4988
+2026-12-21,checks-5,flat,final,0.290,0.000,0.052,,,,,f4cfd83
