@@ -470,8 +470,11 @@ read 0 and ignore writes. The address is the byte address on ``haddr``.
    * - 0x004
      - ``STATUS``
      - RO
-     - 0x00000000
-     - [3:0] bit p is ``flush_busy`` of partition p
+     - 0x00000010
+     - [3:0] bit p is ``flush_busy`` of partition p. [4] ``DRAINED`` (release
+       1.1), no record is held between the spine queues and the report port,
+       see `Drain status`_. Release 1.0 reads 0 in bit 4 and resets to
+       0x00000000.
    * - 0x008
      - ``RADIUS``
      - RW
@@ -574,9 +577,11 @@ it. Counting from the access cycle a:
   complete normally.
 * ``FLUSH`` reaches the partitions as a ``cfg_flush`` pulse in cycle a+1, and
   ``STATUS`` shows them busy from cycle a+4. A flush of an empty partition
-  takes about 265 cycles. Software polls ``STATUS`` until it reads 0.
-  ``flush_busy`` falls when the partition's last record has left the
-  partition, and that record still has to pass the spine and the drain.
+  takes about 265 cycles. ``flush_busy`` falls when the partition's last record
+  has left the partition, and that record still has to pass the spine and the
+  drain. In release 1.0 software polls ``STATUS`` until bits 3:0 read 0. In
+  release 1.1 it polls until ``STATUS`` reads 0x00000010, and the flush's
+  records have then left the block (see `Drain status`_).
 * A ``PERMn_k`` write applies to fails on the pins from cycle a+1.
 * A ``RADIUS`` write reaches the partitions' copies at the end of cycle a+1.
   Fails on the top's pins from cycle a on are grown with the new radius, and
@@ -586,7 +591,75 @@ it. Counting from the access cycle a:
   counted at the end of cycle t+2.
 * ``CLEAR`` clears at the end of cycle a+1. Events pulsed up to and including
   cycle a are lost, and events from cycle a+1 on are counted.
-* ``STATUS`` shows ``flush_busy`` one cycle late.
+* ``STATUS`` shows ``flush_busy`` one cycle late, and ``DRAINED`` as it
+  stands in the access cycle.
+
+Drain status
+------------
+
+Release 1.1 adds ``DRAINED`` (``STATUS[4]``). It is 1 when no record is held
+in a spine queue, the drain's write register, the drain macros, a macro read
+in flight, the read register or the output FIFO, and ``rpt_valid`` is low. It
+is decoded from flops without a register of its own, so a read sees it in the
+access cycle, one cycle fresher than ``flush_busy``. Software relies on one
+rule:
+
+A ``STATUS`` read after the access cycle of a ``FLUSH`` write that returns
+every ``flush_busy`` 0 and ``DRAINED`` 1 comes after the DMA neighbor has taken
+every record of that flush (``rpt_valid`` and ``rpt_ready`` high), provided
+that no ``clk`` domain reset came after the write.
+
+The cycle in which a partition sends its last record, t, is the only one in
+which the record is in none of the places above. ``STATUS`` still shows the
+partition busy then, because ``flush_busy`` falls in cycle t+2 and the register
+is one cycle late. Two accesses are always more than four cycles apart, so a
+read after the ``FLUSH`` write already sees the partitions busy. The table follows the last record of a flush with the
+stream free and the spine otherwise idle, giving what a read with its access
+cycle in each cycle returns (p is the partition).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - cycle
+     - last record
+     - ``STATUS`` read in this cycle
+   * - t
+     - on the partition's report port
+     - bit p set, ``DRAINED`` 1 if nothing else is held
+   * - t+1
+     - spine queue
+     - bit p set, ``DRAINED`` 0
+   * - t+2
+     - drain write register (``flush_busy`` has fallen)
+     - bit p set, ``DRAINED`` 0
+   * - t+3
+     - drain macros, read issued
+     - 0x00000000
+   * - t+4
+     - macro read in flight
+     - 0x00000000
+   * - t+5
+     - read register
+     - 0x00000000
+   * - t+6
+     - output FIFO head with ``rpt_valid`` high, taken at the end of the cycle
+     - 0x00000000
+   * - t+7
+     - taken
+     - 0x00000010
+
+With ``rpt_ready`` low the record waits in the drain and every read from t+3
+returns 0x00000000 until the cycle after the record is taken. Records that
+evictions send outside a flush clear ``DRAINED`` in the same way.
+
+A ``clk`` domain reset ends every flush and discards every record held, so
+``STATUS`` then reads 0x00000010 although records of the flush never reached
+the DMA neighbor. The register map has no reset flag. Software sees the reset
+from a register that it had set away from its reset value. ``ENABLE`` and
+``RADIUS`` read 0 after the reset and every ``PERMn_k`` holds the identity
+again. ``ENABLE`` is often written low with the ``FLUSH`` (see `Flush`_), so a
+nonzero ``RADIUS`` or a permuted lane is the safer mark.
 
 Where requests meet
 ===================
@@ -692,7 +765,8 @@ Flush
        ``ENABLE`` low in the same write to stop taking fails instead.
    * - Report stream stalled during a flush
      - The flush waits. ``flush_busy`` stays high until every record has left
-       the partition, and no record is lost.
+       the partition, ``DRAINED`` (release 1.1) stays low until the DMA
+       neighbor has taken them, and no record is lost.
 
 Every record that exists when a flush starts, and every record that the fails
 still in the pipeline create, leaves its partition exactly once before
@@ -735,7 +809,8 @@ Registers
      - Fails on the pins from the next cycle are ignored and not counted.
    * - ``FLUSH`` and ``CLEAR`` in one write
      - Both happen. The counters clear at the same edge at which the flush is
-       requested.
+       requested, so ``REPORTEDp`` counts every record of that flush and the
+       other counters start again from 0.
 
 Resets and the ports
 ====================
@@ -762,6 +837,10 @@ that is low from time zero never gives them that edge.
    * - Report port while ``rst_n`` is low
      - ``rpt_valid`` is low and ``rpt_ready`` is ignored. Records held inside
        the block are lost.
+   * - ``rst_n`` during a flush, and ``STATUS`` after it
+     - The reset ends every flush and discards the records held. The first
+       read served afterwards finds ``STATUS`` at 0x00000010 in release 1.1,
+       with no partition busy (see `Drain status`_).
    * - An AHB transfer while the ``clk`` domain is in reset
      - Two-cycle ERROR, no effect.
    * - An AHB transfer right after ``rst_n`` rises
