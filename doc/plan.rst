@@ -1474,7 +1474,10 @@ and the router takes it under the macro along the core's south edge.
 The plan gave the change's goals before the run: 13 cells added, no cell of 1.0
 moved, resized or removed, and the 45 nets that the gates join rerouted (31
 register outputs, 13 new nets and the read register's old input), with at most
-as many neighbours that the router moves, so at most 90 nets rerouted.
+as many neighbours that the router moves, so at most 90 nets rerouted. The
+kit's Liberty allows a fanout of 8, and ``index_q[0]`` drives 8 loads in 1.0,
+so the change reads it behind the buffer that it drives, whose output carries
+the same value.
 
 1.0 has no spare cells, so the change takes free sites. The fillers are removed,
 the new gates are placed at the centre of the cells that they read and

@@ -61,6 +61,33 @@ proc output_net {inst} {
   error "[$inst getName] has no output"
 }
 
+proc net_loads {net} {
+  llength [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+}
+
+# The kit's Liberty allows a fanout of 8. A register output that has all 8
+# already is read behind a buffer that it drives, which carries the same value.
+set max_fanout 8
+proc register_net {name} {
+  set net [output_net [register_inst $name]]
+  if {[net_loads $net] < $::max_fanout} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set copy [output_net $inst]
+    if {[net_loads $copy] < $::max_fanout} {
+      stage_log "$name is read from [$copy getName], behind [$inst getName], since its own output has $::max_fanout loads"
+      return $copy
+    }
+  }
+  error "$name drives $::max_fanout loads and no buffer behind it has room"
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -126,7 +153,7 @@ foreach {name master inputs output beside} $change {
     if {[dict exists $nets $source]} {
       set source_net [dict get $nets $source]
     } else {
-      set source_net [output_net [register_inst $source]]
+      set source_net [register_net $source]
     }
     [$inst findITerm $pin] connect $source_net
     if {[llength $beside] == 0} {
