@@ -285,3 +285,109 @@ loop at 8 to 12 entries with both box edges in flops (5.5 to 6.2 ns), the pin
 counts and pitch on every edge, TopMetal1 tracks for the crossings between
 bands A and B, insertion to the farthest macro, macro hold at the fast corner,
 and the IR drop at both levels with at least 72 um of TopMetal2 for ``VDD``.
+
+Release 1.1 change review
+=========================
+
+The plan for release 1.1 adds ``DRAINED`` (``STATUS[4]``) to the signed-off top
+by a functional ECO and brings the partition's timing view within its accuracy
+bound. It was read against the requirements, the released interface, RTL and
+flow, and findings E1 to E5 came from that reading. G1 to G4 came up while the
+change was made and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``DRAINED`` built from the named stores alone (queue counts, drain
+       fill, read register, output FIFO) reads 1 at t+4 after a partition's
+       last report, while the record is in the macro read, two cycles before
+       ``rpt_valid`` rises. The partition's report port feeds the spine
+       queues directly, so no cycle has the record between them.
+     - high
+     - ``DRAINED`` covers every stage from the spine queues to the pins
+       through the drain's reservation count (write register, macros) and
+       output count (read in flight, read register, output FIFO), and
+       ``rpt_valid``. The one cycle that no count covers, the partition's
+       last report itself, is covered by ``flush_busy``.
+     - ``flush``: 14 flushes whose last record comes from partition 0, with
+       a ``STATUS`` access at each cycle from t+1 to t+7, stream free and
+       stalled then released, and a read while one other partition's queue
+       alone holds a record. Every flush of every run ends on ``STATUS``
+       0x00000010 and fails if a record is taken after that read.
+   * - E2
+     - A new way of writing the partition's views would change the top's
+       stamps, rerun the top's layout and start the ECO from a layout that
+       was never released.
+     - high
+     - The corrected views are written by their own rule into
+       ``build/fce_cluster/views``. The rebuilt 1.0 (DEF, netlist, GDS and
+       database of both levels, the partition's 1.0 views) is compared with
+       the release run's checksums before the change starts, and a
+       difference stops the build.
+     - ``make eco-drained``, release run ``release-1.1``
+   * - E3
+     - New bench runs would take the bench over the sign-off's twelve runs.
+     - medium
+     - The new cases join the ``flush``, ``resets`` and ``regs`` runs. The
+       flush helper no longer waits 16 idle cycles after a flush, and the
+       stalled flush of the ``flush`` run is no longer followed by a second
+       flush, so the patched bench simulates 128,316 cycles against 1.0's
+       128,583.
+     - the bench's twelve runs in sign-off of ``fce_drained``
+   * - E4
+     - The project's own top scripts read 1.0's products and would pass
+       without seeing the change.
+     - medium
+     - The six top scripts take the top's products as options, print the
+       files they read and count the change's cells, and ``make signoff``
+       runs them on both tops.
+     - run ``checks-5`` (bad inputs), release run ``release-1.1``
+   * - E5
+     - A flush with the stream stalled and then ``rst_n`` alone loses the
+       records held, and the first ``STATUS`` read returns ``DRAINED`` 1 with
+       no partition busy.
+     - low
+     - The interface states that a ``clk`` domain reset ends every flush and
+       discards the records held, that the flush rule holds only with no such
+       reset after the ``FLUSH`` write, and how software sees that a reset
+       came.
+     - ``resets``: ``rst_n`` alone in a stalled flush (the access in the first
+       cycle after it ends in ERROR, ``STATUS`` then reads 0x00000010 and no
+       record appears) and ``hresetn`` alone in a stalled flush (the access
+       is served, ``STATUS`` reads 0x0000000F and the flush completes). In
+       every run the first read after each ``clk`` domain reset is a
+       ``STATUS`` read that must return 0x00000010.
+   * - G1
+     - Sign-off's layout reader cannot read the layout tool's database
+       (a newer schema), so a ``[frozen]`` table that starts from
+       ``6_final.odb`` cannot run.
+     - low
+     - ``[frozen]`` starts from 1.0's routed DEF, which is the same layout.
+     - ``frozen`` of ``fce_drained``
+   * - G2
+     - Equivalence compares next states from every start state, not only
+       reachable ones, so gates that skip ``head_valid_q`` (which the output
+       count already implies) would fail it.
+     - low
+     - The gates compute the RTL's expression exactly.
+     - ``equiv`` and ``rtl`` of ``fce_drained``
+   * - G3
+     - ``index_q[0]`` drives the 8 loads that the kit's Liberty allows, so a
+       ninth load from the change fails the fanout check.
+     - low
+     - The change reads it behind the buffer that it drives.
+     - ``electrical`` of ``fce_drained``
+   * - G4
+     - The corrected views are written on the partition's sign-off
+       parasitics, so a build that signs off the tops first finds no views.
+     - low
+     - ``make signoff`` writes the views between the partition's sign-off and
+       the tops'. The change's layout stage is timed on 1.0's views.
+     - release run ``release-1.1``
