@@ -81,3 +81,5 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21,checks-4,flat,final,0.290,0.000,0.052,,,,,ea37938
 2026-12-21,view-accuracy,fce,signoff-timing,0.326,0.000,0.107,,,,,cdb4988
 2026-12-21,checks-5,flat,final,0.290,0.000,0.052,,,,,f4cfd83
+2026-12-21,eco-2,fce_drained,7_eco,0.203,0.000,0.095,,0,568774,22029,9a88d9d
+2026-12-21,signoff-9,fce_drained,signoff-timing,0.326,0.000,0.107,,0,568774,22029,b65219d
