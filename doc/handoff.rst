@@ -10,29 +10,39 @@ the views: what each file is, how to read it, what the partition asks of the lev
 how far its timing model can be trusted.
 
 Every figure here comes from the layout of record, run ``route-13``, with the parasitics that
-sign-off extracted in runs ``signoff-5`` (partition) and ``signoff-6`` (top). Each table's caption
-names its run, and ``make handoff-check`` prints the partition's clock insertion and the timing
-model's accuracy again.
+sign-off extracted in runs ``signoff-5`` (partition) and ``signoff-6`` (top). Release 1.1 keeps
+that partition and changes the top by the drain status ECO of run ``eco-2``, which adds 13 gates
+to the spine and moves no cell, so the partition's figures stand for both releases. Each table's
+caption names its run, and ``make handoff-check`` prints the partition's clock insertion and the
+timing model's accuracy again.
 
 Building the views
 ==================
 
-``make handoff`` gathers the views in ``build/handoff/`` and writes ``MANIFEST.tsv`` beside
-them. The manifest gives for each file its level, view, corner or mode, size and SHA-256, the
-commit that was checked out, whether the working tree was clean, and the run name given to make.
-The views are gathered and their timing model checked with:
+``make handoff`` gathers the views of release 1.1 in ``build/handoff/`` and writes
+``MANIFEST.tsv`` beside them. The top's layout and views come from the changed top of the
+drain status ECO (``build/fce_drained``), and the partition's timing models are the corrected
+ones (``build/fce_cluster/views``). The partition's layout, netlist, LEF, SPEF and constraints are
+those of release 1.0. The manifest gives for each file its level, view, corner or mode, size and
+SHA-256, the commit that was checked out, whether the working tree was clean, the run name given
+to make, the change that the top's files carry, and whether the file is unchanged, changed or new
+against the manifest of release 1.0 (``runs/release-1.0.manifest.tsv``). The views are gathered
+and their timing model checked with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=release-1.0
+   make handoff HANDOFF_RUN=release-1.1
    make handoff-check
 
 Without ``HANDOFF_RUN`` the run is written as ``unnamed``. The manifest is written on every call,
 and a file whose checksum has not changed keeps the run and commit of the call that delivered it.
 ``make handoff-check`` times the partition's timing model against the flat design (see `Accuracy
 of the partition's timing model`_). It is not part of ``make signoff``. Release 1.0 was gathered
-in this way on the release run, which rebuilt the layout of ``route-13`` from a fresh clone, and
-its manifest is copied into the record ``runs/release-1.0.rst``.
+from 1.0's top (``HANDOFF_TOP=build/fce`` and ``HANDOFF_CLUSTER_VIEWS=build/fce_cluster/abstract``
+give that set again) on its release run, and its manifest is kept as
+``runs/release-1.0.manifest.tsv``. The top's views of release 1.1 are written from the changed
+top's routed database with ``make views-drained``, which times it on the corrected partition
+models.
 
 The partition's corrected timing models are written on the parasitics that sign-off extracts from
 the routed partition, so they follow the partition's sign-off and come ahead of the top's:
@@ -54,7 +64,7 @@ ABSTRACT_LIBS=build/fce_cluster/abstract`` measures those of release 1.0.
 Views
 =====
 
-.. list-table:: Files in ``build/handoff/``, layout of run ``route-13``
+.. list-table:: Files in ``build/handoff/``, release 1.1 (top of run ``eco-2``, partition of ``route-13``)
    :header-rows: 1
    :widths: 26 10 16 48
 
@@ -514,4 +524,5 @@ Open items for the receiving team
   layout.
 * The layer RC tables are fitted to layouts made with them, so a change of floorplan, wire
   estimate or clock structure needs the RC correlation check again.
-* No ECO stage has been run on the routed database.
+* The drain status ECO of release 1.1 took free sites and changes base layers under its 13
+  gates. The top's LEF, pins and outline are those of release 1.0.
