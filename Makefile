@@ -89,7 +89,7 @@ include $(wildcard tools/*.mk) $(wildcard model/model.mk)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench
-bench: $(ECO_CHANGE_TREE)/applied
+bench: eco-tree
 	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/cluster
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/top
 	signoff run signoff/fce_drained.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/drained
