@@ -205,7 +205,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIE
 # in runs/runs.csv, and the change that the top's files carry. Each file is
 # marked unchanged, changed or new against the manifest of release 1.0.
 HANDOFF_RUN ?= unnamed
-HANDOFF_CHANGE ?= drain status ECO
+HANDOFF_CHANGE ?= drain status ECO, run eco-2
 HANDOFF_PREVIOUS := runs/release-1.0.manifest.tsv
 
 .PHONY: handoff handoff-check

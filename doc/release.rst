@@ -1,13 +1,168 @@
-=========================
-Baseline-FCE release 1.0
-=========================
+=================================
+Baseline-FCE releases 1.0 and 1.1
+=================================
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one change to the register map, made as a functional ECO on the
+routed top, and the partition's timing models handed over again with their error found and
+corrected. The partition's RTL, layout and views other than the timing models are those of
+release 1.0.
+
+The change
+----------
+
+``STATUS[4]`` (``DRAINED``, reset value 1) reads 1 when no record is held anywhere from the
+spine queues to the report pins and ``rpt_valid`` is low. A ``STATUS`` read after the access
+cycle of a ``FLUSH`` write that returns every ``flush_busy`` 0 and ``DRAINED`` 1 comes after the
+DMA neighbor has taken every record of that flush, provided that no ``clk`` domain reset came
+after the write. The *Baseline-FCE interface* gives the rule with its cycle timing (section
+Drain status) and what a ``clk`` domain reset does to it. The bit is combinational logic into
+the existing read path, with no new register.
+
+The RTL, bench and model changes are patches in ``eco/drained/``, applied by ``make`` to a copy
+of the tree in ``build/``, so that release 1.0's sources and scripts still rebuild 1.0 exactly.
+The change was made on 1.0's routed top by ``make eco-drained`` (run ``eco-2``), which starts only
+once the rebuilt 1.0 matches the checksums of 1.0's release run.
+
+.. list-table:: The ECO, run ``eco-2``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - planned
+     - measured
+   * - cells added
+     - 13
+     - 13 (six NOR4, NOR3, NOR2, NOR2B, AND3, two AND4, OR2)
+   * - cells of 1.0 moved, resized or removed
+     - 0
+     - 0
+   * - nets rerouted
+     - at most 90
+     - 69 (45 that the gates join, 24 neighbours)
+   * - setup, slow corner (sign-off)
+     - no violation
+     - +0.326 ns, as 1.0
+   * - hold, fast corner (sign-off)
+     - no violation
+     - +0.107 ns, as 1.0
+   * - router violations, antennas, DRC, LVS
+     - none
+     - none
+
+Release run
+-----------
+
+A fresh clone of commit b65219d with an empty build folder rebuilt release 1.0 (both levels
+byte for byte as released, checked against 1.0's release checksums), the patched tree, its
+synthesis and the change (byte for byte as run ``eco-2``). After the record of ``signoff-9``
+was committed (60c8da0), ``make signoff SIGNOFF_FLAGS=--release`` ran on the clone in 44 minutes
+(run ``release-1.1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - run
+     - level
+     - result
+   * - ``signoff-10``
+     - ``fce_cluster``
+     - SIGNOFF PASS with the release bars
+   * - ``signoff-11``
+     - ``fce`` (release 1.0)
+     - SIGNOFF PASS with the release bars
+   * - ``signoff-12``
+     - ``fce_drained`` (release 1.1)
+     - SIGNOFF PASS with the release bars
+   * - ``signoff-13``
+     - ``fce`` on the corrected partition models
+     - SIGNOFF PASS with the release bars
+   * - ``checks-6``
+     - both tops
+     - every sign-off script passes: ten on 1.0, and floorplan, scan, four-state, clock, flat
+       timing and interface on the changed top, each showing the files that it read and the
+       change's 13 cells
+
+``make handoff HANDOFF_RUN=release-1.1`` and ``make handoff-check`` followed on the clone. The
+figures are those of the README's targets table, and the record is ``runs/release-1.1.rst``.
+
+Partition timing models
+-----------------------
+
+Release 1.0's models of ``fce_cluster`` were up to 0.097 ns pessimistic for setup and 0.070 ns
+optimistic for hold at the slow corner. The cause was the extraction they were written on: the
+layout flow's extractor reads about 5% more capacitance than sign-off's on the same layout, and
+most on the long interface nets. The corrected models are written on sign-off's parasitics, one
+corner a session, by their own rule into ``build/fce_cluster/views`` (``make
+cluster-timing-views``), so 1.0's models and top rebuild as released. They agree with flat
+timing within 0.002 ns at every corner for setup and hold (run ``view-accuracy``). The most
+optimistic pin reads +0.0016 ns for setup and +0.0009 ns for hold, so an integrator needs no
+margin for them, provided that the top is timed with the 5% cell derates that its sign-off
+applies.
+
+The largest differences of model minus flat slack over the partition pins, in ns (positive is
+optimistic), from run ``view-accuracy``:
+
+======  =====  ===========  ============  =================  ==================
+corner  check  1.0, inputs  1.0, outputs  corrected, inputs  corrected, outputs
+======  =====  ===========  ============  =================  ==================
+slow    setup  -0.097       -0.078        -0.0006            -0.0016
+slow    hold   +0.070       +0.059        +0.0006            -0.0020
+typ     setup  -0.049       -0.045        -0.0006            -0.0013
+typ     hold   +0.035       +0.033        +0.0005            -0.0014
+fast    setup  -0.034       -0.025        -0.0010            -0.0010
+fast    hold   +0.019       +0.019        +0.0006            -0.0010
+======  =====  ===========  ============  =================  ==================
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=release-1.1`` writes the changed top's layout and views, the
+partition's layout and corrected models, and a manifest whose columns also name the change that
+the top's files carry and mark each file unchanged, changed or new against release 1.0's
+manifest (``runs/release-1.0.manifest.tsv``). The hand-off notes describe them.
+
+Closed in release 1.1
+---------------------
+
+* ``DRAINED`` and its software rule, with the review's cases E1 to E5 covered (*Baseline-FCE
+  design review*, section Release 1.1 change review).
+* The partition's timing models within their bound at every corner.
+* The project's top scripts run on the changed top and show the files that they read and the
+  change's cells that they saw.
+* The equivalence target is named for its step (``make equivalence``).
+
+Open items and listed misses of release 1.1
+-------------------------------------------
+
+* The change was made without spare cells, in free sites, so it changes base layers. A metal-only
+  change of this kind would need spare gates placed in 1.0 (specification, section Functional
+  ECO: drain status).
+* The register map has no reset flag, so a flush written with every register at its reset value
+  cannot tell a ``clk`` domain reset from a finished flush.
+* The ``DRAINED`` window at the end of a flush is tested with partition 0 sending the last
+  record. The patched bench shortens some waits of 1.0's bench to stay within its time, and its
+  stalled flush in the ``flush`` run is no longer followed by a second flush.
+* The corrected models agree with flat timing because both read sign-off's extraction; which
+  extraction is nearer the silicon was not judged.
+* One control mutant in ``u_cluster3`` survives the patched bench, equivalent at the ports, with
+  the two survivors of 1.0's top.
+* The ECO stages work in the functional mode only.
+* The items of release 1.0 below stand, except the first (the partition's timing models) and the
+  second's last clause (a patched top now has hand-off views of its own).
+
+Release 1.0
+===========
 
 Release 1.0 is the fail-cluster capture engine as it is handed to chip integration: the RTL of
 both levels at the freeze of commit f5acae5, its layout of run ``route-13`` and the views that
 the chip needs. It was signed off at both levels from a fresh clone.
 
 Release run
-===========
+-----------
 
 A fresh clone of commit bf42869 with an empty build folder ran ``make signoff``, which built
 the technology set-up, synthesis, floorplan, placement, clock trees, routing, fill, views and
@@ -40,7 +195,7 @@ against flat timing on the same run (``make handoff-check``) and misses its boun
 below.
 
 Contents
-========
+--------
 
 * RTL of the top ``fce`` and the partition ``fce_cluster`` in ``rtl/``, with the testbench of
   twelve runs, the reference model and the two Murphi models.
@@ -53,7 +208,7 @@ Contents
   the records of every run that decided something (``runs/``).
 
 Hand-off views
-==============
+--------------
 
 ``make handoff HANDOFF_RUN=release-1.0`` writes ``build/handoff/`` with its manifest
 ``MANIFEST.tsv`` (file, level, view, corner or mode, size, SHA-256, commit, run). The views are
@@ -77,7 +232,7 @@ The technology set-up is handed over as its generator, ``make tech``, with the p
 new block in ``flow/tech/README.rst``.
 
 Closed in this release
-======================
+----------------------
 
 * The clk tree is built to the plan: a scripted root, trunk and partition branches, and the
   top's delay trimmed to a planned mean, with the port registers at 4.93 to 4.99 ns against the
@@ -91,7 +246,7 @@ Closed in this release
   not have. The Murphi models run in CI.
 
 Open items and listed misses
-============================
+----------------------------
 
 * ``scripts/check_abstract``: the partition's timing view differs from flat timing by up to
   0.097 ns for setup (pessimistic) and 0.070 ns for hold (optimistic) at the slow corner, over

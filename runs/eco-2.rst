@@ -63,7 +63,7 @@ Slack
 -----
 
 The stage times the functional mode on its own extraction with sign-off's corner capacitance.
-Sign-off's figures are those of ``signoff-9``.
+Sign-off's figures are those of ``signoff-9`` and, in the release run, ``signoff-12``.
 
 =====================================  ===========  ===========
 Top, functional mode (ns)              1.0          after eco-2
@@ -72,8 +72,8 @@ Setup, slow, stage                     0.203        0.203
 Hold, slow, stage                      0.323        0.322
 Setup, fast, stage                     1.952        1.952
 Hold, fast, stage                      0.095        0.095
-Setup, sign-off                        0.326        SIGNOFF_SETUP
-Hold, sign-off (fast)                  0.107        SIGNOFF_HOLD
+Setup, sign-off                        0.326        0.326
+Hold, sign-off (fast)                  0.107        0.107
 =====================================  ===========  ===========
 
 The new paths start at the count registers and end at ``host_rdata[4]``, which the register
@@ -82,7 +82,30 @@ access loads once per access, so they have most of the 7.5 ns cycle to spare.
 Sign-off
 --------
 
-SIGNOFF_LINES
+The changed top has its own configuration, ``signoff/fce_drained.toml``. It includes the top's
+locked limits, times the top on the partition's corrected models, compares the netlist with the
+synthesized patched RTL (``equiv``) and the patched RTL (``rtl``), and keeps placement, pins, pin
+order, outline, ports and clock tree of 1.0's routed DEF. Run ``signoff-9`` in the working folder
+wrote its record, and ``signoff-12`` in the release run passed with the release bars. Its
+checks and the items of its report (``report.json``)::
+
+    PASS  equiv        6 of 6 items passed
+            pass registers: 3101 of 3101 registers' next states proved equal to the synthesised netlist
+    PASS  rtl          6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+            pass placement: 0 changes
+            pass clock_tree: 0 changes
+    PASS  goals        8 of 8 items passed
+            pass cells_added/min: 13 (at least 13)
+            pass cells_added/max: 13 (at most 13)
+            pass cells_moved: 0 (at most 0)
+            pass nets_rerouted: 69 (at most 90)
+    PASS  drc          3 of 3 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS fce_drained: 32 passed; not applicable: rebuilt, faults
+
+The first trial of the change failed sign-off's fanout check (``u_regs.index_q[0]`` at 9 loads of
+8). The stage now reads that register behind its buffer, and the check passes.
 
 Not checked
 -----------

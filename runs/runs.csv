@@ -83,3 +83,9 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21,checks-5,flat,final,0.290,0.000,0.052,,,,,f4cfd83
 2026-12-21,eco-2,fce_drained,7_eco,0.203,0.000,0.095,,0,568774,22029,9a88d9d
 2026-12-21,signoff-9,fce_drained,signoff-timing,0.326,0.000,0.107,,0,568774,22029,b65219d
+2026-12-21,signoff-10,fce_cluster,signoff-timing,0.359,0.000,0.083,,0,756447,25226,60c8da0
+2026-12-21,signoff-11,fce,signoff-timing,0.326,0.000,0.107,,0,568631,22016,60c8da0
+2026-12-21,signoff-12,fce_drained,signoff-timing,0.326,0.000,0.107,,0,568774,22029,60c8da0
+2026-12-21,signoff-13,fce,signoff-timing,0.326,0.000,0.107,,0,568631,22016,60c8da0
+2026-12-21,checks-6,flat,final,0.290,0.000,0.052,,,,,60c8da0
+2026-12-21,checks-6,flat_drained,final,0.289,0.000,0.052,,,,,60c8da0
