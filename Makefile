@@ -257,9 +257,12 @@ PICTURES := build/pictures
 
 .PHONY: readme-pictures
 readme-pictures: doc/images/fce_routed.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png \
-        doc/images/fce_drained_change.png
+        doc/images/fce_drained_routed.png doc/images/fce_drained_change.png
 
 doc/images/fce_routed.png: $(PNR_TOP)/final.png
+	cp $< $@
+
+doc/images/fce_drained_routed.png: $(DRAINED)/final.png
 	cp $< $@
 
 # Partition: placement with the wires hidden beside the routing, supplies hidden in both

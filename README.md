@@ -15,10 +15,11 @@ and registers are in [doc/interface.rst](doc/interface.rst), the design review w
 run that covers each finding is in [doc/design_review.rst](doc/design_review.rst), and what chip
 integration needs is in [doc/integration.rst](doc/integration.rst).
 
-![Top level after routing, run route-13](doc/images/fce_routed.png)
+![Top level of release 1.1 after routing, run eco-2](doc/images/fce_drained_routed.png)
 
-The picture is the routed top of run `route-13` with its supply straps hidden (`make route-fce`):
-the four partitions in a row over the spine, and the drain macros under the third and fourth.
+The picture is the routed top of release 1.1 with its supply straps hidden: the layout of run
+`route-13` with the drain status change of run `eco-2` (`make build/fce_drained/final.png`). The
+four partitions stand in a row over the spine, and the drain macros under the third and fourth.
 The routed partition, the global-route overflow over the spine and the drain status change of
 release 1.1 are in [doc/images/fce_cluster_routed.png](doc/images/fce_cluster_routed.png),
 [doc/images/fce_spine_congestion.png](doc/images/fce_spine_congestion.png) and
