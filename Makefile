@@ -88,11 +88,20 @@ include $(wildcard tools/*.mk) $(wildcard model/model.mk)
 # Bench on the RTL through sign-off's function checks
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
+# The three runs go side by side, each on its own jobs, since mutants take most of the time.
+BENCH_RUNS := cluster:signoff/fce_cluster.toml top:signoff/fce.toml drained:signoff/fce_drained.toml
+
 .PHONY: bench
 bench: eco-tree
-	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/cluster
-	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/top
-	signoff run signoff/fce_drained.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/drained
+	@mkdir -p build/signoff-ci
+	failed=; pids=; \
+	for run in $(BENCH_RUNS); do \
+	    signoff run $${run#*:} -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff-ci/$${run%%:*} \
+	        > build/signoff-ci/$${run%%:*}.log 2>&1 & pids="$$pids $$!:$${run%%:*}"; \
+	done; \
+	for pid in $$pids; do wait $${pid%%:*} || failed="$$failed $${pid#*:}"; done; \
+	for run in $(BENCH_RUNS); do cat build/signoff-ci/$${run%%:*}.log; done; \
+	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
 
 # Continuous integration, stopping at the first failure
 .PHONY: ci
