@@ -10,9 +10,9 @@ had matched the release run's checksums, twelve files in all::
     release_match: fce_cluster.slow.lib   build/fce_cluster/abstract/fce_cluster.slow.lib 36591dc5ca9dfa44 same
     release_match: PASS: 12 files equal release 1.0
 
-The stage took 20 s. A second run in another folder gave the same DEF and netlist byte for
-byte, and a fresh clone of commit b65219d rebuilt 1.0 and repeated the change exactly (DEF,
-netlist, GDS and the synthesized patched RTL).
+The stage took 20 s. A fresh clone of commit b65219d rebuilt 1.0 and repeated the change
+exactly (DEF, netlist, GDS and the synthesized patched RTL), in the release run
+``release-1.1``.
 
 What changed
 ------------
