@@ -126,7 +126,8 @@ Setup and hold are timed at both corners. The check fails on any negative
 slack, and also when the worst setup slack of the ``rpt_ready`` paths is under
 +0.2 ns, a target of ours. It also fails when a driver lacks parasitics, a
 constraint names nothing, a port group has no timed path or the timing session
-does not finish. Its reports are written to ``build/checks/interface/fce`` (``fce_drained`` for the changed top).
+does not finish. Its reports are written to ``build/checks/interface/fce``
+(``fce_drained`` for the changed top).
 
 The layout of record passes. The table gives the worst slack of each check in
 run ``route-13``, as the check's run ``checks-3`` reported it.

@@ -613,9 +613,10 @@ The cycle in which a partition sends its last record, t, is the only one in
 which the record is in none of the places above. ``STATUS`` still shows the
 partition busy then, because ``flush_busy`` falls in cycle t+2 and the register
 is one cycle late. Two accesses are always more than four cycles apart, so a
-read after the ``FLUSH`` write already sees the partitions busy. The table follows the last record of a flush with the
-stream free and the spine otherwise idle, giving what a read with its access
-cycle in each cycle returns (p is the partition).
+read after the ``FLUSH`` write already sees the partitions busy. The table
+follows the last record of a flush with the stream free and the spine otherwise
+idle, giving what a read with its access cycle in each cycle returns (p is the
+partition).
 
 .. list-table::
    :header-rows: 1
