@@ -95,6 +95,12 @@ sign-off parasitics and passed, as in ``view-accuracy``::
     check_abstract: slow  hold   outputs    288    -0.0006    -0.0020          1  u_cluster3/rpt_valid
     check_abstract: PASS, every pin within 0.050 ns
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of commit 57f1608 with an empty ``HOME`` in 15 min 35 s. It
+now runs the function checks of the patched tree beside those of both levels.
+
 Not checked
 -----------
 
