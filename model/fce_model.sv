@@ -16,6 +16,10 @@ package fce_model_pkg;
   localparam logic [11:0] ADDR_PART = 12'h220;
   localparam logic [11:0] ADDR_DRAIN_HWM = 12'h2A0;
 
+  // STATUS with no flush running and no record held, which is also its reset value
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0010;
+  localparam int STATUS_DRAINED = 4;
+
   localparam int OFS_OPENED = 'h0;
   localparam int OFS_MERGED = 'h4;
   localparam int OFS_PROMOTED = 'h8;

@@ -102,6 +102,7 @@ module fce (
     logic [9:0]        stats_index;
     logic [31:0]       stats_data;
     logic [3:0]        flush_busy;
+    logic              drained;
     logic [8:0]        fill_level;
 
     logic [3:0] evt_open;
@@ -127,6 +128,7 @@ module fce (
         .lane_select  (lane_select),
         .stats_clear  (stats_clear),
         .flush_busy   (flush_busy),
+        .drained      (drained),
         .stats_index  (stats_index),
         .stats_data   (stats_data)
     );
@@ -306,6 +308,8 @@ module fce (
     logic        drain_reserve;
     logic        write_valid;
     logic [63:0] write_data;
+    logic        queues_empty;
+    logic        drain_empty;
 
     fce_report_arbiter u_arbiter (
         .clk           (clk),
@@ -317,7 +321,8 @@ module fce (
         .drain_room    (drain_room),
         .drain_reserve (drain_reserve),
         .write_valid   (write_valid),
-        .write_data    (write_data)
+        .write_data    (write_data),
+        .queues_empty  (queues_empty)
     );
 
     fce_drain u_drain (
@@ -330,7 +335,12 @@ module fce (
         .rpt_valid     (rpt_valid),
         .rpt_data      (rpt_data),
         .rpt_ready     (rpt_ready),
-        .fill_level    (fill_level)
+        .fill_level    (fill_level),
+        .drain_empty   (drain_empty)
     );
+
+    // No record held from the spine queues to the report port. The term is combinational from flops,
+    // so a STATUS read never shows it older than the registered flush_busy beside it.
+    assign drained = queues_empty && drain_empty;
 
 endmodule

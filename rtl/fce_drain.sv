@@ -2,7 +2,8 @@
 // Records are written through port B of two macros acting as a 256-entry FIFO and read back through
 // port A into a register at the macro pins. A four-entry FIFO of flops at the east edge feeds the
 // port; reads are issued from its registered count of held and in-flight records, which keeps one
-// report a cycle flowing over the two-cycle macro read.
+// report a cycle flowing over the two-cycle macro read. drain_empty is high when no record is held
+// from the write register to the port, taken from the two counts and the head's valid flop.
 module fce_drain (
     input  logic        clk,
     input  logic        rst_n,
@@ -18,7 +19,8 @@ module fce_drain (
     output logic [63:0] rpt_data,
     input  logic        rpt_ready,
 
-    output logic [8:0]  fill_level
+    output logic [8:0]  fill_level,
+    output logic        drain_empty
 );
 
     // Macro FIFO pointers and counts
@@ -177,5 +179,8 @@ module fce_drain (
 
     assign rpt_valid = head_valid_q;
     assign rpt_data  = head_q;
+
+    // Status
+    assign drain_empty = (reserved_q == 9'd0) && (out_count_q == 3'd0) && !head_valid_q;
 
 endmodule

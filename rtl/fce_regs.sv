@@ -28,6 +28,7 @@ module fce_regs (
 
     // Status and counters
     input  logic [3:0]       flush_busy,
+    input  logic             drained,
     output logic [9:0]       stats_index,
     input  logic [31:0]      stats_data
 );
@@ -154,7 +155,7 @@ module fce_regs (
         read_value = stats_data;
         case (index_q)
             10'h000: read_value = {31'd0, enable_q};
-            10'h001: read_value = {28'd0, busy_q};
+            10'h001: read_value = {27'd0, drained, busy_q};
             10'h002: read_value = {28'd0, radius_q};
             default: begin
                 for (int n = 0; n < 4; n++) begin

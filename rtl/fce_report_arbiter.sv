@@ -2,6 +2,8 @@
 // Each partition's reports enter its own three-entry queue. A round-robin grant for the next cycle is
 // chosen from the queues that will hold a record then, and only while the drain has room, so every
 // granted pop is certain. The granted head enters the write register that drives the drain macros.
+// queues_empty is high when no queue holds a record, and a popped record stays counted in its queue
+// until the edge that loads it into the write register.
 module fce_report_arbiter (
     input  logic            clk,
     input  logic            rst_n,
@@ -16,7 +18,10 @@ module fce_report_arbiter (
     input  logic            drain_room,
     output logic            drain_reserve,
     output logic            write_valid,
-    output logic [63:0]     write_data
+    output logic [63:0]     write_data,
+
+    // Status
+    output logic            queues_empty
 );
 
     logic [3:0]       pending;
@@ -24,6 +29,7 @@ module fce_report_arbiter (
     logic [3:0]       grant_q;
     logic [1:0]       last_q;
     logic [3:0][63:0] head_data;
+    logic [3:0]       queue_empty;
     logic             write_valid_next;
 
     // Spine queues
@@ -38,9 +44,12 @@ module fce_report_arbiter (
             .pending   (pending[p]),
             .pop_next  (grant_next[p]),
             .pop       (grant_q[p]),
-            .head_data (head_data[p])
+            .head_data (head_data[p]),
+            .empty     (queue_empty[p])
         );
     end
+
+    assign queues_empty = &queue_empty;
 
     // Round robin, starting after the last grant
     always_comb begin

@@ -3,7 +3,7 @@
 // every record launched under an earlier ready to fit. The partition registers ready and launches one
 // cycle later, so the ready values of the last two cycles each count as a record in flight. The pop
 // that the arbiter has already granted for the next cycle counts as space, which is what lets one
-// partition send a record every cycle.
+// partition send a record every cycle. empty covers the stored records only, not one on the input.
 module fce_spine_queue (
     input  logic        clk,
     input  logic        rst_n,
@@ -18,7 +18,10 @@ module fce_spine_queue (
     output logic        pending,
     input  logic        pop_next,
     input  logic        pop,
-    output logic [63:0] head_data
+    output logic [63:0] head_data,
+
+    // To the status register
+    output logic        empty
 );
 
     logic [1:0]  count_q;
@@ -61,6 +64,7 @@ module fce_spine_queue (
     end
 
     assign ready = ready_q;
+    assign empty = count_q == 2'd0;
 
     // Record storage, one clock gate per entry
     for (genvar i = 0; i < 3; i++) begin : g_entry
