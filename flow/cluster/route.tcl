@@ -23,6 +23,7 @@ set violations [count_markers $markers]
 stage_log "after repair: $violations violations"
 
 # The database is written ahead of extraction, which drops the router's patches.
+spares_check $spare_table 5_route
 write_db [file join $results 5_route.odb]
 
 set ::SIGNOFF_MODE func

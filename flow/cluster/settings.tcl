@@ -52,6 +52,25 @@ set clock_delay_chain {
   sg13g2_buf_4         380.0 16.0
 }
 
+# Spare cells: groups beside the logic that a fix is likeliest to touch, the
+# rest on a grid of 2 x 7 over the cells, every group 30 um from the next and
+# clear of the macros' halos and of the clock root
+set spare_plan {
+  {store u_store.* 10 clk}
+  {hot   u_hot.*   10 clk}
+  {queue u_queue.* 6  clk}
+  {grid  {}        14 clk}
+}
+set spare_grid {2 7}
+set spare_spacing 30.0
+set spare_halo 10.0
+set spare_clock_ports {clk}
+set spare_clock_keepout 25.0
+set spare_clock_cells {}
+foreach {cell x y} $clock_delay_chain {
+  lappend spare_clock_cells $x $y
+}
+
 # Hold repair at both corners
 set hold_margin 0.15
 set hold_margin_routed 0.05

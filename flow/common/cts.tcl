@@ -56,6 +56,7 @@ proc clock_tree_stage {settings} {
   detailed_placement
   check_placement -verbose
 
+  spares_check $::spare_table 4_cts
   write_db [file join $results 4_cts.odb]
 
   set ::SIGNOFF_MODE func

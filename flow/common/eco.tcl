@@ -343,6 +343,7 @@ proc eco_level {settings} {
   stage_log "final checks: $violations router violations, $antennas antenna nets, $wiring wiring faults"
 
   # Written ahead of extraction, as in the finish stage
+  spares_check $::spare_table 7_eco
   write_db [file join $results 7_eco.odb]
   write_def [file join $eco_folder final.def]
   write_verilog [file join $eco_folder final.v]

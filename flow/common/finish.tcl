@@ -15,6 +15,7 @@ proc finish_level {fill_cells} {
 
   # Sign-off reads the DEF. It is written ahead of extraction, which drops the
   # router's patches.
+  spares_check $::spare_table 6_final
   write_db [file join $results 6_final.odb]
   write_def [file join $results final.def]
   write_verilog [file join $results final.v]

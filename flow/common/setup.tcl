@@ -26,6 +26,10 @@ proc stage_log {text} {
   puts "FLOW: $text"
 }
 
+# Spare cells, made at global placement and checked at every later stage
+source [file join $flow_root flow common spares.tcl]
+set spare_table [file join $reports spares.tsv]
+
 proc read_lefs {} {
   global level
   foreach lef [tech_lefs] {

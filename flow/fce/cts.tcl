@@ -208,6 +208,7 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
+spares_check $spare_table 4_cts
 write_db [file join $results 4_cts.odb]
 
 set ::SIGNOFF_MODE func

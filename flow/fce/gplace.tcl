@@ -8,6 +8,11 @@ open_stage [file join $results 2_grid.odb]
 
 global_placement -density $place_density -skip_io
 
+# Spares take free sites before the chains are stitched, so that their flops
+# join the chains and the second pass places the logic around them.
+spares_create $spare_plan $spare_grid $spare_spacing $spare_halo [spare_clock_points] \
+  $spare_clock_keepout $spare_table
+
 # Chains follow the first placement; the second pass then sees their wires.
 set chains [scan_stitch $scan_chains $scan_max_length $scan_strip]
 set chain_file [open [file join $reports scan_chains.txt] w]
@@ -19,4 +24,5 @@ close $chain_file
 
 global_placement -timing_driven -density $place_density -skip_initial_place -random_seed $place_seed
 
+spares_check $spare_table 3_gplace
 write_db [file join $results 3_gplace.odb]

@@ -14,6 +14,7 @@ set diodes [block_antenna_diodes fce_cluster $antenna_cell $halo_pin]
 set route_figures [global_route_stage $route_adjustments $hold_margin $antenna_cell $antenna_margin]
 check_placement -verbose
 
+spares_check $spare_table 5_grt
 write_db [file join $results 5_grt.odb]
 
 set ::SIGNOFF_MODE func

@@ -16,6 +16,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::margin_place -skip_pin_swap
 detailed_placement
 check_placement -verbose
+spares_check $spare_table 3_place
 
 write_db [file join $results 3_place.odb]
 write_def [file join $results 3_place.def]

@@ -108,6 +108,29 @@ set partition_clock_branches {
   sg13g2_buf_8  2800.0 236.0 {u_cluster3/clk}
 }
 
+# Spare cells: groups beside the logic that a fix is likeliest to touch, the
+# bridge's with hclk flops, the rest on a grid along the spine, every group
+# 30 um from the next and clear of the macros' halos and of the clock root
+set spare_plan {
+  {regs    u_regs.*    5 clk}
+  {bridge  u_bridge.*  4 hclk}
+  {arbiter u_arbiter.* 3 clk}
+  {drain   u_drain.*   4 clk}
+  {grid    {}          8 clk}
+}
+set spare_grid {8 1}
+set spare_spacing 30.0
+set spare_halo 10.0
+set spare_clock_ports {clk hclk}
+set spare_clock_keepout 25.0
+set spare_clock_cells {}
+foreach {cell x y} [concat $clock_root_chain $top_clock_delay] {
+  lappend spare_clock_cells $x $y
+}
+foreach {cell x y pins} $partition_clock_branches {
+  lappend spare_clock_cells $x $y
+}
+
 # Port whose fan-out cone the tree stage rebuilds and keeps its buffer
 set ready_input rpt_ready
 
