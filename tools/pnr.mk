@@ -4,7 +4,7 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 PNR_THREADS ?= 4
 PNR_CLUSTER := build/fce_cluster
 PNR_TOP := build/fce
-PNR_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/area.tcl
+PNR_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/area.tcl flow/common/spares.tcl
 PNR_MODES := func flow
 PNR_ABSTRACT := $(PNR_CLUSTER)/abstract/fce_cluster.lef \
                 $(foreach corner,slow typ fast,$(PNR_CLUSTER)/abstract/fce_cluster.$(corner).lib)
