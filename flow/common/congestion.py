@@ -1,7 +1,7 @@
 # Global-route congestion over the spine of the top, drawn from the stage's congestion report
 #
 # klayout -zz -r congestion.py -rd report=FILE -rd def=FILE -rd lefs="..." -rd out=FILE
-#         [-rd height=UM] [-rd strips=N] [-rd width=PIXELS] [-rd skip="PATTERN ..."]
+#         [-rd height=UM] [-rd strips=N] [-rd width=PIXELS] [-rd skip="PATTERN ..."] [-rd mark="PATTERN ..."]
 
 import fnmatch
 import re
@@ -72,11 +72,13 @@ if not units or not area or not section:
 micron = float(units.group(1))
 die = pya.DBox(*(int(value) / micron for value in area.groups()))
 skipped = globals().get("skip", "").split()
+marked = globals().get("mark", "").split()
 # Outlines taller than a few rows are macros or partitions.
 block_height = 20.0
 placement = re.compile(r"^- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)$")
 
 cells = []
+marks = []
 blocks = []
 count = 0
 for component in section.group(2).split(";"):
@@ -98,6 +100,8 @@ for component in section.group(2).split(";"):
     box = pya.DBox(int(x) / micron, int(y) / micron, int(x) / micron + size_x, int(y) / micron + size_y)
     if size_y > block_height:
         blocks.append((box, name))
+    elif any(fnmatch.fnmatchcase(name, pattern) for pattern in marked):
+        marks.append(box)
     else:
         cells.append(box)
 if count != int(section.group(1)):
@@ -122,6 +126,7 @@ layers = {
     "blocks": picture.layer(2, 0),
     "frame": picture.layer(3, 0),
     "text": picture.layer(4, 0),
+    "marks": picture.layer(5, 0),
 }
 
 # Overflow bins in tracks, from pale yellow to dark red
@@ -162,6 +167,8 @@ for strip in range(strip_count):
             label(str(name), place.left + 0.5 * text_size, place.bottom + 0.6 * text_size)
     for box, excess in overflow.values():
         draw(heat_layers[bin_of(excess)], box)
+    for box in marks:
+        draw(layers["marks"], box)
     frame = shift * window
     canvas.shapes(layers["frame"]).insert(pya.DPath([frame.p1, pya.DPoint(frame.left, frame.top), frame.p2,
                                                      pya.DPoint(frame.right, frame.bottom), frame.p1], 1.0 / scale))
@@ -172,6 +179,8 @@ for strip in range(strip_count):
 legend = [(heat_layers[index], f"{low} and more" if high is None else f"{low} to {high}")
           for index, (low, high, _) in enumerate(bins)]
 legend += [(layers["cells"], "cells"), (layers["blocks"], "macros and partitions")]
+if marked:
+    legend.append((layers["marks"], "spare cells"))
 label("Global-route overflow of a gcell in tracks, summed over its layers (worse direction):",
       0, -gap - text_size)
 x = 0.0
@@ -191,6 +200,7 @@ view.set_config("grid-visible", "false")
 view.clear_layers()
 styles = [("cells", "#555555", "#555555"), ("blocks", "#1d3b57", "#7fb2e5"), ("frame", "#bbbbbb", "#bbbbbb")]
 styles += [(index, color, color) for index, (_, _, color) in enumerate(bins)]
+styles.append(("marks", "#00e5ff", "#00e5ff"))
 styles.append(("text", "#ffffff", "#ffffff"))
 for key, fill, frame_color in styles:
     layer = heat_layers[key] if isinstance(key, int) else layers[key]
