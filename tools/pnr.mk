@@ -222,12 +222,8 @@ $(PNR_TOP)/final.png: $(PNR_TOP)/final.def $(PNR_CLUSTER)/abstract/fce_cluster.l
 	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=2.5 \
 	    openroad -exit -no_init flow/common/picture.tcl > $(@D)/logs/picture_final.log 2>&1 || { tail $(@D)/logs/picture_final.log; exit 1; }
 
-# Views of the routed top for the hand-off, with the SDC of each sign-off mode
+# Views of the routed top for the hand-off, with the SDC of each sign-off mode;
+# their rules are in views.mk, since they read the partition's hand-off views.
 PNR_TOP_VIEWS := $(PNR_TOP)/abstract/fce.lef $(foreach corner,slow typ fast,$(PNR_TOP)/abstract/fce.$(corner).lib) \
                  $(PNR_TOP)/abstract/fce.spef $(foreach mode,func shift,$(PNR_TOP)/abstract/fce.$(mode).sdc)
 views-fce: $(PNR_TOP_VIEWS)
-
-$(eval $(call pnr_views,$(PNR_TOP),fce,$(PNR_TOP_INPUTS)))
-
-$(PNR_TOP)/abstract/fce.%.sdc: $(PNR_TOP)/6_final.odb $(PNR_VIEW_SCRIPTS) $(PNR_TOP_INPUTS)
-	$(call pnr_run,$(PNR_TOP),fce,flow/common/abstract.tcl,abstract_sdc_$*,ABSTRACT_VIEW=sdc SIGNOFF_MODE=$*)

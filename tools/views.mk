@@ -1,7 +1,7 @@
 # Partition timing views for the hand-off, written by laypnr on sign-off's parasitics
 
 # The views are written after the partition's sign-off, whose extracted parasitics they
-# read, and before the top's. The 1.0 views in build/fce_cluster/abstract stay as released.
+# read, and before the top's. The layout flow's own views stay in build/fce_cluster/abstract.
 VIEWS_CLUSTER := build/fce_cluster/views
 VIEWS_WORK := build/fce_cluster/views-work
 VIEWS_SIGNOFF ?= build/signoff/fce_cluster
@@ -46,3 +46,28 @@ endef
 $(eval $(call views_corner,slow,slow_1p08V_125C.spef))
 $(eval $(call views_corner,typ,typ_1p20V_25C.spef))
 $(eval $(call views_corner,fast,fast_1p32V_m40C.spef))
+
+# The top's hand-off views, timed with the partition's views above. The layout scripts
+# read a partition's views from CLUSTER_RESULTS/abstract, so a folder links them there.
+VIEWS_TOP_CLUSTER := $(PNR_TOP)/cluster-views
+VIEWS_TOP_INPUTS := $(PNR_TOP)/6_final.odb $(PNR_VIEW_SCRIPTS) $(PNR_TOP_INPUTS) $(VIEWS_CLUSTER)/fce_cluster.lef \
+                    $(VIEWS_CORNERS:%=$(VIEWS_CLUSTER)/fce_cluster.%.lib)
+
+# $(1) log name, $(2) more of the environment
+define views_top
+	@mkdir -p $(VIEWS_TOP_CLUSTER)
+	ln -sfn $(abspath $(VIEWS_CLUSTER)) $(VIEWS_TOP_CLUSTER)/abstract
+	$(call pnr_run,$(PNR_TOP),fce,flow/common/abstract.tcl,$(1),$(2) CLUSTER_RESULTS=$(abspath $(VIEWS_TOP_CLUSTER)))
+endef
+
+$(PNR_TOP)/abstract/fce.lef: $(VIEWS_TOP_INPUTS)
+	$(call views_top,abstract_lef,ABSTRACT_VIEW=lef)
+
+$(PNR_TOP)/abstract/fce.%.lib: $(VIEWS_TOP_INPUTS)
+	$(call views_top,abstract_$*,ABSTRACT_VIEW=$*)
+
+$(PNR_TOP)/abstract/fce.spef: $(VIEWS_TOP_INPUTS)
+	$(call views_top,abstract_spef,ABSTRACT_VIEW=spef)
+
+$(PNR_TOP)/abstract/fce.%.sdc: $(VIEWS_TOP_INPUTS)
+	$(call views_top,abstract_sdc_$*,ABSTRACT_VIEW=sdc SIGNOFF_MODE=$*)
