@@ -88,11 +88,11 @@ include $(wildcard tools/*.mk) $(wildcard model/model.mk)
 # Bench on the RTL through sign-off's function checks
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The three runs go side by side, each on its own jobs, since mutants take most of the time.
-BENCH_RUNS := cluster:signoff/fce_cluster.toml top:signoff/fce.toml drained:signoff/fce_drained.toml
+# The runs go side by side, each on its own jobs, since mutants take most of the time.
+BENCH_RUNS := cluster:signoff/fce_cluster.toml top:signoff/fce.toml
 
 .PHONY: bench
-bench: eco-tree
+bench:
 	@mkdir -p build/signoff-ci
 	failed=; pids=; \
 	for run in $(BENCH_RUNS); do \
@@ -116,90 +116,51 @@ ci:
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --early build/fce/synth.v --out build/signoff-ci/top-early
 	$(FLOORPLAN_CHECK)
 
-# Release 1.1: the drain status change, made as patches to a copy of the tree
-# The frozen RTL, bench and model stay as released. The patches of eco/drained
-# apply to a copy in build/, which the change's design description names.
-ECO_CHANGE := drained
-ECO_CHANGE_DIR := build/eco/$(ECO_CHANGE)
-ECO_CHANGE_TREE := $(ECO_CHANGE_DIR)/tree
-ECO_CHANGE_PATCHES := $(sort $(wildcard eco/$(ECO_CHANGE)/*.patch))
-ECO_CHANGE_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv))
-ECO_CHANGE_RTL := $(call design_files,eco/$(ECO_CHANGE)/design.json)
+# The next change on release 2.0's routed top starts only once the rebuilt
+# release equals the checksums of its release run (runs/release-2.0.*.tsv).
+RELEASE_BASE := 2.0
+RELEASE_BASE_FILES := fce.def=build/fce/final.def fce.v=build/fce/final.v fce.gds=build/fce/final.gds \
+                      fce.odb=build/fce/6_final.odb fce_cluster.def=build/fce_cluster/final.def \
+                      fce_cluster.v=build/fce_cluster/final.v fce_cluster.gds=build/fce_cluster/final.gds \
+                      fce_cluster.odb=build/fce_cluster/6_final.odb \
+                      $(foreach view,lef slow.lib typ.lib fast.lib,fce_cluster.$(view)=build/fce_cluster/abstract/fce_cluster.$(view))
 
-.PHONY: eco-tree
-eco-tree: $(ECO_CHANGE_TREE)/applied
+.PHONY: release-check
+release-check: build/eco/release-$(RELEASE_BASE).checked
 
-$(ECO_CHANGE_DIR)/tree.hash: $(ECO_CHANGE_PATCHES) $(ECO_CHANGE_SOURCES) FORCE
-	$(stamp)
-
-$(ECO_CHANGE_TREE)/applied $(ECO_CHANGE_RTL) &: $(ECO_CHANGE_DIR)/tree.hash
-	rm -rf $(ECO_CHANGE_TREE)
-	mkdir -p $(ECO_CHANGE_TREE)
-	cp -r rtl tb model $(ECO_CHANGE_TREE)/
-	for patch in $(ECO_CHANGE_PATCHES); do \
-	    patch -d $(ECO_CHANGE_TREE) -p1 --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done
-	touch $(ECO_CHANGE_TREE)/applied
-
-# Release 1.0 as rebuilt, against the checksums of its release run. The
-# change starts from 1.0's routed top only if every file is equal.
-RELEASE_10_FILES := fce.def=build/fce/final.def fce.v=build/fce/final.v fce.gds=build/fce/final.gds \
-                    fce.odb=build/fce/6_final.odb fce_cluster.def=build/fce_cluster/final.def \
-                    fce_cluster.v=build/fce_cluster/final.v fce_cluster.gds=build/fce_cluster/final.gds \
-                    fce_cluster.odb=build/fce_cluster/6_final.odb \
-                    $(foreach view,lef slow.lib typ.lib fast.lib,fce_cluster.$(view)=build/fce_cluster/abstract/fce_cluster.$(view))
-
-$(DRAINED)/release-1.0.checked: $(foreach file,$(RELEASE_10_FILES),$(lastword $(subst =, ,$(file)))) \
-        runs/release-1.0.manifest.tsv runs/release-1.0.layout.tsv flow/handoff/release_match.py
+build/eco/release-$(RELEASE_BASE).checked: $(foreach file,$(RELEASE_BASE_FILES),$(lastword $(subst =, ,$(file)))) \
+        runs/release-$(RELEASE_BASE).manifest.tsv runs/release-$(RELEASE_BASE).layout.tsv flow/handoff/release_match.py
 	@mkdir -p $(@D)
-	python3 flow/handoff/release_match.py runs/release-1.0.manifest.tsv runs/release-1.0.layout.tsv $(RELEASE_10_FILES)
+	python3 flow/handoff/release_match.py --release $(RELEASE_BASE) runs/release-$(RELEASE_BASE).manifest.tsv \
+	    runs/release-$(RELEASE_BASE).layout.tsv $(RELEASE_BASE_FILES)
 	touch $@
 
-# Sign-off of every level from its routed layout: the partition first, whose
-# pass the tops need and whose parasitics the corrected views are written on,
-# then 1.0's top, the changed top and 1.0's top on the corrected views side by
-# side
+# Sign-off of both levels from their routed layouts: the partition first, whose
+# pass the top needs and whose parasitics its timing views are written on, then
+# the top on those views
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
                    scripts/check_flat_timing scripts/check_interface scripts/check_rc \
                    scripts/check_stage_margin scripts/check_utilization scripts/check_tech
-
-# The scripts that judge a top's products run on the changed top as well. The
-# stage margins, utilization and RC fit judge the flow's stages, which the
-# change did not run.
-DRAINED_SCRIPT_ARGS := --top-dir $(DRAINED) --signoff-out build/signoff/fce_drained --design eco/drained/design.json \
-                       --cluster-views build/fce_cluster/views --expect-cells eco_drained_
-DRAINED_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
-                   scripts/check_flat_timing scripts/check_interface
 
 # SIGNOFF_FLAGS=--release runs the release bars, and --record writes the figures to runs/.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 4
 
 .PHONY: signoff
-signoff: $(CLUSTER_FINAL) $(TOP_FINAL) $(DRAINED)/final.def $(DRAINED)/final.gds $(DRAINED)/synth.v \
-        $(ECO_CHANGE_TREE)/applied
+signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
 	failed=; \
 	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce_cluster"; \
 	$(MAKE) cluster-timing-views || failed="$$failed cluster-timing-views"; \
-	tops=("fce|signoff/fce.toml $(SIGNOFF_FLAGS)" "fce_drained|signoff/fce_drained.toml $(SIGNOFF_FLAGS)" \
-	      "fce-views|signoff/fce.toml $(filter-out --record,$(SIGNOFF_FLAGS)) -D cluster_views=$(DRAINED_CLUSTER_VIEWS) --out build/signoff/fce-views"); \
-	declare -A running; \
-	for top in "$${tops[@]}"; do \
-	    name=$${top%%|*}; \
-	    signoff run $${top#*|} -j $(SIGNOFF_TOP_JOBS) > build/signoff-$$name.log 2>&1 & running[$$name]=$$!; \
-	    case " $(SIGNOFF_FLAGS) " in *" --record "*) wait $${running[$$name]} || failed="$$failed $$name"; unset "running[$$name]";; esac; \
-	done; \
-	for name in "$${!running[@]}"; do wait $${running[$$name]} || failed="$$failed $$name"; done; \
-	for top in "$${tops[@]}"; do name=$${top%%|*}; echo "== $$name"; grep -v '^ ' build/signoff-$$name.log; done; \
+	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D cluster_views=$(VIEWS_CLUSTER) \
+	    || failed="$$failed fce"; \
 	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
-	for script in $(DRAINED_SCRIPTS); do ./$$script $(DRAINED_SCRIPT_ARGS) || failed="$$failed $$script(fce_drained)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Hand-off of release 1.1: the changed top's layout and views, the partition's
-# layout and corrected timing views, and its constraints of each mode
+# Hand-off: the top's layout and views, the partition's layout and timing views
+# on sign-off's parasitics, and its constraints of each mode
 HANDOFF := build/handoff
-HANDOFF_TOP ?= $(DRAINED)
-HANDOFF_CLUSTER_VIEWS ?= build/fce_cluster/views
+HANDOFF_TOP ?= build/fce
+HANDOFF_CLUSTER_VIEWS ?= $(VIEWS_CLUSTER)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_TOP_LAYOUT := fce.gds fce.def fce.v
@@ -211,11 +172,11 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIE
                    $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS_FILES) fce_cluster.spef $(HANDOFF_CLUSTER_SDC))
 
 # Names that the manifest gives: the run that made the files that change, as
-# in runs/runs.csv, and the change that the top's files carry. Each file is
-# marked unchanged, changed or new against the manifest of release 1.0.
+# in runs/runs.csv, and the change that the files carry. Each file is marked
+# unchanged, changed or new against the manifest of release 1.1.
 HANDOFF_RUN ?= unnamed
-HANDOFF_CHANGE ?= drain status ECO, run eco-2
-HANDOFF_PREVIOUS := runs/release-1.0.manifest.tsv
+HANDOFF_CHANGE ?= both levels laid out again with spare cells
+HANDOFF_PREVIOUS := runs/release-1.1.manifest.tsv
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF)/MANIFEST.tsv
@@ -266,12 +227,9 @@ PICTURES := build/pictures
 
 .PHONY: readme-pictures
 readme-pictures: doc/images/fce_routed.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png \
-        doc/images/fce_drained_routed.png doc/images/fce_drained_change.png
+        doc/images/fce_cluster_congestion.png doc/images/fce_spares.png doc/images/fce_cluster_spares.png
 
 doc/images/fce_routed.png: $(PNR_TOP)/final.png
-	cp $< $@
-
-doc/images/fce_drained_routed.png: $(DRAINED)/final.png
 	cp $< $@
 
 # Partition: placement with the wires hidden beside the routing, supplies hidden in both
@@ -285,20 +243,29 @@ doc/images/fce_cluster_routed.png: $(PNR_CLUSTER)/final.def flow/common/picture_
 	    -rd pictures="$(PICTURES)/fce_cluster_placement.png $(PICTURES)/fce_cluster_routing.png" \
 	    >> $(PICTURES)/fce_cluster.log 2>&1 || { tail $(PICTURES)/fce_cluster.log; exit 1; }
 
-# Top: overflow of the top's global route over the spine, from the congestion
-# report that the global-route stage writes beside its database
+# Global-route overflow and placement of each level with its spare cells marked,
+# from the congestion report that the global-route stage writes beside its database.
+# $(1) picture, $(2) level folder, $(3) LEFs, $(4) report or nothing, $(5) more options
+define congestion_picture
+	@mkdir -p $(PICTURES)
+	klayout -zz -r flow/common/congestion.py $(if $(4),-rd report=$(4)) -rd def=$(2)/final.def \
+	    -rd lefs="$(3)" -rd skip="sg13g2_fill_*" -rd mark="spare_*" $(5) -rd out=$(1) \
+	    > $(PICTURES)/$(notdir $(1)).log 2>&1 || { tail $(PICTURES)/$(notdir $(1)).log; exit 1; }
+	@grep -h "^congestion:" $(PICTURES)/$(notdir $(1)).log
+endef
+
+PICTURE_TOP_LEFS := $(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)
+PICTURE_CLUSTER := -rd height=1375.14 -rd strips=1 -rd width=560
+
 doc/images/fce_spine_congestion.png: $(PNR_TOP)/5_grt.odb $(PNR_TOP)/final.def $(PNR_CLUSTER)/abstract/fce_cluster.lef \
         flow/common/congestion.py
-	@mkdir -p $(PICTURES)
-	klayout -zz -r flow/common/congestion.py -rd report=$(PNR_TOP)/reports/5_grt.congestion.rpt \
-	    -rd def=$(PNR_TOP)/final.def -rd lefs="$(PNR_KIT_LEFS) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
-	    -rd skip="sg13g2_fill_*" -rd out=$@ > $(PICTURES)/fce_spine_congestion.log 2>&1 \
-	    || { tail $(PICTURES)/fce_spine_congestion.log; exit 1; }
+	$(call congestion_picture,$@,$(PNR_TOP),$(PICTURE_TOP_LEFS),$(PNR_TOP)/reports/5_grt.congestion.rpt)
 
-# The drain status change over the spine: its cells and the wires of every net on their pins
-doc/images/fce_drained_change.png: $(DRAINED)/final.def $(PNR_CLUSTER)/abstract/fce_cluster.lef flow/common/change_picture.py
-	@mkdir -p $(PICTURES)
-	klayout -zz -r flow/common/change_picture.py -rd def=$< \
-	    -rd lefs="$(filter-out %_tech.lef,$(PNR_KIT_LEFS)) $(abspath $(PNR_CLUSTER)/abstract/fce_cluster.lef)" \
-	    -rd cells='eco_drained_*' -rd skip='sg13g2_fill_*' -rd area="1000 0 2950 280" -rd out=$@ \
-	    > $(PICTURES)/fce_drained_change.log 2>&1 || { tail $(PICTURES)/fce_drained_change.log; exit 1; }
+doc/images/fce_spares.png: $(PNR_TOP)/final.def $(PNR_CLUSTER)/abstract/fce_cluster.lef flow/common/congestion.py
+	$(call congestion_picture,$@,$(PNR_TOP),$(PICTURE_TOP_LEFS),)
+
+doc/images/fce_cluster_congestion.png: $(PNR_CLUSTER)/5_grt.odb $(PNR_CLUSTER)/final.def flow/common/congestion.py
+	$(call congestion_picture,$@,$(PNR_CLUSTER),$(PNR_KIT_LEFS),$(PNR_CLUSTER)/reports/5_grt.congestion.rpt,$(PICTURE_CLUSTER))
+
+doc/images/fce_cluster_spares.png: $(PNR_CLUSTER)/final.def flow/common/congestion.py
+	$(call congestion_picture,$@,$(PNR_CLUSTER),$(PNR_KIT_LEFS),,$(PICTURE_CLUSTER))

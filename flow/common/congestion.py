@@ -1,6 +1,6 @@
-# Global-route congestion over the spine of the top, drawn from the stage's congestion report
+# Global-route congestion of a level, drawn from the stage's congestion report, or its placement alone
 #
-# klayout -zz -r congestion.py -rd report=FILE -rd def=FILE -rd lefs="..." -rd out=FILE
+# klayout -zz -r congestion.py [-rd report=FILE] -rd def=FILE -rd lefs="..." -rd out=FILE
 #         [-rd height=UM] [-rd strips=N] [-rd width=PIXELS] [-rd skip="PATTERN ..."] [-rd mark="PATTERN ..."]
 
 import fnmatch
@@ -26,11 +26,15 @@ entry = re.compile(
     r"\tcomment: capacity:(\d+) usage:(\d+) congestion:(\d+)\n"
     r"\tbbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer \S+\n"
 )
-try:
-    with open(report) as handle:
-        text = handle.read()
-except OSError as error:
-    fail(f"cannot read the report: {error}")
+# Without a report the picture shows the placement alone.
+report = globals().get("report", "")
+text = ""
+if report:
+    try:
+        with open(report) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read the report: {error}")
 
 overflow = {}
 position = 0
@@ -48,7 +52,8 @@ for match in entry.finditer(text):
 if position != len(text):
     fail(f"unparsed text at character {position}: {text[position:][:80]!r}")
 worst = max((excess for _, excess in overflow.values()), default=0)
-print(f"congestion: {len(overflow)} gcells over the adjusted capacity, worst by {worst} tracks")
+if report:
+    print(f"congestion: {len(overflow)} gcells over the adjusted capacity, worst by {worst} tracks")
 
 # Placement from the DEF, as the outlines that LEF sizes give
 sizes = {}
@@ -176,13 +181,16 @@ for strip in range(strip_count):
           frame.left, frame.top + 0.5 * text_size)
 
 # Legend under the strips
-legend = [(heat_layers[index], f"{low} and more" if high is None else f"{low} to {high}")
-          for index, (low, high, _) in enumerate(bins)]
+legend = []
+if report:
+    legend = [(heat_layers[index], f"{low} and more" if high is None else f"{low} to {high}")
+              for index, (low, high, _) in enumerate(bins)]
 legend += [(layers["cells"], "cells"), (layers["blocks"], "macros and partitions")]
 if marked:
     legend.append((layers["marks"], "spare cells"))
-label("Global-route overflow of a gcell in tracks, summed over its layers (worse direction):",
-      0, -gap - text_size)
+if report:
+    label("Global-route overflow of a gcell in tracks, summed over its layers (worse direction):",
+          0, -gap - text_size)
 x = 0.0
 y = -gap - 3 * text_size
 for layer, name in legend:

@@ -1,6 +1,6 @@
-# Rebuilt layout of release 1.0 against the checksums recorded by its release run
+# Rebuilt layout of a release against the checksums recorded by its release run
 #
-# usage: release_match.py MANIFEST LAYOUT NAME=PATH...
+# usage: release_match.py --release VERSION MANIFEST LAYOUT NAME=PATH...
 # MANIFEST is the hand-off manifest of the release run, LAYOUT the checksums of the files that the
 # hand-off does not carry (the partition's DEF and the routed databases), taken from the same run.
 # Every NAME must be listed in one of them, and every PATH must match its checksum.
@@ -34,13 +34,16 @@ def checksum(path):
     return digest.hexdigest()
 
 
-if len(sys.argv) < 4:
-    fail("usage: release_match.py MANIFEST LAYOUT NAME=PATH...")
+usage = "usage: release_match.py --release VERSION MANIFEST LAYOUT NAME=PATH..."
+if len(sys.argv) < 6 or sys.argv[1] != "--release":
+    fail(usage)
+release = sys.argv[2]
+items = sys.argv[5:]
 
-recorded = read_table(sys.argv[1])
-recorded.update(read_table(sys.argv[2]))
+recorded = read_table(sys.argv[3])
+recorded.update(read_table(sys.argv[4]))
 mismatches = []
-for item in sys.argv[3:]:
+for item in items:
     name, _, path = item.partition("=")
     if name not in recorded:
         fail(f"{name} is not in the release's records")
@@ -51,5 +54,5 @@ for item in sys.argv[3:]:
         mismatches.append(name)
 
 if mismatches:
-    fail(f"{len(mismatches)} files differ from release 1.0: {' '.join(mismatches)}")
-print(f"release_match: PASS: {len(sys.argv) - 3} files equal release 1.0")
+    fail(f"{len(mismatches)} files differ from release {release}: {' '.join(mismatches)}")
+print(f"release_match: PASS: {len(items)} files equal release {release}")

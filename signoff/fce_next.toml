@@ -1,46 +1,24 @@
 include = "signoff/fce.limits.toml"
-design = "eco/drained/design.json"
+design = "design.json"
 
-# Release 1.1: the top of release 1.0 with the drain status change made by ECO
+# The next change on the routed top of release 2.0, made in metal alone on the
+# spare cells (planned for 2.0.1: STATUS[5] INIT). Its flow writes build/fce_next;
+# the design description is replaced by the changed RTL's when the change is made.
 patience = 3
 
-# The partition's timing views as corrected for release 1.1
 [vars]
 cluster_views = "build/fce_cluster/views"
 
 [files]
-synth = "build/fce_drained/synth.v"
-def = "build/fce_drained/final.def"
-gds = "build/fce_drained/final.gds"
+synth = "build/fce_next/synth.v"
+def = "build/fce_next/final.def"
+gds = "build/fce_next/final.gds"
 
-# The change starts from the routed top of release 1.0
+# Only metal and via layers may change: every cell of 2.0 stays in its place,
+# and the spares are rewired where they stand.
 [frozen]
 start = "build/fce/final.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-
-# The change as planned: 13 gates in free sites, no cell of 1.0 moved, resized
-# or removed, and the 45 nets that the gates join rerouted with at most as many
-# neighbours that the router moves
-[[goal]]
-figure = "cells_added"
-min = 13
-max = 13
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 90
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 
 # The layout is made with the kit's own technology and cell LEFs, whose via rules the flow's DEF names
 [platform]
