@@ -471,10 +471,10 @@ read 0 and ignore writes. The address is the byte address on ``haddr``.
      - ``STATUS``
      - RO
      - 0x00000010
-     - [3:0] bit p is ``flush_busy`` of partition p. [4] ``DRAINED`` (release
-       1.1), no record is held between the spine queues and the report port,
-       see `Drain status`_. Release 1.0 reads 0 in bit 4 and resets to
-       0x00000000.
+     - [3:0] bit p is ``flush_busy`` of partition p. [4] ``DRAINED``, no
+       record is held between the spine queues and the report port, see
+       `Drain status`_. [5] reserved, reads 0. Release 2.0.1 plans ``INIT``
+       in bit 5, see `Drain status`_.
    * - 0x008
      - ``RADIUS``
      - RW
@@ -579,8 +579,7 @@ it. Counting from the access cycle a:
   ``STATUS`` shows them busy from cycle a+4. A flush of an empty partition
   takes about 265 cycles. ``flush_busy`` falls when the partition's last record
   has left the partition, and that record still has to pass the spine and the
-  drain. In release 1.0 software polls ``STATUS`` until bits 3:0 read 0. In
-  release 1.1 it polls until ``STATUS`` reads 0x00000010, and the flush's
+  drain. Software polls ``STATUS`` until it reads 0x00000010, and the flush's
   records have then left the block (see `Drain status`_).
 * A ``PERMn_k`` write applies to fails on the pins from cycle a+1.
 * A ``RADIUS`` write reaches the partitions' copies at the end of cycle a+1.
@@ -597,7 +596,7 @@ it. Counting from the access cycle a:
 Drain status
 ------------
 
-Release 1.1 adds ``DRAINED`` (``STATUS[4]``). It is 1 when no record is held
+``DRAINED`` (``STATUS[4]``, added in release 1.1) is 1 when no record is held
 in a spine queue, the drain's write register, the drain macros, a macro read
 in flight, the read register or the output FIFO, and ``rpt_valid`` is low. It
 is decoded from flops without a register of its own, so a read sees it in the
@@ -661,6 +660,11 @@ from a register that it had set away from its reset value. ``ENABLE`` and
 ``RADIUS`` read 0 after the reset and every ``PERMn_k`` holds the identity
 again. ``ENABLE`` is often written low with the ``FLUSH`` (see `Flush`_), so a
 nonzero ``RADIUS`` or a permuted lane is the safer mark.
+
+Release 2.0.1 plans a reset flag for this in ``STATUS[5]`` (``INIT``), which
+reads 0 after any ``clk`` domain reset and is set by software writing 1 to it.
+The *Baseline-FCE specification* describes it in section Metal-only ECO: init
+flag (release 2.0.1).
 
 Where requests meet
 ===================
@@ -766,7 +770,7 @@ Flush
        ``ENABLE`` low in the same write to stop taking fails instead.
    * - Report stream stalled during a flush
      - The flush waits. ``flush_busy`` stays high until every record has left
-       the partition, ``DRAINED`` (release 1.1) stays low until the DMA
+       the partition, ``DRAINED`` stays low until the DMA
        neighbor has taken them, and no record is lost.
 
 Every record that exists when a flush starts, and every record that the fails
@@ -840,8 +844,8 @@ that is low from time zero never gives them that edge.
        the block are lost.
    * - ``rst_n`` during a flush, and ``STATUS`` after it
      - The reset ends every flush and discards the records held. The first
-       read served afterwards finds ``STATUS`` at 0x00000010 in release 1.1,
-       with no partition busy (see `Drain status`_).
+       read served afterwards finds ``STATUS`` at 0x00000010, with no
+       partition busy (see `Drain status`_).
    * - An AHB transfer while the ``clk`` domain is in reset
      - Two-cycle ERROR, no effect.
    * - An AHB transfer right after ``rst_n`` rises

@@ -491,6 +491,11 @@ still in C1 to C4 create or extend, leaves the partition exactly once before
 ``flush_busy`` falls. Fails that arrive during the flush are counted in
 ``FAILSp`` and ``DROPPEDp`` and appear in no record.
 
+When ``flush_busy`` falls, the last record still has to cross the spine and
+the drain. Software therefore polls ``STATUS`` until it reads 0x00000010 (no
+partition busy and ``DRAINED`` set). The flush's records have then left the
+block (see `Drain status`_).
+
 Events
 ------
 
@@ -807,6 +812,27 @@ mark. The map, fields and reset values are in the *Baseline-FCE interface*
 document. The event pulses are registered in the spine, and each counter
 advances behind its own clock gate one cycle later. ``CLEAR`` wins over an
 event in the same cycle.
+
+Drain status
+------------
+
+``STATUS[4]`` (``DRAINED``, added in release 1.1) tells software that no record
+is held anywhere between the spine queues and the report port. It is the AND of
+two terms from flops:
+
+* ``queues_empty`` from ``u_arbiter``, high when every spine queue's count is 0.
+  A popped record stays counted in its queue until the edge that loads it into
+  the drain's write register.
+* ``drain_empty`` from ``u_drain``, high when the reserved count (records
+  granted and not yet read from the macros, so the write register and the
+  macros), the output count (macro reads in flight, the read register and the
+  output FIFO) and the head's valid flop are all 0.
+
+The bit has no register of its own. It goes straight into the read select at
+word 0x001, so a read sees it as it stands in the access cycle, never older than
+the registered ``flush_busy`` beside it. After a ``clk`` domain reset nothing is
+held, so ``STATUS`` resets to 0x00000010. The software rule and its cycle
+timing are in the *Baseline-FCE interface*, section Drain status.
 
 Resets
 ======
@@ -1369,6 +1395,226 @@ limit with four chains, and would need more scan ports.
 The top's ``clk`` flops spread over five chains and its ``hclk`` flops (the
 bridge's ``hclk`` side, about 100) make the sixth.
 
+Spare cells
+===========
+
+Both levels carry spare cells so that the next fix of the logic can be made in
+the metal and via layers alone. They sit in groups beside the logic that is
+most likely to change, with further groups on a grid over the rest of the
+standard-cell area. The first change planned for them is described in
+`Metal-only ECO: init flag (release 2.0.1)`_.
+
+Spare group
+-----------
+
+A group holds 17 cells, tied off so that it does nothing until a change wires
+it in.
+
+.. list-table:: Cells of one group (rows are 3.78 um high)
+   :header-rows: 1
+   :widths: 24 8 12 30 26
+
+   * - cell
+     - count
+     - width (um)
+     - name suffix
+     - inputs
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 1.92
+     - ``_nand2_0``, ``_nand2_1``
+     - 2 each, low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 1.92
+     - ``_nor2_0``, ``_nor2_1``
+     - 2 each, low
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1.44
+     - ``_inv_0``, ``_inv_1``
+     - 1 each, low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 2.40
+     - ``_a21oi``
+     - 3, low
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 2.40
+     - ``_o21ai``
+     - 3, low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - ``_mux2``
+     - 3, low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84
+     - ``_xor2``
+     - 2, low
+   * - ``sg13g2_buf_2``
+     - 1
+     - 2.40
+     - ``_buf``
+     - 1, low
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 16.80
+     - ``_flop``
+     - D low, RESET_B high, see below for CLK, SCE and SCD
+   * - ``sg13g2_tielo``
+     - 3
+     - 1.92
+     - ``_tielo_0`` to ``_tielo_2``
+     - 
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1.92
+     - ``_tiehi``
+     - 
+   * - group
+     - 17
+     - 50.88 in all
+     - 
+     - 
+
+The design's own registers are ``sg13g2_dfrbpq_1`` and ``sg13g2_dfrbpq_2``,
+which the scan step swaps to ``sg13g2_sdfrbpq_1``, so the spare flop is the
+same cell as every register. The gates have 22 inputs, and with the flop's D
+that makes 23 pins to hold low. The three ``tielo`` cells share them (8, 8 and
+7 pins), and the ``tiehi`` holds RESET_B inactive on its own, so no tie drives
+more than 8 pins. That is the fanout limit of the kit's Liberty, which
+sign-off's electrical check enforces. Gate outputs are left open.
+
+The cells of a group take 50.88 um of row, about 192 um², and the group is
+placed as a block of two rows about 26.4 um wide.
+
+A group is named ``spare_<region>_<nn>``, with nn counted from 00 in each
+region, and its cells add the suffixes above to the group's name. The mux of
+the eighth ``hot`` group in partition P1, for example, is
+``u_cluster1/spare_hot_07_mux2``.
+
+Regions and counts
+------------------
+
+Each level keeps 2 to 4% of its logic cells as spares.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 14 14 10 62
+
+   * - level
+     - region
+     - groups
+     - placed near
+   * - partition
+     - ``store``
+     - 10
+     - the C1 to C4 control of ``u_store``
+   * - partition
+     - ``hot``
+     - 10
+     - the hot array's match and merge logic (``u_hot``)
+   * - partition
+     - ``queue``
+     - 6
+     - the report queue (``u_queue``)
+   * - partition
+     - ``grid``
+     - 14
+     - a grid over the rest of the standard-cell area
+   * - top
+     - ``regs``
+     - 5
+     - ``u_regs``, with ``clk`` flops for the change planned for release 2.0.1
+   * - top
+     - ``bridge``
+     - 4
+     - ``u_bridge``, with ``hclk`` flops
+   * - top
+     - ``arbiter``
+     - 3
+     - ``u_arbiter``
+   * - top
+     - ``drain``
+     - 4
+     - the control logic of ``u_drain``
+   * - top
+     - ``grid``
+     - 8
+     - a grid over the spine
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+   :widths: 22 12 14 22 14 16
+
+   * - level
+     - groups
+     - spare cells
+     - spare flops
+     - logic cells
+     - spares
+   * - partition, each
+     - 40
+     - 680
+     - 40 on ``clk``
+     - about 18,400
+     - about 3.7%
+   * - top
+     - 24
+     - 408
+     - 20 on ``clk``, 4 on ``hclk``
+     - about 14,400
+     - about 2.8%
+
+Placement
+---------
+
+The spares are made after the first global placement and before the scan
+chains are stitched. The flow finds each region from where its module's cells
+landed, by a query on the instance names, and places the region's groups on
+free sites near it. The grid groups are spread evenly over the standard-cell
+area. Every group is FIXED. A group stays clear of macro halos, placement
+blockages and the clock root (the ``clk`` pin and the root delay cells), and it
+is placed only where rows lie under both of its rows.
+
+The spares add about 7,700 um² to a partition, about 1.3 points, so the
+partition starts at about 52%. In the top the 24 groups add about 4,600 um²,
+about one point of the spine's area less the macros and their halos.
+
+Spare flops
+-----------
+
+Spare gates and ties are ``dont_touch``. Spare flops are not, because a
+``dont_touch`` flop stops the clock-tree builder, and the tree builder, the
+chain stitch and hold repair must treat a spare flop as an ordinary sink. Each
+spare flop is connected as follows:
+
+* CLK on the ungated root of its own clock, ``clk``, or ``hclk`` for the
+  ``bridge`` groups.
+* SCE on ``scan_en``.
+* SCD and Q in a scan chain of its own clock. The chains keep their limit of
+  700 flops.
+* D and RESET_B tied inactive.
+
+A metal-only change then rewires only D, RESET_B and Q. Spare flops count in
+the ``clk`` insertion window (at most 5.1 ns) and in the skew (within 0.7 ns)
+like any register.
+
+Checks
+------
+
+The step that makes the spares writes a table of every spare gate and tie with
+its master, place, orientation and tie connections. Every later layout stage
+checks the spares against that table and stops if any of them changed. Timing
+repair, hold repair and the timing ECO stage leave spare cells alone.
+
+With ``scan_en`` held at 0 nothing reads a spare flop, so the equivalence step
+of CI is told that unread spare registers are expected. Reports count logic
+cells and spare cells apart.
+
 Timing ECO
 ==========
 
@@ -1429,66 +1675,83 @@ The stage has these limits:
 * Resized cells are legalized again and may move, and the router rewires some
   neighbouring nets (48 in run ``eco-1``).
 * The top's hand-off views are written from ``6_final.odb`` and do not describe
-  a patched top. The drain status change has its own views (below).
+  a patched top. Release 1.1's drain status change had views of its own.
+
+Metal-only ECO: init flag (release 2.0.1)
+=========================================
+
+The first change planned for the spare cells adds ``STATUS[5]`` (``INIT``) in
+release 2.0.1. Release 2.0 does not contain it, and its ``STATUS[5]`` reads 0.
+
+``INIT`` reads 0 after any ``clk`` domain reset and is set when software writes
+1 to it. Only a ``clk`` domain reset clears it. Software sets it once it has
+configured the block, and a later read of 0 shows that a ``clk`` domain reset
+came in between. The register map of release 2.0 has no such flag (see the
+*Baseline-FCE interface*, section Drain status).
+
+The sense is chosen for the drivers already written. A driver of release 1.1
+never writes the bit, so it still reads ``STATUS`` as 0x00000010 at the end of
+a flush. A bit that read 1 after reset would make such a driver poll forever.
+A driver that sets ``INIT`` must test bits 4:0 at the end of a flush.
+
+The change takes its cells from the ``regs`` spare groups beside ``u_regs``:
+
+* One ``clk`` spare flop. Its reset value is 0, the same as the bit's, so no
+  inverter is needed. Its RESET_B is joined to the ``clk`` domain's
+  synchronized reset, the net from the second stage of ``u_clk_reset`` that
+  the registers of ``u_regs`` use.
+* A few spare gates for the write decode. The flop loads 1 on a ``STATUS``
+  write (the access cycle of a write at word 0x001) with write data bit 5 set,
+  and holds its value otherwise.
+* The gates of the read-data mux that put the flop's Q into bit 5 of the read
+  select at word 0x001.
+
+The write enable is decoded from the ``clk``-side copies of the access, as
+every write enable in ``u_regs`` is, and the write data bit reaches only the
+flop's D. The flop keeps its place in its scan chain and on the ungated
+``clk`` root. Every net that the change loads must stay within the kit's
+fanout limit of 8.
+
+The change is a script run on the routed top of release 2.0. Its sign-off
+keeps ``base_layers``, placement, pins, pin order, outline, ports and clock
+tree, so only the metal and via layers change. The spares that it will use,
+their distances to the cells that they connect to and the layers that it may
+use are listed in the release record of release 2.0.
 
 Functional ECO: drain status (release 1.1)
 ==========================================
 
-Release 1.1 adds ``STATUS[4]`` (``DRAINED``, see *Baseline-FCE interface*,
-section Registers) to the routed top of release 1.0 as a functional ECO. The
-partition is not touched. The released RTL, bench, model and scripts stay as
-they are, so ``make`` still rebuilds 1.0 exactly, and the change lives in three
-places:
+``DRAINED`` (see `Drain status`_) was added in release 1.1 as a functional ECO
+on the routed top of release 1.0. Release 2.0 lays both levels out again from
+RTL that contains the bit, so a 1.1 top and a 2.0 top have the same function
+and different layouts. This section records how the 1.1 change was made.
 
-* The RTL, bench and model changes are patches in ``eco/drained/``, which
-  ``make eco-tree`` applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in
-  ``build/eco/drained/tree``. The change's design description
-  (``eco/drained/design.json``) names that copy, and synthesis of it
-  (``make synth-drained``) gives the netlist that equivalence compares with.
-* ``flow/fce/eco_drained.tcl`` makes the change on 1.0's routed top
-  (``make eco-drained``). It runs only after the rebuilt 1.0 has been compared
-  with the checksums of the release run (``runs/release-1.0.manifest.tsv`` and
-  ``runs/release-1.0.layout.tsv``): the DEF, netlist, GDS and routed database of
-  both levels and the partition's views. A file that differs stops the build.
-* ``signoff/fce_drained.toml`` signs off the changed top. It includes the same
-  locked limits as the top, starts its ``[frozen]`` table at 1.0's routed top
-  and keeps placement, pins, pin order, outline, ports and clock tree.
+The partition was not touched. The RTL, bench and model changes were patches
+in ``eco/drained/``, which ``make eco-tree`` applied to a copy of the tree in
+``build/eco/drained/tree``, so that ``make`` still rebuilt 1.0 exactly.
+``flow/fce/eco_drained.tcl`` (``make eco-drained``) made the change on 1.0's
+routed top, and ran only once the rebuilt 1.0 matched the checksums of 1.0's
+release run. ``signoff/fce_drained.toml`` signed it off with a ``[frozen]``
+table that started at 1.0's routed top and kept placement, pins, pin order,
+outline, ports and clock tree.
 
-The bit is combinational. No register is added, so it is never older than the
-registered ``flush_busy`` that it is read with. Read at word 0x001 it is::
+Release 1.0 had no spare cells, so the change took free sites. Thirteen gates
+were placed in three groups beside the registers that they read. The east
+group read ``reserved_q``, queue 3 and ``head_valid_q`` between and above the
+drain macros, the west group read queues 0 to 2 and ``out_count_q`` west of the
+low drain macro, and the register group decoded ``index_q`` and ORed the bit
+into the D input of bit 4 of the read data register. ``index_q[0]`` already
+drove 8 loads, so the change read it behind the buffer that it drives. Global
+routing of 1.0 left about 1,900 gcells over capacity above the low drain
+macro, so only one net (``east_empty``) crossed the drain, under the macro
+along the core's south edge.
 
-    (index_q == 1) & every spine queue's count_q == 0 & reserved_q == 0
-                   & out_count_q == 0 & !head_valid_q
-
-and it is ORed into the D input of bit 4 of the read data register, whose old
-input is 0 at that word. Thirteen gates make it, in three groups beside the
-registers that they read. The east group (three NOR4 and an AND3) reads
-``reserved_q``, queue 3 and ``head_valid_q`` between and above the drain macros.
-The west group (NOR4, NOR3, NOR2 and an AND4) reads queues 0 to 2 and
-``out_count_q`` west of the low drain macro. The register group (two NOR4, a
-NOR2B, an AND4 and the OR2 at the register) decodes ``index_q``. Global routing
-of 1.0 leaves about 1,900 gcells over capacity in the channel above the low
-drain macro, so only one net of the change (``east_empty``) crosses the drain,
-and the router takes it under the macro along the core's south edge.
-
-The plan gave the change's goals before the run: 13 cells added, no cell of 1.0
-moved, resized or removed, and the 45 nets that the gates join rerouted (31
-register outputs, 13 new nets and the read register's old input), with at most
-as many neighbours that the router moves, so at most 90 nets rerouted. The
-kit's Liberty allows a fanout of 8, and ``index_q[0]`` drives 8 loads in 1.0,
-so the change reads it behind the buffer that it drives, whose output carries
-the same value.
-
-1.0 has no spare cells, so the change takes free sites. The fillers are removed,
-the new gates are placed at the centre of the cells that they read and
-legalized while every other cell is locked, the nets whose pins changed lose
-their wires and are routed again, and the fill is placed again. Base layers
-change under the new gates and the fill, so this is an all-layer change. A
-metal-only version would need spare gates placed and tied off in 1.0 (a few
-NOR4, AND4 and OR2 cells in each group, about 20 gates in all, left
-``dont_touch`` after placement), and fill cells that can be swapped for logic.
-Only the metal and via layers would then change, and ``[frozen]`` could keep
-``base_layers`` as well.
+The fillers were removed, the gates were placed at the centre of the cells
+that they read and legalized with every other cell locked, the changed nets
+were routed again and the fill was placed again. Base layers changed under the
+new gates and the fill, so it was an all-layer change. The change's goals and
+the results of run ``eco-2`` are given in the *Baseline-FCE releases 1.0 and
+1.1* document, section Release 1.1.
 
 Verification
 ============
