@@ -1407,7 +1407,7 @@ standard-cell area. The first change planned for them is described in
 Spare group
 -----------
 
-A group holds 17 cells, tied off so that it does nothing until a change wires
+A group holds 16 cells, tied off so that it does nothing until a change wires
 it in.
 
 .. list-table:: Cells of one group (rows are 3.78 um high)
@@ -1475,7 +1475,7 @@ it in.
      - ``_tiehi``
      - 
    * - group
-     - 17
+     - 16
      - 50.88 in all
      - 
      - 
@@ -1558,16 +1558,16 @@ Each level keeps 2 to 4% of its logic cells as spares.
      - spares
    * - partition, each
      - 40
-     - 680
+     - 640
      - 40 on ``clk``
      - about 18,400
-     - about 3.7%
+     - about 3.5%
    * - top
      - 24
-     - 408
+     - 384
      - 20 on ``clk``, 4 on ``hclk``
      - about 14,400
-     - about 2.8%
+     - about 2.7%
 
 Placement
 ---------
