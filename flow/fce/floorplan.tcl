@@ -112,6 +112,30 @@ foreach inst $drains {
 }
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
 
+# Soft blockages over the spine above the named drain macros, up to the
+# partition row. Global placement leaves these bands empty; the legalizer and
+# the repairs may still use them.
+foreach path $spine_soft_blockages {
+  set found {}
+  foreach inst $drains {
+    if {[string match "*${path}*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "no single drain macro under $path"
+  }
+  set box [[lindex $found 0] getBBox]
+  set side [expr {round($halo_side * $dbu)}]
+  set above [expr {round($halo_pin * $dbu)}]
+  set band [odb::dbBlockage_create $block [expr {[$box xMin] - $side}] [expr {[$box yMax] + $above}] \
+    [expr {[$box xMax] + $side}] $row_bottom]
+  $band setSoft
+  stage_log [format "soft blockage above %s: %.2f to %.2f um, %.2f to %.2f um" $path \
+    [expr {([$box xMin] - $side) / double($dbu)}] [expr {([$box xMax] + $side) / double($dbu)}] \
+    [expr {([$box yMax] + $above) / double($dbu)}] [expr {$row_bottom / double($dbu)}]]
+}
+
 # Pins: lanes, clock and reset west, reports and AHB east, test south,
 # the side pins within the spine
 set spine_edge [format "0-%.2f" $spine_height]

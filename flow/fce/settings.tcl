@@ -11,6 +11,13 @@ set channel 40.0
 set halo_pin 7.56
 set halo_side 2.5
 
+# Above u_drain_lo the macro leaves the spine's upper 105 um for every horizontal
+# route between the west partitions, the arbiter, the drain and the east pins,
+# and placement put the arbiter's queues there too: release 1.0 left about
+# 1,900 gcells over capacity in global route beside it. Cells keep out of
+# that band in global placement.
+set spine_soft_blockages {u_drain_lo}
+
 # The spine's start utilization (netlist cells with scan flops over the spine
 # less the drain macros and halos) may not pass this.
 set utilization_limit 0.60
