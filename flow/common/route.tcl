@@ -117,3 +117,105 @@ proc diode_beside {inst} {
   set box [$inst getBBox]
   return [list [$box xMax] [$box yMin]]
 }
+
+# Wiring faults that the router does not count as violations, such as a loop,
+# are cured by routing their nets again from new global routes. A loop can run
+# through the pin of an antenna diode that stands against another pin of its
+# net; where one stays, the diode moves to the nearest free place a few sites
+# along its row and the net is routed once more. Returns the faults left.
+proc wiring_fault_nets {} {
+  sta::redirect_string_begin
+  set faults [check_wiring -verbose]
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq "" || [string match {\[*} $line]} continue
+    if {![regexp {^[A-Za-z][A-Za-z ]*? (\S+) \S+ \(} $line -> name]} {
+      error "unparsed wiring fault: $line"
+    }
+    lappend names $name
+  }
+  if {$faults > 0 && [llength $names] == 0} {
+    error "$faults wiring faults without a net"
+  }
+  return [lsort -unique $names]
+}
+
+proc fault_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "wiring fault on net $name, which has no wire"
+  }
+  return $net
+}
+
+# Shifts a cell along its row to the nearest place, up to eight sites away,
+# that overlaps no other cell
+proc shift_to_free_site {inst} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set neighbours {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < $y1 && $y0 < [$other_box yMax] && [$other_box xMax] > $x0 - 10 * $step \
+        && [$other_box xMin] < $x1 + 10 * $step} {
+      lappend neighbours [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  foreach shift {2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set nx0 [expr {$x0 + $shift * $step}]
+    set nx1 [expr {$x1 + $shift * $step}]
+    set clear 1
+    foreach span $neighbours {
+      if {[lindex $span 0] < $nx1 && $nx0 < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift * $step}] $y
+      return $shift
+    }
+  }
+  return 0
+}
+
+proc reroute_nets {names markers {move_cell ""}} {
+  global_route -start_incremental
+  foreach name $names {
+    set net [fault_net $name]
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $move_cell} {
+        stage_log "wiring fault on $name: [$inst getName] moved [shift_to_free_site $inst] sites"
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $markers -verbose 1
+}
+
+proc repair_wiring_faults {markers antenna_cell} {
+  set names [wiring_fault_nets]
+  if {[llength $names] == 0} {
+    return 0
+  }
+  reroute_nets $names $markers
+  set left [wiring_fault_nets]
+  if {[llength $left]} {
+    reroute_nets $left $markers $antenna_cell
+  }
+  set faults [check_wiring]
+  stage_log "wiring faults on [llength $names] nets, routed again: $faults left"
+  return $faults
+}
