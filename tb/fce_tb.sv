@@ -1953,24 +1953,30 @@ module fce_tb;
                      access_latency[1], access_latency[2]));
     endtask
 
-    // Store sets of the one stored record of each partition. A flush walks set 255 last, so partition 0
-    // sends the last record of the flush, and the others send theirs while the walk goes on.
-    int stored_set[LANES] = '{255, 60, 120, 180};
+    // Store sets of the one stored record of each partition, by its turn. A flush walks set 255 last, so
+    // the partition in turn 0 sends the last record of the flush, and the others send theirs while the
+    // walk goes on. The turns rotate so that every partition takes turn 0.
+    int turn_set[LANES] = '{255, 60, 120, 180};
     int flush_to_send[LANES];
+    int last_site = 0;
     int release_to_take = 8;
-    bit free_offset_seen[8];
+    bit free_offset_seen[LANES][8];
     bit queue_seen[LANES];
-    bit late_held_seen = 0;
-    bit late_drained_seen = 0;
+    bit late_held_seen[LANES];
+    bit late_drained_seen[LANES];
+
+    function automatic int turn_of(int site);
+      return (site - last_site + LANES) % LANES;
+    endfunction
 
     // Nine cells on each of the lanes given. The ninth displaces the first into the store, and the other
     // eight stay in the hot array, which a flush sends first.
-    task automatic load_trial_records(int trial, int lanes);
+    task automatic load_trial_records(int trial, bit [LANES-1:0] sites);
       for (int i = 0; i < 9; i++)
-        for (int site = 0; site < lanes; site++)
-          if (i == 0)
-            push_fail(site, set_fail(stored_set[site], 5, 2, 2 * trial, 2 * trial));
-          else
+        for (int site = 0; site < LANES; site++)
+          if (sites[site] && i == 0)
+            push_fail(site, set_fail(turn_set[turn_of(site)], 5, 2, 2 * trial, 2 * trial));
+          else if (sites[site])
             push_fail(site, set_fail(16 * i + 8, 6, 2, 2 * trial, 2 * trial));
       lanes_drain();
     endtask
@@ -1991,9 +1997,9 @@ module fce_tb;
                        response.rdata, access - send_cycle, expected, taken_cycle - send_cycle));
     endtask
 
-    // One flush with a STATUS read at t+offset, t being the cycle in which partition 0 sends the last
-    // record of the flush. With the stream free, an earlier read falls in the cycle after partition q
-    // sends its stored record, when that record is the only one held. With the stream stalled, a
+    // One flush with a STATUS read at t+offset, t being the cycle in which partition last_site sends the
+    // last record of the flush. With the stream free, an earlier read falls in the cycle after partition
+    // q sends its stored record, when that record is the only one held. With the stream stalled, a
     // second read after the release falls next to the transfer of the last record.
     task automatic drained_trial(int offset, bit stalled, int trial);
       ahb_response_t flush_response;
@@ -2005,18 +2011,19 @@ module fce_tb;
       longint unsigned release_cycle;
       longint unsigned late_target;
       longint unsigned limit;
-      int q = 1 + trial % 3;
+      logic [3:0] last_busy = 4'(1 << last_site);
+      int q = (last_site + 1 + trial % 3) % LANES;
       int taken_before;
       int records = stalled ? 9 : 9 * LANES;
       string what;
 
       if (stalled)
-        what = $sformatf("stalled stream, t+%0d", offset);
+        what = $sformatf("partition %0d last, stalled stream, t+%0d", last_site, offset);
       else
-        what = $sformatf("free stream, t+%0d", offset);
+        what = $sformatf("partition %0d last, free stream, t+%0d", last_site, offset);
 
-      // A stalled trial needs no partition but 0, whose last send does not depend on the others
-      load_trial_records(trial, stalled ? 1 : LANES);
+      // A stalled trial needs only the partition that sends last, whose sends do not depend on the others
+      load_trial_records(trial, stalled ? last_busy : 4'hF);
       if (stalled)
         set_ready(1'b0);
 
@@ -2028,7 +2035,7 @@ module fce_tb;
         edge_ahead(1, cycle, phase);
         flush_access = cycle + access_latency[phase];
         if (hclk_cycles >= ahb_last_end + 8 && access_reachable(flush_access + flush_to_send[0] + offset) &&
-            (stalled || access_reachable(flush_access + flush_to_send[q] + 1)))
+            (stalled || access_reachable(flush_access + flush_to_send[turn_of(q)] + 1)))
           break;
       end
       #(DRIVE_DELAY);
@@ -2037,7 +2044,7 @@ module fce_tb;
       if (!flush_response.done || flush_response.error || access_cycle(flush_response) != flush_access)
         fail($sformatf("%s: FLUSH not made in the planned cycle", what));
       if (!stalled)
-        status_read_at(flush_access + flush_to_send[q] + 1, middle);
+        status_read_at(flush_access + flush_to_send[turn_of(q)] + 1, middle);
       send_cycle = flush_access + flush_to_send[0];
       release_cycle = send_cycle + 20;
       late_target = release_cycle + release_to_take + offset - 4;
@@ -2061,35 +2068,37 @@ module fce_tb;
       limit = clk_cycles + 1000;
       while (records_taken - taken_before < records && clk_cycles < limit)
         @(negedge clk);
-      if (records_taken - taken_before != records || port_sites[$] != 0)
-        fail($sformatf("%s: %0d records taken, the last from site %0d; %0d expected, the last from site 0", what,
-                       records_taken - taken_before, port_sites[$], records));
+      if (records_taken - taken_before != records || port_sites[$] != last_site)
+        fail($sformatf("%s: %0d records taken, the last from site %0d; %0d expected, the last from site %0d",
+                       what, records_taken - taken_before, port_sites[$], records, last_site));
 
       if (stalled) begin
         release_to_take = int'(last_taken_cycle - release_cycle);
-        judge_drained(early, offset <= 2 ? 4'b0001 : 4'b0000, send_cycle, last_taken_cycle, what);
+        judge_drained(early, offset <= 2 ? last_busy : 4'b0000, send_cycle, last_taken_cycle, what);
         judge_drained(late, 4'b0000, send_cycle, last_taken_cycle, {what, ", after the release"});
         if (access_cycle(late) <= last_taken_cycle)
-          late_held_seen = 1;
+          late_held_seen[last_site] = 1;
         else if (access_cycle(late) == last_taken_cycle + 1)
-          late_drained_seen = 1;
+          late_drained_seen[last_site] = 1;
       end else begin
         // With the stream free, a record is taken six cycles after its partition sends it
         longint unsigned queue_send = site_taken_cycle[q] - 6;
         send_cycle = last_taken_cycle - 6;
-        judge_drained(early, access_cycle(early) <= send_cycle + 2 ? 4'b0001 : 4'b0000, send_cycle,
+        judge_drained(early, access_cycle(early) <= send_cycle + 2 ? last_busy : 4'b0000, send_cycle,
                       last_taken_cycle, what);
         judge_drained(middle, 4'b1111, queue_send, site_taken_cycle[q],
-                      $sformatf("free stream, record of partition %0d in the middle of the walk", q));
+                      $sformatf("partition %0d last, free stream, record of partition %0d in the middle of the walk",
+                                last_site, q));
         if (access_cycle(early) > send_cycle && access_cycle(early) <= send_cycle + 7)
-          free_offset_seen[access_cycle(early) - send_cycle] = 1;
+          free_offset_seen[last_site][access_cycle(early) - send_cycle] = 1;
         if (access_cycle(middle) == queue_send + 1)
           queue_seen[q] = 1;
       end
     endtask
 
     // The STATUS access cycle swept over t+1 to t+7 after the last report of a flush, with the stream
-    // free and with it stalled and then released. The first flush, made together with CLEAR, gives t.
+    // free and with it stalled and then released, for each partition in turn sending the last record.
+    // The first flush, made together with CLEAR, gives t.
     task automatic drained_sweep();
       ahb_response_t response;
       ahb_response_t reading;
@@ -2103,8 +2112,9 @@ module fce_tb;
       int seen_before[LANES];
 
       // FLUSH and CLEAR in one write: both act, and the counters clear at the edge at which the flush is
-      // requested, so REPORTEDp counts every record of that flush
-      load_trial_records(trial++, LANES);
+      // requested, so REPORTEDp counts every record of that flush. Partition p takes turn p.
+      last_site = 0;
+      load_trial_records(trial++, 4'hF);
       for (int site = 0; site < LANES; site++)
         seen_before[site] = model.records[site].size();
       taken_before = records_taken;
@@ -2121,8 +2131,8 @@ module fce_tb;
         @(negedge clk);
       for (int site = 1; site < LANES; site++)
         flush_to_send[site] = int'(site_taken_cycle[site] - 6 - flush_access);
-      estimate = flush_to_send[3] + (flush_to_send[3] - flush_to_send[2]) * (stored_set[0] - stored_set[3]) /
-                 (stored_set[3] - stored_set[2]);
+      estimate = flush_to_send[3] + (flush_to_send[3] - flush_to_send[2]) * (turn_set[0] - turn_set[3]) /
+                 (turn_set[3] - turn_set[2]);
       status_read_at(flush_access + estimate + 7, reading);
       while (records_taken - taken_before < 9 * LANES && clk_cycles < limit)
         @(negedge clk);
@@ -2136,7 +2146,7 @@ module fce_tb;
       judge_drained(reading, access_cycle(reading) <= send_cycle + 2 ? 4'b0001 : 4'b0000, send_cycle,
                     last_taken_cycle, "FLUSH with CLEAR");
       if (access_cycle(reading) > send_cycle && access_cycle(reading) <= send_cycle + 7)
-        free_offset_seen[access_cycle(reading) - send_cycle] = 1;
+        free_offset_seen[0][access_cycle(reading) - send_cycle] = 1;
       reg_read(fails_addr(3), value, 0);
       if (value != 0)
         fail($sformatf("FAILS3 %0d after FLUSH with CLEAR", value));
@@ -2150,21 +2160,29 @@ module fce_tb;
                          model.records[site].size() - seen_before[site]));
       end
 
-      // The fails of the measurement were dropped, and the model forgets them
+      // The fails of the measurement were dropped, and the model forgets them. The turns measured above
+      // hold for any partition, which every trial checks, since a read that misses its cycle fails.
       model.forget_traffic();
-      for (int offset = 1; offset <= 7; offset++)
-        if (!free_offset_seen[offset])
-          drained_trial(offset, 0, trial++);
-      for (int offset = 1; offset <= 7; offset++)
-        drained_trial(offset, 1, trial++);
-      for (int offset = 1; offset <= 7; offset++)
-        if (!free_offset_seen[offset])
-          fail($sformatf("no STATUS read at t+%0d with the stream free", offset));
-      for (int site = 1; site < LANES; site++)
+      for (int site = 0; site < LANES; site++) begin
+        last_site = site;
+        for (int offset = 1; offset <= 7; offset++)
+          if (!free_offset_seen[site][offset])
+            drained_trial(offset, 0, trial++);
+        for (int offset = 1; offset <= 7; offset++)
+          drained_trial(offset, 1, trial++);
+      end
+      note($sformatf("DRAINED checked in %0d flushes", trial));
+
+      for (int site = 0; site < LANES; site++) begin
+        for (int offset = 1; offset <= 7; offset++)
+          if (!free_offset_seen[site][offset])
+            fail($sformatf("partition %0d last: no STATUS read at t+%0d with the stream free", site, offset));
         if (!queue_seen[site])
           fail($sformatf("no STATUS read while the spine queue of partition %0d alone held a record", site));
-      if (!late_held_seen || !late_drained_seen)
-        fail("no STATUS read just before and just after the last transfer of a released stream");
+        if (!late_held_seen[site] || !late_drained_seen[site])
+          fail($sformatf("partition %0d last: no STATUS read just before and just after the last transfer of a released stream",
+                         site));
+      end
       for (int site = 0; site < LANES; site++)
         check_exact(site, settle(site, model.accepted[site], model.radius), "DRAINED trials");
     endtask
