@@ -1818,8 +1818,17 @@ module fce_tb;
         fail($sformatf("STATUS %h: flush finished while records could not leave", status));
       set_ready(1'b1);
       wait_flush_done(20000);
-      check_conservation(0);
       check_none_after_drained("stalled flush");
+
+      // The stalled flush left every partition empty, so a second flush sends nothing
+      begin
+        int taken_before = records_taken;
+        flush_all();
+        if (records_taken != taken_before)
+          fail($sformatf("second flush after the stalled flush sent %0d records, none expected",
+                         records_taken - taken_before));
+      end
+      check_conservation(0);
 
       // every record is one cell of the fails with the count of its hits, none twice, and the missing
       // fails are exactly the drops
