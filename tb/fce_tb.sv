@@ -806,7 +806,8 @@ module fce_tb;
                        records_taken - taken_when_drained));
     endfunction
 
-    // Flush all four partitions and wait until every record they sent has left the drain
+    // Flush all four partitions and wait until every record they sent has left the drain. The bench
+    // idles 16 cycles after STATUS reads 0x10, so that a record that leaves late is seen.
     task automatic flush_all(int limit_cycles = 20000);
       logic [31:0] status;
       logic [31:0] sent;
@@ -816,6 +817,7 @@ module fce_tb;
       if (status[3:0] !== 4'hF)
         fail($sformatf("STATUS %h right after FLUSH, all four partitions busy expected", status));
       wait_flush_done(limit_cycles);
+      clk_wait(16);
       for (int site = 0; site < LANES; site++) begin
         reg_read(part_addr(site, OFS_REPORTED), sent, 0);
         if (model.reported[site] != sent)
@@ -1818,6 +1820,7 @@ module fce_tb;
         fail($sformatf("STATUS %h: flush finished while records could not leave", status));
       set_ready(1'b1);
       wait_flush_done(20000);
+      clk_wait(16);
       check_none_after_drained("stalled flush");
 
       // The stalled flush left every partition empty, so a second flush sends nothing
