@@ -754,10 +754,12 @@ module fce_tb;
       clk_wait(8);
     endtask
 
-    // Tests start from the identity permutation that the reset leaves, which regs checks
+    // Tests program the identity permutation themselves, so that each starts from a known one
     task automatic start();
       reset_both();
       wait_registers_ready(1);
+      for (int lane = 0; lane < LANES; lane++)
+        identity_permutation(lane);
     endtask
 
     // While the hclk side still sees the clk domain in reset, accesses end in ERROR; wait that out. The
