@@ -171,8 +171,14 @@ foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_property $pin instance] liberty_cell]
   if {[string match *slgcp* [get_name $cell]]} continue
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {[llength $clocks] != 1} {
+  if {[llength $clocks] > 1} {
     stop "[get_full_name $pin] is clocked by {$clocks}"
+  }
+  # A register that no clock reaches is listed as such, and check_clock fails it by name.
+  if {[llength $clocks] == 0} {
+    puts $sinks [format "%s\tnone\t-\t-" [get_full_name $pin]]
+    incr count
+    continue
   }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
