@@ -8,6 +8,15 @@ EQ_DIR     ?= build/$(EQ_LEVEL)/eqcheck
 EQ_BUDGET_S ?= 1200
 EQ_RUN := $(realpath build)/$(patsubst build/%,%,$(EQ_DIR))/run
 
+# Registers that may go unread
+# The spare flops sit on the scan chains and nothing else reads them, so with scan_en held at
+# 0 they are unread, and only they may be. eqcheck's own key for this (unread: spare) is one
+# word for every register, belongs to its reset check and wants the control rule off, so the
+# job leaves it out. scripts/unread_registers.py lists the unread registers instead, and
+# fails any whose name this pattern does not match.
+EQ_UNREAD ?= spare_*_flop
+EQ_UNREAD_CHECK := scripts/unread_registers.py scripts/spare_chains.py
+
 EQ_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS := $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
            $(EQ_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -18,8 +27,9 @@ equivalence: $(EQ_DIR)/pass
 
 EQ_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 
-$(EQ_DIR)/inputs.hash: private STAMP_TEXT = $(EQ_VERSION) $(SYNTH_VERSION) $(EQ_BUDGET_S)
-$(EQ_DIR)/inputs.hash: $(EQ_NETLIST) $(EQ_STAGES)/ladder.txt $(EQ_DESIGN) $(EQ_RTL) $(EQ_LIBS) tools/eqcheck.mk FORCE
+$(EQ_DIR)/inputs.hash: private STAMP_TEXT = $(EQ_VERSION) $(SYNTH_VERSION) $(EQ_BUDGET_S) $(EQ_UNREAD)
+$(EQ_DIR)/inputs.hash: $(EQ_NETLIST) $(EQ_STAGES)/ladder.txt $(EQ_DESIGN) $(EQ_RTL) $(EQ_LIBS) $(EQ_UNREAD_CHECK) \
+        tools/eqcheck.mk FORCE
 	$(stamp)
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
@@ -54,4 +64,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.hash
 	cd $(EQ_RUN) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status on $(EQ_NETLIST), only 0 passes"; exit 1; fi
+	python3 scripts/unread_registers.py $(EQ_NETLIST) '$(EQ_UNREAD)' > $(EQ_RUN)/unread.log 2>&1; \
+	    status=$$?; cat $(EQ_RUN)/unread.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: unread registers other than $(EQ_UNREAD) in $(EQ_NETLIST)"; exit 1; fi
 	cp $(EQ_DIR)/inputs.hash $@
