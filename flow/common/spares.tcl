@@ -112,18 +112,27 @@ proc spare_candidates {width obstacles step_x} {
   return $candidates
 }
 
-# Middle of the cells whose names match a pattern, after global placement
-proc cells_middle {pattern} {
+# Middle of the cells whose names match any of the patterns, after global placement
+proc cells_middle {patterns} {
   set xs {}
   set ys {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} continue
     lassign [$inst getLocation] x y
     lappend xs $x
     lappend ys $y
   }
   if {[llength $xs] == 0} {
-    error "no cells match $pattern"
+    error "no cells match $patterns"
   }
   set middle [expr {[llength $xs] / 2}]
   list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
@@ -239,7 +248,7 @@ proc spare_clock_points {} {
   concat $points $spare_clock_cells
 }
 
-# plan: {region pattern count clock}, an empty pattern for the grid groups
+# plan: {region patterns count clock}, no patterns for the grid groups
 proc spares_create {plan grid spacing halo clock_points clock_keepout table} {
   set block [ord::get_db_block]
   set width [spare_group_width]

@@ -117,9 +117,11 @@ set partition_clock_branches {
 
 # Spare cells: groups beside the logic that a fix is likeliest to touch, the
 # bridge's with hclk flops, the rest on a grid along the spine, every group
-# 30 um from the next and clear of the macros' halos and of the clock root
+# 30 um from the next and clear of the macros' halos and of the clock root.
+# The regs groups stand by the register port's index, strobes and read data,
+# not by the permutation registers, which sit at the lanes.
 set spare_plan {
-  {regs    u_regs.*    5 clk}
+  {regs    {u_regs.index_q* u_regs.access_q* u_regs.write_q* u_regs.host_rdata*} 5 clk}
   {bridge  u_bridge.*  4 hclk}
   {arbiter u_arbiter.* 3 clk}
   {drain   u_drain.*   4 clk}
