@@ -391,3 +391,106 @@ change was made and signed off.
      - ``make signoff`` writes the views between the partition's sign-off and
        the tops'. The change's layout stage is timed on 1.0's views.
      - release run ``release-1.1``
+
+Release 1.1 as released
+=======================
+
+Release 1.1 was read as a hand-off, and its release command was run once from a
+fresh clone of its last commit with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - ``make signoff`` from an empty build folder stops at the synthesis of
+       the patched RTL ("cannot read build/eco/drained/tree/rtl/fce_sync.sv").
+       The rule for that synthesis lists the patched RTL as inputs, but its
+       make include is read before the variable that names those files is
+       set, so the list is empty and nothing makes the patched tree first.
+     - high
+     - Release 2.0 builds from ``rtl/`` alone, and the only source lists that
+       rules read are set before any include. The release note gives the
+       extra step that rebuilding 1.1 needs (``make eco-tree`` ahead of
+       ``make signoff``), which was tried at 1.1's commit on this machine.
+     - release run ``release-2.0``: exactly the README's command on a fresh
+       clone with an empty build folder
+   * - H2
+     - The README's status said that ``make signoff`` from a fresh clone
+       rebuilt and signed off release 1.1, while the release record showed
+       that the layouts, the patched tree and its synthesis had first been
+       made by their own targets.
+     - low
+     - The README's status says what was run, and the release record lists
+       every command run in the clone, in order.
+     - README status and the record of ``release-2.0``
+
+Release 2.0 plan review
+=======================
+
+The plan for release 2.0 (the function of 1.1 laid out again with spare cells
+for metal-only fixes, and the first such fix planned) was read against the
+requirements, the released flow and records and the help of the sign-off
+command. Its findings are numbered S1 to S4 within this section; they are not
+the S1 to S4 of the second plan review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops set ``dont_touch`` stop the clock-tree builder, which must
+       move their clock pins onto new leaf buffers, and the chain stitch and
+       hold repair in shift, which must connect and delay their scan inputs.
+     - high
+     - Spare flops are made before the chains are stitched and left free.
+       Only spare gates, ties and tie nets are ``dont_touch``, and every
+       layout stage checks that the spare flops are not.
+     - ``route-14`` (every stage's spare check), ``check_clock`` (180 ``clk``
+       spare flops among the sinks, 4 on ``hclk``) and ``check_scan`` (40
+       spare flops on the partition's chains, 24 on the top's) in the
+       release run, shift hold at sign-off
+   * - S2
+     - CI's equivalence step proves the placed netlist after stitching, in
+       which nothing reads a spare flop while ``scan_en`` is 0.
+     - medium
+     - The tool proved that netlist without a setting, and also one with an
+       unread register that is not a spare. The step now checks after the
+       proof that every register that nothing reads is a spare flop
+       (``EQ_UNREAD``, reason beside the setting).
+     - ``make equivalence`` in CI (40 of 2,473 registers unread, all spare
+       flops), failing on a renamed spare flop and on an extra unread flop
+       (run ``checks-spares``)
+   * - S3
+     - A ``RESET`` bit that reads 1 after every reset until software clears
+       it makes a 1.1 driver, which polls until ``STATUS`` reads
+       0x00000010, poll forever after its first flush.
+     - medium
+     - The planned bit is ``INIT``: 0 after any ``clk`` domain reset and set
+       by writing 1, so a driver that never writes it reads 0x00000010 as
+       before. It is planned for release 2.0.1 on the spares beside
+       ``u_regs``, whose flop resets to 0 as the bit does. In 2.0
+       ``STATUS[5]`` reads 0.
+     - specification, section *Metal-only ECO: init flag (release 2.0.1)*,
+       the spare table of that change in the record of ``release-2.0``, and
+       every bench run, which polls ``STATUS`` for 0x00000010
+   * - S4
+     - With one ``tiehi`` and one ``tielo`` a group, a tie drives 12 or more
+       pins, over the fanout limit of 8 in the kit's Liberty, and repair
+       cannot split a ``dont_touch`` net.
+     - low
+     - Each group has three ``tielo`` and one ``tiehi``, with 8, 8, 7 and 1
+       loads.
+     - ``electrical`` of sign-off at both levels in the release run, and
+       ``check_floorplan``'s tie loads, which fail on a ninth load (run
+       ``checks-spares``)
