@@ -107,6 +107,7 @@ bench:
 .PHONY: ci
 ci:
 	$(MAKE) tech-check tech-new
+	signoff validate signoff/fce_next.toml
 	$(MAKE) model MODEL_THREADS=8
 	$(MAKE) bench
 	$(MAKE) $(CI_PLACE_TARGETS) $(CLUSTER_PLACED_DEF) $(CLUSTER_PLACED_NETLIST)
