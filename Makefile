@@ -120,11 +120,14 @@ ci:
 # The next change on release 2.0's routed top starts only once the rebuilt
 # release equals the checksums of its release run (runs/release-2.0.*.tsv).
 RELEASE_BASE := 2.0
+# The partition's views that the top's layout read are the flow's, which the hand-off does not
+# carry, so they are in the layout checksums under names of their own.
 RELEASE_BASE_FILES := fce.def=build/fce/final.def fce.v=build/fce/final.v fce.gds=build/fce/final.gds \
                       fce.odb=build/fce/6_final.odb fce_cluster.def=build/fce_cluster/final.def \
                       fce_cluster.v=build/fce_cluster/final.v fce_cluster.gds=build/fce_cluster/final.gds \
                       fce_cluster.odb=build/fce_cluster/6_final.odb \
-                      $(foreach view,lef slow.lib typ.lib fast.lib,fce_cluster.$(view)=build/fce_cluster/abstract/fce_cluster.$(view))
+                      fce_cluster.lef=build/fce_cluster/abstract/fce_cluster.lef \
+                      $(foreach corner,slow typ fast,fce_cluster.flow.$(corner).lib=build/fce_cluster/abstract/fce_cluster.$(corner).lib)
 
 .PHONY: release-check
 release-check: build/eco/release-$(RELEASE_BASE).checked
@@ -180,7 +183,7 @@ HANDOFF_CHANGE ?= both levels laid out again with spare cells
 HANDOFF_PREVIOUS := runs/release-1.1.manifest.tsv
 
 .PHONY: handoff handoff-check
-handoff: $(HANDOFF)/MANIFEST.tsv
+handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/LAYOUT.tsv
 
 # Accuracy of the partition's timing view against flat timing, on sign-off's parasitics
 handoff-check:
@@ -218,6 +221,18 @@ $(HANDOFF_CLUSTER_SDC:%=$(HANDOFF)/%): $(HANDOFF)/fce_cluster.%.sdc: build/fce_c
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_PREVIOUS) flow/handoff/manifest.py FORCE
 	python3 flow/handoff/manifest.py --previous $(HANDOFF_PREVIOUS) --change '$(HANDOFF_CHANGE)' \
 	    '$(HANDOFF_RUN)' $@ $(HANDOFF_FILES)
+
+# Checksums of the layout that the hand-off does not carry: the routed databases, the
+# partition's DEF and the partition views that the top's layout read
+HANDOFF_LAYOUT := fce.odb=top:database:build/fce/6_final.odb \
+                  fce_cluster.odb=partition:database:build/fce_cluster/6_final.odb \
+                  fce_cluster.def=partition:DEF:build/fce_cluster/final.def \
+                  $(foreach corner,slow typ fast,fce_cluster.flow.$(corner).lib=partition:Liberty:build/fce_cluster/abstract/fce_cluster.$(corner).lib)
+
+$(HANDOFF)/LAYOUT.tsv: build/fce/6_final.odb build/fce_cluster/6_final.odb build/fce_cluster/final.def \
+        $(foreach corner,slow typ fast,build/fce_cluster/abstract/fce_cluster.$(corner).lib) flow/handoff/layout_sums.py FORCE
+	@mkdir -p $(@D)
+	python3 flow/handoff/layout_sums.py '$(HANDOFF_RUN)' $@ $(foreach item,$(HANDOFF_LAYOUT),'$(item)')
 
 .PHONY: clean
 clean:
