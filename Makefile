@@ -172,8 +172,10 @@ HANDOFF_TOP_VIEWS := fce.lef $(HANDOFF_CORNERS:%=fce.%.lib) fce.spef $(HANDOFF_M
 HANDOFF_CLUSTER_LAYOUT := fce_cluster.gds fce_cluster.v
 HANDOFF_CLUSTER_VIEWS_FILES := fce_cluster.lef $(HANDOFF_CORNERS:%=fce_cluster.%.lib)
 HANDOFF_CLUSTER_SDC := $(HANDOFF_MODES:%=fce_cluster.%.sdc)
+HANDOFF_SPARES := fce.spares.tsv fce_cluster.spares.tsv
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIEWS) \
-                   $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS_FILES) fce_cluster.spef $(HANDOFF_CLUSTER_SDC))
+                   $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS_FILES) fce_cluster.spef $(HANDOFF_CLUSTER_SDC) \
+                   $(HANDOFF_SPARES))
 
 # Names that the manifest gives: the run that made the files that change, as
 # in runs/runs.csv, and the change that the files carry. Each file is marked
@@ -202,6 +204,11 @@ $(HANDOFF_TOP_VIEWS:%=$(HANDOFF)/%): $(HANDOFF)/%: $(HANDOFF_TOP)/abstract/%
 	cp $< $@
 
 $(HANDOFF_CLUSTER_VIEWS_FILES:%=$(HANDOFF)/%): $(HANDOFF)/%: $(HANDOFF_CLUSTER_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The spare cells of each level as the layout made them, for the next metal-only change
+$(HANDOFF_SPARES:%=$(HANDOFF)/%): $(HANDOFF)/%.spares.tsv: build/%/reports/spares.tsv build/%/final.def
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -4,7 +4,7 @@
 # A file whose checksum matches the previous manifest keeps the run and commit recorded there,
 # so that a second call names the run that made the file, not the one that listed it again.
 # --previous names an earlier release's manifest, against which each file is marked unchanged,
-# changed or new, and --change names the change that the top's files carry.
+# changed or new, and --change names the change that the changed and new files carry.
 
 import csv
 import hashlib
@@ -16,7 +16,7 @@ COLUMNS = ["file", "level", "view", "corner_or_mode", "bytes", "sha256", "commit
            "change", "previous_release"]
 LEVELS = {"fce": "top", "fce_cluster": "partition"}
 VIEWS = {"gds": "GDS", "def": "DEF", "v": "netlist", "lef": "LEF abstract", "lib": "Liberty",
-         "spef": "SPEF", "sdc": "SDC"}
+         "spef": "SPEF", "sdc": "SDC", "tsv": "spare cell table"}
 CORNERS = {"slow": "slow (1.08 V, 125 C)", "typ": "typ (1.20 V, 25 C)", "fast": "fast (1.32 V, -40 C)"}
 MODES = {"func", "shift"}
 
@@ -45,6 +45,8 @@ def describe(name):
         return LEVELS[parts[0]], view, CORNERS[parts[1]]
     if view == "SDC" and parts[1] in MODES:
         return LEVELS[parts[0]], view, parts[1]
+    if view == "spare cell table" and parts[1] == "spares":
+        return LEVELS[parts[0]], view, "-"
     fail(f"{name} names no known corner or mode")
 
 
@@ -101,13 +103,13 @@ def main():
         row = {"file": name, "level": level, "view": view, "corner_or_mode": corner_or_mode,
                "bytes": os.path.getsize(path), "sha256": digest, "commit": commit, "tree": tree,
                "run": run, "change": "-", "previous_release": "-"}
-        if options["--change"] and level == "top":
-            row["change"] = options["--change"]
         if previous is not None:
             if name not in previous:
                 row["previous_release"] = "new"
             else:
                 row["previous_release"] = "unchanged" if previous[name] == digest else "changed"
+        if options["--change"] and row["previous_release"] != "unchanged":
+            row["change"] = options["--change"]
         before = earlier.get(name)
         if before and before["sha256"] == digest:
             row.update({key: before[key] for key in ("commit", "tree", "run")})
