@@ -205,6 +205,18 @@ set_dont_touch $ready_cells
 set_dont_touch $ready_nets
 stage_log "kept at $ready_input: [llength $ready_cells] cells, [llength $ready_nets] nets"
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+
+# Hold at the clk inputs against the flat design. With the partitions'
+# registers counted, the mean clock arrival that the port budgets count from
+# lies earlier than the top's own, so these paths are repaired once more with
+# their minimum input delay moved back by that much.
+set flat_inputs [get_ports $flat_hold_inputs]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$flat_hold_offset}] $flat_inputs
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+stage_log [format "hold at %d clk inputs repaired %.3f ns ahead of the top's mean clock arrival" \
+  [llength $flat_inputs] $flat_hold_offset]
+read_constraints
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 

@@ -147,6 +147,16 @@ set ready_input rpt_ready
 set hold_margin 0.15
 set hold_margin_routed 0.10
 
+# The flat design's port reference: the mean clock arrival over every register,
+# the partitions' too, came 0.375 ns ahead of the top's own at the fast corner
+# in run route-14, where scan_in[18] missed hold by 0.037 ns. The fail lanes and
+# the scan inputs of clk get that much more hold delay, rounded up; rpt_ready
+# keeps its own delay and its setup margin.
+set flat_hold_inputs {fail_valid[*] fail_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}
+set flat_hold_offset 0.40
+
 # Setup on routed wires
 # The rpt_ready paths carry about 0.5 ns of hold delay. The flow's wires read
 # about 0.1 ns better than sign-off's at the slow corner, and these paths must
