@@ -4,7 +4,8 @@
 # usage: init_plan.py FINAL.def SPARES.tsv
 # The change takes its flop and gates from the regs groups. The group nearest to the cells
 # that the change joins gives the flop, and the next one more gates. Distances are between
-# cell centres, in um, along x plus along y.
+# cell centres, in um, along x plus along y. A join on an output may tap its net anywhere, so
+# its distance is to the nearest cell on that net or on the nets behind its buffers.
 
 import csv
 import os
@@ -13,7 +14,7 @@ import sys
 
 # Cells whose pins the change joins: {role: (instance name before its register suffix, pin)}
 JOINS = [
-    ("clk domain reset, to the flop's RESET_B", "u_clk_reset.stage2_q", "Q"),
+    ("clk domain reset as u_regs takes it, to RESET_B", "u_regs.access_q", "RESET_B"),
     ("access strobe of the write decode", "u_regs.access_q", "Q"),
     ("write flag of the write decode", "u_regs.write_q", "Q"),
 ] + [(f"register index bit {bit}, decode of 0x001", f"u_regs.index_q\\[{bit}\\]", "Q") for bit in range(10)] + [
@@ -67,6 +68,44 @@ try:
                 sizes[macro] = (float(words[1]), float(words[3]))
 except OSError as error:
     fail(f"cannot read the cell LEF: {error}")
+
+
+# Nets and the pins on them
+nets_section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", design, re.M | re.S)
+if not nets_section:
+    fail("the DEF lacks its nets")
+net_pins = {}
+pin_net = {}
+for text in nets_section.group(1).split(";\n"):
+    head = text.split("+")[0]
+    match = re.match(r"\s*- (\S+)", head)
+    if not match:
+        continue
+    pins = re.findall(r"\( (\S+) (\S+) \)", head)
+    net_pins[match.group(1)] = pins
+    for inst, pin in pins:
+        pin_net[(inst, pin)] = match.group(1)
+
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+
+
+def net_cells(inst, pin):
+    """Cells on the net of a pin and on the nets behind its buffers"""
+    net = pin_net.get((inst, pin))
+    if net is None:
+        fail(f"{inst}/{pin} is on no net")
+    cells, pending, seen = set(), [net], {net}
+    while pending:
+        for other, other_pin in net_pins[pending.pop()]:
+            if other == "PIN" or other not in places:
+                continue
+            cells.add(other)
+            if places[other][0].startswith(BUFFERS) and other_pin == "A":
+                behind = pin_net.get((other, "X"))
+                if behind and behind not in seen:
+                    seen.add(behind)
+                    pending.append(behind)
+    return cells
 
 
 def centre(name):
@@ -124,10 +163,16 @@ for group, suffixes in ((flop_group, FLOP_GROUP_CELLS), (more_group, MORE_GROUP_
 
 flop = centre(groups[flop_group]["flop"])
 print()
-print(f"{'joins':48} {'cell':36} {'pin':4} {'to flop um':>10}")
+print(f"{'joins':48} {'cell':36} {'pin':4} {'to flop um':>10} {'to its net um':>13}")
+farthest = 0.0
 for role, name, pin in targets:
-    print(f"{role:48} {name:36} {pin:4} {distance(flop, centre(name)):10.1f}")
+    to_cell = distance(flop, centre(name))
+    to_net = to_cell
+    if pin in ("Q", "RESET_B"):
+        to_net = min(distance(flop, centre(cell)) for cell in net_cells(name, pin) | {name})
+    farthest = max(farthest, to_net)
+    print(f"{role:48} {name:36} {pin:4} {to_cell:10.1f} {to_net:13.1f}")
 print()
 print(f"Layers: {LAYERS}")
 print(f"init_plan: {len(FLOP_GROUP_CELLS) + len(MORE_GROUP_CELLS)} spare cells in place, farthest join "
-      f"{max(distance(flop, centre(name)) for _, name, _ in targets):.1f} um from the flop")
+      f"{farthest:.1f} um from the flop")
