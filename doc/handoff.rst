@@ -9,40 +9,39 @@ described in the *Baseline-FCE integration notes*. These notes are for the team 
 the views: what each file is, how to read it, what the partition asks of the level above it, and
 how far its timing model can be trusted.
 
-Every figure here comes from the layout of record, run ``route-13``, with the parasitics that
-sign-off extracted in runs ``signoff-5`` (partition) and ``signoff-6`` (top). Release 1.1 keeps
-that partition and changes the top by the drain status ECO of run ``eco-2``, which adds 13 gates
-to the spine and moves no cell, so the partition's figures stand for both releases. Each table's
-caption names its run, and ``make handoff-check`` prints the partition's clock insertion and the
-timing model's accuracy again.
+Release 2.0 lays both levels out again from the RTL of release 1.1, with spare cells for
+metal-only fixes (layout run ``route-14``). Every figure here comes from that layout, with the
+parasitics that sign-off extracted in its release run, ``release-2.0`` (runs ``signoff-16`` for the
+partition and ``signoff-17`` for the top). Each table's caption names its run, and ``make
+handoff-check`` prints the partition's clock insertion and the timing model's accuracy again.
 
 Building the views
 ==================
 
-``make handoff`` gathers the views of release 1.1 in ``build/handoff/`` and writes
-``MANIFEST.tsv`` beside them. The top's layout and views come from the changed top of the
-drain status ECO (``build/fce_drained``), and the partition's timing models are the corrected
-ones (``build/fce_cluster/views``). The partition's layout, netlist, LEF, SPEF and constraints are
-those of release 1.0. The manifest gives for each file its level, view, corner or mode, size and
-SHA-256, the commit that was checked out, whether the working tree was clean, the run name given
-to make, the change that the top's files carry, and whether the file is unchanged, changed or new
-against the manifest of release 1.0 (``runs/release-1.0.manifest.tsv``). The views are gathered
-and their timing model checked with:
+``make handoff`` gathers the views of release 2.0 in ``build/handoff/`` and writes
+``MANIFEST.tsv`` and ``LAYOUT.tsv`` beside them. The top's layout and views come from
+``build/fce``, and the partition's timing models are those written on sign-off's parasitics
+(``build/fce_cluster/views``). The manifest gives for each file its level, view, corner or mode,
+size and SHA-256, the commit that was checked out, whether the working tree was clean, the run
+name given to make, the change that the file carries, and whether the file is unchanged, changed
+or new against the manifest of release 1.1 (``runs/release-1.1.manifest.tsv``). ``LAYOUT.tsv``
+holds the checksums of what the hand-off does not carry but a later change starts from: both
+routed databases, the partition's DEF and the partition views that the top's layout read. The
+views are gathered and their timing model checked with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=release-1.1
+   make handoff HANDOFF_RUN=release-2.0
    make handoff-check
 
 Without ``HANDOFF_RUN`` the run is written as ``unnamed``. The manifest is written on every call,
 and a file whose checksum has not changed keeps the run and commit of the call that delivered it.
 ``make handoff-check`` times the partition's timing model against the flat design (see `Accuracy
-of the partition's timing model`_). It is not part of ``make signoff``. Release 1.0 was gathered
-from 1.0's top (``HANDOFF_TOP=build/fce`` and ``HANDOFF_CLUSTER_VIEWS=build/fce_cluster/abstract``
-give that set again) on its release run, and its manifest is kept as
-``runs/release-1.0.manifest.tsv``. The top's views of release 1.1 are written from the changed
-top's routed database with ``make views-drained``, which times it on the corrected partition
-models.
+of the partition's timing model`_). It is not part of ``make signoff``. The manifests of releases
+1.0 and 1.1 are kept as ``runs/release-1.0.manifest.tsv`` and ``runs/release-1.1.manifest.tsv``,
+and those releases are rebuilt from their own commits (*Baseline-FCE releases*). The top's views
+are written from its routed database with ``make views-fce``, which times it on the partition's
+hand-off models.
 
 The partition's corrected timing models are written on the parasitics that sign-off extracts from
 the routed partition, so they follow the partition's sign-off and come ahead of the top's:
@@ -56,15 +55,15 @@ the routed partition, so they follow the partition's sign-off and come ahead of 
 ``make cluster-timing-views`` writes ``fce_cluster.slow.lib``, ``fce_cluster.typ.lib`` and
 ``fce_cluster.fast.lib`` to ``build/fce_cluster/views``, each in a session of its own with one
 corner loaded, and copies ``fce_cluster.lef`` beside them. It stops if sign-off's parasitics are
-missing or were extracted from another layout. Release 1.0's models stay in
-``build/fce_cluster/abstract``, from which the layout of the top reads them. ``make
-handoff-check`` measures the corrected models, and ``make handoff-check
-ABSTRACT_LIBS=build/fce_cluster/abstract`` measures those of release 1.0.
+missing or were extracted from another layout. The layout flow's own models, written on its own
+extraction, stay in ``build/fce_cluster/abstract``, from which the layout of the top reads them.
+``make handoff-check`` measures the hand-off models, and ``make handoff-check
+ABSTRACT_LIBS=build/fce_cluster/abstract`` measures the flow's.
 
 Views
 =====
 
-.. list-table:: Files in ``build/handoff/``, release 1.1 (top of run ``eco-2``, partition of ``route-13``)
+.. list-table:: Files in ``build/handoff/``, release 2.0 (both levels of run ``route-14``)
    :header-rows: 1
    :widths: 26 10 16 48
 
@@ -116,10 +115,19 @@ Views
      - partition
      - func, shift
      - the partition's constraints with a header of its port budgets
+   * - ``fce.spares.tsv``, ``fce_cluster.spares.tsv``
+     - top, partition
+     - 
+     - every spare cell of the level with its group, region, clock, master, place, orientation
+       and tie connections
    * - ``MANIFEST.tsv``
      - both
      - 
      - checksums and origin of every file above
+   * - ``LAYOUT.tsv``
+     - both
+     - 
+     - checksums of the routed databases, the partition's DEF and the flow's partition models
 
 The corners are those of the kit's Liberty: slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
 (1.32 V, -40 C; the SRAM's fast view is characterized at -55 C).
@@ -511,6 +519,36 @@ check made 0.06 ns shorter (``tests/cases/liberty_short_hold.awk``, at the input
 table 0.1 ns later (``tests/cases/liberty_late_arcs.awk``, at the outputs), a folder without one
 corner's model, a folder that does not exist, and a missing timer.
 
+Spare cells
+===========
+
+Both levels carry spare cells for fixes in the metal and via layers alone: 40 groups in each
+partition and 24 in the top, 16 cells a group (two each of NAND2, NOR2 and INV, one each of
+A21OI, O21AI, MUX2, XOR2 and BUF_2, a scan flop with reset, three TIELO and a TIEHI). The
+*Baseline-FCE specification* (section Spare cells) gives the plan, and ``fce.spares.tsv`` and
+``fce_cluster.spares.tsv`` list every cell with its group, region, clock, place and tie
+connections. Inside the top, a partition's spare is named through its instance, for example
+``u_cluster1/spare_hot_07_mux2``.
+
+A team that makes a metal-only change on the spares should know the following:
+
+* Gates and ties are FIXED and ``dont_touch``. Their inputs sit on the group's own tie nets (no
+  tie drives more than 8 pins) and their outputs are open, so a change cuts an input from its tie
+  and joins an output.
+* Each spare flop is clocked from the ungated root of its clock (``clk``, or ``hclk`` in the
+  top's four ``bridge`` groups) and sits in a scan chain of that clock, with D and RESET_B tied
+  inactive. A change rewires D, RESET_B and Q and keeps the flop in its chain, whose order then
+  still holds for the scan patterns.
+* The spare flops count in the clock tree's insertion and skew like any register, so a change
+  does not move the tree.
+* Global route leaves no spare group beside a gcell 3 or more tracks over its adjusted capacity,
+  and no gcell edge short of its free tracks at either level (run ``route-14``). The top's
+  ``regs`` groups stand 18 to 75 um from the register port's index, strobes and read data, for
+  the ``INIT`` change planned for release 2.0.1.
+* The change's sign-off keeps ``base_layers``, placement, pins, pin order, outline, ports and the
+  clock tree against 2.0's routed top (``signoff/fce_next.toml``). Before a change starts, ``make
+  release-check`` holds the rebuilt layout to 2.0's release checksums.
+
 Open items for the receiving team
 =================================
 
@@ -524,5 +562,5 @@ Open items for the receiving team
   layout.
 * The layer RC tables are fitted to layouts made with them, so a change of floorplan, wire
   estimate or clock structure needs the RC correlation check again.
-* The drain status ECO of release 1.1 took free sites and changes base layers under its 13
-  gates. The top's LEF, pins and outline are those of release 1.0.
+* The spares have not yet carried a change, so no metal-only change has been routed or signed
+  off on them.
