@@ -89,3 +89,15 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21,signoff-13,fce,signoff-timing,0.326,0.000,0.107,,0,568631,22016,60c8da0
 2026-12-21,checks-6,flat,final,0.290,0.000,0.052,,,,,60c8da0
 2026-12-21,checks-6,flat_drained,final,0.289,0.000,0.052,,,,,60c8da0
+2026-12-21,route-14,fce_cluster,4_cts,0.361,0.000,0.148,,,379473,25202,e7d2ede
+2026-12-21,route-14,fce_cluster,5_grt,0.251,0.000,0.139,0,,377754,25610,e7d2ede
+2026-12-21,route-14,fce_cluster,6_final,0.384,0.000,0.110,,0,377776,25614,e7d2ede
+2026-12-21,route-14,fce,4_cts,0.294,0.000,0.150,,,367815,20951,e7d2ede
+2026-12-21,route-14,fce,5_grt,0.455,0.000,0.148,0,,382788,22254,e7d2ede
+2026-12-21,route-14,fce,6_final,0.527,0.000,0.115,,0,382826,22261,e7d2ede
+2026-12-21,signoff-14,fce_cluster,signoff-timing,0.400,0.000,0.107,,0,377776,25614,077270c
+2026-12-21,route-15,fce,4_cts,0.012,0.000,0.150,,,371468,21213,eecd78a
+2026-12-21,route-15,fce,5_grt,0.327,0.000,0.144,0,,386231,22593,eecd78a
+2026-12-21,route-15,fce,6_final,0.384,0.000,0.119,,0,386288,22603,eecd78a
+2026-12-21,signoff-15,fce,signoff-timing,0.368,0.000,0.098,,0,386288,22603,eecd78a
+2026-12-21,checks-7,flat,final,0.385,0.000,0.005,,,,,eecd78a
