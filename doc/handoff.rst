@@ -541,10 +541,11 @@ A team that makes a metal-only change on the spares should know the following:
   still holds for the scan patterns.
 * The spare flops count in the clock tree's insertion and skew like any register, so a change
   does not move the tree.
-* Global route leaves no spare group beside a gcell 3 or more tracks over its adjusted capacity,
-  and no gcell edge short of its free tracks at either level (run ``route-14``). The top's
-  ``regs`` groups stand 18 to 75 um from the register port's index, strobes and read data, for
-  the ``INIT`` change planned for release 2.0.1.
+* Global route leaves no gcell edge short of its free tracks at either level. One spare group,
+  the top's ``spare_grid_05`` between the drain macros, stands beside gcells up to 4 tracks over
+  their adjusted capacity, and no other group beside one of 3 or more (runs ``route-14`` and
+  ``route-15``). The top's ``regs`` groups stand by the register port's index, strobes and read
+  data, for the ``INIT`` change planned for release 2.0.1.
 * The change's sign-off keeps ``base_layers``, placement, pins, pin order, outline, ports and the
   clock tree against 2.0's routed top (``signoff/fce_next.toml``). Before a change starts, ``make
   release-check`` holds the rebuilt layout to 2.0's release checksums.
