@@ -52,8 +52,9 @@ The block's ``clk`` tree reaches every flop and macro at most 5.1 ns from the
 ``clk`` pin, with at most 0.7 ns of skew (4.8 ns and 0.4 ns planned). The
 comparator and the DMA neighbor balance their own trees to 5.1 ns, so their
 port flops are clocked 5.1 ns after the ``clk`` edge at the slow corner. In the
-layout of record (run ``route-13``) our tree spans 4.569 to 5.013 ns with
-0.444 ns of skew, and the port registers are clocked at 4.931 to 4.985 ns.
+layout of record of release 2.0 (runs ``route-14`` and ``route-15``) our tree
+spans 4.434 to 5.032 ns with 0.598 ns of skew, spare flops included, and the
+port registers are clocked at 4.942 to 4.997 ns.
 ``hclk`` has no insertion target, and the AHB budgets assume a short tree on
 both sides.
 
@@ -68,9 +69,10 @@ uses the mean ratio of our port registers. Branches that are built differently
 lowest and highest ratio over every ``clk`` sink of the block, flops and macros
 of the top and of the partitions, rounded outwards to 10 ps. The figures below
 are measured without derates on the flat design, with the parasitics that
-sign-off extracted in runs ``signoff-5`` (partition) and ``signoff-6`` (top).
+sign-off extracted in runs ``signoff-14`` (partition) and ``signoff-15`` (top),
+as the interface check of run ``checks-7`` reported them.
 
-.. list-table:: ``clk`` arrival at our sinks, run ``route-13``
+.. list-table:: ``clk`` arrival at our sinks, release 2.0 (run ``checks-7``)
    :header-rows: 1
    :widths: 34 10 19 19 18
 
@@ -81,27 +83,27 @@ sign-off extracted in runs ``signoff-5`` (partition) and ``signoff-6`` (top).
      - fast over slow
    * - fail lane registers
      - 132
-     - 4.939 to 4.962
-     - 2.106 to 2.115
-     - 0.427 (mean)
+     - 4.942 to 4.998
+     - 2.139 to 2.158
+     - 0.432 (mean)
    * - registers behind ``rpt_ready``
      - 74
-     - 4.931 to 4.985
-     - 2.110 to 2.137
+     - 4.955 to 4.995
+     - 2.116 to 2.164
      - 0.428 (mean)
    * - report stream registers
      - 65
-     - 4.931 to 4.944
-     - 2.110 to 2.119
+     - 4.955 to 4.972
+     - 2.116 to 2.129
      - 0.428 (mean)
    * - every ``clk`` sink
-     - 12,770
-     - 4.569 to 5.013
-     - 1.993 to 2.202
-     - 0.424 to 0.443
+     - 12,950
+     - 4.434 to 5.032
+     - 1.867 to 2.175
+     - 0.419 to 0.435
 
-The mean ratio over all port registers is 0.427, which puts the neighbors'
-flops at 2.18 ns at the fast corner, within a range of 2.16 to 2.27 ns. Each
+The mean ratio over all port registers is 0.431, which puts the neighbors'
+flops at 2.20 ns at the fast corner, within a range of 2.13 to 2.22 ns. Each
 check takes the end of the range that is worse for it. A late neighbor clock
 is worse for output hold and input setup, and an early one for input hold and
 output setup. The interface check derives the range again from each layout.
@@ -110,14 +112,14 @@ Port timing against the neighbors' clock
 ----------------------------------------
 
 The constraints and sign-off count the port budgets from the mean clock
-arrival of our own registers (4.82 ns on the flat design of run ``route-13``).
+arrival of our own registers.
 The interface check (``scripts/check_interface``) times the same ports against
 the neighbors' clock instead. It reads the flat design (the top's netlist with
 the four partitions, and the parasitics that sign-off extracted) in ``func``
 mode with the constraints of the top. A virtual clock with ``clk``'s period,
 waveform and uncertainties is added, with a source latency equal to the
-neighbors' insertion (5.1 ns at the slow corner, 2.16 to 2.27 ns at the fast
-corner). The budgets of the fail lanes and the report stream, including their
+neighbors' insertion (5.1 ns at the slow corner, 2.13 to 2.22 ns at the fast
+corner in release 2.0). The budgets of the fail lanes and the report stream, including their
 0 ns minimum delays, are then counted from that clock. Our side keeps its
 propagated tree, and the 5% derates, the driving cell and the output load of
 the constraints still apply.
@@ -126,13 +128,12 @@ Setup and hold are timed at both corners. The check fails on any negative
 slack, and also when the worst setup slack of the ``rpt_ready`` paths is under
 +0.2 ns, a target of ours. It also fails when a driver lacks parasitics, a
 constraint names nothing, a port group has no timed path or the timing session
-does not finish. Its reports are written to ``build/checks/interface/fce``
-(``fce_drained`` for the changed top).
+does not finish. Its reports are written to ``build/checks/interface/fce``.
 
 The layout of record passes. The table gives the worst slack of each check in
-run ``route-13``, as the check's run ``checks-3`` reported it.
+release 2.0, as run ``checks-7`` reported it.
 
-.. list-table:: Port timing against the neighbors' clock, run ``route-13``
+.. list-table:: Port timing against the neighbors' clock, release 2.0 (run ``checks-7``)
    :header-rows: 1
    :widths: 22 18 15 15 15 15
 
@@ -144,28 +145,30 @@ run ``route-13``, as the check's run ``checks-3`` reported it.
      - hold, fast (ns)
    * - fail lanes
      - 132
-     - +0.450
-     - +0.962
-     - +2.659
-     - +0.322
+     - +0.407
+     - +1.216
+     - +2.737
+     - +0.384
    * - ``rpt_ready``
      - 74
-     - +0.301
-     - +1.225
-     - +1.889
-     - +0.464
+     - +0.473
+     - +0.958
+     - +2.017
+     - +0.302
    * - report stream
      - 65
-     - +1.121
-     - +0.801
-     - +2.351
-     - +0.176
+     - +0.976
+     - +1.012
+     - +2.215
+     - +0.302
 
-The closest margins are the ``rpt_ready`` setup at the slow corner, into the
-drain's head register (``u_drain.head_q[53]``), and the report outputs' hold
-at the fast corner against a DMA flop clocked at the late end of the range
-(``rpt_data[36]``). The flow repairs the report outputs' hold 0.3 ns beyond
-the budget for that reason.
+The closest margins are the fail lanes' setup at the slow corner
+(``fail_data[127]`` into ``u_lane3``), whose inputs now carry hold delay for the
+flat design's port reference, the ``rpt_ready`` setup into the drain
+(``u_drain.ring_count_q[1]``), and the report outputs' hold at the fast corner
+against a DMA flop clocked at the late end of the range (``rpt_data[4]``). The
+flow repairs the report outputs' hold 0.3 ns beyond the budget for that
+reason.
 
 Resets
 ======
