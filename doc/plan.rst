@@ -1082,12 +1082,19 @@ its east end, also within its height. The test pins are on the south edge.
 The top's core is inset 3 um at the south and 20 um at the west and east. The
 drain macros lie side by side at the south edge of the spine, one centered
 under P2 and one under P3, with their pins facing the spine's rows and the same
-halos as the store macros. The arbiter and the drain's write register sit above
-them, and the output FIFO at the east end. The partition row, the channels and
-the north margin carry no cells, so the top's logic stays in the spine. A net
-between two channels would have to cross a partition, which blocks every
-signal layer. The spine's rows stop one pin-edge halo (7.56 um) below the
-partitions.
+halos as the store macros. The drain's write register sits above them, and the
+output FIFO at the east end. The partition row, the channels and the north
+margin carry no cells, so the top's logic stays in the spine. A net between two
+channels would have to cross a partition, which blocks every signal layer. The
+spine's rows stop one pin-edge halo (7.56 um) below the partitions.
+
+Above ``u_drain_lo`` the macro leaves only the upper 105 um of the spine for
+the horizontal routes between the west partitions, the arbiter, the drain and
+the east pins. From release 2.0 a soft placement blockage keeps global
+placement out of that band, so that the arbiter's queues settle west of the
+macro where the spine has its full height. The legalizer and the repairs may
+still place cells there. Release 1.0 left about 2,200 gcells over the adjusted
+capacity in that band, and release 2.0 leaves 560 in the whole top.
 
 Partition
 ---------
