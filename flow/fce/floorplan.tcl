@@ -138,17 +138,36 @@ foreach path $spine_soft_blockages {
 
 # Pins: lanes, clock and reset west, reports and AHB east, test south,
 # the side pins within the spine
-set spine_edge [format "0-%.2f" $spine_height]
 set west [get_ports {clk rst_n fail_valid[*] fail_data[*]}]
 set east [get_ports {rpt_valid rpt_data[*] rpt_ready h*}]
 set south [get_ports {scan_en test_mode scan_in[*] scan_out[*]}]
 if {[llength [get_ports *]] != [llength $west] + [llength $east] + [llength $south]} {
   error "a top port has no edge"
 }
-set_io_pin_constraint -region left:$spine_edge -pin_names $west
-set_io_pin_constraint -region right:$spine_edge -pin_names $east
-set_io_pin_constraint -region bottom:* -pin_names $south
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $core_margin -min_distance 2 -min_distance_in_tracks
+
+# Every pin goes where release 1.0 placed it, from the table written from its
+# routed top, so that the chip's wiring to the block stays as released. The
+# pin placer would move most of them with any change to the netlist.
+set pin_file [open [file join $flow_root flow fce pins.tsv]]
+set placed 0
+foreach line [split [string trim [read $pin_file]] \n] {
+  if {[string match #* $line] || [string match pin\t* $line]} continue
+  lassign [split $line \t] pin layer x0 y0 x1 y1
+  place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  set bterm [$block findBTerm $pin]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set want [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $want} {
+    error "pin $pin placed at [$box xMin] [$box yMin] [$box xMax] [$box yMax], released at $want"
+  }
+  incr placed
+}
+close $pin_file
+if {$placed != [llength [get_ports *]]} {
+  error "$placed pins in the released table, [llength [get_ports *]] ports"
+}
+stage_log "pins: $placed placed as released"
 
 scan_swap
 

@@ -22,8 +22,6 @@ set spine_soft_blockages {u_drain_lo}
 # less the drain macros and halos) may not pass this.
 set utilization_limit 0.60
 
-set pin_layers_horizontal {Metal3 Metal5}
-set pin_layers_vertical {Metal2 Metal4}
 
 # Power grid
 # Core Metal5 and TopMetal1 straps follow the partition's rules; TopMetal2
