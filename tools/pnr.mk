@@ -95,7 +95,7 @@ PNR_TOP_INPUTS := flow/fce/settings.tcl $(PNR_COMMON) $(PNR_ABSTRACT) constraint
                   $(TECH_FILES) $(SIGNOFF_SDC) tools/pnr.mk
 $(foreach stage,$(PNR_STAGES),$(PNR_TOP)/$(stage).hash): STAMP_TEXT = $(PNR_VERSION) $(PNR_THREADS)
 
-$(PNR_TOP)/1_floorplan.hash: flow/fce/floorplan.tcl $(PNR_TOP)/synth.v $(PNR_TOP_INPUTS) FORCE
+$(PNR_TOP)/1_floorplan.hash: flow/fce/floorplan.tcl flow/fce/pins.tsv $(PNR_TOP)/synth.v $(PNR_TOP_INPUTS) FORCE
 	$(stamp)
 
 $(PNR_TOP)/1_floorplan.odb: $(PNR_TOP)/1_floorplan.hash
