@@ -101,3 +101,11 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21,route-15,fce,6_final,0.384,0.000,0.119,,0,386288,22603,eecd78a
 2026-12-21,signoff-15,fce,signoff-timing,0.368,0.000,0.098,,0,386288,22603,eecd78a
 2026-12-21,checks-7,flat,final,0.385,0.000,0.005,,,,,eecd78a
+2026-12-21,signoff-16,fce_cluster,signoff-timing,0.400,0.000,0.107,,0,377776,25614,df9666d
+2026-12-21,signoff-17,fce,signoff-timing,0.368,0.000,0.098,,0,386288,22603,df9666d
+2026-12-21,checks-8,flat,final,0.385,0.000,0.005,,,,,df9666d
+2026-12-21,route-16,fce,4_cts,0.010,0.000,0.150,,,371397,21026,07322bd
+2026-12-21,route-16,fce,5_grt,0.328,0.000,0.120,0,,387338,22456,07322bd
+2026-12-21,route-16,fce,6_final,0.438,0.000,0.116,,0,387382,22464,07322bd
+2026-12-21,signoff-18,fce,signoff-timing,0.512,0.000,0.115,,0,387382,22464,07322bd
+2026-12-21,checks-9,flat,final,0.502,0.000,0.052,,,,,07322bd

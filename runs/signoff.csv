@@ -4,19 +4,19 @@ fce,bench_fails_per_cycle,4
 fce,bench_workload_end_ns,34938.8
 fce,bench_workload_start_ns,4931.2
 fce,block_fail_rate_mfps,533.333
-fce,cell_area_um2,386288
+fce,cell_area_um2,387382
 fce,core_area_um2,5.13678e+06
 fce,die_area_um2,5.28e+06
 fce,excepted_endpoints,6644
 fce,exceptions,10
-fce,hold_slack_ns,0.097856
+fce,hold_slack_ns,0.115172
 fce,max_delays_ns,57.5
 fce,period_ns,7.5
-fce,power_mw,111.028
-fce,setup_slack_ns,0.368207
+fce,power_mw,111.386
+fce,setup_slack_ns,0.511565
 fce,synth_cells,15606
 fce,timed_endpoints,17230
-fce,wire_length_um,1.83484e+06
+fce,wire_length_um,1.86283e+06
 fce_cluster,bench_cycles,5529
 fce_cluster,bench_fails_per_cycle,4
 fce_cluster,bench_workload_end_ns,34938.8
