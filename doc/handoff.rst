@@ -10,9 +10,12 @@ the views: what each file is, how to read it, what the partition asks of the lev
 how far its timing model can be trusted.
 
 Release 2.0 lays both levels out again from the RTL of release 1.1, with spare cells for
-metal-only fixes (layout run ``route-14``). Every figure here comes from that layout, with the
-parasitics that sign-off extracted in its release run, ``release-2.0`` (runs ``signoff-16`` for the
-partition and ``signoff-17`` for the top). Each table's caption names its run, and ``make
+metal-only fixes (layout runs ``route-14`` for the partition and ``route-16`` for the top). The
+figures of release 2.0 here come from that layout, with the parasitics that sign-off extracted
+in its release run, ``release-2.0`` (runs ``signoff-19`` for the partition and ``signoff-20`` for
+the top). The tables of the partition's clock insertion, port budgets and model accuracy further
+down are those of release 1.0's layout (run ``route-13``), whose partition differs from 2.0's
+only by its spare cells, and their captions say so. Each table's caption names its run, and ``make
 handoff-check`` prints the partition's clock insertion and the timing model's accuracy again.
 
 Building the views
@@ -63,7 +66,7 @@ ABSTRACT_LIBS=build/fce_cluster/abstract`` measures the flow's.
 Views
 =====
 
-.. list-table:: Files in ``build/handoff/``, release 2.0 (both levels of run ``route-14``)
+.. list-table:: Files in ``build/handoff/``, release 2.0 (partition of ``route-14``, top of ``route-16``)
    :header-rows: 1
    :widths: 26 10 16 48
 
@@ -341,6 +344,11 @@ in ``func`` mode. In ``shift`` mode (40 ns) every budget is 10 ns and the test p
 Accuracy of the partition's timing model
 ========================================
 
+Release 2.0's models, written on the parasitics of run ``signoff-19``, agree with flat timing
+within 0.012 ns at every corner (largest 0.0114 ns, hold at the slow corner on
+``u_cluster1/cfg_enable``; release run ``release-2.0``). The tables below are those of release
+1.0's layout, measured when the models were corrected in release 1.1.
+
 ``scripts/check_abstract`` times the top twice in ``func`` mode at the slow, typical and fast
 corners: once with the partitions as ``fce_cluster.CORNER.lib``, and once flat with the
 partition's netlist, as ``scripts/flat_timing.tcl`` loads it. Both read the top's netlist and
@@ -541,10 +549,9 @@ A team that makes a metal-only change on the spares should know the following:
   still holds for the scan patterns.
 * The spare flops count in the clock tree's insertion and skew like any register, so a change
   does not move the tree.
-* Global route leaves no gcell edge short of its free tracks at either level. One spare group,
-  the top's ``spare_grid_05`` between the drain macros, stands beside gcells up to 4 tracks over
-  their adjusted capacity, and no other group beside one of 3 or more (runs ``route-14`` and
-  ``route-15``). The top's ``regs`` groups stand by the register port's index, strobes and read
+* Global route leaves no gcell edge short of its free tracks at either level, and no spare group
+  stands beside a gcell 3 or more tracks over its adjusted capacity (runs ``route-14`` and
+  ``route-16``). The top's ``regs`` groups stand by the register port's index, strobes and read
   data, for the ``INIT`` change planned for release 2.0.1.
 * The change's sign-off keeps ``base_layers``, placement, pins, pin order, outline, ports and the
   clock tree against 2.0's routed top (``signoff/fce_next.toml``). Before a change starts, ``make

@@ -1,6 +1,163 @@
-=================================
-Baseline-FCE releases 1.0 and 1.1
-=================================
+=====================
+Baseline-FCE releases
+=====================
+
+Release 2.0
+===========
+
+Release 2.0 is the next mask set of Baseline-FCE. Its function is exactly that of release 1.1,
+and both levels are laid out again from the RTL with spare cells, so that the next fix of the
+logic can be made in the metal and via layers alone. The outline, pins and pin order, macro
+places, power grid, constraints, clock plan and every target of the specification are those of
+release 1.0.
+
+Source
+------
+
+The drain status patches of release 1.1 are folded into ``rtl/``, ``tb/`` and ``model/``. The
+folded files equal the tree that 1.1's own rule built from its patches, with an empty diff
+(``runs/fold-2.0.rst``). ``main`` builds 2.0 alone: the 1.1 change's rules, patches and
+configuration and the check against 1.0's checksums left it. The bench keeps its twelve runs,
+rotates the ``DRAINED`` end-of-flush trials over the four partitions and has back the checks
+that 1.1 had dropped for time (the second flush after the stalled flush, the identity
+permutation written at the start of each run, and 16 idle cycles after each flush). Its slowest
+run takes 1.2 s of the sign-off's 40 s.
+
+Spare cells
+-----------
+
+================  ======  ===========  ========================  ============  ======
+level             groups  spare cells  spare flops               logic cells   spares
+================  ======  ===========  ========================  ============  ======
+partition, each   40      640          40 on ``clk``             19,979        3.2%
+top               24      384          20 ``clk``, 4 ``hclk``    15,048        2.6%
+================  ======  ===========  ========================  ============  ======
+
+The groups are placed after the first global placement and before the chains are stitched: in
+the partition 10 by the store's C1 to C4 control, 10 by the hot array, 6 by the report queue and
+14 on a grid, and in the top 5 by the register port, 4 by the bridge (with the ``hclk`` flops), 3
+by the arbiter, 4 by the drain control and 8 on a grid. Gates and ties are FIXED and
+``dont_touch``; the flops are sinks of the tree and members of the chains, with D and RESET_B
+tied inactive. Every stage after placement compares the spares with the table made when they
+were placed and stops on a difference. The partition starts at 51.2% with its spares (49.9%
+without). The *Baseline-FCE specification* (section Spare cells) gives the plan.
+
+Layout
+------
+
+The layout runs are ``route-14`` (both levels), ``route-15`` (the top again after its first
+sign-off) and ``route-16`` (the top with its pins as released). Three changes to the top's flow
+came from reading the congestion map, the first sign-off and the first release run's hand-off:
+
+* A soft placement blockage keeps global placement out of the spine above ``u_drain_lo``. Release
+  1.0's top left 2,225 gcells over the adjusted capacity there, where the macro halves the spine
+  for every horizontal route and the arbiter's queues had been placed. The top now leaves 504,
+  none of them short of free tracks.
+* The top's lane and scan inputs get hold repair once more against the flat design's port
+  reference, which counts the partitions' registers too and lies 0.375 ns earlier at the fast
+  corner. The first layout missed flat hold by 0.037 ns on ``scan_in[18]``.
+* The floorplan places every top pin from a table written from release 1.0's routed top. The
+  pin placer had moved 289 of the 342 pins because the netlist changed, which the first release
+  run's manifest showed as a changed LEF (run ``release-2.0-rc1``, not released).
+
+The top's layer capacitance was refitted on Metal3 to Metal5 to the new spine. The partition's
+layout is route-14's, and the top's route-16's. Both levels' pins and outline are those of
+releases 1.0 and 1.1.
+
+Release run
+-----------
+
+A fresh clone of commit 26d4ebd with an empty build folder ran exactly ``make signoff
+SIGNOFF_FLAGS=--release`` (run ``release-2.0``, 38 min 7 s). It built the technology set-up,
+synthesis, layout and GDS of both levels, signed off the partition, wrote its timing models on
+sign-off's parasitics, signed off the top on them and ran the project's sign-off scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - run
+     - level
+     - result
+   * - ``signoff-19``
+     - ``fce_cluster``
+     - SIGNOFF PASS with the release bars, setup +0.400 ns, hold +0.107 ns
+   * - ``signoff-20``
+     - ``fce``
+     - SIGNOFF PASS with the release bars, setup +0.512 ns, hold +0.115 ns
+   * - ``checks-10``
+     - both levels
+     - every sign-off script passes: floorplan, scan, four-state, clock, flat timing, interface,
+       RC correlation, stage margins, utilization and technology set-up
+
+``make handoff HANDOFF_RUN=release-2.0`` and ``make handoff-check`` followed as commands of their
+own. The record is ``runs/release-2.0.rst``, the manifest ``runs/release-2.0.manifest.tsv`` and
+the layout checksums ``runs/release-2.0.layout.tsv``.
+
+The first metal-only change (release 2.0.1)
+-------------------------------------------
+
+``STATUS[5]`` (``INIT``) is planned as a metal-only change on 2.0's routed top (specification,
+section Metal-only ECO: init flag). Its spares stand beside ``u_regs``, and the release record
+gives their table: the spare flop and gates that it takes, the nets that it joins with their
+distance to the flop, and the layers that it may use (Metal1 to TopMetal1 and their vias).
+``signoff/fce_next.toml`` holds its sign-off, with ``[frozen]`` keeping base layers, placement,
+pins, pin order, outline, ports and the clock tree against 2.0's routed top, and ``make
+release-check`` holds a rebuilt 2.0 to its release checksums before the change starts.
+
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+Each earlier release rebuilds from its own commit in a fresh clone with an empty build folder:
+
+.. code-block:: sh
+
+   # release 1.0
+   git checkout ea37938
+   make signoff SIGNOFF_FLAGS=--release
+   make handoff HANDOFF_RUN=release-1.0
+
+   # release 1.1
+   git checkout 60c8da0
+   make eco-tree
+   make signoff SIGNOFF_FLAGS=--release
+   make handoff HANDOFF_RUN=release-1.1
+
+Release 1.1 needs ``make eco-tree`` first (design review, H1): its rule for the patched
+synthesis was read before the variable that lists the patched files was set, so from an empty
+build folder the synthesis ran before the patched tree existed and stopped ("cannot read
+build/eco/drained/tree/rtl/fce_sync.sv"). Both halves were tried at commit 71e3ceb on this
+machine: ``make build/fce_drained/synth.v`` from an empty folder stopped so, and ``make eco-tree``
+followed by the same target synthesized the patched RTL. The full release commands above were
+not run again for 1.0 or 1.1 in this release. The layout of release 1.0 was rebuilt at commit
+71e3ceb and matched its 12 release checksums.
+
+Closed in release 2.0
+---------------------
+
+* ``DRAINED`` in the RTL, bench and model, with the bench's trials rotated over the four
+  partitions and 1.1's dropped checks back.
+* Spare cells at both levels, and the project's checks, CI's equivalence step and the hand-off
+  aware of them (design review, S1, S2 and S4).
+* The top's global route around ``u_drain_lo`` from 2,225 gcells over capacity to 504, and the
+  top's pins as released.
+* The release command on an empty build folder (H1), and the README's status saying what was run
+  (H2).
+
+Open items and listed misses of release 2.0
+-------------------------------------------
+
+* Global route does not end within the adjusted capacity at either level (3,779 gcell edges in
+  the partition, over its store macros, and 504 in the top). None is short of free tracks, and
+  detailed routing is clean. No spare group stands beside a gcell 3 or more tracks over.
+* The top's latest ``clk`` sink arrives at 5.073 ns and its latest port register at 5.043 ns,
+  0.027 and 0.057 ns under the 5.1 ns limit. Flat hold keeps +0.052 ns, on ``rpt_ready``.
+* The spares have carried no change. ``INIT`` waits for 2.0.1 (S3).
+* The ECO stages work in the functional mode only.
+* The partition's timing models agree with flat timing because both read sign-off's
+  extraction; which is nearer the silicon was not judged.
+* Seven mutants survive, each argued in ``tb/README.rst``.
+
 
 Release 1.1
 ===========

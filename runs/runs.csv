@@ -109,3 +109,6 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21,route-16,fce,6_final,0.438,0.000,0.116,,0,387382,22464,07322bd
 2026-12-21,signoff-18,fce,signoff-timing,0.512,0.000,0.115,,0,387382,22464,07322bd
 2026-12-21,checks-9,flat,final,0.502,0.000,0.052,,,,,07322bd
+2026-12-21,signoff-19,fce_cluster,signoff-timing,0.400,0.000,0.107,,0,377776,25614,26d4ebd
+2026-12-21,signoff-20,fce,signoff-timing,0.512,0.000,0.115,,0,387382,22464,26d4ebd
+2026-12-21,checks-10,flat,final,0.502,0.000,0.052,,,,,26d4ebd
