@@ -1705,8 +1705,8 @@ The change takes its cells from the ``regs`` spare groups beside ``u_regs``:
 
 * One ``clk`` spare flop. Its reset value is 0, the same as the bit's, so no
   inverter is needed. Its RESET_B is joined to the ``clk`` domain's
-  synchronized reset, the net from the second stage of ``u_clk_reset`` that
-  the registers of ``u_regs`` use.
+  synchronized reset as the registers of ``u_regs`` take it, behind the
+  reset bypass of test mode.
 * A few spare gates for the write decode. The flop loads 1 on a ``STATUS``
   write (the access cycle of a write at word 0x001) with write data bit 5 set,
   and holds its value otherwise.
@@ -1733,8 +1733,9 @@ on the routed top of release 1.0. Release 2.0 lays both levels out again from
 RTL that contains the bit, so a 1.1 top and a 2.0 top have the same function
 and different layouts. This section records how the 1.1 change was made.
 
-The partition was not touched. The RTL, bench and model changes were patches
-in ``eco/drained/``, which ``make eco-tree`` applied to a copy of the tree in
+The partition was not touched. The files named here are kept at release 1.1's
+commit (60c8da0), not in release 2.0. The RTL, bench and model changes were
+patches in ``eco/drained/``, which ``make eco-tree`` applied to a copy of the tree in
 ``build/eco/drained/tree``, so that ``make`` still rebuilt 1.0 exactly.
 ``flow/fce/eco_drained.tcl`` (``make eco-drained``) made the change on 1.0's
 routed top, and ran only once the rebuilt 1.0 matched the checksums of 1.0's
