@@ -125,6 +125,14 @@ Handed the partition's DEF in place of the top's, the same check fails::
     release_match: fce.def                build/fce_cluster/final.def                   b62b8e188af13c18 DIFFERS
     release_match: FAIL: 1 files differ from release 2.0: fce.def
 
+Spare tables
+------------
+
+The hand-off's spare tables are kept as ``runs/release-2.0.fce.spares.tsv`` (24 groups, 384
+cells) and ``runs/release-2.0.fce_cluster.spares.tsv`` (40 groups, 640 cells). The layout's spare
+stage (``flow/common/spares.tcl``) writes them, and ``make handoff`` copies them. Each row gives a
+cell's group, region, clock, name, master, place in um, orientation and the nets on its inputs.
+
 Spares of the planned INIT change
 ---------------------------------
 
