@@ -186,6 +186,16 @@ Every ``regs`` group stands where global route left no gcell over its adjusted c
     spare_room: 24 groups: 19 clear, 5 within 2 tracks, 0 beside gcells 3 or more tracks over
     spare_room: 40 groups: 29 clear, 11 within 2 tracks, 0 beside gcells 3 or more tracks over
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of commit f03d6df (the release record and documents on top of
+26d4ebd) with an empty ``HOME`` and nothing else in the environment but ``PATH``, in 11 min 18 s.
+It ran the set-up checks, read ``signoff/fce_next.toml``, ran both Murphi models, the function
+sign-offs of both levels (bench, coverage, mutants), placed the partition with its spares, proved
+it against the RTL with 40 unread registers, all spare flops, and ran the early sign-offs and the
+floorplan check.
+
 Not run
 -------
 
