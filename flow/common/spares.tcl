@@ -416,3 +416,174 @@ proc spares_check {table stage} {
   stage_log [format "spares after %s: %d groups, %d gates and ties as placed, %d flops; %d other cells" \
     $stage [dict size $groups] $kept $flops $logic]
 }
+
+proc spare_pin_nets {text} {
+  set pins {}
+  if {$text in {"" -}} {
+    return $pins
+  }
+  foreach item [split $text ,] {
+    if {![regexp {^(\w+)=(\S+)$} $item -> pin net]} {
+      error "unparsed pin $item"
+    }
+    dict set pins $pin $net
+  }
+  return $pins
+}
+
+# Spares against the table of a metal-only change, which adds each cell's
+# output net and the change's name. A cell that the change uses must be on its
+# planned nets. The change takes dont_touch off such cells and off their tie
+# nets, and may leave a tie with no load. Every other spare stays exactly as
+# release 2.0's table has it. Any difference stops the stage.
+proc spares_check_change {table stage} {
+  set block [ord::get_db_block]
+  if {![file exists $table]} {
+    error "no spare table $table"
+  }
+  set file [open $table]
+  set lines {}
+  while {[gets $file line] >= 0} {
+    if {![string match #* $line]} {
+      lappend lines $line
+    }
+  }
+  close $file
+  set columns {group region clock cell master x_um y_um orient inputs output change}
+  if {[split [lindex $lines 0] \t] ne $columns} {
+    error "$table lacks the header of a change's spare table"
+  }
+  set rows {}
+  set planned [dict create]
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != [llength $columns]} {
+      error "unparsed line in $table: $line"
+    }
+    lassign $fields group region clock name master x y orient inputs output change
+    dict for {pin net} [spare_pin_nets $inputs] {
+      dict lappend planned $net $name/$pin
+    }
+    lappend rows $fields
+  }
+  if {[llength $rows] == 0} {
+    error "$table has no rows"
+  }
+
+  # The table keeps the orientation of the DEF for cells of the design.
+  set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set used 0
+  set unused 0
+  set spares 0
+  set emptied 0
+  foreach fields $rows {
+    lassign $fields group region clock name master x y orient inputs output change
+    if {$change eq ""} {
+      incr unused
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend changed "$name removed"
+      continue
+    }
+
+    # Place and inputs
+    if {$group ne "-"} {
+      incr spares
+      set now [spare_inst_row $group $region $clock $inst]
+      if {$now ne [join [lrange $fields 0 8] \t]} {
+        lappend changed "$name: $now"
+      }
+    } else {
+      lassign [$inst getLocation] now_x now_y
+      set place [format "%s %.2f %.2f %s" [[$inst getMaster] getName] [expr {$now_x / double($dbu)}] \
+        [expr {$now_y / double($dbu)}] [$inst getOrient]]
+      set wanted "$master $x $y [expr {[dict exists $orients $orient] ? [dict get $orients $orient] : $orient}]"
+      if {$place ne $wanted} {
+        lappend changed "$name is $place, not $wanted"
+      }
+      dict for {pin net} [spare_pin_nets $inputs] {
+        set iterm [$inst findITerm $pin]
+        set now [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+        if {$now ne $net} {
+          lappend changed "$name/$pin on $now, planned $net"
+        }
+      }
+    }
+
+    # Output
+    if {$output eq "-"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend changed "$name/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName], planned no net"
+        }
+      }
+    } else {
+      dict for {pin net} [spare_pin_nets $output] {
+        set iterm [$inst findITerm $pin]
+        set now [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+        if {$now ne $net} {
+          lappend changed "$name/$pin on $now, planned $net"
+        }
+      }
+    }
+    if {$group eq "-"} {
+      incr used
+      continue
+    }
+
+    # Ties drive the table's loads alone, the change's own ties maybe none.
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+      set net [lindex [dict values [spare_pin_nets $output]] 0]
+      set tie [$block findNet $net]
+      set loads {}
+      if {$tie ne "NULL"} {
+        foreach iterm [$tie getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+          }
+        }
+      }
+      set wanted [expr {[dict exists $planned $net] ? [dict get $planned $net] : {}}]
+      if {[lsort $loads] ne [lsort $wanted]} {
+        lappend changed "$net has loads {[lsort $loads]}, planned {[lsort $wanted]}"
+      }
+      if {[llength $loads] > $::spare_tie_fanout || ([llength $loads] == 0 && $change eq "")} {
+        lappend changed "$net has [llength $loads] loads"
+      }
+      if {$change eq "" && $tie ne "NULL" && ![$tie isDoNotTouch]} {
+        lappend changed "$net is not dont_touch"
+      }
+      if {$change ne "" && [llength $loads] == 0} {
+        incr emptied
+      }
+    } elseif {$change ne ""} {
+      incr used
+    }
+
+    if {[string match *_flop $name]} {
+      if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        lappend changed "$name has no clock"
+      }
+      if {[$inst isDoNotTouch]} {
+        lappend changed "$name is dont_touch"
+      }
+    } elseif {[$inst getPlacementStatus] ne "FIRM" || ($change eq "" && ![$inst isDoNotTouch])} {
+      lappend changed "$name is not fixed and kept"
+    }
+  }
+  set extra [expr {[llength [spare_insts]] - $spares}]
+  if {$extra != 0} {
+    lappend changed "$extra spare cells not in the table"
+  }
+  if {[llength $changed]} {
+    foreach item [lrange $changed 0 19] {
+      puts "spare changed: $item"
+    }
+    error "$stage differs from the change's spare table in [llength $changed] places"
+  }
+  stage_log [format "spares after %s: %d cells on the change's nets, %d of its ties without a load, %d unused spares as in the table" \
+    $stage $used $emptied $unused]
+}
