@@ -83,7 +83,8 @@ $(TECH_FILES) &: build/tech/tech.hash
 	tclsh flow/tech/make_tech.tcl build/tech
 
 # Tool steps, the layout and the models
-include $(wildcard tools/*.mk) $(wildcard model/model.mk)
+include $(filter-out tools/init.mk,$(wildcard tools/*.mk)) $(wildcard model/model.mk)
+
 
 # Bench on the RTL through sign-off's function checks
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -107,7 +108,7 @@ bench:
 .PHONY: ci
 ci:
 	$(MAKE) tech-check tech-new
-	signoff validate signoff/fce_next.toml
+	signoff validate signoff/fce_init.toml
 	$(MAKE) model MODEL_THREADS=8
 	$(MAKE) bench
 	$(MAKE) $(CI_PLACE_TARGETS) $(CLUSTER_PLACED_DEF) $(CLUSTER_PLACED_NETLIST)
@@ -117,9 +118,10 @@ ci:
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --early build/fce/synth.v --out build/signoff-ci/top-early
 	$(FLOORPLAN_CHECK)
 
-# The next change on release 2.0's routed top starts only once the rebuilt
-# release equals the checksums of its release run (runs/release-2.0.*.tsv).
+# Release 2.0.1 changes release 2.0's routed top, and starts only once the
+# rebuilt release equals the checksums of its release run (runs/release-2.0.*.tsv).
 RELEASE_BASE := 2.0
+INIT := build/fce_init
 # The partition's views that the top's layout read are the flow's, which the hand-off does not
 # carry, so they are in the layout checksums under names of their own.
 RELEASE_BASE_FILES := fce.def=build/fce/final.def fce.v=build/fce/final.v fce.gds=build/fce/final.gds \
@@ -139,19 +141,42 @@ build/eco/release-$(RELEASE_BASE).checked: $(foreach file,$(RELEASE_BASE_FILES),
 	    runs/release-$(RELEASE_BASE).layout.tsv $(RELEASE_BASE_FILES)
 	touch $@
 
-# Sign-off of both levels from their routed layouts: the partition first, whose
-# pass the top needs and whose parasitics its timing views are written on, then
-# the top on those views
+# Sign-off of release 2.0.1: the partition first, whose pass the top needs and
+# whose parasitics its timing views are written on, then the changed top on
+# those views, and every project script on the changed top. The stage margins
+# compare the changed top's routing with 2.0's placement and clock tree, which
+# the change kept.
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
                    scripts/check_flat_timing scripts/check_interface scripts/check_rc \
                    scripts/check_stage_margin scripts/check_utilization scripts/check_tech
+INIT_TOP_SCRIPTS ?= scripts/check_scan scripts/check_xprop scripts/check_clock scripts/check_flat_timing \
+                    scripts/check_interface
+INIT_OTHER_SCRIPTS ?= scripts/check_rc scripts/check_stage_margin scripts/check_utilization scripts/check_tech
+INIT_SCRIPT_ARGS := --top-dir $(INIT) --signoff-out build/signoff/fce_init --design eco/init/design.json \
+                    --cluster-views $(VIEWS_CLUSTER)
+INIT_SCRIPT_ENV := TOP_DEF=$(abspath $(INIT)/final.def) SIGNOFF_OUT=$(abspath build/signoff-init)
 
 # SIGNOFF_FLAGS=--release runs the release bars, and --record writes the figures to runs/.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 4
 
-.PHONY: signoff
-signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
+.PHONY: signoff signoff-2.0
+signoff: $(CLUSTER_FINAL) $(INIT)/final.def $(INIT)/final.gds $(INIT)/synth.v $(INIT_TREE)/applied
+	failed=; \
+	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce_cluster"; \
+	$(MAKE) cluster-timing-views || failed="$$failed cluster-timing-views"; \
+	signoff run signoff/fce_init.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D cluster_views=$(VIEWS_CLUSTER) \
+	    || failed="$$failed fce_init"; \
+	mkdir -p build/signoff-init; \
+	ln -sfn ../signoff/fce_cluster build/signoff-init/fce_cluster; \
+	ln -sfn ../signoff/fce_init build/signoff-init/fce; \
+	$(FLOORPLAN_CHECK) $(INIT_SCRIPT_ARGS) --spares eco/init/spares.tsv || failed="$$failed $(FLOORPLAN_CHECK)"; \
+	for script in $(INIT_TOP_SCRIPTS); do ./$$script $(INIT_SCRIPT_ARGS) || failed="$$failed $$script"; done; \
+	for script in $(INIT_OTHER_SCRIPTS); do $(INIT_SCRIPT_ENV) ./$$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Sign-off of release 2.0 as released: both levels and the scripts on 2.0's top
+signoff-2.0: $(CLUSTER_FINAL) $(TOP_FINAL)
 	failed=; \
 	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce_cluster"; \
 	$(MAKE) cluster-timing-views || failed="$$failed cluster-timing-views"; \
@@ -160,10 +185,10 @@ signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
 	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Hand-off: the top's layout and views, the partition's layout and timing views
+# Hand-off of release 2.0.1: the changed top's layout and views, the partition's layout and timing views
 # on sign-off's parasitics, and its constraints of each mode
 HANDOFF := build/handoff
-HANDOFF_TOP ?= build/fce
+HANDOFF_TOP ?= $(INIT)
 HANDOFF_CLUSTER_VIEWS ?= $(VIEWS_CLUSTER)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -179,10 +204,10 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIE
 
 # Names that the manifest gives: the run that made the files that change, as
 # in runs/runs.csv, and the change that the files carry. Each file is marked
-# unchanged, changed or new against the manifest of release 1.1.
+# unchanged, changed or new against the manifest of release 2.0.
 HANDOFF_RUN ?= unnamed
-HANDOFF_CHANGE ?= both levels laid out again with spare cells
-HANDOFF_PREVIOUS := runs/release-1.1.manifest.tsv
+HANDOFF_CHANGE ?= STATUS[5] INIT in metal and vias on the top's spare cells
+HANDOFF_PREVIOUS := runs/release-$(RELEASE_BASE).manifest.tsv
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/LAYOUT.tsv
@@ -208,7 +233,12 @@ $(HANDOFF_CLUSTER_VIEWS_FILES:%=$(HANDOFF)/%): $(HANDOFF)/%: $(HANDOFF_CLUSTER_V
 	cp $< $@
 
 # The spare cells of each level as the layout made them, for the next metal-only change
-$(HANDOFF_SPARES:%=$(HANDOFF)/%): $(HANDOFF)/%.spares.tsv: build/%/reports/spares.tsv build/%/final.def
+$(HANDOFF)/fce_cluster.spares.tsv: build/fce_cluster/reports/spares.tsv build/fce_cluster/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top's table marks the spares that 2.0.1 uses and gives their nets.
+$(HANDOFF)/fce.spares.tsv: eco/init/spares.tsv $(HANDOFF_TOP)/final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -231,12 +261,12 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_PREVIOUS) flow/handoff/manif
 
 # Checksums of the layout that the hand-off does not carry: the routed databases, the
 # partition's DEF and the partition views that the top's layout read
-HANDOFF_LAYOUT := fce.odb=top:database:build/fce/6_final.odb \
+HANDOFF_LAYOUT := fce.odb=top:database:$(HANDOFF_TOP)/6_final.odb \
                   fce_cluster.odb=partition:database:build/fce_cluster/6_final.odb \
                   fce_cluster.def=partition:DEF:build/fce_cluster/final.def \
                   $(foreach corner,slow typ fast,fce_cluster.flow.$(corner).lib=partition:Liberty:build/fce_cluster/abstract/fce_cluster.$(corner).lib)
 
-$(HANDOFF)/LAYOUT.tsv: build/fce/6_final.odb build/fce_cluster/6_final.odb build/fce_cluster/final.def \
+$(HANDOFF)/LAYOUT.tsv: $(HANDOFF_TOP)/6_final.odb build/fce_cluster/6_final.odb build/fce_cluster/final.def \
         $(foreach corner,slow typ fast,build/fce_cluster/abstract/fce_cluster.$(corner).lib) flow/handoff/layout_sums.py FORCE
 	@mkdir -p $(@D)
 	python3 flow/handoff/layout_sums.py '$(HANDOFF_RUN)' $@ $(foreach item,$(HANDOFF_LAYOUT),'$(item)')
@@ -292,3 +322,6 @@ doc/images/fce_cluster_congestion.png: $(PNR_CLUSTER)/5_grt.odb $(PNR_CLUSTER)/f
 
 doc/images/fce_cluster_spares.png: $(PNR_CLUSTER)/final.def flow/common/congestion.py
 	$(call congestion_picture,$@,$(PNR_CLUSTER),$(PNR_KIT_LEFS),,$(PICTURE_CLUSTER))
+
+# Release 2.0.1, the change on release 2.0's routed top, after the names that it uses
+include tools/init.mk

@@ -1,6 +1,6 @@
 # Picture of a change on a routed level: its cells and the wires of every net on their pins
 #
-# klayout -zz -r change_picture.py -rd def=FILE -rd lefs="..." -rd cells=PATTERN -rd out=FILE
+# klayout -zz -r change_picture.py -rd def=FILE -rd lefs="..." -rd cells="PATTERN ..." -rd out=FILE
 #         [-rd area="X0 Y0 X1 Y1"] [-rd width=PIXELS] [-rd skip="PATTERN ..."]
 
 import fnmatch
@@ -15,7 +15,7 @@ def fail(text):
     sys.exit(1)
 
 
-pattern = globals()["cells"]
+patterns = globals()["cells"].split()
 sizes = {}
 for name in lefs.split():
     macro = None
@@ -59,14 +59,14 @@ for component in components.group(2).split(";"):
     if orientation in ("E", "W", "FE", "FW"):
         size_x, size_y = size_y, size_x
     box = pya.DBox(int(x) / micron, int(y) / micron, int(x) / micron + size_x, int(y) / micron + size_y)
-    if fnmatch.fnmatchcase(name, pattern):
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
         changed[name] = box
     elif size_y > block_height:
         blocks.append((box, name))
     else:
         cells.append(box)
 if not changed:
-    fail(f"no cell matches {pattern}")
+    fail(f"no cell matches {' '.join(patterns)}")
 
 # Wires of the nets on the change's pins. A point's '*' repeats the previous
 # coordinate, and a via or a patch keeps the point where it is.

@@ -1,24 +1,46 @@
 include = "signoff/fce.limits.toml"
-design = "design.json"
+design = "eco/init/design.json"
 
-# The next change on the routed top of release 2.0, made in metal alone on the
-# spare cells (planned for 2.0.1: STATUS[5] INIT). Its flow writes build/fce_next;
-# the design description is replaced by the changed RTL's when the change is made.
+# Release 2.0.1: the top of release 2.0 with STATUS[5] INIT, made in metal and
+# via layers alone on its spare cells
 patience = 3
 
 [vars]
 cluster_views = "build/fce_cluster/views"
 
 [files]
-synth = "build/fce_next/synth.v"
-def = "build/fce_next/final.def"
-gds = "build/fce_next/final.gds"
+synth = "build/fce_init/synth.v"
+def = "build/fce_init/final.def"
+gds = "build/fce_init/final.gds"
 
-# Only metal and via layers may change: every cell of 2.0 stays in its place,
-# and the spares are rewired where they stand.
+# Only metal and via layers may change: every cell of 2.0, fill included, stays
+# in its place, and the spares are rewired where they stand.
 [frozen]
 start = "build/fce/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+
+# The change as planned: 15 spare gates and a spare flop rewired, no cell added,
+# removed, moved or resized. It joins 38 nets (15 new, 16 of 2.0's logic and 7 of
+# the spares' ties), and the router may move at most as many neighbours.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 76
 
 # The layout is made with the kit's own technology and cell LEFs, whose via rules the flow's DEF names
 [platform]
