@@ -206,7 +206,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIE
 # in runs/runs.csv, and the change that the files carry. Each file is marked
 # unchanged, changed or new against the manifest of release 2.0.
 HANDOFF_RUN ?= unnamed
-HANDOFF_CHANGE ?= STATUS[5] INIT in metal and vias on the top's spare cells
+HANDOFF_CHANGE ?= STATUS[5] INIT in metal and vias on spare cells of the top
 HANDOFF_PREVIOUS := runs/release-$(RELEASE_BASE).manifest.tsv
 
 .PHONY: handoff handoff-check

@@ -494,3 +494,118 @@ the S1 to S4 of the second plan review above.
      - ``electrical`` of sign-off at both levels in the release run, and
        ``check_floorplan``'s tie loads, which fail on a ninth load (run
        ``checks-spares``)
+
+Release 2.0 as released
+=======================
+
+Release 2.0 was read as a hand-off, and its release command was run once from
+a fresh clone of its last commit with an empty build folder. It gave SIGNOFF
+PASS at both levels, every project script passed, and ``make release-check``
+found all 12 files equal to the release checksums. Two faults in the records
+were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The release note's table of spare cells gives the top 15,048 logic
+       cells, while the release run's ``check_utilization`` line reads "top:
+       14997 logic cells, 384 spare cells". The table was not taken from the
+       release run.
+     - low
+     - The note's figures now come from the release run and name it. Release
+       2.0's table gives 14,997, and 2.0.1's section takes its figures from
+       its own release run.
+     - the release note, section Release 2.0 (run ``checks-10``), and
+       section Release 2.0.1 (run ``release-2.0.1``)
+   * - J2
+     - The README gives the partition 18,400 logic cells in one row and
+       19,979 in another, and ``check_utilization`` says that it counts as
+       sign-off does. It does not: the two differ by 1,579 cells in the
+       partition and 587 at the top.
+     - low
+     - The difference was found cell by cell. Sign-off's ``logic_cells`` is
+       the synthesized netlist less its buffers and ties (18,400 and 14,410).
+       ``check_utilization`` counts the routed layout less buffers, delay
+       cells, ties, physical cells and spares (19,979 and 14,997), which holds
+       the inverters that timing repair added (2,738 and 603) and remapped
+       gates (27 at the top) and lacks the netlist cells that repair took out
+       (1,159 and 43). The script's comment and output, and the README, now
+       say what each figure counts, and the spare share names its base.
+     - run ``checks-init``, which reproduces both counts exactly, and the
+       README's cell rows
+
+Release 2.0.1 plan review
+=========================
+
+The plan for release 2.0.1 (``STATUS[5]`` ``INIT`` by a metal-only ECO on
+2.0's routed top) was read against the requirements, the released RTL,
+constraints, spare tables and records, and the sign-off command's help. Four
+faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The INIT spare table of 2.0's release record holds four ``nor2``,
+       three ``nand2``, one ``a21oi``, one ``o21ai`` and two inverters. A tree
+       of gates adds the sum of each gate's inputs less one, 11 here, while
+       the write decode, the set-and-hold term and the read mux join 15
+       signals into 2 outputs and need at least 13. No wiring of those
+       spares makes the logic.
+     - high
+     - The change's gate netlist was written first, in the specification,
+       and the spares were chosen from it: 15 gates (two ``mux2`` among them)
+       and the flop from ``spare_regs_01``, ``spare_regs_04`` and
+       ``spare_grid_02``. Pins that the function does not need stay on their
+       low ties.
+     - specification, section *Metal-only ECO: init flag (release 2.0.1)*,
+       and ``rtl`` and ``equiv`` of the changed top against the patched RTL
+       (run ``release-2.0.1``)
+   * - T2
+     - ``check_floorplan`` holds every ``spare_*`` cell of ``final.def`` to
+       its group's ties and each tie to at least one load. After the change
+       the used flop and gates are off their ties and three tie nets have no
+       load, so the check, and ``make signoff`` with it, fails on the changed
+       top by construction.
+     - medium
+     - On the changed top the floorplan check (``--spares``) and the spare
+       stage's check (``spares_check_change``) read the 2.0.1 spare table:
+       used cells are held to their planned nets, ties of the change may be
+       left without a load, and every unused spare is held as in 2.0.
+     - run ``checks-init``: both pass on 2.0's top with the table applied and
+       fail on a used spare left on its tie and on an unused spare rewired;
+       the ECO stage and the release run pass them on the changed top
+   * - T3
+     - Sign-off's record check compares each run with its row in
+       ``runs/signoff.csv``, which has rows for ``fce`` and ``fce_cluster``
+       only. With no row for the changed top the check cannot run, and under
+       ``--release`` a check that cannot run fails.
+     - medium
+     - A working run of the changed top with ``--record`` was committed
+       before the release commit, and the release ran at that commit.
+     - the ``record`` line of ``signoff/fce_init.toml`` in run
+       ``release-2.0.1``
+   * - T4
+     - The plan expected the top's SPEF and timing views to stay as in 2.0.
+       New wires change the top's extraction, so they cannot. The LEF's
+       antenna areas follow the wiring of the port nets, so it stays only if
+       no port net is routed again.
+     - low
+     - The manifest expects the top's GDS, DEF, netlist, SPEF and timing
+       views to change and every partition file to keep 2.0's checksum. The
+       record lists the rerouted nets and whether a port net is among them.
+     - ``flow/handoff/changed_nets.py`` (48 nets, none on a port) and the
+       hand-off manifest against 2.0 in run ``release-2.0.1``

@@ -469,12 +469,13 @@ read 0 and ignore writes. The address is the byte address on ``haddr``.
        clears every counter and ``DRAIN_HWM``, reads 0.
    * - 0x004
      - ``STATUS``
-     - RO
+     - RO, [5] W1S
      - 0x00000010
      - [3:0] bit p is ``flush_busy`` of partition p. [4] ``DRAINED``, no
        record is held between the spine queues and the report port, see
-       `Drain status`_. [5] reserved, reads 0. Release 2.0.1 plans ``INIT``
-       in bit 5, see `Drain status`_.
+       `Drain status`_. [5] ``INIT`` (release 2.0.1), 0 after any ``clk``
+       domain reset, writing 1 sets it and writing 0 leaves it, see `Drain
+       status`_. In release 2.0 bit 5 reads 0 and takes no write.
    * - 0x008
      - ``RADIUS``
      - RW
@@ -655,16 +656,23 @@ evictions send outside a flush clear ``DRAINED`` in the same way.
 
 A ``clk`` domain reset ends every flush and discards every record held, so
 ``STATUS`` then reads 0x00000010 although records of the flush never reached
-the DMA neighbor. The register map has no reset flag. Software sees the reset
-from a register that it had set away from its reset value. ``ENABLE`` and
+the DMA neighbor. The register map of release 2.0 has no reset flag. Software sees the
+reset from a register that it had set away from its reset value. ``ENABLE`` and
 ``RADIUS`` read 0 after the reset and every ``PERMn_k`` holds the identity
 again. ``ENABLE`` is often written low with the ``FLUSH`` (see `Flush`_), so a
 nonzero ``RADIUS`` or a permuted lane is the safer mark.
 
-Release 2.0.1 plans a reset flag for this in ``STATUS[5]`` (``INIT``), which
-reads 0 after any ``clk`` domain reset and is set by software writing 1 to it.
-The *Baseline-FCE specification* describes it in section Metal-only ECO: init
-flag (release 2.0.1).
+Release 2.0.1 adds a reset flag for this in ``STATUS[5]`` (``INIT``). It reads
+0 after any ``clk`` domain reset (``rst_n``, or the pin itself in test mode)
+and is set to 1 by a write to ``STATUS`` with bit 5 set, in the ``clk`` cycle
+in which the register file takes the write. A write with bit 5 clear leaves
+it, ``hresetn`` alone does not clear it, and the other bits of ``STATUS``
+take no write. Software sets it once it has configured the block, and a read
+of 0 afterwards shows that a ``clk`` domain reset came in between. A driver
+that never writes the bit reads 0x00000010 at the end of every flush as
+before, and a driver that sets it reads 0x00000030 at rest and tests bits 4:0.
+The *Baseline-FCE specification* gives the change in section Metal-only ECO:
+init flag (release 2.0.1).
 
 Where requests meet
 ===================
@@ -879,4 +887,10 @@ that is low from time zero never gives them that edge.
        without the reset. ``hreadyout`` stays low until then, so a transfer at
        the first edge has three wait states more.
    * - Fails and reports during ``hresetn``
-     - Not affected. The registers keep their values.
+     - Not affected. The registers keep their values, ``INIT`` included.
+   * - A write that sets ``INIT`` in flight when ``rst_n`` asserts (release
+       2.0.1)
+     - As for any write in flight: if it ended OKAY it took effect before the
+       reset, which then clears ``INIT``. Either way ``INIT`` reads 0 after
+       the reset, so the flag never hides a reset that came after the write
+       was issued.

@@ -1687,43 +1687,164 @@ The stage has these limits:
 Metal-only ECO: init flag (release 2.0.1)
 =========================================
 
-The first change planned for the spare cells adds ``STATUS[5]`` (``INIT``) in
-release 2.0.1. Release 2.0 does not contain it, and its ``STATUS[5]`` reads 0.
+Release 2.0.1 adds ``STATUS[5]`` (``INIT``) to the routed top of release 2.0,
+on the spare cells that 2.0 placed, in the metal and via layers alone. Every
+cell of 2.0, fill included, stays where it is, and the partition is not
+touched. Release 2.0 does not contain the bit, and its ``STATUS[5]`` reads 0.
 
-``INIT`` reads 0 after any ``clk`` domain reset and is set when software writes
-1 to it. Only a ``clk`` domain reset clears it. Software sets it once it has
-configured the block, and a later read of 0 shows that a ``clk`` domain reset
-came in between. The register map of release 2.0 has no such flag (see the
-*Baseline-FCE interface*, section Drain status).
+Function
+--------
 
-The sense is chosen for the drivers already written. A driver of release 1.1
-never writes the bit, so it still reads ``STATUS`` as 0x00000010 at the end of
-a flush. A bit that read 1 after reset would make such a driver poll forever.
-A driver that sets ``INIT`` must test bits 4:0 at the end of a flush.
+``INIT`` reads 0 after any ``clk`` domain reset. That is ``rst_n`` through
+``u_clk_reset``, or the pin itself in test mode, as every register of
+``u_regs`` takes it. An AHB write to ``STATUS`` (0x004) with ``hwdata[5]`` set
+makes it 1 in the ``clk`` cycle in which ``u_regs`` takes the write, as every
+register write is taken. A write with bit 5 clear leaves it as it is,
+``hresetn`` alone does not clear it, and no other bit of ``STATUS`` becomes
+writable. Software sets the bit once it has configured the block, and a later
+read of 0 shows that a ``clk`` domain reset came in between.
 
-The change takes its cells from the ``regs`` spare groups beside ``u_regs``:
+The sense is chosen for the drivers already written. ``STATUS`` still reads
+0x00000010 after reset, so a driver of release 1.1 or 2.0, which never writes
+the bit, still polls a flush to its end as before. A bit that read 1 after
+reset would make such a driver poll forever. A driver that sets ``INIT`` reads
+0x00000030 at rest and must test bits 4:0 at the end of a flush.
 
-* One ``clk`` spare flop. Its reset value is 0, the same as the bit's, so no
-  inverter is needed. Its RESET_B is joined to the ``clk`` domain's
-  synchronized reset as the registers of ``u_regs`` take it, behind the
-  reset bypass of test mode.
-* A few spare gates for the write decode. The flop loads 1 on a ``STATUS``
-  write (the access cycle of a write at word 0x001) with write data bit 5 set,
-  and holds its value otherwise.
-* The gates of the read-data mux that put the flop's Q into bit 5 of the read
-  select at word 0x001.
+In RTL terms the change is one register in ``fce_regs``::
 
-The write enable is decoded from the ``clk``-side copies of the access, as
-every write enable in ``u_regs`` is, and the write data bit reaches only the
-flop's D. The flop keeps its place in its scan chain and on the ungated
-``clk`` root. Every net that the change loads must stay within the kit's
-fanout limit of 8.
+    init_q <= init_q | (write_access && index_q == 10'h001 && host_wdata[5]);
 
-The change is a script run on the routed top of release 2.0. Its sign-off
-keeps ``base_layers``, placement, pins, pin order, outline, ports and clock
-tree, so only the metal and via layers change. The spares that it will use,
-their distances to the cells that they connect to and the layers that it may
-use are listed in the release record of release 2.0.
+with ``init_q`` in bit 5 of the read select at word 0x001. The patch is in
+``eco/init/``, and ``make init-tree`` applies it to a copy of the tree in
+``build/eco/init/tree``, so that ``rtl/`` stays release 2.0.
+
+Gate netlist
+------------
+
+The netlist is written for the cells that a spare group holds. Every spare
+input is tied low in 2.0, so a pin that the function does not need stays on
+its tie: a ``mux2`` with ``A1`` low is an AND with one input inverted, and an
+``o21ai`` with ``A2`` low is a NAND. An ``a21oi`` with both ``A`` inputs on one
+net is a NOR. The decode of word 0x001 needs nine index bits at 0 and bit 0 at
+1. The flop's D is its own Q ORed with the decoded write, and the read mux
+replaces bit 5 of the old read select at word 0x001 only.
+
+.. list-table:: Gates of the change
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Inputs
+     - Output
+   * - ``spare_regs_04_nor2_0``
+     - NOR
+     - ``index_q[9]``, ``index_q[8]``
+     - ``init_zero_98``
+   * - ``spare_regs_04_nor2_1``
+     - NOR
+     - ``index_q[7]``, ``index_q[6]``
+     - ``init_zero_76``
+   * - ``spare_regs_01_nor2_0``
+     - NOR
+     - ``index_q[5]``, ``index_q[4]``
+     - ``init_zero_54``
+   * - ``spare_regs_01_nor2_1``
+     - NOR
+     - ``index_q[3]``, ``index_q[2]``
+     - ``init_zero_32``
+   * - ``spare_regs_01_mux2``
+     - ``index_q[0] & !index_q[1]`` (``A1`` on its tie)
+     - ``A0`` ``index_q[0]``, ``S`` ``index_q[1]``
+     - ``init_low_01``
+   * - ``spare_regs_04_nand2_0``
+     - NAND
+     - ``init_zero_98``, ``init_zero_76``
+     - ``init_high_n``
+   * - ``spare_regs_01_nand2_0``
+     - NAND
+     - ``init_zero_54``, ``init_zero_32``
+     - ``init_middle_n``
+   * - ``spare_regs_04_a21oi``
+     - NOR (both ``A`` inputs on one net)
+     - ``init_middle_n``, ``init_high_n``
+     - ``init_zero_92``
+   * - ``spare_regs_01_nand2_1``
+     - NAND, low at word 0x001
+     - ``init_zero_92``, ``init_low_01``
+     - ``init_word_n``
+   * - ``spare_regs_04_nand2_1``
+     - NAND
+     - ``access_q``, ``write_q``
+     - ``init_write_n``
+   * - ``spare_regs_01_a21oi``
+     - NOR (both ``A`` inputs on one net), a write to ``STATUS``
+     - ``init_word_n``, ``init_write_n``
+     - ``init_status_write``
+   * - ``spare_regs_04_o21ai``
+     - NAND (``A2`` on its tie)
+     - ``init_status_write``, ``u_bridge.wdata_q[5]``
+     - ``init_set_n``
+   * - ``spare_regs_01_inv_0``
+     - INV
+     - the flop's Q
+     - ``init_q_n``
+   * - ``spare_regs_01_o21ai``
+     - NAND (``A2`` on its tie), set or hold
+     - ``init_set_n``, ``init_q_n``
+     - ``init_next``
+   * - ``spare_regs_01_flop``
+     - ``INIT``, reset value 0
+     - D ``init_next``, RESET_B the ``clk`` domain reset
+     - Q, its scan net as in 2.0
+   * - ``spare_grid_02_mux2``
+     - read mux, select low at word 0x001
+     - ``A0`` the flop's Q, ``A1`` the old input of ``host_rdata[5]``, ``S`` ``init_word_n``
+     - ``init_read_5``, to D of ``u_regs.host_rdata[5]``
+
+Fifteen gates and one flop come from three groups: ``spare_regs_01`` (the flop
+and eight gates), ``spare_regs_04`` (six gates) and ``spare_grid_02`` (the read
+mux). The read mux stands in the grid group 24 um from ``host_rdata[5]``,
+because the old input of that register has about 0.4 ns of slack at the slow
+corner. Taken from ``spare_regs_04``, 330 um away, the mux and the long wire to
+it made that path miss setup by 0.082 ns in the first trial. The write decode
+reads ``index_q``, ``access_q`` and ``write_q`` as every write enable of
+``u_regs`` does, and the write data bit reaches only the flop's D.
+
+The net that carries the ``clk`` domain reset to ``u_regs.access_q`` drives 8
+loads, so the flop's RESET_B joins another net of the same buffer tree
+(``net6103``, 35 um away). After the change no touched net drives more than 7
+loads (``index_q[3:1]``). Three tie nets are left without a load
+(``spare_regs_01_lo_0``, ``spare_regs_01_hi`` and ``spare_regs_04_lo_0``).
+
+The change's netlist is kept as ``eco/init/netlist.tsv``, one row a pin.
+``flow/handoff/init_plan.py`` resolves it against 2.0's routed top and writes
+the spare table of 2.0.1, ``eco/init/spares.tsv``: 2.0's table with the
+planned net on every pin of a used cell, the net on every output and a mark on
+each cell that the change touches. ``make init-table-check`` writes the table
+again and compares it with the committed one.
+
+The change on the layout
+------------------------
+
+``flow/fce/eco_init.tcl`` (``make init-change``) runs on 2.0's routed
+``6_final.odb`` in ``build/fce_init``, and only after ``make release-check``
+has matched the rebuilt 2.0 with its release checksums. It reads the spare
+table, takes ``dont_touch`` off the used cells and their tie nets, moves each
+planned pin from its tie or its old net to the planned one, and routes the
+changed nets again with every cell locked. It adds, removes, moves and resizes
+no cell. The flop keeps its chain, its ``scan_en`` and its place on the
+ungated ``clk`` root, and only its D, RESET_B and Q are rewired. A timing or
+electrical problem on the new paths would be fixed with other spares or with
+the route, never with a new cell. The fill stays as 2.0 placed it.
+
+``signoff/fce_init.toml`` signs the changed top off with ``rtl`` and ``equiv``
+against the patched RTL, and a ``[frozen]`` table that starts at 2.0's routed
+top and keeps ``base_layers``, placement, pins, pin order, outline, ports and
+clock tree. Its goals were set from the plan before the change was run: no
+cell added, removed, moved or resized, and at most 76 nets rerouted, which is
+the 38 nets that the change joins (15 new, 16 of 2.0's logic and 7 tie nets)
+and as many neighbours. The project's own checks of the spares read the 2.0.1
+table on the changed top (`Checks`_).
 
 Functional ECO: drain status (release 1.1)
 ==========================================

@@ -30,8 +30,13 @@ Spare cells
 level             groups  spare cells  spare flops               logic cells   spares
 ================  ======  ===========  ========================  ============  ======
 partition, each   40      640          40 on ``clk``             19,979        3.2%
-top               24      384          20 ``clk``, 4 ``hclk``    15,048        2.6%
+top               24      384          20 ``clk``, 4 ``hclk``    14,997        2.6%
 ================  ======  ===========  ========================  ============  ======
+
+The logic cells are those of the routed layout less buffers, delay cells, ties, physical cells
+and spares, as ``scripts/check_utilization`` counted them in the release run (``checks-10``).
+Sign-off's ``logic_cells`` counts the synthesized netlist less its buffers and ties instead
+(18,400 and 14,410), and the spares are 3.5% and 2.7% of that.
 
 The groups are placed after the first global placement and before the chains are stitched: in
 the partition 10 by the store's C1 to C4 control, 10 by the hot array, 6 by the report queue and
