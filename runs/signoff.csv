@@ -33,3 +33,21 @@ fce_cluster,setup_slack_ns,0.399905
 fce_cluster,synth_cells,19184
 fce_cluster,timed_endpoints,12342
 fce_cluster,wire_length_um,1.71351e+06
+fce_init,bench_cycles,5529
+fce_init,bench_fails_per_cycle,4
+fce_init,bench_workload_end_ns,34938.8
+fce_init,bench_workload_start_ns,4931.2
+fce_init,block_fail_rate_mfps,533.333
+fce_init,cell_area_um2,387382
+fce_init,core_area_um2,5.13678e+06
+fce_init,die_area_um2,5.28e+06
+fce_init,excepted_endpoints,6650
+fce_init,exceptions,10
+fce_init,hold_slack_ns,0.115173
+fce_init,max_delays_ns,57.5
+fce_init,period_ns,7.5
+fce_init,power_mw,111.388
+fce_init,setup_slack_ns,0.511366
+fce_init,synth_cells,15572
+fce_init,timed_endpoints,17234
+fce_init,wire_length_um,1.86661e+06
