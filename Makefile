@@ -122,6 +122,8 @@ ci:
 # rebuilt release equals the checksums of its release run (runs/release-2.0.*.tsv).
 RELEASE_BASE := 2.0
 INIT := build/fce_init
+INIT_TREE_DIR := build/eco/init
+INIT_TREE := $(INIT_TREE_DIR)/tree
 # The partition's views that the top's layout read are the flow's, which the hand-off does not
 # carry, so they are in the layout checksums under names of their own.
 RELEASE_BASE_FILES := fce.def=build/fce/final.def fce.v=build/fce/final.v fce.gds=build/fce/final.gds \

@@ -1,9 +1,6 @@
 # Release 2.0.1: STATUS[5] INIT, made in metal on the spare cells of release 2.0's routed top.
-# Read after the other tool files, whose names it uses.
-
-
-INIT_TREE_DIR := build/eco/init
-INIT_TREE := $(INIT_TREE_DIR)/tree
+# Read after the other tool files, whose names it uses. INIT and INIT_TREE are set in the
+# Makefile, since its own rules name them.
 
 # The change's source: 2.0's RTL, bench and model stay as they are, and the patches of
 # eco/init apply to a copy, which the change's design description names.
