@@ -158,6 +158,14 @@ INIT_SCRIPT_ARGS := --top-dir $(INIT) --signoff-out build/signoff/fce_init --des
                     --cluster-views $(VIEWS_CLUSTER)
 INIT_SCRIPT_ENV := TOP_DEF=$(abspath $(INIT)/final.def) SIGNOFF_OUT=$(abspath build/signoff-init)
 
+# The scripts that read a sign-off folder a level take the changed top's as the top's
+# (make signoff makes the same links).
+define init_signoff_links
+	mkdir -p build/signoff-init
+	ln -sfn ../signoff/fce_cluster build/signoff-init/fce_cluster
+	ln -sfn ../signoff/fce_init build/signoff-init/fce
+endef
+
 # SIGNOFF_FLAGS=--release runs the release bars, and --record writes the figures to runs/.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 4
@@ -214,9 +222,11 @@ HANDOFF_PREVIOUS := runs/release-$(RELEASE_BASE).manifest.tsv
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/LAYOUT.tsv
 
-# Accuracy of the partition's timing view against flat timing, on sign-off's parasitics
+# Accuracy of the partition's timing view against flat timing, on sign-off's parasitics and
+# the changed top
 handoff-check:
-	scripts/check_abstract
+	$(init_signoff_links)
+	SIGNOFF_OUT=$(abspath build/signoff-init) scripts/check_abstract
 
 $(HANDOFF_TOP_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce.%: $(HANDOFF_TOP)/final.%
 	@mkdir -p $(@D)
