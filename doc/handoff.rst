@@ -9,8 +9,11 @@ described in the *Baseline-FCE integration notes*. These notes are for the team 
 the views: what each file is, how to read it, what the partition asks of the level above it, and
 how far its timing model can be trusted.
 
-Release 2.0 lays both levels out again from the RTL of release 1.1, with spare cells for
-metal-only fixes (layout runs ``route-14`` for the partition and ``route-16`` for the top). The
+Release 2.0.1 is release 2.0 with ``STATUS[5]`` (``INIT``) made in the top's metal and vias on
+its spare cells (run ``init-2``). Its partition is release 2.0's, file for file, and its top is
+2.0's routed top with 48 nets changed. Release 2.0 laid both levels out again from the RTL of
+release 1.1, with spare cells for metal-only fixes (layout runs ``route-14`` for the partition
+and ``route-16`` for the top). The
 figures of release 2.0 here come from that layout, with the parasitics that sign-off extracted
 in its release run, ``release-2.0`` (runs ``signoff-19`` for the partition and ``signoff-20`` for
 the top). The tables of the partition's clock insertion, port budgets and model accuracy further
@@ -21,29 +24,32 @@ handoff-check`` prints the partition's clock insertion and the timing model's ac
 Building the views
 ==================
 
-``make handoff`` gathers the views of release 2.0 in ``build/handoff/`` and writes
-``MANIFEST.tsv`` and ``LAYOUT.tsv`` beside them. The top's layout and views come from
-``build/fce``, and the partition's timing models are those written on sign-off's parasitics
+``make handoff`` gathers the views of release 2.0.1 in ``build/handoff/`` and writes
+``MANIFEST.tsv`` and ``LAYOUT.tsv`` beside them. The top's layout and views come from the
+changed top in ``build/fce_init``, and the partition's timing models are those written on sign-off's parasitics
 (``build/fce_cluster/views``). The manifest gives for each file its level, view, corner or mode,
 size and SHA-256, the commit that was checked out, whether the working tree was clean, the run
 name given to make, the change that the file carries, and whether the file is unchanged, changed
-or new against the manifest of release 1.1 (``runs/release-1.1.manifest.tsv``). ``LAYOUT.tsv``
+or new against the manifest of release 2.0 (``runs/release-2.0.manifest.tsv``). Against 2.0 the
+top's GDS, DEF, netlist, SPEF, timing views and spare table change, and the top's LEF, its
+constraints and every partition file keep 2.0's checksums. The LEF would change only if a port
+net had been routed again, since its antenna areas follow the wiring, and none was. ``LAYOUT.tsv``
 holds the checksums of what the hand-off does not carry but a later change starts from: both
 routed databases, the partition's DEF and the partition views that the top's layout read. The
 views are gathered and their timing model checked with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=release-2.0
+   make handoff HANDOFF_RUN=release-2.0.1
    make handoff-check
 
 Without ``HANDOFF_RUN`` the run is written as ``unnamed``. The manifest is written on every call,
 and a file whose checksum has not changed keeps the run and commit of the call that delivered it.
 ``make handoff-check`` times the partition's timing model against the flat design (see `Accuracy
 of the partition's timing model`_). It is not part of ``make signoff``. The manifests of releases
-1.0 and 1.1 are kept as ``runs/release-1.0.manifest.tsv`` and ``runs/release-1.1.manifest.tsv``,
-and those releases are rebuilt from their own commits (*Baseline-FCE releases*). The top's views
-are written from its routed database with ``make views-fce``, which times it on the partition's
+1.0, 1.1 and 2.0 are kept in ``runs/``, and releases 1.0 and 1.1 are rebuilt from their own
+commits (*Baseline-FCE releases*). The changed top's views are written from its routed database
+with ``make views-init`` (2.0's with ``make views-fce``), which times it on the partition's
 hand-off models.
 
 The partition's corrected timing models are written on the parasitics that sign-off extracts from
@@ -122,7 +128,8 @@ Views
      - top, partition
      - 
      - every spare cell of the level with its group, region, clock, master, place, orientation
-       and tie connections
+       and tie connections; the top's also gives each output's net and marks the cells that
+       2.0.1 uses, with their nets
    * - ``MANIFEST.tsv``
      - both
      - 
@@ -553,9 +560,12 @@ A team that makes a metal-only change on the spares should know the following:
   stands beside a gcell 3 or more tracks over its adjusted capacity (runs ``route-14`` and
   ``route-16``). The top's ``regs`` groups stand by the register port's index, strobes and read
   data, for the ``INIT`` change planned for release 2.0.1.
-* The change's sign-off keeps ``base_layers``, placement, pins, pin order, outline, ports and the
-  clock tree against 2.0's routed top (``signoff/fce_next.toml``). Before a change starts, ``make
-  release-check`` holds the rebuilt layout to 2.0's release checksums.
+* Release 2.0.1 used 15 gates and the flop of ``spare_regs_01``, ``spare_regs_04`` and
+  ``spare_grid_02`` (rows marked ``init`` in ``fce.spares.tsv``). Three of their tie nets are now
+  without a load, and the other spares of those groups stay on their ties. A next change takes
+  its spares from the unused rows, and its sign-off keeps ``base_layers``, placement, pins, pin
+  order, outline, ports and the clock tree against 2.0.1's routed top, as
+  ``signoff/fce_init.toml`` does against 2.0's.
 
 Open items for the receiving team
 =================================
@@ -570,5 +580,5 @@ Open items for the receiving team
   layout.
 * The layer RC tables are fitted to layouts made with them, so a change of floorplan, wire
   estimate or clock structure needs the RC correlation check again.
-* The spares have not yet carried a change, so no metal-only change has been routed or signed
-  off on them.
+* One metal-only change (2.0.1) has been routed and signed off on the spares; its own stage
+  times the functional mode only, and sign-off timed both modes.

@@ -51,10 +51,10 @@ scan shift the tester drives both at 25 MHz (40 ns).
 The block's ``clk`` tree reaches every flop and macro at most 5.1 ns from the
 ``clk`` pin, with at most 0.7 ns of skew (4.8 ns and 0.4 ns planned). The
 comparator and the DMA neighbor balance their own trees to 5.1 ns, so their
-port flops are clocked 5.1 ns after the ``clk`` edge at the slow corner. In the
-layout of record of release 2.0 (runs ``route-14`` and ``route-15``) our tree
-spans 4.434 to 5.032 ns with 0.598 ns of skew, spare flops included, and the
-port registers are clocked at 4.942 to 4.997 ns.
+port flops are clocked 5.1 ns after the ``clk`` edge at the slow corner. In
+release 2.0.1 (run ``checks-12``, on the tree of release 2.0, which the change
+kept) our tree spans 4.458 to 5.073 ns with 0.616 ns of skew, spare flops
+included, and the port registers are clocked at 4.998 to 5.043 ns.
 ``hclk`` has no insertion target, and the AHB budgets assume a short tree on
 both sides.
 
@@ -69,10 +69,10 @@ uses the mean ratio of our port registers. Branches that are built differently
 lowest and highest ratio over every ``clk`` sink of the block, flops and macros
 of the top and of the partitions, rounded outwards to 10 ps. The figures below
 are measured without derates on the flat design, with the parasitics that
-sign-off extracted in runs ``signoff-14`` (partition) and ``signoff-15`` (top),
-as the interface check of run ``checks-7`` reported them.
+sign-off extracted in runs ``signoff-22`` (partition) and ``signoff-23``
+(changed top), as the interface check of run ``checks-12`` reported them.
 
-.. list-table:: ``clk`` arrival at our sinks, release 2.0 (run ``checks-7``)
+.. list-table:: ``clk`` arrival at our sinks, release 2.0.1 (run ``checks-12``)
    :header-rows: 1
    :widths: 34 10 19 19 18
 
@@ -83,27 +83,27 @@ as the interface check of run ``checks-7`` reported them.
      - fast over slow
    * - fail lane registers
      - 132
-     - 4.942 to 4.998
-     - 2.139 to 2.158
-     - 0.432 (mean)
+     - 4.998 to 5.016
+     - 2.118 to 2.139
+     - 0.426 (mean)
    * - registers behind ``rpt_ready``
      - 74
-     - 4.955 to 4.995
-     - 2.116 to 2.164
-     - 0.428 (mean)
+     - 5.000 to 5.043
+     - 2.135 to 2.173
+     - 0.431 (mean)
    * - report stream registers
      - 65
-     - 4.955 to 4.972
-     - 2.116 to 2.129
-     - 0.428 (mean)
+     - 5.028 to 5.043
+     - 2.165 to 2.173
+     - 0.431 (mean)
    * - every ``clk`` sink
      - 12,950
-     - 4.434 to 5.032
-     - 1.867 to 2.175
-     - 0.419 to 0.435
+     - 4.458 to 5.073
+     - 1.882 to 2.197
+     - 0.419 to 0.434
 
-The mean ratio over all port registers is 0.431, which puts the neighbors'
-flops at 2.20 ns at the fast corner, within a range of 2.13 to 2.22 ns. Each
+The mean ratio over all port registers is 0.427, which puts the neighbors'
+flops at 2.18 ns at the fast corner, within a range of 2.13 to 2.22 ns. Each
 check takes the end of the range that is worse for it. A late neighbor clock
 is worse for output hold and input setup, and an early one for input hold and
 output setup. The interface check derives the range again from each layout.
@@ -131,9 +131,9 @@ constraint names nothing, a port group has no timed path or the timing session
 does not finish. Its reports are written to ``build/checks/interface/fce``.
 
 The layout of record passes. The table gives the worst slack of each check in
-release 2.0, as run ``checks-7`` reported it.
+release 2.0.1, as run ``checks-12`` reported it.
 
-.. list-table:: Port timing against the neighbors' clock, release 2.0 (run ``checks-7``)
+.. list-table:: Port timing against the neighbors' clock, release 2.0.1 (run ``checks-12``)
    :header-rows: 1
    :widths: 22 18 15 15 15 15
 
@@ -145,28 +145,28 @@ release 2.0, as run ``checks-7`` reported it.
      - hold, fast (ns)
    * - fail lanes
      - 132
-     - +0.407
-     - +1.216
-     - +2.737
-     - +0.384
+     - +0.571
+     - +1.196
+     - +2.717
+     - +0.396
    * - ``rpt_ready``
      - 74
-     - +0.473
-     - +0.958
-     - +2.017
-     - +0.302
+     - +0.586
+     - +1.013
+     - +2.064
+     - +0.312
    * - report stream
      - 65
-     - +0.976
-     - +1.012
-     - +2.215
-     - +0.302
+     - +0.943
+     - +0.951
+     - +2.180
+     - +0.308
 
 The closest margins are the fail lanes' setup at the slow corner
-(``fail_data[127]`` into ``u_lane3``), whose inputs now carry hold delay for the
+(``fail_data[22]`` into ``u_lane0``), whose inputs carry hold delay for the
 flat design's port reference, the ``rpt_ready`` setup into the drain
 (``u_drain.ring_count_q[1]``), and the report outputs' hold at the fast corner
-against a DMA flop clocked at the late end of the range (``rpt_data[4]``). The
+against a DMA flop clocked at the late end of the range (``rpt_data[12]``). The
 flow repairs the report outputs' hold 0.3 ns beyond the budget for that
 reason.
 

@@ -1618,6 +1618,13 @@ its master, place, orientation and tie connections. Every later layout stage
 checks the spares against that table and stops if any of them changed. Timing
 repair, hold repair and the timing ECO stage leave spare cells alone.
 
+A metal-only change brings a table of its own, 2.0's with the planned nets on
+the cells that it uses (``eco/init/spares.tsv`` for 2.0.1). On the changed top
+the change's stage (``spares_check_change``) and the floorplan check
+(``check_floorplan --spares``) hold every used cell to its planned nets, accept
+a tie of the change that is left without a load, and hold every unused spare
+as 2.0 left it.
+
 With ``scan_en`` held at 0 nothing reads a spare flop, so the equivalence step
 of CI is told that unread spare registers are expected. Reports count logic
 cells and spare cells apart.

@@ -2,6 +2,115 @@
 Baseline-FCE releases
 =====================
 
+Release 2.0.1
+=============
+
+Release 2.0.1 adds ``STATUS[5]`` (``INIT``) to release 2.0 as a metal-only change. ``INIT``
+reads 0 after any ``clk`` domain reset and is set by a ``STATUS`` write with bit 5 set, so
+software can tell whether such a reset came since it configured the block. A driver that never
+writes the bit still reads 0x00000010 at the end of every flush (*Baseline-FCE interface*,
+section Drain status). The change is made on the routed top of release 2.0, on spare cells that
+2.0 placed, and only the masks of Metal1 to Metal5 and Via1 to Via4 are made again. Every cell
+of 2.0, fill included, stays where it is, and the partition is release 2.0's.
+
+How 2.0.1 differs from 2.0
+--------------------------
+
+* ``rtl/``, ``tb/`` and ``model/`` stay release 2.0, and ``make`` rebuilds 2.0 byte for byte.
+  The change's RTL, bench and model are patches in ``eco/init/`` that ``make init-tree``
+  applies to a copy in ``build/eco/init/tree``, named by ``eco/init/design.json``.
+* The change is the stage ``flow/fce/eco_init.tcl`` on 2.0's ``6_final.odb``, which runs only
+  after ``make release-check`` has matched the rebuilt 2.0 with ``runs/release-2.0.*.tsv``. It
+  takes its pins and nets from the 2.0.1 spare table ``eco/init/spares.tsv``, which
+  ``flow/handoff/init_plan.py`` writes from the gate netlist ``eco/init/netlist.tsv``.
+* 15 spare gates and one spare flop are used: ``spare_regs_01`` (the flop and 8 gates),
+  ``spare_regs_04`` (6 gates) and ``spare_grid_02`` (the read mux beside ``host_rdata[5]``). The
+  specification gives the netlist (section Metal-only ECO: init flag). The table marks the used
+  cells, and the hand-off's ``fce.spares.tsv`` is that table.
+* 48 nets differ from 2.0: 15 new, 23 with other pins and 10 neighbours that the router moved.
+  None is on a port, so the top's LEF keeps 2.0's checksum.
+* ``make signoff`` now signs off the partition and the changed top (``signoff/fce_init.toml``),
+  and runs the project's scripts on the changed top. ``make signoff-2.0`` signs off 2.0's own
+  top as before. ``make handoff`` delivers 2.0.1 and marks each file against 2.0's manifest.
+
+Release run
+-----------
+
+A fresh clone of commit cbabeaa with an empty build folder ran exactly ``make signoff
+SIGNOFF_FLAGS=--release`` (run ``release-2.0.1``, 25 min 2 s). It rebuilt release 2.0, held
+it to 2.0's 12 release checksums, built the patched tree and its synthesis, made the change,
+signed off the partition, wrote its timing models, signed off the changed top on them and ran
+the project's sign-off scripts on the changed top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - run
+     - level
+     - result
+   * - ``signoff-22``
+     - ``fce_cluster``
+     - SIGNOFF PASS with the release bars, setup +0.400 ns, hold +0.107 ns
+   * - ``signoff-23``
+     - ``fce_init``, the changed top
+     - SIGNOFF PASS with the release bars, setup +0.511 ns, hold +0.115 ns; ``frozen`` 0 changes,
+       0 cells added, removed, moved or resized, 48 nets rerouted of at most 76
+   * - ``checks-12``
+     - both levels
+     - every sign-off script passes on the changed top: floorplan with the 2.0.1 spare table,
+       scan, four-state, clock, flat timing, interface, RC correlation, stage margins,
+       utilization and technology set-up
+
+The layer correlation and the stage margins were run on the changed top as well. The first
+extracts the changed top's DEF against the set-up's layer tables. The second compares the
+changed top's routed slack with 2.0's placement and clock tree, which the change kept, and found
+two endpoints that were not timed before (the spare flop's D and RESET_B, then on ties).
+
+``make handoff HANDOFF_RUN=release-2.0.1``, ``make handoff-check`` and ``make init-compare``
+followed as commands of their own. The hand-off check first stopped, looking for the sign-off of
+2.0's own top, and passed on the same build once commit 1aa6a37 pointed it at the changed top's
+(every partition pin within 0.012 ns of flat timing). An earlier release run at commit 0d9d116
+stopped before the change, on a make rule that named the patched tree before it was set. The hand-off manifest marks the top's GDS, DEF, netlist,
+SPEF, timing views and spare table as changed, and every partition file, the top's LEF and both
+constraint files as unchanged against 2.0. The per-layer comparison of the top's GDS found
+Metal1 to Metal5 and Via1 to Via4 changed and every other layer equal. The record is
+``runs/release-2.0.1.rst``.
+
+Closed in release 2.0.1
+-----------------------
+
+* ``INIT`` in the patched RTL, bench and model, with new cases in the twelve runs and four
+  hand-made mutants of the change caught (``runs/init-bench.rst``).
+* The change in metal and vias on 2.0's spares, by a scripted stage after the release check, with
+  no cell added, moved, removed or resized (``runs/init-2.rst``).
+* The spare checks of the floorplan and of the layout stage on the changed top (T2,
+  ``runs/checks-init.rst``), and the record row of the changed top (T3).
+* The release note's spare table taken from the release run (J1), and each logic-cell count
+  named for what it counts (J2).
+
+Open items and listed misses of release 2.0.1
+---------------------------------------------
+
+* Global route of 2.0 does not end within the adjusted capacity at either level (3,779 gcell
+  edges in the partition and 504 in the top), as in release 2.0. None is short of free tracks.
+* The top's latest ``clk`` sink arrives at 5.073 ns and its latest port register at 5.043 ns,
+  0.027 and 0.057 ns under the limit. Flat hold keeps +0.052 ns, on ``rpt_ready``.
+* The change's stage times the functional mode only; sign-off times both.
+* Sign-off's mutant draw puts no mutant on ``init_q``. Only the hand-made mutants test the change.
+* The partition's timing models agree with flat timing because both read sign-off's
+  extraction.
+* Seven mutants of release 2.0 survive, each argued in ``tb/README.rst``.
+
+Rebuilding release 2.0
+----------------------
+
+Release 2.0's layout is the start of 2.0.1, so ``make`` on ``main`` rebuilds it (``make
+route-cluster gds-cluster route-fce gds-fce``), and ``make release-check`` holds it to its
+release checksums. Its own sign-off is ``make signoff-2.0 SIGNOFF_FLAGS=--release``, and
+its hand-off, as released, comes from commit 26d4ebd (``make handoff HANDOFF_RUN=release-2.0``
+there).
+
 Release 2.0
 ===========
 
@@ -102,13 +211,10 @@ the layout checksums ``runs/release-2.0.layout.tsv``.
 The first metal-only change (release 2.0.1)
 -------------------------------------------
 
-``STATUS[5]`` (``INIT``) is planned as a metal-only change on 2.0's routed top (specification,
-section Metal-only ECO: init flag). Its spares stand beside ``u_regs``, and the release record
-gives their table: the spare flop and gates that it takes, the nets that it joins with their
-distance to the flop, and the layers that it may use (Metal1 to TopMetal1 and their vias).
-``signoff/fce_next.toml`` holds its sign-off, with ``[frozen]`` keeping base layers, placement,
-pins, pin order, outline, ports and the clock tree against 2.0's routed top, and ``make
-release-check`` holds a rebuilt 2.0 to its release checksums before the change starts.
+``STATUS[5]`` (``INIT``) was planned as a metal-only change on 2.0's routed top, with its spares
+beside ``u_regs``. The INIT table of 2.0's release record turned out to hold too few gates for
+the logic (design review, T1). Release 2.0.1 made the change from a gate netlist written first
+(section Release 2.0.1 above).
 
 Rebuilding releases 1.0 and 1.1
 -------------------------------

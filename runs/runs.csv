@@ -116,3 +116,6 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21,init-2,fce_init,7_eco,0.388,0.000,0.099,,0,387382,22464,fe9bc3c
 2026-12-21,signoff-21,fce_init,signoff-timing,0.511,0.000,0.115,,0,387382,22464,519da03
 2026-12-21,checks-11,flat,final,0.502,0.000,0.052,,,,,519da03
+2026-12-21,signoff-22,fce_cluster,signoff-timing,0.400,0.000,0.107,,0,377776,25614,cbabeaa
+2026-12-21,signoff-23,fce_init,signoff-timing,0.511,0.000,0.115,,0,387382,22464,cbabeaa
+2026-12-21,checks-12,flat,final,0.502,0.000,0.052,,,,,cbabeaa

@@ -18,7 +18,8 @@ integration needs is in [doc/integration.rst](doc/integration.rst).
 ![Top level of release 2.0 after routing, run route-16](doc/images/fce_routed.png)
 
 The picture is the routed top of release 2.0 with its supply straps hidden (run `route-16`,
-`make build/fce/final.png`). The four partitions stand in a row over the spine, and the drain
+`make build/fce/final.png`). Release 2.0.1 changes only wires and vias on it, around the
+register port ([doc/images/fce_init_change.png](doc/images/fce_init_change.png), run `init-2`). The four partitions stand in a row over the spine, and the drain
 macros under the third and fourth. The spare cells of both levels are marked over the global-route
 overflow in [doc/images/fce_spine_congestion.png](doc/images/fce_spine_congestion.png) and
 [doc/images/fce_cluster_congestion.png](doc/images/fce_cluster_congestion.png), and over the
@@ -28,89 +29,103 @@ placement in [doc/images/fce_spares.png](doc/images/fce_spares.png) and
 
 ## Status
 
-**Release 2.0, signed off.** Release 2.0 is the next mask set: exactly the function of release
-1.1 (`STATUS[4]` `DRAINED` now part of the RTL), both levels laid out again from the RTL with
-spare cells for metal-only fixes, 40 groups in the partition and 24 in the top. The release run
-`release-2.0` was exactly `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit
-26d4ebd with an empty build folder. It built every level, signed off the partition
-`fce_cluster` (run `signoff-19`), wrote its timing models on sign-off's parasitics, signed off
-the top `fce` on them (run `signoff-20`), both SIGNOFF PASS with the release bars, and ran every
-sign-off script of the project's own, which all passed (run `checks-10`). An earlier release run
-of the same kind (`release-2.0-rc1`) passed as well but was not released, because the top's pins
-had moved from 1.1's; the top was laid out again with its pins as released
-([runs/release-2.0-rc1.rst](runs/release-2.0-rc1.rst)). `make handoff
-HANDOFF_RUN=release-2.0` and `make handoff-check` followed as commands of their own, and `make
-release-check` once the release checksums were committed. The pending
-list [signoff/pending](signoff/pending) is empty. The release note is
-[doc/release.rst](doc/release.rst), and the record of the run is
-[runs/release-2.0.rst](runs/release-2.0.rst).
+**Release 2.0.1, signed off.** Release 2.0.1 adds `STATUS[5]` `INIT`, a flag that tells software
+whether a `clk` domain reset came since it configured the block, to the routed top of release
+2.0 in the metal and via layers alone. It rewires 15 spare gates and a spare flop of 2.0 beside
+the register port, and adds, moves or resizes no cell; the partition is release 2.0's. The
+release run `release-2.0.1` was exactly `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
+of commit cbabeaa with an empty build folder. It rebuilt release 2.0, matched it with 2.0's
+release checksums, patched a copy of the source, made the change (`flow/fce/eco_init.tcl`),
+signed off the partition `fce_cluster` (run `signoff-22`), wrote its timing models, signed off
+the changed top `fce_init` on them (run `signoff-23`), both SIGNOFF PASS with the release bars,
+and ran every sign-off script of the project's own on the changed top, which all passed (run
+`checks-12`). `make handoff HANDOFF_RUN=release-2.0.1`, `make handoff-check` and `make
+init-compare` followed as commands of their own; the hand-off check passed once commit 1aa6a37
+had pointed it at the changed top's sign-off. The top's GDS differs from 2.0's on Metal1 to
+Metal5 and Via1 to Via4 only. The pending list [signoff/pending](signoff/pending) is empty. The release note is
+[doc/release.rst](doc/release.rst), and the records are [runs/init-2.rst](runs/init-2.rst)
+(the change) and [runs/release-2.0.1.rst](runs/release-2.0.1.rst) (the release run).
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
-| fail rate, `FIGURE fails_per_cycle` | 4.0 (532 M fails/s) | 4.000 (533 M fails/s at 7.5 ns) | sign-off bench and goal, run `signoff-20` |
+| fail rate, `FIGURE fails_per_cycle` | 4.0 (532 M fails/s) | 4.000 (533 M fails/s at 7.5 ns) | sign-off bench and goal, run `signoff-23` |
 | fail pins to record update | at most 6 cycles | 5 cycles | `scripts/check_latency` at commit df9666d |
 | update seen by the next fail | one cycle later | yes, back-to-back fails give one record | `scripts/check_latency` at commit df9666d |
-| `DRAINED` after a flush | a read of every `flush_busy` 0 and `DRAINED` 1 comes after the last record is taken | holds for reads at t+1 to t+7 after the last report from each of the four partitions, stream free and stalled, and after every flush of every run | bench runs `flush` and `resets`, run `signoff-20` |
-| spare cells | 2 to 4% of each level's logic cells | partition 640 of 19,979 (3.2%), top 384 of 14,997 (2.6%) | `scripts/check_utilization`, run `checks-10` |
-| spare groups per region | partition 10, 10, 6, 14; top 5, 4, 3, 4, 8 | as planned, each group complete, FIXED and clear of macro halos, no tie over 8 loads | `scripts/check_floorplan`, run `checks-10` |
-| outline, pins and pin order | as released | outline as fixed at RTL freeze; all 342 top pins and 125 partition pins where release 1.0 and 1.1 have them | floorplan stage, runs `route-14` and `route-16` |
-| partition cells, `HOT_ENTRIES` = 8 | about 18,000 (ceiling 36,000) | 18,400 logic cells, 25,614 placed | run `signoff-19` |
-| top cells | about 11,000 (ceiling 22,000) | 14,410 logic cells, 22,464 placed | run `signoff-20` |
-| whole block | about 83,000 cells placed and 18 macros | 124,920 placed, 18 macros | runs `signoff-19` and `signoff-20` |
-| setup at the slow corner (5% OCV, uncertainty) | no violation | +0.400 ns partition, +0.512 ns top | runs `signoff-19` and `signoff-20` |
-| hold at the slow and fast corners | no violation | +0.107 ns partition, +0.115 ns top (both at the fast corner) | runs `signoff-19` and `signoff-20` |
-| flat setup and hold across both levels | no violation | +0.502 ns setup, +0.052 ns hold, both modes and corners | `scripts/check_flat_timing`, run `checks-10` |
-| partition timing models against flat timing | within 0.05 ns | within 0.012 ns at every corner (largest 0.0114 ns, hold at the slow corner on `u_cluster1/cfg_enable`) | `scripts/check_abstract` (`make handoff-check`), release run |
-| clk insertion and skew, every sink, spare flops included | at most 5.1 ns and 0.7 ns (planned 4.8 and 0.4) | 4.458 to 5.073 ns, skew 0.616 ns; 180 spare flops at 4.624 to 5.041 ns | `scripts/check_clock`, run `checks-10` |
-| port registers against the neighbors' 5.1 ns | 4.9 to 5.1 ns | lanes 4.998 to 5.016 ns, `rpt_ready` 4.999 to 5.043 ns, report stream 5.028 to 5.043 ns | `scripts/check_clock`, run `checks-10` |
-| ports timed against the neighbors' clock | no violation, `rpt_ready` at least +0.2 ns | lanes +0.571, `rpt_ready` +0.586 ns (setup, slow); +0.308 ns worst hold (fast) | `scripts/check_interface`, run `checks-10` |
-| static IR drop | 1.0% partition, 1.5% top (2.5% in all) | 0.04% partition, 0.21% top | runs `signoff-19` and `signoff-20` |
-| layer R and C before routing against extraction | within 5% per layer, Metal2 to TopMetal1 | within 4.1% on every layer of both levels | `scripts/check_rc`, run `checks-10` |
-| stage margins | no endpoint that met its margin fails after routing | none fails (margins 0.50, 0.30 and 0.10 ns) | `scripts/check_stage_margin`, run `checks-10` |
-| starting utilization, partition | 52% with the spare cells | 51.2% (49.9% without them) | `scripts/check_utilization`, run `checks-10` |
-| channels between partitions | at most 40 um | 40.00 um | `scripts/check_utilization`, run `checks-10` |
-| scan chains | at most 700 flops, none mixing clocks | 618 to 619 (partition), 604 to 605 and 103 (top), every spare flop on a chain of its clock | `scripts/check_scan`, run `checks-10` |
+| `DRAINED` after a flush | a read of every `flush_busy` 0 and `DRAINED` 1 comes after the last record is taken | holds for reads at t+1 to t+7 after the last report from each of the four partitions, stream free and stalled, and after every flush of every run | bench runs `flush` and `resets`, run `signoff-23` |
+| `INIT` (`STATUS[5]`) | 0 after any `clk` domain reset, set by a write of 1, kept by a write of 0 and by `hresetn`, `STATUS` 0x00000010 after reset | as specified in the twelve bench runs; four hand-made mutants of the change caught; the patched RTL proved equal to the changed top | bench runs `regs` and `resets` ([runs/init-bench.rst](runs/init-bench.rst)), `rtl` and `equiv` of run `signoff-23` |
+| metal-only change | no cell added, removed, moved or resized; base layers, placement, pins, pin order, outline, ports and clock tree kept; at most 76 nets rerouted | 0 cells added, removed, moved or resized, 0 changes in each kept item, 48 nets rerouted (none on a port) | `frozen` and goals of run `signoff-23`, [runs/init-2.rst](runs/init-2.rst) |
+| masks made again | metal and via layers only | Metal1 to Metal5 and Via1 to Via4; every front-end layer, TopMetal1 and TopMetal2 equal to 2.0's | `flow/handoff/gds_layers.py`, run `release-2.0.1` |
+| new paths | no violation | worst setup +0.851 ns (`index_q[1]` to `host_rdata[5]`, slow), worst hold +0.342 ns (`INIT` to itself, fast), on the stage's own extraction | `7_eco.paths.rpt` of run `init-2` |
+| nets loaded by the change | at most 8 loads | at most 7 (`index_q[3:1]`) | `flow/handoff/init_plan.py` |
+| spare cells | 2 to 4% of each level's logic cells | partition 640 of 19,979 logic cells in the layout (3.2%), top 384 of 14,997 (2.6%); 3.5% and 2.7% of sign-off's logic cells; 16 of the top's used by 2.0.1 | `scripts/check_utilization`, run `checks-12` |
+| spare groups per region | partition 10, 10, 6, 14; top 5, 4, 3, 4, 8 | as planned; the unused spares as in 2.0, the used ones on their planned nets, no tie over 8 loads | `scripts/check_floorplan --spares`, run `checks-12` |
+| outline, pins and pin order | as released | outline as fixed at RTL freeze; all 342 top pins and 125 partition pins where release 1.0, 1.1 and 2.0 have them | `frozen` of run `signoff-23`, floorplan stage of runs `route-14` and `route-16` |
+| partition cells, `HOT_ENTRIES` = 8 | about 18,000 (ceiling 36,000) | 18,400 logic cells (sign-off's: synthesized netlist less buffers and ties), 25,614 placed | run `signoff-22` |
+| top cells | about 11,000 (ceiling 22,000) | 14,410 logic cells in 2.0's synthesized netlist, whose layout 2.0.1 keeps (22,464 placed); the patched RTL synthesizes to 14,346, which equivalence compares with the changed top | runs `signoff-20` and `signoff-23` |
+| whole block | about 83,000 cells placed and 18 macros | 124,920 placed, 18 macros | runs `signoff-22` and `signoff-23` |
+| setup at the slow corner (5% OCV, uncertainty) | no violation | +0.400 ns partition, +0.511 ns top | runs `signoff-22` and `signoff-23` |
+| hold at the slow and fast corners | no violation | +0.107 ns partition, +0.115 ns top (both at the fast corner) | runs `signoff-22` and `signoff-23` |
+| flat setup and hold across both levels | no violation | +0.502 ns setup, +0.052 ns hold, both modes and corners | `scripts/check_flat_timing`, run `checks-12` |
+| partition timing models against flat timing | within 0.05 ns | within 0.012 ns at every corner (largest 0.0114 ns, hold at the slow corner on `u_cluster1/cfg_enable`) | `scripts/check_abstract` (`make handoff-check` on the release run's build, at commit 1aa6a37) |
+| clk insertion and skew, every sink, spare flops included | at most 5.1 ns and 0.7 ns (planned 4.8 and 0.4) | 4.458 to 5.073 ns, skew 0.616 ns; 180 spare flops at 4.624 to 5.041 ns | `scripts/check_clock`, run `checks-12` |
+| port registers against the neighbors' 5.1 ns | 4.9 to 5.1 ns | lanes 4.998 to 5.016 ns, `rpt_ready` 5.000 to 5.043 ns, report stream 5.028 to 5.043 ns | `scripts/check_clock`, run `checks-12` |
+| ports timed against the neighbors' clock | no violation, `rpt_ready` at least +0.2 ns | lanes +0.571, `rpt_ready` +0.586 ns (setup, slow); +0.308 ns worst hold (fast) | `scripts/check_interface`, run `checks-12` |
+| static IR drop | 1.0% partition, 1.5% top (2.5% in all) | 0.04% partition, 0.21% top | runs `signoff-22` and `signoff-23` |
+| layer R and C before routing against extraction | within 5% per layer, Metal2 to TopMetal1 | within 4.1% on every layer of both levels, the changed top included | `scripts/check_rc`, run `checks-12` |
+| stage margins | no endpoint that met its margin fails after routing | none fails (margins 0.50, 0.30 and 0.10 ns); the changed top's routing against 2.0's placement and tree | `scripts/check_stage_margin`, run `checks-12` |
+| starting utilization, partition | 52% with the spare cells | 51.2% (49.9% without them) | `scripts/check_utilization`, run `checks-12` |
+| channels between partitions | at most 40 um | 40.00 um | `scripts/check_utilization`, run `checks-12` |
+| scan chains | at most 700 flops, none mixing clocks | 618 to 619 (partition), 604 to 605 and 103 (top), every spare flop on a chain of its clock, `INIT`'s included | `scripts/check_scan`, run `checks-12` |
 | global route | no overflow | no gcell edge short of free tracks; over the adjusted capacity 3,779 (partition, over the store macros) and 504 (top, 2,225 in release 1.0) | runs `route-14` and `route-16` |
 | report bursts | absorbed as the specification states | no drop at the bounds, every drop beyond them counted | bench runs `burst` and `overrun` |
-| DRC and LVS | clean, no waiver | clean at both levels, 0 router violations | runs `signoff-19` and `signoff-20` |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars at both levels | runs `signoff-19` and `signoff-20` |
+| DRC, antenna and LVS | clean, no waiver | clean at both levels, 0 router violations | runs `signoff-22` and `signoff-23` |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars for the partition and the changed top | runs `signoff-22` and `signoff-23` |
 
-Figures come from the release run `release-2.0` at commit 26d4ebd, except the latency
-(run at commit df9666d on the same RTL) and the global route (layout runs `route-14` and
-`route-16`, which the release rebuilt byte for byte). Later commits change records and documents
-only ([runs/release-2.0.rst](runs/release-2.0.rst)). The run records are in [runs/](runs), with
-one row per run in [runs/runs.csv](runs/runs.csv) and the sign-off figures, as `signoff run
+Figures come from the release run `release-2.0.1` at commit cbabeaa, except the latency (run at
+commit df9666d on the same RTL), the global route (layout runs `route-14` and `route-16`, which
+the release rebuilt byte for byte) and the new paths (the change's own run `init-2`, which the
+release repeated exactly). Later commits change records and documents only
+([runs/release-2.0.1.rst](runs/release-2.0.1.rst)). The logic cells are counted two ways.
+Sign-off's `logic_cells` is the synthesized netlist less its buffers and ties.
+`scripts/check_utilization` counts the routed layout less buffers, delay cells, ties, physical
+cells and spare cells, which is larger because timing repair added inverters and remapped gates
+(2,738 in the partition, 630 at the top) and took out fewer of synthesis's cells (1,159 and 43)
+([runs/checks-init.rst](runs/checks-init.rst)). The run records are in [runs/](runs), with one
+row per run in [runs/runs.csv](runs/runs.csv) and the sign-off figures, as `signoff run
 --record` writes them, in [runs/signoff.csv](runs/signoff.csv).
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface, design review with the reviews of release 1.1 as released and of the
-  2.0 plan, integration notes, hand-off notes and release note in doc/.
+- Specification, interface, design review with the reviews of release 2.0 as released (J1, J2)
+  and of the 2.0.1 plan (T1 to T4), integration notes, hand-off notes and release note in doc/.
 - Murphi models of the store pipeline and the bridge (`make model`, in CI): no error, with
   counterexamples for each bypass rule taken out.
-- Full-size RTL of both levels with `DRAINED`, folded from release 1.1's patches with an empty
-  diff against 1.1's tree ([runs/fold-2.0.rst](runs/fold-2.0.rst)), and its testbench of twelve
-  runs, which pass in the sign-off's simulator and in the four-state simulator; the `DRAINED`
-  trials rotate the partition that sends the last record over all four, and the checks that
-  1.1 dropped for time are back. Coverage and mutants pass at both levels in CI.
+- Full-size RTL of both levels (release 2.0, with `DRAINED`) and its testbench of twelve runs,
+  which pass in the sign-off's simulator and in the four-state simulator. Coverage and mutants
+  pass at both levels in CI.
+- `INIT` (`STATUS[5]`) as patches in `eco/init/` to a copy of the tree (`make init-tree`), with
+  new bench cases in the same twelve runs, the model, and four hand-made mutants of the change
+  caught ([runs/init-bench.rst](runs/init-bench.rst)); the patched bench runs in CI beside the
+  released levels'.
+- The change on 2.0's routed top in metal and vias alone, on 15 spare gates and a spare flop
+  from three groups, by a readable stage that runs only after `make release-check`
+  ([runs/init-2.rst](runs/init-2.rst)); its gate netlist and spare table in the specification and
+  `eco/init/`; the spare checks that read the 2.0.1 table on the changed top
+  ([runs/checks-init.rst](runs/checks-init.rst)).
 - Spare cells at both levels by a stage of the layout flow, checked at every later stage, with
   their flops on the ungated clock root, in the chains and in the insertion window
   ([runs/route-14.rst](runs/route-14.rst), [runs/checks-spares.rst](runs/checks-spares.rst)).
 - Layout of both levels to GDS by `make`, with the released outline, pins, macro places, power
   grid, constraints and clock plan, and a soft placement blockage above `u_drain_lo` that took
-  the top's global route from 2,229 to 504 gcells over capacity, and every pin where 1.0 placed it
-  ([runs/route-14.rst](runs/route-14.rst), [runs/route-15.rst](runs/route-15.rst),
-  [runs/route-16.rst](runs/route-16.rst)).
+  the top's global route from 2,229 to 504 gcells over capacity
+  ([runs/route-14.rst](runs/route-14.rst), [runs/route-16.rst](runs/route-16.rst)).
 - The partition's timing models on sign-off's parasitics, one corner a session.
-- The hand-off (`make handoff`): both levels' layouts, views, constraints of each mode, spare
-  tables, a manifest against release 1.1 and the checksums of the layout a next change starts
-  from ([doc/handoff.rst](doc/handoff.rst)).
-- Ready for the first metal-only change (2.0.1, not made here): its spares beside `u_regs`, the
-  nets it joins and the layers it may use (`flow/handoff/init_plan.py`, release record), its
-  `[frozen]` sign-off configuration `signoff/fce_next.toml` (read in CI) and `make
-  release-check`.
+- The hand-off of 2.0.1 (`make handoff`): the changed top's layout and views, the partition's
+  layout, views and constraints as released in 2.0, both spare tables (the top's marks the used
+  spares), a manifest against release 2.0 and the checksums of the layout
+  ([doc/handoff.rst](doc/handoff.rst)).
 - A timing ECO stage on the routed database of either level (`make eco-cluster`, `make eco-fce`),
   which leaves the spare gates and ties unchanged.
 - The technology set-up as a baseline for the next block: `make tech`, `scripts/check_tech` and a
@@ -123,19 +138,21 @@ Open and listed misses:
   macros and at the ends of their rows, where the macros leave routes only Metal4 between their
   supply pins and TopMetal1, and hold no spare group. The top's lie between and over the drain
   macros, where no spare group stands beside a gcell 3 or more tracks over.
-- The ECO stages work in the functional mode only.
-- The register map still has no reset flag. `INIT` (`STATUS[5]`) is planned for release 2.0.1.
+- The ECO stages time the functional mode only; sign-off times both modes.
 
 Weaknesses found by probes and reasoning, not covered by a failing check:
 
 - The top's latest `clk` sink arrives at 5.073 ns and the latest port register at 5.043 ns,
   0.027 and 0.057 ns under the 5.1 ns limit. Flat hold keeps +0.052 ns, on `rpt_ready` into the
   drain, a port that the new input hold repair leaves out to keep its setup.
+- Sign-off's own mutant draw puts no mutant on `init_q`, so its mutant score says nothing about
+  the change; only the four hand-made mutants test it. A never-reset `INIT` is caught only by
+  the `resets` run, and a bit cleared by a write of 0 only by `regs`.
+- The read mux of `INIT` moved the old read input of `host_rdata[5]` behind one more gate; that
+  path keeps +0.851 ns on the stage's extraction, the register path with least slack near the
+  change.
 - The layer tables are fitted to layouts made with them; the top's Metal3 to Metal5 were refitted
   to route-14.
-- The spares have carried no change yet. The planned `INIT` change joins the write data bit 5
-  about 610 um from its flop, the read data register about 330 um away and some index bits about
-  400 um away.
 - The partition timing models agree with flat timing because both read sign-off's extraction.
   Which extraction is nearer the silicon was not judged.
 - The report bursts that the block absorbs are derived for bursts that start with empty report
@@ -148,7 +165,7 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the set-up check and a set-up for a new level, the next change's sign-off configuration, both Murphi models, the function checks of both levels through `signoff`, the partition through global placement, the equivalence check of that netlist with its unread spare flops, the early sign-off of every level and the floorplan check |
+| `make ci` | the test command: the set-up check and a set-up for a new level, the 2.0.1 sign-off configuration, both Murphi models, the function checks of both levels and of the 2.0.1 tree through `signoff`, the partition through global placement, the equivalence check of that netlist with its unread spare flops, the early sign-off of every level and the floorplan check |
 | `make model` | both Murphi models (needs Debian's `rumur`) |
 | `make tech`, `make tech-check`, `make tech-new` | the technology set-up from the kit, its check against the kit, and a set-up with a new level |
 | `make synth`, `make place` | synthesis and placement of both levels, the spare cells with it |
@@ -156,8 +173,12 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
 | `make eco-cluster`, `make eco-fce` | the timing ECO of a routed level, a copy when nothing misses, with its products in `build/LEVEL/eco/` |
 | `make cluster-timing-views` | the partition's timing models on sign-off's parasitics, after its sign-off |
 | `make equivalence` | the equivalence check of the partition's last CI netlist, and that only spare flops go unread |
-| `make signoff` | rebuilds every level and runs the whole sign-off of the partition and the top, and the project's sign-off scripts (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make handoff HANDOFF_RUN=run` | the hand-off views of release 2.0, the spare tables, the manifest and the layout checksums in `build/handoff/` |
+| `make init-tree` | the 2.0.1 copy of `rtl/`, `tb/` and `model/` with the patches of `eco/init/` |
+| `make init-change`, `make init-gds` | release 2.0's layout, its check against the release checksums, and the `INIT` change on its routed top in `build/fce_init/` |
+| `make init-compare`, `make init-table-check` | the nets and GDS layers that differ from 2.0, and the 2.0.1 spare table written again and compared with `eco/init/spares.tsv` |
+| `make signoff` | rebuilds release 2.0, makes the 2.0.1 change and runs the whole sign-off of the partition and the changed top, and the project's sign-off scripts on it (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff-2.0` | the sign-off of release 2.0's own top, as released |
+| `make handoff HANDOFF_RUN=run` | the hand-off views of release 2.0.1, the spare tables, the manifest against 2.0 and the layout checksums in `build/handoff/` |
 | `make handoff-check` | the partition's timing models against flat timing |
 | `make release-check` | the rebuilt release 2.0 against its release checksums, before a change starts from it |
 | `make readme-pictures` | the pictures of this README |
@@ -165,10 +186,10 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
 CI runs `.ci/run`, which installs what the build needs and calls `make ci`.
 
 The project needs the machine's sign-off command `signoff` (only SIGNOFF PASS is signed off), the
-IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator and KLayout. The synthesis, place-and-route,
+IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator, KLayout and `patch`. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and which step each one runs are listed in
-[tools/README.rst](tools/README.rst). Releases 1.0 and 1.1 are rebuilt from their own commits, as
-the release note says.
+[tools/README.rst](tools/README.rst). Release 2.0 is rebuilt by the same `make` (its layout is
+the start of 2.0.1), and releases 1.0 and 1.1 from their own commits, as the release note says.
 
 ## Layout of the repository
 
@@ -176,6 +197,7 @@ the release note says.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/ | testbench, reference model, Murphi models |
+| eco/ | the 2.0.1 change: patches, gate netlist, spare table and design description |
 | tests/ | the latency bench, test inputs in tests/cases/ |
 | constraints/ | SDC of each level |
 | flow/ | technology set-up, layout scripts and the hand-off's scripts |
