@@ -119,35 +119,35 @@ For ``check_clock`` the edited netlist replaces ``layout/final.v`` in a copy of 
 sign-off folder whose parasitics are linked to the real ones, beside a link to the other level,
 and ``SIGNOFF_OUT`` names that folder. Every case failed, each with the line of its own fault:
 
-===================================  ====================  ==========================================================
-Case                                 Check                 Failing line
-===================================  ====================  ==========================================================
-``floorplan_spare_group_missing``    ``check_floorplan``   ``MISS 9 spare groups in hot, the plan has 10``
-``floorplan_spare_wrong_master``     ``check_floorplan``   ``MISS spare group spare_grid_05 has wrong masters
-                                                           ['xor2 sg13g2_xnor2_1']`` and ``MISS 1 spare cells not
-                                                           FIXED: ['spare_grid_05_flop PLACED']``
-``floorplan_spare_in_halo``          ``check_floorplan``   ``MISS 1 spare cells on a macro or its halo:
-                                                           ['spare_queue_02_inv_0 on u_store.u_way0_lo.u_macro']``
-``floorplan_spare_tie_fanout``       ``check_floorplan``   ``MISS 2 spare pins off their group's ties:
-                                                           ['spare_store_00_tielo_0/L_LO drives spare_store_00_lo_0
-                                                           (9 loads)', 'spare_store_01_xor2/A on
-                                                           spare_store_00_lo_0']``
-``scan_spare_unchained``             ``check_scan``        ``MISS cluster: spare_hot_00_flop (clock clk) is in no
-                                                           chain``, and the shift of chains 1, 5, 9 and 13
-``scan_spare_wrong_clock``           ``check_scan``        ``MISS top: spare_bridge_00_flop is clocked by clk in
-                                                           chain 21 of hclk``, while all 22 chains shift through
-``clock_spare_unclocked``            ``check_clock``       ``MISS spare flop u_cluster0/spare_hot_04_flop/CLK of clk
-                                                           has no clock``, once for each partition
-``clock_spare_early``                ``check_clock``       ``MISS spare flop spare_regs_00_flop/CLK at 0.010 ns,
-                                                           outside the clk window 4.361 to 5.100 ns``, beside the
-                                                           skew miss of 5.051 ns
-``utilization_few_spares``           ``check_utilization`` ``MISS top spare cells are 1.70% of its logic cells,
-                                                           outside 2 to 4%``
-``equivalence_renamed_spare``        equivalence step      ``MISS hot_keep_00_flop (sg13g2_sdfrbpq_1) is read by
-                                                           nothing and is not named spare_*_flop``
-``equivalence_extra_flop``           equivalence step      ``MISS extra_capture_flop (sg13g2_sdfrbpq_1) is read by
-                                                           nothing and is not named spare_*_flop``
-===================================  ====================  ==========================================================
+=================================  =====================  =========================================================
+Case                               Check                  Failing line
+=================================  =====================  =========================================================
+``floorplan_spare_group_missing``  ``check_floorplan``    ``MISS 9 spare groups in hot, the plan has 10``
+``floorplan_spare_wrong_master``   ``check_floorplan``    ``MISS spare group spare_grid_05 has wrong masters
+                                                          ['xor2 sg13g2_xnor2_1']`` and ``MISS 1 spare cells not
+                                                          FIXED: ['spare_grid_05_flop PLACED']``
+``floorplan_spare_in_halo``        ``check_floorplan``    ``MISS 1 spare cells on a macro or its halo:
+                                                          ['spare_queue_02_inv_0 on u_store.u_way0_lo.u_macro']``
+``floorplan_spare_tie_fanout``     ``check_floorplan``    ``MISS 2 spare pins off their group's ties:
+                                                          ['spare_store_00_tielo_0/L_LO drives spare_store_00_lo_0
+                                                          (9 loads)', 'spare_store_01_xor2/A on
+                                                          spare_store_00_lo_0']``
+``scan_spare_unchained``           ``check_scan``         ``MISS cluster: spare_hot_00_flop (clock clk) is in no
+                                                          chain``, and the shift of chains 1, 5, 9 and 13
+``scan_spare_wrong_clock``         ``check_scan``         ``MISS top: spare_bridge_00_flop is clocked by clk in
+                                                          chain 21 of hclk``, while all 22 chains shift through
+``clock_spare_unclocked``          ``check_clock``        ``MISS spare flop u_cluster0/spare_hot_04_flop/CLK of clk
+                                                          has no clock``, once for each partition
+``clock_spare_early``              ``check_clock``        ``MISS spare flop spare_regs_00_flop/CLK at 0.010 ns,
+                                                          outside the clk window 4.361 to 5.100 ns``, beside the
+                                                          skew miss of 5.051 ns
+``utilization_few_spares``         ``check_utilization``  ``MISS top spare cells are 1.70% of its logic cells,
+                                                          outside 2 to 4%``
+``equivalence_renamed_spare``      equivalence step       ``MISS hot_keep_00_flop (sg13g2_sdfrbpq_1) is read by
+                                                          nothing and is not named spare_*_flop``
+``equivalence_extra_flop``         equivalence step       ``MISS extra_capture_flop (sg13g2_sdfrbpq_1) is read by
+                                                          nothing and is not named spare_*_flop``
+=================================  =====================  =========================================================
 
 In ``floorplan_spare_group_missing`` the chain misses follow from the group's flop, which was
 taken out with its wires. In ``floorplan_spare_in_halo`` the older keep-out check also fires,

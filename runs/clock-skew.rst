@@ -37,19 +37,19 @@ Run ``route-12`` left the partitions' pins alone and made the port registers' ch
 Results
 -------
 
-=====================================  =============  =============  =============
-Flat figure                            route-10       route-11       route-12
-=====================================  =============  =============  =============
-clk insertion (ns)                     4.034 to 4.819 4.332 to 4.843 4.039 to 4.683
-clk skew (ns, limit 0.7)               0.784          0.511          0.644
-Lane input registers (ns)              4.710 to 4.743 4.706 to 4.741 4.644 to 4.683
-Report output registers (ns)           4.768 to 4.819 4.772 to 4.812 4.618 to 4.662
-Registers behind rpt_ready (ns)        4.387 to 4.819 4.544 to 4.812 4.520 to 4.662
-Flat setup, func, slow (ns)            +0.056         -0.109         +0.154
-Flat hold, func, fast (ns)             +0.052         +0.014         +0.052
-Top setup after routing (ns)           +0.041         +0.033         +0.059
-Top hold after routing, fast (ns)      +0.109         +0.111         +0.110
-=====================================  =============  =============  =============
+=================================  ==============  ==============  ==============
+Flat figure                        route-10        route-11        route-12
+=================================  ==============  ==============  ==============
+clk insertion (ns)                 4.034 to 4.819  4.332 to 4.843  4.039 to 4.683
+clk skew (ns, limit 0.7)           0.784           0.511           0.644
+Lane input registers (ns)          4.710 to 4.743  4.706 to 4.741  4.644 to 4.683
+Report output registers (ns)       4.768 to 4.819  4.772 to 4.812  4.618 to 4.662
+Registers behind rpt_ready (ns)    4.387 to 4.819  4.544 to 4.812  4.520 to 4.662
+Flat setup, func, slow (ns)        +0.056          -0.109          +0.154
+Flat hold, func, fast (ns)         +0.052          +0.014          +0.052
+Top setup after routing (ns)       +0.041          +0.033          +0.059
+Top hold after routing, fast (ns)  +0.109          +0.111          +0.110
+=================================  ==============  ==============  ==============
 
 Run ``route-12`` meets the skew limit with 56 ps to spare. The report outputs now leave 0.44 to
 0.48 ns ahead of the neighbours' 5.1 ns clock. Finding R8 of the design review puts the DMA

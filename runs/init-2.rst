@@ -1,5 +1,5 @@
 INIT change on the spares of release 2.0's top, runs init-1 and init-2
-=====================================================================
+======================================================================
 
 Runs ``init-1`` and ``init-2`` made the ``STATUS[5]`` ``INIT`` change of release 2.0.1 on the
 routed top of release 2.0 with ``make init-change`` (``flow/fce/eco_init.tcl``, eight threads).
@@ -66,37 +66,37 @@ and seven tie nets, three of which are now empty), and 10 neighbours whose wires
 moved. None is on a port, so the top's LEF keeps 2.0's checksum. Sign-off's ``frozen`` check
 counted the same 48 as ``nets_rerouted``. The wires use Metal1 to Metal5 and Via1 to Via4.
 
-=============================  ======  =========  ===============================================
-net                            change  length um  note
-=============================  ======  =========  ===============================================
-``init_word_n``                new     322.9      decode of word 0x001, to the read mux and ``a21oi``
+=============================  ======  ==========  ===================================================
+net                            change  length um   note
+=============================  ======  ==========  ===================================================
+``init_word_n``                new     322.9       decode of word 0x001, to the read mux and ``a21oi``
 ``init_zero_92``               new     38.8
 ``init_middle_n``              new     40.5
 ``init_write_n``               new     37.9
 ``init_status_write``          new     33.3
 ``init_set_n``                 new     33.0
-``init_read_5``                new     30.1       read mux to ``u_regs.host_rdata[5]``
+``init_read_5``                new     30.1        read mux to ``u_regs.host_rdata[5]``
 ``init_low_01``                new     20.2
-``init_next``                  new     15.5       the flop's D
+``init_next``                  new     15.5        the flop's D
 ``init_high_n``                new     11.3
 ``init_zero_76``               new     8.4
 ``init_zero_32``               new     7.6
 ``init_zero_98``               new     6.8
 ``init_q_n``                   new     6.2
 ``init_zero_54``               new     4.7
-``u_bridge.wdata_q[5]``        pins    700.5      write data bit 5, one load more
-``index_q`` 1, 2, 3, 4 and 6   pins    512 to 626 flops 400 um west of the ``regs`` groups
+``u_bridge.wdata_q[5]``        pins    700.5       write data bit 5, one load more
+``index_q`` 1, 2, 3, 4 and 6   pins    512 to 626  flops 400 um west of the ``regs`` groups
 ``index_q`` 0, 5, 7, 8 and 9   pins    20 to 82
 ``u_regs.access_q``            pins    407.1
 ``u_regs.write_q``             pins    371.3
-``spare_regs_01_flop_scan_q``  pins    356.0      the flop's Q: scan chain, inverter and read mux
-``net6103``                    pins    283.3      the ``clk`` domain reset, one load more
-``_01792_``                    pins    39.3       old read input, now to the mux's ``A1``
+``spare_regs_01_flop_scan_q``  pins    356.0       the flop's Q: scan chain, inverter and read mux
+``net6103``                    pins    283.3       the ``clk`` domain reset, one load more
+``_01792_``                    pins    39.3        old read input, now to the mux's ``A1``
 tie nets (7)                   pins    0 to 34
-neighbours (10)                wires   12 to 961  ``net1543``, ``net1563``, ``net2260``, ``net3812``,
-                                                  ``net3867``, ``net4073``, ``net4559``, ``net4953``,
-                                                  ``_05912_``, ``_13237_``
-=============================  ======  =========  ===============================================
+neighbours (10)                wires   12 to 961   ``net1543``, ``net1563``, ``net2260``, ``net3812``,
+                                                   ``net3867``, ``net4073``, ``net4559``, ``net4953``,
+                                                   ``_05912_``, ``_13237_``
+=============================  ======  ==========  ===================================================
 
 .. image:: ../doc/images/fce_init_change.png
 
@@ -113,20 +113,20 @@ The stage times every path into the flop and every path through a new net into
 ``host_rdata[5]`` on its own extraction (``7_eco.paths.rpt``), which read at or under sign-off's
 slack in earlier runs. Wire is the whole length of every data net on the path:
 
-=========================================  =============================  =========  =========
-path                                       check                          slack ns   wire um
-=========================================  =============================  =========  =========
-``index_q[1]`` to ``host_rdata[5]``        setup, slow                    +0.851     2,622
-``index_q[4]`` to ``host_rdata[5]``        setup, slow                    +0.865     2,550
-``index_q[3]`` to the flop                 setup, slow                    +3.649     1,099
-``wdata_q[5]`` to the flop                 setup, slow (7.5 ns max delay) +5.484     750
-``access_q`` to the flop                   setup, slow                    +5.044     529
-``u_clk_reset.stage2_q`` to RESET_B        recovery, slow                 +5.310     1,493
-the flop's Q to its D                      hold, fast                     +0.342     379
-the flop's Q to ``host_rdata[5]``          hold, fast                     +0.343     387
-``access_q`` to the flop                   hold, fast                     +0.470     529
-``u_clk_reset.stage2_q`` to RESET_B        removal, fast                  +0.556     1,493
-=========================================  =============================  =========  =========
+===================================  ==============================  ========  =======
+path                                 check                           slack ns  wire um
+===================================  ==============================  ========  =======
+``index_q[1]`` to ``host_rdata[5]``  setup, slow                     +0.851    2,622
+``index_q[4]`` to ``host_rdata[5]``  setup, slow                     +0.865    2,550
+``index_q[3]`` to the flop           setup, slow                     +3.649    1,099
+``wdata_q[5]`` to the flop           setup, slow (7.5 ns max delay)  +5.484    750
+``access_q`` to the flop             setup, slow                     +5.044    529
+``u_clk_reset.stage2_q`` to RESET_B  recovery, slow                  +5.310    1,493
+the flop's Q to its D                hold, fast                      +0.342    379
+the flop's Q to ``host_rdata[5]``    hold, fast                      +0.343    387
+``access_q`` to the flop             hold, fast                      +0.470    529
+``u_clk_reset.stage2_q`` to RESET_B  removal, fast                   +0.556    1,493
+===================================  ==============================  ========  =======
 
 The worst new setup path is the old read-select path of ``index_q[1]``, which now ends in the
 read mux. The report keeps the worst path from each startpoint among the 100 worst to each

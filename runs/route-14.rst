@@ -20,12 +20,12 @@ compared them with the table it wrote (``reports/spares.tsv``)::
     FLOW: scan chain 16 clk 604 ... scan chain 20 clk 605, scan chain 21 hclk 103
     FLOW: spares after 6_final: 24 groups, 360 gates and ties as placed, 24 flops; 21094 other cells
 
-============  ======  ====  =====  =====  ====  ======  =======  =====  ====
-level         groups  store  hot   queue  regs  bridge  arbiter  drain  grid
-============  ======  ====  =====  =====  ====  ======  =======  =====  ====
-partition     40      10    10     6                                    14
-top           24                          5     4       3        4      8
-============  ======  ====  =====  =====  ====  ======  =======  =====  ====
+=========  ======  =====  ===  =====  ====  ======  =======  =====  ====
+level      groups  store  hot  queue  regs  bridge  arbiter  drain  grid
+=========  ======  =====  ===  =====  ====  ======  =======  =====  ====
+partition  40      10     10   6                                    14
+top        24                         5     4       3        4      8
+=========  ======  =====  ===  =====  ====  ======  =======  =====  ====
 
 A partition holds 640 spare cells (40 flops) beside 19,979 logic cells (3.2%), the top 384 (20
 ``clk`` flops and 4 ``hclk`` flops) beside 15,053 (2.6%), as ``scripts/check_utilization`` counts
@@ -55,19 +55,19 @@ rather than from the cells in it.
 
 Each trial below changed one thing on the top and was judged at global route:
 
-=============================================================  ==========  =============  ============
-top trial (global route)                                       over        setup at       spare groups
-                                                               capacity    global route   beside 3+
-=============================================================  ==========  =============  ============
-released floorplan, first trial with spares                    2,229       +0.163 ns      5
-routability-driven second placement                            2,295       -0.013 ns
-soft blockage 1650 to 2150 um, second placement only           1,765       -0.221 ns
-padding of 2 sites on every ``u_arbiter`` and ``u_drain`` cell   2,362       -0.068 ns
-soft blockage over all of ``u_drain_lo``, second placement     905         +0.033 ns      5
-the same in both placements                                    496         +0.421 ns      1
-kept: blockage from the floorplan, its band from the macro     621         +0.365 ns      0
-kept, with the ``regs`` spares moved (this run)                451         +0.455 ns      0
-=============================================================  ==========  =============  ============
+==============================================================  ========  ============  ============
+top trial (global route)                                        over      setup at      spare groups
+                                                                capacity  global route  beside 3+
+==============================================================  ========  ============  ============
+released floorplan, first trial with spares                     2,229     +0.163 ns     5
+routability-driven second placement                             2,295     -0.013 ns
+soft blockage 1650 to 2150 um, second placement only            1,765     -0.221 ns
+padding of 2 sites on every ``u_arbiter`` and ``u_drain`` cell  2,362     -0.068 ns
+soft blockage over all of ``u_drain_lo``, second placement      905       +0.033 ns     5
+the same in both placements                                     496       +0.421 ns     1
+kept: blockage from the floorplan, its band from the macro      621       +0.365 ns     0
+kept, with the ``regs`` spares moved (this run)                 451       +0.455 ns     0
+==============================================================  ========  ============  ============
 
 Padding and routability-driven placement moved the hotspot with the cells and did not shrink it.
 Keeping the whole band above ``u_drain_lo`` free of cells in both global placements took the

@@ -5,15 +5,15 @@ The first sign-off of route-14 (runs ``signoff-14`` and ``signoff-15`` give the 
 the top's first try was not recorded) gave SIGNOFF PASS at both levels, but three of the
 project's scripts failed on the top:
 
-==========================  ==========================================================  ==================
-script                      failure on route-14                                         cause
-==========================  ==========================================================  ==================
-``check_floorplan``         spine start utilization 63.0% over 60%, 468 cells inside     the soft blockage
-                            keep-outs                                                   read as a keep-out
-``check_flat_timing``       hold -0.037 ns at the fast corner in both modes, one path   port reference
-                            (``scan_in[18]`` to ``u_stats.g_counter[14].count_q[7]``)
-``check_rc``                top Metal5 capacitance 6.1% under the set-up                layer table
-==========================  ==========================================================  ==================
+=====================  =========================================================  ==================
+script                 failure on route-14                                        cause
+=====================  =========================================================  ==================
+``check_floorplan``    spine start utilization 63.0% over 60%, 468 cells inside   the soft blockage
+                       keep-outs                                                  read as a keep-out
+``check_flat_timing``  hold -0.037 ns at the fast corner in both modes, one path  port reference
+                       (``scan_in[18]`` to ``u_stats.g_counter[14].count_q[7]``)
+``check_rc``           top Metal5 capacitance 6.1% under the set-up               layer table
+=====================  =========================================================  ==================
 
 The soft blockage above ``u_drain_lo`` only steers global placement, and the legalizer and the
 repairs put 468 cells in it, so ``check_floorplan`` now skips soft blockages (commit 5d2697e).
