@@ -99,6 +99,16 @@ in the sign-off rule before ``tools/init.mk`` set its folder, so the name was em
 H1 in release 1.1, in a new place). Commit cbabeaa sets the folder in the Makefile, and a dry
 run of the fresh clone then listed the tree's patch step, the release check and the change.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of commit 152b68b (the release record and documents on top
+of cbabeaa and 1aa6a37) with an empty ``HOME`` and only ``PATH`` in the environment, in 582 s.
+It read ``signoff/fce_init.toml``, ran both Murphi models, the function sign-offs of the
+partition, of 2.0's top and of the patched tree side by side (bench, coverage and mutants all
+passing), placed the partition with its spares, proved it against the RTL and ran the early
+sign-offs and the floorplan check. An earlier clean run at 0d9d116 took 524 s.
+
 Not run
 -------
 
