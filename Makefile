@@ -291,10 +291,10 @@ clean:
 PICTURES := build/pictures
 
 .PHONY: readme-pictures
-readme-pictures: doc/images/fce_routed.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png \
+readme-pictures: doc/images/fce_routed.png doc/images/fce_init_change.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png \
         doc/images/fce_cluster_congestion.png doc/images/fce_spares.png doc/images/fce_cluster_spares.png
 
-doc/images/fce_routed.png: $(PNR_TOP)/final.png
+doc/images/fce_routed.png: $(INIT)/final.png
 	cp $< $@
 
 # Partition: placement with the wires hidden beside the routing, supplies hidden in both

@@ -15,12 +15,13 @@ and registers are in [doc/interface.rst](doc/interface.rst), the design review w
 run that covers each finding is in [doc/design_review.rst](doc/design_review.rst), and what chip
 integration needs is in [doc/integration.rst](doc/integration.rst).
 
-![Top level of release 2.0 after routing, run route-16](doc/images/fce_routed.png)
+![Top level of release 2.0.1, run init-2 on the layout of run route-16](doc/images/fce_routed.png)
 
-The picture is the routed top of release 2.0 with its supply straps hidden (run `route-16`,
-`make build/fce/final.png`). Release 2.0.1 changes only wires and vias on it, around the
-register port ([doc/images/fce_init_change.png](doc/images/fce_init_change.png), run `init-2`). The four partitions stand in a row over the spine, and the drain
-macros under the third and fourth. The spare cells of both levels are marked over the global-route
+The picture is the routed top of release 2.0.1 with its supply straps hidden (run `init-2` on
+release 2.0's layout of run `route-16`, `make build/fce_init/final.png`). The four partitions
+stand in a row over the spine, and the drain macros under the third and fourth. Release 2.0.1
+changed only wires and vias beside the register port
+([doc/images/fce_init_change.png](doc/images/fce_init_change.png)). The spare cells of both levels are marked over the global-route
 overflow in [doc/images/fce_spine_congestion.png](doc/images/fce_spine_congestion.png) and
 [doc/images/fce_cluster_congestion.png](doc/images/fce_cluster_congestion.png), and over the
 placement in [doc/images/fce_spares.png](doc/images/fce_spares.png) and
