@@ -98,6 +98,8 @@ Open items and listed misses of release 2.0.1
   0.027 and 0.057 ns under the limit. Flat hold keeps +0.052 ns, on ``rpt_ready``.
 * The change's stage times the functional mode only; sign-off times both.
 * Sign-off's mutant draw puts no mutant on ``init_q``. Only the hand-made mutants test the change.
+* The mutant check passes with its default draw, but three of four other draws caught only 22 to
+  24 of 30 (bar 26), mostly in the partitions' hot array and store (``runs/mutant-draws.rst``).
 * The partition's timing models agree with flat timing because both read sign-off's
   extraction.
 * Seven mutants of release 2.0 survive, each argued in ``tb/README.rst``.
