@@ -155,5 +155,10 @@ Not checked here
 ----------------
 
 The stage's timing is its own extraction, and sign-off's figures are in the sign-off runs of the
-changed top. The stage runs in the functional mode; the shift mode is timed by sign-off. The
-strict antenna deck of the kit's notes was not run on the changed top.
+changed top. The stage runs in the functional mode; the shift mode is timed by sign-off.
+
+The stricter antenna deck of the kit's notes (the kit's ``antenna.drc`` with a diode counted only
+where it stands on the net's own gate side) was run afterwards with KLayout on 2.0's and the
+changed top's GDS from the release build, about 11 minutes each. Both reports hold no item, so
+the change's long nets (``wdata_q[5]`` 700 um, ``index_q`` up to 626 um) add no antenna finding.
+The deck was not shown to fail on a bad input here.

@@ -112,5 +112,6 @@ sign-offs and the floorplan check. An earlier clean run at 0d9d116 took 524 s.
 Not run
 -------
 
-The strict antenna deck of the kit's notes, and the release command of release 2.0's own top
-(``make signoff-2.0``); 2.0's layout was rebuilt and matched its checksums instead.
+The release command of release 2.0's own top (``make signoff-2.0``); 2.0's layout was rebuilt
+and matched its checksums instead. The stricter antenna deck of the kit's notes ran after the
+release on this build and found nothing on either top (``runs/init-2.rst``).
