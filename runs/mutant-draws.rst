@@ -36,7 +36,15 @@ others are stuck terms of the hot array's victim and merge selection (``victim_h
 ``partner``, ``candidate``, ``victim_first_cover``) and of the store's slot choice
 (``take_slot``, ``promote_store``, ``c3_way``).
 
-This is a weakness of the bench, not of the change: release 2.0's bench is the same outside the
-``INIT`` cases, so the same draws would be expected to fail on ``signoff/fce.toml``, which was
-not run. The survivors of these draws have no better test yet. The partition's own check
-(``signoff/fce_cluster.toml``) was not run with other seeds.
+This is a weakness of the bench, not of the change. Release 2.0's bench is the same outside the
+``INIT`` cases, and seed 2 on the released configurations gave the same picture:
+
+============================  ==============================  ============================  ======
+configuration, seed 2         all modules (bar 26 of 30)      control logic (bar 14 of 20)  result
+============================  ==============================  ============================  ======
+``signoff/fce.toml``          23 caught, 1 proved equivalent  16 caught                     FAIL
+``signoff/fce_cluster.toml``  24 caught                       17 caught                     FAIL
+============================  ==============================  ============================  ======
+
+The survivors of these draws have no better test yet. Seeds 3 to 5 were not run on the released
+configurations.

@@ -150,7 +150,7 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
   the change; only the four hand-made mutants test it. A never-reset `INIT` is caught only by
   the `resets` run, and a bit cleared by a write of 0 only by `regs`.
 - The mutant check passes with its default draw only: with seeds 2, 3 and 5 the changed top's
-  bench caught 23, 24 and 22 of 30 (bar 26), with seed 4 it passed. 33 of the 40 survivors lie
+  bench caught 23, 24 and 22 of 30 (bar 26), with seed 4 it passed, and seed 2 fails release 2.0's top and partition as well. 33 of the 40 survivors lie
   in the partitions' hot array and store, six are lost resets of registers loaded before they are
   read, and none has a better test yet ([runs/mutant-draws.rst](runs/mutant-draws.rst)).
 - The read mux of `INIT` moved the old read input of `host_rdata[5]` behind one more gate; that
