@@ -129,3 +129,14 @@ doc/images/fce_init_change.png: $(INIT)/final.def eco/init/spares.tsv $(PNR_CLUS
 # The change's bench runs beside the released levels' in CI
 BENCH_RUNS += init:signoff/fce_init.toml
 bench: $(INIT_TREE)/applied
+
+# The spare table's check on 2.0's routed top, as released, as planned, or spoilt (tests/cases)
+SPARES_CASE ?= planned
+.PHONY: spares-change-case
+spares-change-case:
+	@test -f $(PNR_TOP)/6_final.odb || { echo "spares-change-case: $(PNR_TOP)/6_final.odb missing, run make route-fce"; exit 1; }
+	@mkdir -p build/checks-init/tcl
+	TECH_SETUP=$(abspath build/tech/setup.tcl) LEVEL=fce SDC=$(abspath constraints/fce.sdc) \
+	RESULTS=$(abspath build/checks-init/tcl) THREADS=$(PNR_THREADS) CASE=$(SPARES_CASE) \
+	laypnr -exit tests/cases/spares_check_change.tcl > build/checks-init/tcl/$(SPARES_CASE).log 2>&1; \
+	status=$$?; grep -h "spare changed\|FLOW:\|differs from\|Error" build/checks-init/tcl/$(SPARES_CASE).log | head -20; exit $$status
