@@ -364,10 +364,15 @@ go first when the oldest cannot.
   is clear and its port B has no command on that set. If the only free way's
   port is busy, the victim waits a cycle. The valid bit is set at the end of
   the write cycle.
-* If both ways are taken, the victim evicts, on the way that alternates with
-  the previous eviction and whose port B is free in the next two cycles. Port
-  B reads the old record and clears its valid bit at the end of the read
-  cycle. In the next cycle the same port writes the victim into the slot. The
+* If both ways are taken, the victim evicts. It takes the way that alternates
+  with the partition's previous eviction, whatever set that one was in, and
+  way 0 for the first eviction after a reset. When that way's port B cannot
+  take the read in the next cycle, because it writes the second half of an
+  eviction then or a victim that starts in the same cycle has taken it, the
+  eviction takes the other way if that port is free, and the victim waits a
+  cycle if neither is. The next eviction alternates with the way actually
+  taken. Port B reads the old record and clears its valid bit at the end of
+  the read cycle. In the next cycle the same port writes the victim into the slot. The
   old record reaches the report queue two cycles after the read. An eviction
   is decided only when the report queue has a credit for that record.
 * Two victims can start in one cycle, in different sets and on different ways,
