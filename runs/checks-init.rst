@@ -71,14 +71,15 @@ of both levels and ended ``check_floorplan: all targets met``.
 The layout stage's check
 ------------------------
 
-``tests/cases/spares_check_change.tcl`` opens ``build/fce/6_final.odb`` in laypnr with the
-environment of a layout stage, applies the table in memory for every case but ``released``
+``tests/cases/spares_check_change.tcl`` opens ``build/fce/6_final.odb`` in the layout tool with
+the environment of a layout stage, applies the table in memory for every case but ``released``
 (dont_touch off the used cells and the nets they leave, then each planned pin onto its net), and
 runs the check::
 
-    TECH_SETUP=$PWD/build/tech/setup.tcl LEVEL=fce SDC=$PWD/constraints/fce.sdc \
-        RESULTS=$PWD/build/checks-init/tcl THREADS=4 CASE=planned \
-        laypnr -exit tests/cases/spares_check_change.tcl
+    make spares-change-case SPARES_CASE=planned
+
+The make target came after these runs, which gave the tool's command line by hand. Run through
+the target at commit a49265c, ``planned`` and ``used_on_tie`` printed the lines below again.
 
 =====================  ======  =============================================================
 Case                   Result  Lines
@@ -99,7 +100,7 @@ Case                   Result  Lines
                                differs from the change's spare table in 4 places``
 =====================  ======  =============================================================
 
-The DEF that laypnr wrote after the ``planned`` case has the same connections as the one made
+The DEF that the layout tool wrote after the ``planned`` case has the same connections as the one made
 by ``spares_change_def.py``, net for net (22,043 nets), and the floorplan check passes on it too.
 
 A table that cannot be read stops both checks. Given a missing file, the floorplan check ends
@@ -155,7 +156,7 @@ What was not checked
 --------------------
 
 * Neither check has seen the changed top, ``build/fce_init``, which does not exist yet. The good
-  inputs are 2.0's top with the table applied by us, in the DEF's text and in a laypnr session.
+  inputs are 2.0's top with the table applied by us, in the DEF's text and in a session of the layout tool.
   Their wires are 2.0's, so they suit the connectivity checks and nothing that reads routing.
 * The layout stage locks every cell while it routes and restores the placement status after.
   ``spares_check_change`` requires FIRM on the gates and ties, so it must run after that

@@ -1,7 +1,8 @@
 # spares_check_change on release 2.0's routed top, as released or with a change's
 # spare table applied in memory, then spoilt as CASE names
 #
-# usage: TECH_SETUP=... LEVEL=fce SDC=... RESULTS=DIR CASE=NAME laypnr -exit tests/cases/spares_check_change.tcl
+# usage: make spares-change-case SPARES_CASE=NAME, which runs it in the layout tool with
+# the environment of a layout stage (TECH_SETUP, LEVEL, SDC, RESULTS, CASE)
 # CASE is released, planned, used_on_tie or unused_rewired. TABLE and DB default to
 # eco/init/spares.tsv and build/fce/6_final.odb.
 
