@@ -34,7 +34,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=regs", "+test=workload", "+test=store", "+test=hot", "+test=tiles", "+test=flush", "+test=stall", "+test=saturate", "+test=race", "+test=resets"]
+    "plusargs": ["+test=regs", "+test=workload", "+test=store", "+test=hot", "+test=tiles", "+test=flush", "+test=stall", "+test=saturate", "+test=race", "+test=resets", "+test=burst", "+test=overrun"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fce_model.sv",
