@@ -366,12 +366,11 @@ go first when the oldest cannot.
   the write cycle.
 * If both ways are taken, the victim evicts. It takes the way that alternates
   with the partition's previous eviction, whatever set that one was in, and
-  way 0 for the first eviction after a reset. When that way's port B cannot
-  take the read in the next cycle, because it writes the second half of an
-  eviction then or a victim that starts in the same cycle has taken it, the
-  eviction takes the other way if that port is free, and the victim waits a
-  cycle if neither is. The next eviction alternates with the way actually
-  taken. Port B reads the old record and clears its valid bit at the end of
+  way 0 for the first eviction after a reset. When a victim that starts in
+  the same cycle has taken that way's port B, the eviction takes the other
+  way if its port can take the read in the next cycle, which it cannot while
+  it writes the second half of the previous eviction, and the victim waits a
+  cycle if not. The next eviction alternates with the way actually taken. Port B reads the old record and clears its valid bit at the end of
   the read cycle. In the next cycle the same port writes the victim into the slot. The
   old record reaches the report queue two cycles after the read. An eviction
   is decided only when the report queue has a credit for that record.
