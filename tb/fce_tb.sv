@@ -1365,6 +1365,14 @@ module fce_tb;
       alternate_trial();
       promote_every_slot();
       wide_record_trial();
+
+      // victim slots and covering victims while evictions are held, and evictions to two sets in turn
+      measure_hot_entries();
+      held_victims_trial(0);
+      held_victims_trial(1);
+      interleaved_evictions_trial();
+      blocked_way_trial();
+      other_way_trial();
     endtask
 
     // The chosen partitions fill both ways of the same 48 sets, so their flushes run in step and each
@@ -1601,6 +1609,19 @@ module fce_tb;
 
       // a merged entry that waits for its check behind a stream of writes
       merge_stream_trial();
+
+      // the entry a new record displaces, then the merge unit's partner, checked entry and aborts
+      measure_hot_entries();
+      for (int entry = 0; entry < hot_entries; entry++)
+        displace_trial(entry);
+      merge_age_trial(1);
+      merge_age_trial(0);
+      partner_order_trial();
+      pending_order_trial();
+      for (int kind = 0; kind < 5; kind++)
+        merge_abort_case(kind);
+      late_check_trial(0);
+      late_check_trial(1);
     endtask
 
     // At radius 1, P (0,0), Q (2,2) and K (0,3) lie apart, and F (1,1) extends P so that it touches Q.
@@ -2635,6 +2656,11 @@ module fce_tb;
       set_radius(0);
       for (int offset = 1; offset <= 5; offset++)
         free_way_trial(offset);
+
+      // store slots where a promotion, a victim write and an eviction read meet
+      promote_and_evict_trial();
+      promoted_while_written_trial();
+      promoted_while_read_trial();
     endtask
 
     // A fail covered by two records of one set: with both in the store, way 0 (written first) is
@@ -2880,6 +2906,1193 @@ module fce_tb;
       for (int site = 0; site < LANES; site++) begin
         check_exact(site, settle(site, model.accepted[site], 15), "records with full extents promoted");
         check_events(site, 2 + hot_entries, 0, 2, "records with full extents promoted");
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // choices that only the order of a site's records shows
+
+    function automatic box_t cell_box(int site, logic [31:0] word, int count = 1);
+      box_t box = fail_box(site, word);
+      box.count = count;
+      return box;
+    endfunction
+
+    function automatic box_t span(int site, int bank, int row_lo, int row_hi, int col_lo, int col_hi, int count);
+      box_t box;
+      box.site = site;
+      box.bank = bank;
+      box.row_lo = row_lo;
+      box.row_hi = row_hi;
+      box.col_lo = col_lo;
+      box.col_hi = col_hi;
+      box.count = count;
+      return box;
+    endfunction
+
+    // A site's records in the order the port gave them, against the expected list
+    task automatic check_order(int site, box_list_t expected, string what);
+      int shown = 0;
+      if (model.records[site].size() != expected.size())
+        fail($sformatf("site %0d %s: %0d records, %0d expected", site, what, model.records[site].size(),
+                       expected.size()));
+      foreach (expected[i])
+        if (i < model.records[site].size() && !box_equal(model.records[site][i], expected[i])) begin
+          shown++;
+          if (shown <= 3)
+            fail($sformatf("site %0d %s: record %0d is %s, expected %s", site, what, i,
+                           box_text(model.records[site][i]), box_text(expected[i])));
+        end
+    endtask
+
+    task automatic check_counts(int site, int opened, int merged, int promoted, int dropped, string what);
+      check_events(site, opened, merged, promoted, what);
+      if (counters[site].dropped != dropped)
+        fail($sformatf("site %0d %s: DROPPED %0d, expected %0d", site, what, counters[site].dropped, dropped));
+    endtask
+
+    // Way of the store that held the first of two records of one set, found from the record at index;
+    // -1 when it is neither
+    function automatic int way_of(int site, int index, logic [31:0] way0, logic [31:0] way1);
+      if (index >= model.records[site].size())
+        return -1;
+      if (box_equal(model.records[site][index], cell_box(site, way0)))
+        return 0;
+      if (box_equal(model.records[site][index], cell_box(site, way1)))
+        return 1;
+      return -1;
+    endfunction
+
+    // Store image for the flush walk: set 0 to 255, way 0 before way 1
+    box_t image_box[256][2];
+    bit image_valid[256][2];
+
+    function automatic void image_clear();
+      foreach (image_valid[set, way])
+        image_valid[set][way] = 0;
+    endfunction
+
+    function automatic void image_put(int set, int way, box_t box);
+      image_box[set][way] = box;
+      image_valid[set][way] = 1;
+    endfunction
+
+    function automatic void image_walk(inout box_list_t list);
+      for (int set = 0; set < 256; set++)
+        for (int way = 0; way < 2; way++)
+          if (image_valid[set][way])
+            list.push_back(image_box[set][way]);
+    endfunction
+
+    // Hot image: a stream of fails that each need an entry puts the fail of position p into entry
+    // p mod the size once the array is full
+    function automatic void hot_walk(box_t hot[], bit used[], inout box_list_t list);
+      foreach (hot[entry])
+        if (used[entry])
+          list.push_back(hot[entry]);
+    endfunction
+
+    function automatic word_list_t fillers(int first_set, int bank, int count);
+      word_list_t words;
+      for (int k = 0; k < count; k++)
+        words.push_back(set_fail(first_set + k, bank, 12, 50, 50));
+      return words;
+    endfunction
+
+    function automatic void push_words(word_list_t words);
+      foreach (words[i])
+        push_all(words[i]);
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // hot entry that a new record displaces
+
+    // Every entry but one is hit again after the array fills, so the new record must displace that
+    // one into its empty set, which the flush walks after the hot entries
+    task automatic displace_trial(int entry);
+      word_list_t words = fillers(70, 2, hot_entries);
+      logic [31:0] newcomer = set_fail(99, 2, 12, 50, 50);
+      string what = $sformatf("entry %0d least recently written", entry);
+      set_radius(0);
+      epoch_begin();
+      push_words(words);
+      idle_all(4);
+      for (int k = 1; k < hot_entries; k++)
+        push_all(words[(entry + k) % hot_entries]);
+      push_all(newcomer);
+      lanes_drain();
+      clk_wait(10);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        for (int k = 0; k < hot_entries; k++)
+          expected.push_back(k == entry ? cell_box(site, newcomer) : cell_box(site, words[k], 2));
+        expected.push_back(cell_box(site, words[entry]));
+        check_order(site, expected, what);
+        check_counts(site, hot_entries + 1, 0, 0, 0, what);
+      end
+    endtask
+
+    // At radius 1, F extends C (entry 1) until it touches Q (entry 4). The merge writes C in the cycle
+    // in which the loop hits Y (entry 5), so Y is the newer of the two. O then opens into Q's freed
+    // entry and every other entry is hit. With a hit on X (entry 2) one cycle after F, X is the least
+    // recently written entry, because the merge counts as a write of C; without it C is.
+    task automatic merge_age_trial(bit with_x);
+      int bank = 4;
+      int c = 1;
+      int q = 4;
+      int x = 2;
+      int y = 5;
+      word_list_t words = fillers(100, bank, hot_entries);
+      logic [31:0] f = fail_word(bank, 2048 + 11, 1024 + 11);
+      logic [31:0] o = set_fail(120, bank, 12, 50, 50);
+      logic [31:0] n = set_fail(121, bank, 12, 50, 50);
+      string what = with_x ? "entry hit after F displaced, merge counts as a write" :
+                             "merged entry displaced, loop write newer than merge write";
+      words[c] = fail_word(bank, 2048 + 10, 1024 + 10);
+      words[q] = fail_word(bank, 2048 + 12, 1024 + 12);
+      set_radius(1);
+      epoch_begin();
+      push_words(words);
+      idle_all(6);
+      push_all(f);
+      if (with_x)
+        push_all(words[x]);
+      else
+        idle_all(1);
+      push_all(words[y]);
+      push_all(o);
+      for (int k = 0; k < hot_entries; k++)
+        if (k != c && k != q && k != y && !(with_x && k == x))
+          push_all(words[k]);
+      push_all(n);
+      lanes_drain();
+      clk_wait(10);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t joined = span(site, bank, 2058, 2060, 1034, 1036, 3);
+        for (int k = 0; k < hot_entries; k++)
+          if (k == q)
+            expected.push_back(cell_box(site, o));
+          else if (k == (with_x ? x : c))
+            expected.push_back(cell_box(site, n));
+          else if (k == c)
+            expected.push_back(joined);
+          else
+            expected.push_back(cell_box(site, words[k], 2));
+        expected.push_back(with_x ? cell_box(site, words[x], 2) : joined);
+        check_order(site, expected, what);
+        check_counts(site, hot_entries + 2, 1, 0, 0, what);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // merge unit: partner, checked entry and aborts
+
+    // Cell at an offset inside one of two tiles of bank 7
+    function automatic logic [31:0] spot(int tile, int row, int col);
+      return fail_word(7, 2304 + row, 1280 + 256 * tile + col);
+    endfunction
+
+    function automatic box_t spot_box(int site, int tile, int row_lo, int row_hi, int col_lo, int col_hi, int count);
+      return span(site, 7, 2304 + row_lo, 2304 + row_hi, 1280 + 256 * tile + col_lo, 1280 + 256 * tile + col_hi,
+                  count);
+    endfunction
+
+    // Opens one record per entry at radius 1, then the fails of the trial one a cycle (0 for an idle
+    // cycle), then flushes
+    task automatic merge_case(word_list_t words, word_list_t steps);
+      set_radius(1);
+      epoch_begin();
+      push_words(words);
+      idle_all(6);
+      foreach (steps[i])
+        if (steps[i] == 0)
+          idle_all(1);
+        else
+          push_all(steps[i]);
+      lanes_drain();
+      clk_wait(10);
+      flush_all();
+      check_conservation(1);
+    endtask
+
+    // Entries as opened, one record each, for the trial to change and to mark freed
+    function automatic void entries_from(int site, word_list_t words, inout box_t hot[], inout bit used[]);
+      hot = new[hot_entries];
+      used = new[hot_entries];
+      foreach (hot[k]) begin
+        hot[k] = cell_box(site, words[k]);
+        used[k] = 1;
+      end
+    endfunction
+
+    // F extends C (entry 2) so that it touches Qa (entry 1) and Qb (entry 4). Qa joins first, and N,
+    // opened in the cycle after that merge, takes Qa's freed entry.
+    task automatic partner_order_trial();
+      word_list_t words = fillers(140, 11, hot_entries);
+      word_list_t steps;
+      string what = "two partners, lowest-numbered first";
+      logic [31:0] n = set_fail(160, 11, 12, 50, 50);
+      words[1] = spot(0, 9, 12);
+      words[2] = spot(0, 10, 10);
+      words[4] = spot(0, 12, 9);
+      steps = '{spot(0, 11, 11), 0, 0, n};
+      merge_case(words, steps);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        entries_from(site, words, hot, used);
+        hot[1] = cell_box(site, n);
+        hot[2] = spot_box(site, 0, 9, 12, 9, 12, 4);
+        used[4] = 0;
+        hot_walk(hot, used, expected);
+        check_order(site, expected, what);
+        check_counts(site, hot_entries + 1, 2, 0, 0, what);
+      end
+    endtask
+
+    // F1 extends M (entry 1) to touch P (entry 5), and their merge lands in the cycle in which F2
+    // extends L (entry 3) to touch Y (entry 0). L, the newer write, is checked first, so Y is freed
+    // before X (entry 2), which the union of M and P touches, and N takes entry 0.
+    task automatic pending_order_trial();
+      word_list_t words = fillers(140, 11, hot_entries);
+      word_list_t steps;
+      string what = "newest pending entry checked first";
+      logic [31:0] n = set_fail(160, 11, 12, 50, 50);
+      words[0] = spot(1, 12, 9);
+      words[1] = spot(0, 10, 10);
+      words[2] = spot(0, 13, 12);
+      words[3] = spot(1, 10, 10);
+      words[5] = spot(0, 12, 9);
+      steps = '{spot(0, 11, 11), 0, spot(1, 11, 11), 0, 0, n};
+      merge_case(words, steps);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        entries_from(site, words, hot, used);
+        hot[0] = cell_box(site, n);
+        hot[1] = spot_box(site, 0, 10, 13, 9, 12, 4);
+        used[2] = 0;
+        hot[3] = spot_box(site, 1, 10, 12, 9, 11, 3);
+        used[5] = 0;
+        hot_walk(hot, used, expected);
+        check_order(site, expected, what);
+        check_counts(site, hot_entries + 1, 3, 0, 0, what);
+      end
+    endtask
+
+    // F extends C so that it touches Q, and the merge unit pairs them in cycle m, one cycle after F.
+    // Each kind spoils the pair in its own way, so the merge must wait or be dropped:
+    //   0  G hits C in m+1; C is checked again and merges one cycle later (C entry 2, Q entry 4)
+    //   1  G hits Q in m+1; Q, the newest pending, takes C (Q entry 1, C entry 3)
+    //   2  S, stored, is promoted into Q's entry in m; C stays apart (Q entry 1, C entry 3)
+    //   3  Q is freed in m by the merge of C1 (entry 3) and Q, while C2 (entry 1), extended by F2
+    //      one cycle after F1, is paired with Q; C1 then takes C2
+    //   4  G extends Q in the cycle after F, Q is checked in m+1 with C as partner, and freed by
+    //      the merge of C and Q at the end of that cycle; C then takes X (entry 4)
+    task automatic merge_abort_case(int kind);
+      word_list_t words = fillers(140, 11, hot_entries);
+      word_list_t steps;
+      logic [31:0] stored = set_fail(170, 11, 12, 50, 50);
+      string what = $sformatf("merge spoiled, kind %0d", kind);
+      int promoted = 0;
+      int merged = 1;
+      int opened = hot_entries;
+      case (kind)
+        0: begin
+          words[2] = spot(0, 10, 10);
+          words[4] = spot(0, 12, 9);
+          steps = '{spot(0, 11, 11), 0, spot(0, 10, 11)};
+        end
+        1: begin
+          words[1] = spot(0, 12, 9);
+          words[3] = spot(0, 10, 10);
+          steps = '{spot(0, 11, 11), 0, spot(0, 12, 9)};
+        end
+        2: begin
+          // S opens first and the array's last filler displaces it, so Q, opened next, is least recent
+          words.push_front(stored);
+          words[1] = spot(0, 12, 9);
+          words[3] = spot(0, 10, 10);
+          steps = '{spot(0, 11, 11), stored};
+          promoted = 1;
+          merged = 0;
+          opened = hot_entries + 1;
+        end
+        3: begin
+          words[1] = spot(0, 14, 7);
+          words[3] = spot(0, 10, 10);
+          words[4] = spot(0, 12, 9);
+          steps = '{spot(0, 11, 11), spot(0, 13, 8)};
+          merged = 2;
+        end
+        default: begin
+          words[1] = spot(0, 10, 10);
+          words[3] = spot(0, 12, 9);
+          words[4] = spot(0, 14, 7);
+          steps = '{spot(0, 11, 11), spot(0, 13, 8)};
+          merged = 2;
+        end
+      endcase
+      merge_case(words, steps);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        entries_from(site, words, hot, used);
+        case (kind)
+          0: begin
+            hot[2] = spot_box(site, 0, 10, 12, 9, 11, 4);
+            used[4] = 0;
+          end
+          1: begin
+            hot[1] = spot_box(site, 0, 10, 12, 9, 11, 4);
+            used[3] = 0;
+          end
+          2: begin
+            hot[0] = cell_box(site, words[hot_entries]);
+            hot[1] = cell_box(site, stored, 2);
+            hot[3] = spot_box(site, 0, 10, 11, 10, 11, 2);
+          end
+          3: begin
+            used[1] = 0;
+            hot[3] = spot_box(site, 0, 10, 14, 7, 11, 5);
+            used[4] = 0;
+          end
+          default: begin
+            hot[1] = spot_box(site, 0, 10, 14, 7, 11, 5);
+            used[3] = 0;
+            used[4] = 0;
+          end
+        endcase
+        hot_walk(hot, used, expected);
+        if (kind == 2)
+          expected.push_back(cell_box(site, spot(0, 12, 9)));
+        check_order(site, expected, what);
+        check_counts(site, opened, merged, promoted, 0, what);
+      end
+    endtask
+
+    // The merge of C (entry 1) and P (entry 4) lands in the cycle in which the loop hits L (entry 5),
+    // so the merged C stays pending behind a stream of hits on every other entry and is the least
+    // recently written entry when the merge unit finally checks it. The radius is raised from 1 to 3
+    // during the stream, after Q (entry 3) was checked, so C's late check pairs it with Q. A new
+    // record N, or with promote set a store hit on S, arrives in that cycle and replaces C, so the
+    // pair must be dropped.
+    task automatic late_check_trial(bit promote);
+      word_list_t entry_word = fillers(140, 11, hot_entries);
+      word_list_t words;
+      logic [31:0] stored = set_fail(170, 11, 12, 50, 50);
+      logic [31:0] o = set_fail(161, 11, 12, 50, 50);
+      logic [31:0] n = set_fail(162, 11, 12, 50, 50);
+      int rounds = 40 / (hot_entries - 4) + 1;
+      int remaining;
+      string what = promote ? "checked entry promoted into in its check cycle" :
+                              "checked entry opened into in its check cycle";
+      entry_word[1] = spot(0, 10, 10);
+      entry_word[3] = spot(0, 15, 10);
+      entry_word[4] = spot(0, 12, 9);
+
+      // S is opened first and displaced into the store by the opening of entry 0's record
+      if (promote)
+        words.push_back(stored);
+      for (int k = 1; k < hot_entries; k++)
+        words.push_back(entry_word[k]);
+      if (promote)
+        words.push_back(entry_word[0]);
+      else
+        words.push_front(entry_word[0]);
+
+      set_radius(1);
+      epoch_begin();
+      push_words(words);
+      idle_all(6);
+      push_all(spot(0, 11, 11));
+      idle_all(1);
+      push_all(entry_word[5]);
+      push_all(o);
+      push_all(entry_word[3]);
+      for (int round = 0; round < rounds; round++)
+        for (int k = 0; k < hot_entries; k++)
+          if (k != 1 && k != 3 && k != 4 && k != 5)
+            push_all(entry_word[k]);
+      idle_all(1);
+      push_all(promote ? stored : n);
+
+      // Raise the radius once Q has been checked, well before the stream of hits ends
+      remaining = rounds * (hot_entries - 4) + 2;
+      while (lane_queue[0].size() > remaining)
+        @(posedge clk);
+      clk_wait(6);
+      set_radius(3);
+      lanes_drain();
+      clk_wait(10);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        for (int k = 0; k < hot_entries; k++)
+          if (k == 1)
+            expected.push_back(promote ? cell_box(site, stored, 2) : cell_box(site, n));
+          else if (k == 4)
+            expected.push_back(cell_box(site, o));
+          else if (k == 3 || k == 5)
+            expected.push_back(cell_box(site, entry_word[k], 2));
+          else
+            expected.push_back(cell_box(site, entry_word[k], 1 + rounds));
+        expected.push_back(spot_box(site, 0, 10, 12, 9, 11, 3));
+        check_order(site, expected, what);
+        check_counts(site, hot_entries + 2, 1, promote, 0, what);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // victim slots, seen through a flush of a stalled partition
+
+    // A flush of 65 records from every partition with rpt_ready low fills the drain to its 260
+    // records and leaves every report path empty. From then on each partition decides seven
+    // evictions (four report credits and three places in its spine queue) and holds every later
+    // evicting victim in its slot. Returns the records each site sent, in order.
+    task automatic fill_drain(output box_list_t sent[LANES]);
+      int count = 65;
+      word_list_t words = fillers(180, 14, count);
+      logic [31:0] status;
+      int polls = 0;
+      push_words(words);
+      lanes_drain();
+      clk_wait(10);
+      set_ready(1'b0);
+      reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+      do begin
+        reg_read(ADDR_STATUS, status, 0);
+        polls++;
+      end while (status[3:0] !== 4'h0 && polls < 200);
+      if (status[3:0] !== 4'h0)
+        fail($sformatf("STATUS %h: flush into a stalled drain did not end", status));
+      for (int site = 0; site < LANES; site++) begin
+        sent[site] = {};
+        for (int entry = 0; entry < hot_entries; entry++)
+          for (int i = count - hot_entries; i < count; i++)
+            if (i % hot_entries == entry)
+              sent[site].push_back(cell_box(site, words[i]));
+        for (int i = 0; i < count - hot_entries; i++)
+          sent[site].push_back(cell_box(site, words[i]));
+      end
+    endtask
+
+    // Flush with rpt_ready still low, so that held victims stay in their slots, then let the stream run
+    task automatic stalled_flush();
+      logic [31:0] status;
+      reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+      clk_wait(40);
+      reg_read(ADDR_STATUS, status, 0);
+      if (status[3:0] !== 4'hF)
+        fail($sformatf("STATUS %h while the stalled flush waits, all four partitions busy expected", status));
+      set_ready(1'b1);
+      wait_flush_done(20000);
+      clk_wait(16);
+      check_none_after_drained("stalled flush");
+    endtask
+
+    // After the drain is full, sets 20 to 26 and 30 to 33 are filled (B0 to B6 and H0 to H3), and
+    // X0 to X6 and Y0 to Y3 are displaced into them in that order. The X evict and take the seven
+    // credits, and Y0 to Y3 stay in slots 0 to 3. T0, T1, ... are opened last and are displaced
+    // in that order from then on. Then, one a cycle unless a gap is given:
+    //   slot order (covering 0): Y3 hit, T0 leaves slot 3 for its empty set; gap; Y1 hit, T1 takes
+    //     slot 1 (promoted) before slot 3 (empty); gap; Y0 hit, T2 takes slot 0 and its write to its
+    //     empty set issues in the next cycle, in which Z displaces T3 into slot 0
+    //   covering victims (covering 1, radius 1): Y0 hit, T0 (beside Y2) takes slot 0; gap; G, which
+    //     both T0 and Y2 cover, promotes T0 from slot 0, and T1 takes its slot
+    task automatic held_victims_trial(bit covering);
+      int bank = 13;
+      int held_sets[4] = '{30, 31, 32, 33};
+      box_list_t sent[LANES];
+      word_list_t stream;
+      word_list_t base[2];
+      word_list_t xs;
+      word_list_t ys;
+      word_list_t tail;
+      logic [31:0] z = set_fail(44, bank, 6, 60, 60);
+      logic [31:0] g = set_fail(32, bank, 6, 60, 61);
+      int gap_before;
+      string what = covering ? "two held victims cover a fail" : "slot taken by a displaced record";
+      int opened;
+      set_radius(covering ? 1 : 0);
+      epoch_begin();
+      fill_drain(sent);
+
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 7; k++)
+          base[round].push_back(set_fail(20 + k, bank, 6, 10 + 100 * round, 10));
+        foreach (held_sets[j])
+          base[round].push_back(set_fail(held_sets[j], bank, 6, 10 + 100 * round, 10));
+      end
+      for (int k = 0; k < 7; k++)
+        xs.push_back(set_fail(20 + k, bank, 6, 60, 60));
+      foreach (held_sets[j])
+        ys.push_back(set_fail(held_sets[j], bank, 6, 60, 60));
+      for (int k = 0; k < hot_entries; k++)
+        tail.push_back(set_fail(46 + k, bank, 6, 60, 60));
+      if (covering) begin
+        tail[0] = set_fail(32, bank, 6, 60, 62);
+        tail[1] = set_fail(20, bank, 6, 160, 160);
+      end else begin
+        tail[0] = set_fail(40, bank, 6, 60, 60);
+        tail[1] = set_fail(20, bank, 6, 160, 160);
+        tail[2] = set_fail(41, bank, 6, 60, 60);
+        tail[3] = set_fail(21, bank, 6, 160, 160);
+      end
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      foreach (xs[i])
+        stream.push_back(xs[i]);
+      foreach (ys[i])
+        stream.push_back(ys[i]);
+      foreach (tail[i])
+        stream.push_back(tail[i]);
+
+      // The gap lets the last X leave its slot before Y0 is displaced
+      gap_before = stream.size() - tail.size() - ys.size() + hot_entries;
+      foreach (stream[i]) begin
+        if (i == gap_before)
+          idle_all(4);
+        push_all(stream[i]);
+      end
+      idle_all(6);
+      if (covering) begin
+        push_all(ys[0]);
+        idle_all(3);
+        push_all(g);
+      end else begin
+        push_all(ys[3]);
+        idle_all(3);
+        push_all(ys[1]);
+        idle_all(3);
+        push_all(ys[0]);
+        push_all(z);
+      end
+      lanes_drain();
+      clk_wait(10);
+      stalled_flush();
+      check_conservation(1);
+
+      opened = 65 + stream.size() + (covering ? 0 : 1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected = sent[site];
+        box_t hot[];
+        bit used[];
+        int first;
+        first = way_of(site, expected.size(), base[0][0], base[1][0]);
+        if (first < 0) begin
+          fail($sformatf("site %0d %s: first eviction reported neither record of set 20", site, what));
+          first = 0;
+        end
+        image_clear();
+        for (int k = 0; k < 7; k++) begin
+          int way = first ^ (k % 2);
+          expected.push_back(cell_box(site, base[way][k]));
+          image_put(20 + k, way, cell_box(site, xs[k]));
+          image_put(20 + k, 1 - way, cell_box(site, base[1 - way][k]));
+        end
+        foreach (held_sets[j])
+          for (int round = 0; round < 2; round++)
+            image_put(held_sets[j], round, cell_box(site, base[round][7 + j]));
+
+        hot = new[hot_entries];
+        used = new[hot_entries];
+        foreach (tail[i]) begin
+          hot[(stream.size() - tail.size() + i) % hot_entries] = cell_box(site, tail[i]);
+          used[i] = 1;
+        end
+        if (covering) begin
+          box_t joined = cell_box(site, tail[0], 2);
+          joined.col_lo = joined.col_lo - 1;
+          hot[(stream.size() - tail.size()) % hot_entries] = cell_box(site, ys[0], 2);
+          hot[(stream.size() - tail.size() + 1) % hot_entries] = joined;
+          hot_walk(hot, used, expected);
+          expected.push_back(cell_box(site, tail[1]));
+          for (int j = 1; j < 4; j++)
+            expected.push_back(cell_box(site, ys[j]));
+        end else begin
+          hot[(stream.size() - tail.size()) % hot_entries] = cell_box(site, ys[3], 2);
+          hot[(stream.size() - tail.size() + 1) % hot_entries] = cell_box(site, ys[1], 2);
+          hot[(stream.size() - tail.size() + 2) % hot_entries] = cell_box(site, ys[0], 2);
+          hot[(stream.size() - tail.size() + 3) % hot_entries] = cell_box(site, z);
+          hot_walk(hot, used, expected);
+          expected.push_back(cell_box(site, tail[3]));
+          expected.push_back(cell_box(site, tail[1]));
+          expected.push_back(cell_box(site, ys[2]));
+          image_put(40, 0, cell_box(site, tail[0]));
+          image_put(41, 0, cell_box(site, tail[2]));
+        end
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, opened, 0, covering ? 2 : 3, 0, what);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // eviction ways and store slots
+
+    // Sets S, T and U (50 to 52) are full, and V1 to V6 are displaced into S, T, S, T, U, S five
+    // cycles apart. Evictions alternate over the partition, so V3 evicts V1 and V4 evicts V2. The
+    // first eviction's way is whatever the partition's last eviction left, and is read from its
+    // record.
+    task automatic interleaved_evictions_trial();
+      int bank = 10;
+      int sets[3] = '{50, 51, 52};
+      int order[6] = '{0, 1, 0, 1, 2, 0};
+      word_list_t base[2];
+      word_list_t victims;
+      word_list_t stream;
+      word_list_t filler_words = fillers(60, bank, hot_entries);
+      word_list_t pushers = fillers(100, bank, hot_entries);
+      string what = "evictions to two sets interleaved";
+      set_radius(0);
+      epoch_begin();
+      for (int round = 0; round < 2; round++)
+        foreach (sets[i])
+          base[round].push_back(set_fail(sets[i], bank, 7, 10 + 100 * round, 10));
+      foreach (order[i])
+        victims.push_back(set_fail(sets[order[i]], bank, 7, 40 + 20 * i, 60));
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      foreach (filler_words[i])
+        stream.push_back(filler_words[i]);
+      foreach (victims[i])
+        stream.push_back(victims[i]);
+      foreach (stream[i])
+        push_all(stream[i]);
+      foreach (pushers[i]) begin
+        if (i >= hot_entries - 6)
+          idle_all(5);
+        push_all(pushers[i]);
+      end
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        int way;
+        int first = way_of(site, 0, base[0][0], base[1][0]);
+        if (first < 0) begin
+          fail($sformatf("site %0d %s: first eviction reported neither record of set S", site, what));
+          first = 0;
+        end
+        image_clear();
+        for (int round = 0; round < 2; round++)
+          foreach (sets[i])
+            image_put(sets[i], round, cell_box(site, base[round][i]));
+        foreach (filler_words[i])
+          image_put(60 + i, 0, cell_box(site, filler_words[i]));
+        foreach (victims[i]) begin
+          way = first ^ (i % 2);
+          expected.push_back(image_box[sets[order[i]]][way]);
+          image_put(sets[order[i]], way, cell_box(site, victims[i]));
+        end
+        hot = new[hot_entries];
+        used = new[hot_entries];
+        foreach (pushers[i]) begin
+          hot[(stream.size() + i) % hot_entries] = cell_box(site, pushers[i]);
+          used[i] = 1;
+        end
+        hot_walk(hot, used, expected);
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, stream.size() + pushers.size(), 0, 0, 0, what);
+      end
+    endtask
+
+    // S and S2 are full and P holds two records. A pilot victim evicts in P, and its record tells the
+    // way. F then promotes the way 0 record of S and displaces D, whose set is S, in the same cycle. S
+    // still counts as full then, so D evicts on the other way than the pilot: on way 0 the read
+    // finds the slot already cleared and reports nothing, on way 1 it reports S's way 1 record. F2
+    // and D2 repeat this on S2, which the alternation sends to the other way.
+    task automatic promote_and_evict_trial();
+      int bank = 9;
+      int sets[3] = '{91, 92, 93};
+      word_list_t base[2];
+      word_list_t filler_words = fillers(100, bank, hot_entries);
+      word_list_t pushers = fillers(140, bank, hot_entries - 2);
+      word_list_t stream;
+      logic [31:0] pilot = set_fail(92, bank, 8, 60, 60);
+      logic [31:0] d[2];
+      string what = "store promotion and a victim of the same set";
+      set_radius(0);
+      epoch_begin();
+      for (int round = 0; round < 2; round++)
+        foreach (sets[i])
+          base[round].push_back(set_fail(sets[i], bank, 8, 10 + 100 * round, 10));
+      d[0] = set_fail(91, bank, 8, 60, 60);
+      d[1] = set_fail(93, bank, 8, 60, 60);
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      foreach (filler_words[i])
+        stream.push_back(filler_words[i]);
+      stream.push_back(pilot);
+      stream.push_back(d[0]);
+      stream.push_back(d[1]);
+      for (int i = 0; i < pushers.size() - 1; i++)
+        stream.push_back(pushers[i]);
+      push_words(stream);
+      idle_all(5);
+      push_all(pushers[pushers.size() - 1]);
+      idle_all(5);
+      push_all(base[0][0]);
+      idle_all(5);
+      push_all(base[0][2]);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        int position;
+        int first = way_of(site, 0, base[0][1], base[1][1]);
+        if (first < 0) begin
+          fail($sformatf("site %0d %s: pilot eviction reported neither record of P", site, what));
+          first = 0;
+        end
+        expected.push_back(cell_box(site, base[first][1]));
+        image_clear();
+        for (int round = 0; round < 2; round++)
+          foreach (sets[i])
+            image_put(sets[i], round, cell_box(site, base[round][i]));
+        image_put(92, first, cell_box(site, pilot));
+        for (int k = 0; k < 2; k++) begin
+          int set = k == 0 ? 91 : 93;
+          int way = 1 - (first ^ k);
+          image_valid[set][0] = 0;
+          if (way == 1)
+            expected.push_back(image_box[set][1]);
+          image_put(set, way, cell_box(site, d[k]));
+        end
+        hot = new[hot_entries];
+        used = new[hot_entries];
+        position = stream.size() + 3 - hot_entries;
+        for (int i = 0; i < hot_entries; i++) begin
+          int index = position + i;
+          logic [31:0] word = index < stream.size() ? stream[index] : pushers[pushers.size() - 1];
+          if (index == stream.size() + 1)
+            hot[index % hot_entries] = cell_box(site, base[0][0], 2);
+          else if (index == stream.size() + 2)
+            hot[index % hot_entries] = cell_box(site, base[0][2], 2);
+          else
+            hot[index % hot_entries] = cell_box(site, word);
+          used[index % hot_entries] = 1;
+        end
+        hot_walk(hot, used, expected);
+        for (int i = 0; i < filler_words.size(); i++)
+          image_put(100 + i, 0, cell_box(site, filler_words[i]));
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, stream.size() + 1, 0, 2, 0, what);
+      end
+    endtask
+
+    // V's write into the empty set S issues in the cycle in which G promotes V back. The write is made
+    // but the slot stays empty, so X, displaced by G in that cycle, takes way 1 (way 0 has V's
+    // command), and W, displaced next, takes way 0.
+    task automatic promoted_while_written_trial();
+      int bank = 9;
+      int set = 94;
+      logic [31:0] v = set_fail(set, bank, 9, 10, 10);
+      logic [31:0] x = set_fail(set, bank, 9, 60, 60);
+      logic [31:0] w = set_fail(set, bank, 9, 110, 110);
+      word_list_t words = fillers(100, bank, hot_entries);
+      word_list_t opens = fillers(150, bank, 2);
+      string what = "victim promoted while its write issues";
+      words[0] = v;
+      words[1] = x;
+      words[2] = w;
+      set_radius(0);
+      epoch_begin();
+      push_words(words);
+      idle_all(6);
+      push_all(opens[0]);
+      push_all(v);
+      push_all(opens[1]);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        expected.push_back(cell_box(site, opens[0]));
+        expected.push_back(cell_box(site, v, 2));
+        expected.push_back(cell_box(site, opens[1]));
+        for (int k = 3; k < hot_entries; k++)
+          expected.push_back(cell_box(site, words[k]));
+        expected.push_back(cell_box(site, w));
+        expected.push_back(cell_box(site, x));
+        check_order(site, expected, what);
+        check_counts(site, hot_entries + 2, 0, 1, 0, what);
+      end
+    endtask
+
+    // S (95) is full. After a pilot eviction in P (96) fixes the way, V is displaced into S and
+    // evicts on the other way, and G promotes V in the cycle of the eviction read. The read still
+    // reports its record, no write follows, and W, displaced later, takes the freed way.
+    task automatic promoted_while_read_trial();
+      int bank = 9;
+      int sets[2] = '{95, 96};
+      word_list_t base[2];
+      word_list_t filler_words = fillers(100, bank, hot_entries);
+      word_list_t pushers = fillers(140, bank, hot_entries - 1);
+      word_list_t stream;
+      logic [31:0] pilot = set_fail(96, bank, 10, 60, 60);
+      logic [31:0] v = set_fail(95, bank, 10, 60, 60);
+      logic [31:0] y = set_fail(130, bank, 10, 60, 60);
+      logic [31:0] w = set_fail(95, bank, 10, 160, 160);
+      int pilot_index;
+      string what = "victim promoted in its eviction read cycle";
+      set_radius(0);
+      epoch_begin();
+      for (int round = 0; round < 2; round++)
+        foreach (sets[i])
+          base[round].push_back(set_fail(sets[i], bank, 10, 10 + 100 * round, 10));
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      foreach (filler_words[i])
+        stream.push_back(filler_words[i]);
+      stream.push_back(pilot);
+      stream.push_back(v);
+      stream.push_back(y);
+      stream.push_back(w);
+      for (int i = 0; i < hot_entries - 4; i++)
+        stream.push_back(pushers[i]);
+      push_words(stream);
+      pilot_index = stream.size();
+      idle_all(5);
+      push_all(pushers[hot_entries - 4]);
+      idle_all(5);
+      push_all(pushers[hot_entries - 3]);
+      push_all(v);
+      idle_all(5);
+      push_all(pushers[hot_entries - 2]);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        word_list_t late;
+        int first = way_of(site, 0, base[0][1], base[1][1]);
+        int way;
+        if (first < 0) begin
+          fail($sformatf("site %0d %s: pilot eviction reported neither record of P", site, what));
+          first = 0;
+        end
+        way = 1 - first;
+        expected.push_back(cell_box(site, base[first][1]));
+        expected.push_back(cell_box(site, base[way][0]));
+        image_clear();
+        image_put(95, way, cell_box(site, w));
+        image_put(95, 1 - way, cell_box(site, base[1 - way][0]));
+        image_put(96, first, cell_box(site, pilot));
+        image_put(96, 1 - first, cell_box(site, base[1 - first][1]));
+        image_put(130, 0, cell_box(site, y));
+        for (int i = 0; i < filler_words.size(); i++)
+          image_put(100 + i, 0, cell_box(site, filler_words[i]));
+        hot = new[hot_entries];
+        used = new[hot_entries];
+        late = stream;
+        late.push_back(pushers[hot_entries - 4]);
+        late.push_back(pushers[hot_entries - 3]);
+        late.push_back(v);
+        late.push_back(pushers[hot_entries - 2]);
+        for (int index = late.size() - hot_entries; index < late.size(); index++) begin
+          hot[index % hot_entries] = cell_box(site, late[index], index == late.size() - 2 ? 2 : 1);
+          used[index % hot_entries] = 1;
+        end
+        hot_walk(hot, used, expected);
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, late.size() - 1, 0, 1, 0, what);
+      end
+    endtask
+
+    // Partition 0 alone, radius 1. After the drain is full, X0 to X6 take the seven credits, X6's
+    // eviction in set SW leaving one of RW0 and RW1 there, E (set SE) waits for a credit, and G, which
+    // covers both RW0 and RW1, promotes the one left, so SW's free way is the one E will evict on.
+    // rpt_ready then rises in cycle r with the lane's next fails lined up behind it. The only grants
+    // go to partition 0 from r+2, so E's eviction is decided in r+5 and a credit comes each cycle
+    // after. W (set SW), displaced in r+5, waits two cycles for its way's port and is the head victim
+    // in r+7, when V (set SV) would evict on the same way; V's other way reads I's eviction (r+6)
+    // then, so V waits and evicts in r+8. U, in r+9, takes the other way again.
+    task automatic blocked_way_trial();
+      int bank = 15;
+      int burn_sets[6] = '{20, 21, 22, 23, 24, 25};
+      int set_w = 26;
+      int tail_sets[4] = '{27, 28, 29, 30};
+      box_list_t sent[LANES];
+      word_list_t base[2];
+      word_list_t xs;
+      word_list_t late;
+      word_list_t stream;
+      word_list_t pushers;
+      word_list_t restart;
+      logic [31:0] g = set_fail(set_w, bank, 4, 10, 11);
+      logic [31:0] e = set_fail(tail_sets[0], bank, 4, 60, 60);
+      logic [31:0] l = set_fail(40, bank, 4, 60, 60);
+      logic [31:0] w = set_fail(set_w, bank, 4, 110, 110);
+      int g_position;
+      string what = "eviction whose ways are both busy";
+      set_radius(1);
+      epoch_begin();
+      fill_drain(sent);
+
+      foreach (burn_sets[k])
+        for (int round = 0; round < 2; round++)
+          base[round].push_back(set_fail(burn_sets[k], bank, 4, 10 + 100 * round, 10));
+      base[0].push_back(set_fail(set_w, bank, 4, 10, 10));
+      base[1].push_back(set_fail(set_w, bank, 4, 10, 12));
+      foreach (tail_sets[j])
+        for (int round = 0; round < 2; round++)
+          base[round].push_back(set_fail(tail_sets[j], bank, 4, 10 + 100 * round, 10));
+      foreach (burn_sets[k])
+        xs.push_back(set_fail(burn_sets[k], bank, 4, 60, 60));
+      xs.push_back(set_fail(set_w, bank, 4, 60, 60));
+      late.push_back(w);
+      for (int j = 1; j < 4; j++)
+        late.push_back(set_fail(tail_sets[j], bank, 4, 60, 60));
+
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      foreach (xs[i])
+        stream.push_back(xs[i]);
+      stream.push_back(e);
+      stream.push_back(l);
+      foreach (late[i])
+        stream.push_back(late[i]);
+      g_position = stream.size() - late.size() - 1 + hot_entries;
+      pushers = fillers(100, bank, g_position - stream.size());
+      foreach (pushers[i])
+        stream.push_back(pushers[i]);
+      foreach (stream[i])
+        push_fail(0, stream[i]);
+      push_idle(0, 4);
+      push_fail(0, g);
+      lanes_drain();
+      clk_wait(12);
+
+      restart = fillers(120, bank, 4);
+      @(negedge clk);
+      push_idle(0, 1);
+      for (int i = 0; i < 3; i++)
+        push_fail(0, restart[i]);
+      push_idle(0, 1);
+      push_fail(0, restart[3]);
+      rpt_ready_request = 1'b1;
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected = sent[site];
+        box_t hot[];
+        bit used[];
+        word_list_t taken;
+        int first;
+        int way;
+        if (site != 0) begin
+          check_order(site, expected, what);
+          check_counts(site, 65, 0, 0, 0, what);
+          continue;
+        end
+        first = way_of(site, expected.size(), base[0][0], base[1][0]);
+        if (first < 0) begin
+          fail($sformatf("site %0d %s: first eviction reported neither record of set %0d", site, what,
+                         burn_sets[0]));
+          first = 0;
+        end
+        image_clear();
+        for (int round = 0; round < 2; round++)
+          foreach (base[round][i])
+            image_put(int'(set_index(base[round][i])), round, cell_box(site, base[round][i]));
+        foreach (xs[k]) begin
+          way = first ^ (k % 2);
+          expected.push_back(image_box[int'(set_index(xs[k]))][way]);
+          image_put(int'(set_index(xs[k])), way, cell_box(site, xs[k]));
+        end
+        way = 1 - way;
+        image_valid[set_w][way] = 0;
+        image_put(40, 0, cell_box(site, l));
+        expected.push_back(image_box[tail_sets[0]][way]);
+        image_put(tail_sets[0], way, cell_box(site, e));
+        image_put(set_w, way, cell_box(site, w));
+        for (int j = 1; j < 4; j++) begin
+          int turn = way ^ (j % 2);
+          expected.push_back(image_box[tail_sets[j]][turn]);
+          image_put(tail_sets[j], turn, cell_box(site, late[j]));
+        end
+        taken = stream;
+        taken.push_back(g);
+        for (int i = 0; i < 4; i++)
+          taken.push_back(restart[i]);
+        hot = new[hot_entries];
+        used = new[hot_entries];
+        for (int index = taken.size() - hot_entries; index < taken.size(); index++) begin
+          hot[index % hot_entries] = index == g_position ? span(site, bank, word_row(g), word_row(g),
+                                                                word_col(g) - (way == 0 ? 1 : 0),
+                                                                word_col(g) + (way == 1 ? 1 : 0), 2) :
+                                                           cell_box(site, taken[index]);
+          used[index % hot_entries] = 1;
+        end
+        hot_walk(hot, used, expected);
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, taken.size() - 1 + 65, 0, 1, 0, what);
+      end
+    endtask
+
+    // Partition 0 alone. After the drain is full, X0 to X6 take the seven credits (X6 in set SH),
+    // then EX, EO and H wait for credits in that order. A hit on X6 then empties X6's slot in SH,
+    // so H can be written there, on the way that EX will not evict on. rpt_ready rises in cycle r:
+    // EX evicts in r+5, EO is promoted back in r+6, and in r+7 H, now the head, is written into SH
+    // while V would evict on that same way. V takes the other way, whose port only finishes EX's
+    // eviction in r+7, and U (r+10) alternates with the way V took.
+    task automatic other_way_trial();
+      int bank = 15;
+      int burn_sets[6] = '{20, 21, 22, 23, 24, 25};
+      int set_h = 26;
+      int held_sets[4] = '{27, 28, 29, 30};
+      box_list_t sent[LANES];
+      word_list_t base[2];
+      word_list_t xs;
+      word_list_t held;
+      word_list_t stream;
+      word_list_t pushers;
+      word_list_t restart;
+      logic [31:0] h = set_fail(set_h, bank, 5, 160, 160);
+      logic [31:0] l = set_fail(40, bank, 5, 60, 60);
+      logic [31:0] d = set_fail(41, bank, 5, 60, 60);
+      int hit_position;
+      string what = "eviction whose alternating way is taken";
+      set_radius(0);
+      epoch_begin();
+      fill_drain(sent);
+
+      foreach (burn_sets[k])
+        for (int round = 0; round < 2; round++)
+          base[round].push_back(set_fail(burn_sets[k], bank, 5, 10 + 100 * round, 10));
+      for (int round = 0; round < 2; round++)
+        base[round].push_back(set_fail(set_h, bank, 5, 10 + 100 * round, 10));
+      foreach (held_sets[j])
+        for (int round = 0; round < 2; round++)
+          base[round].push_back(set_fail(held_sets[j], bank, 5, 10 + 100 * round, 10));
+      foreach (burn_sets[k])
+        xs.push_back(set_fail(burn_sets[k], bank, 5, 60, 60));
+      xs.push_back(set_fail(set_h, bank, 5, 60, 60));
+      foreach (held_sets[j])
+        held.push_back(set_fail(held_sets[j], bank, 5, 60, 60));
+
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      foreach (xs[i])
+        stream.push_back(xs[i]);
+      stream.push_back(held[0]);
+      stream.push_back(held[1]);
+      stream.push_back(h);
+      stream.push_back(l);
+      stream.push_back(d);
+      stream.push_back(held[2]);
+      stream.push_back(held[3]);
+      hit_position = stream.size() - 4 + hot_entries;
+      pushers = fillers(100, bank, hit_position - stream.size());
+      foreach (pushers[i])
+        stream.push_back(pushers[i]);
+      foreach (stream[i])
+        push_fail(0, stream[i]);
+      push_idle(0, 4);
+      push_fail(0, xs[6]);
+      lanes_drain();
+      clk_wait(12);
+
+      restart = fillers(120, bank, 2);
+      @(negedge clk);
+      push_idle(0, 2);
+      push_fail(0, held[1]);
+      push_fail(0, restart[0]);
+      push_idle(0, 2);
+      push_fail(0, restart[1]);
+      rpt_ready_request = 1'b1;
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected = sent[site];
+        box_t hot[];
+        bit used[];
+        word_list_t taken;
+        int first;
+        int way;
+        if (site != 0) begin
+          check_order(site, expected, what);
+          check_counts(site, 65, 0, 0, 0, what);
+          continue;
+        end
+        first = way_of(site, expected.size(), base[0][0], base[1][0]);
+        if (first < 0) begin
+          fail($sformatf("site %0d %s: first eviction reported neither record of set %0d", site, what,
+                         burn_sets[0]));
+          first = 0;
+        end
+        image_clear();
+        for (int round = 0; round < 2; round++)
+          foreach (base[round][i])
+            image_put(int'(set_index(base[round][i])), round, cell_box(site, base[round][i]));
+        foreach (xs[k]) begin
+          way = first ^ (k % 2);
+          expected.push_back(image_box[int'(set_index(xs[k]))][way]);
+          image_put(int'(set_index(xs[k])), way, cell_box(site, xs[k]));
+        end
+        image_put(40, 0, cell_box(site, l));
+        image_put(set_h, way, cell_box(site, h));
+        image_put(41, way, cell_box(site, d));
+        expected.push_back(image_box[held_sets[0]][1 - way]);
+        image_put(held_sets[0], 1 - way, cell_box(site, held[0]));
+        expected.push_back(image_box[held_sets[2]][1 - way]);
+        image_put(held_sets[2], 1 - way, cell_box(site, held[2]));
+        expected.push_back(image_box[held_sets[3]][way]);
+        image_put(held_sets[3], way, cell_box(site, held[3]));
+        taken = stream;
+        taken.push_back(xs[6]);
+        taken.push_back(held[1]);
+        taken.push_back(restart[0]);
+        taken.push_back(restart[1]);
+        hot = new[hot_entries];
+        used = new[hot_entries];
+        for (int index = taken.size() - hot_entries; index < taken.size(); index++) begin
+          hot[index % hot_entries] = cell_box(site, taken[index], index == hit_position || index == hit_position + 1 ? 2 : 1);
+          used[index % hot_entries] = 1;
+        end
+        hot_walk(hot, used, expected);
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, taken.size() - 2 + 65, 0, 2, 0, what);
       end
     endtask
 
