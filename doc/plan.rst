@@ -392,28 +392,32 @@ their port.
 
 When a promotion from the store and an eviction read take the same slot in the
 same cycle, the promotion wins. The eviction discards what it read, returns its
-credit, reports nothing, and writes its victim into the freed slot in the next
-cycle. An eviction read likewise reports nothing when the slot's valid bit was
+credit at the end of the read cycle, reports nothing, and writes its victim into
+the freed slot in the next cycle. An eviction read likewise reports nothing when the slot's valid bit was
 already clear when it issued.
 
 When a victim is promoted back, a command decided for it in the same cycle is
 squashed. If its eviction read has already issued, the read goes ahead and its
 old record is reported, but no write follows and the slot stays free. If its
 write issues in that same cycle, the write is made but the valid bit ends
-clear.
+clear. In a cycle in which the fail in C4 promotes the oldest waiting victim,
+that victim is not scheduled. The victim displaced in the same cycle may then
+start alone, and the eviction way stays as it was.
 
 Merge unit
 ----------
 
 Every write to a hot entry, by the loop or by a merge, sets its check-pending
 bit and makes it the most recently written entry. The merge unit works in two
-steps. In cycle m it takes the newest pending entry and clears its bit,
+steps. In cycle m it takes the newest pending entry, the one written most
+recently, and clears its bit,
 compares its box grown by the radius with every other valid entry, and
 registers the lowest-numbered entry that touches it as the partner. In cycle
 m+1 it joins the partner into the checked entry (union of the boxes, saturating
 sum of the counts) and frees the partner, unless either entry was opened,
 promoted into or freed at the end of cycle m, or the loop writes either of them
-in cycle m+1. An aborted merge sets the checked entry's pending bit again. A
+in cycle m+1. An aborted merge sets the checked entry's pending bit again if
+the entry still holds a record. Freeing an entry clears its pending bit. A
 merge sets the merged entry pending, so it is checked again, and raises
 ``evt_merge`` in cycle m+2. Records in the victim buffer or in the store are
 never merged.
@@ -486,8 +490,13 @@ f+1 until ``flush_busy`` falls is dropped. The flush runs in this order:
    ``rpt_valid`` cycle, once the walk is done, port B is idle and the report
    queue is empty.
 
-A flush of an empty partition takes about 265 cycles from the pulse until
-``flush_busy`` falls. The walk of a full store takes 512 cycles, one per
+Each step ends in the cycle after the one in which its condition holds, judged
+on the state at the start of that cycle. The hot entry and victim steps send one
+record a cycle. The walk starts in the cycle after the victim step ends, decides
+its first read one cycle later, and is done in the cycle after it steps past set
+255. A flush never changes the eviction way. With the pulse in cycle f, a flush
+of an empty partition keeps ``flush_busy`` high from cycle f+2 to f+264, about
+265 cycles. The walk of a full store takes 512 cycles, one per
 record, which matches the report rate.
 
 Every record that existed when the flush started, and every record that fails
@@ -591,8 +600,11 @@ The queue counts the records that may still arrive under the readies it has
 already given, less the pop that the arbiter has already granted for the next
 cycle, and raises ready only while all of them fit. ``fce_report_arbiter``
 chooses the next queue one cycle ahead, round robin starting after the last
-one served, and grants only while the drain has room, so every granted pop is
-certain. Counting that pop as space lets one partition send a record every
+one served (partition 0 first after a ``clk`` domain reset), and grants only
+while the drain has room, so every granted pop is certain. The drain has room
+for a grant chosen in cycle g while fewer than 256 granted records are still
+unread in its macros at the start of g, and a macro read in cycle x frees its
+place for the grant chosen in x+1. Counting that pop as space lets one partition send a record every
 cycle while its queue holds one record. The granted record goes through a
 write register into the drain, one a cycle. With the spine idle, a record
 reaches the block's ``rpt_valid`` six cycles after the partition's
