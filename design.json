@@ -28,7 +28,7 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "fce_tb",
-    "files": ["model/fce_model.sv", "tb/fce_tb.sv"],
+    "files": ["model/fce_model.sv", "model/fce_partition_ref.sv", "tb/fce_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

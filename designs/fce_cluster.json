@@ -29,6 +29,7 @@
       "rtl/fce_drain.sv",
       "rtl/fce.sv",
       "model/fce_model.sv",
+      "model/fce_partition_ref.sv",
       "tb/fce_tb.sv"
     ],
     "inc": [],

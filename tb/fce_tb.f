@@ -21,4 +21,5 @@ rtl/fce_report_arbiter.sv
 rtl/fce_drain.sv
 rtl/fce.sv
 model/fce_model.sv
+model/fce_partition_ref.sv
 tb/fce_tb.sv

@@ -4,6 +4,7 @@
 module fce_tb;
 
   import fce_model_pkg::*;
+  import fce_ref_pkg::*;
 
   localparam int AHB_WAIT_LIMIT = 200;
   localparam int AHB_WAIT_NOMINAL = 20;
@@ -442,6 +443,9 @@ module fce_tb;
     longint unsigned end_cycle;
     longint unsigned address_cycle;
     real address_offset;
+    bit quiet;
+    longint unsigned end_clk_cycle;
+    real end_offset;
   } ahb_response_t;
 
   typedef ahb_request_t ahb_request_list_t[$];
@@ -468,6 +472,7 @@ module fce_tb;
   ahb_job_t ahb_jobs[$];
   ahb_response_list_t ahb_result;
   longint unsigned ahb_last_end = 0;
+  longint unsigned reset_hclk = 0;   // hclk cycle of the last edge of either reset
   int ahb_jobs_posted = 0;
   int ahb_jobs_done = 0;
 
@@ -500,6 +505,9 @@ module fce_tb;
       empty.end_cycle = 0;
       empty.address_cycle = 0;
       empty.address_offset = 0.0;
+      empty.quiet = 0;
+      empty.end_clk_cycle = 0;
+      empty.end_offset = 0.0;
       responses.push_back(empty);
     end
     if (count == 0)
@@ -543,13 +551,20 @@ module fce_tb;
         return;
       end
       if (sample_hready === 1'b1) begin
+        if (address_index >= 0)
+          responses[address_index].quiet = data_index < 0 && hclk_cycles >= ahb_last_end + 8 &&
+                                            hclk_cycles >= reset_hclk + 20;
         if (data_index >= 0) begin
           responses[data_index].done = 1;
           responses[data_index].error = sample_hresp === 1'b1;
           responses[data_index].rdata = sample_hrdata;
           responses[data_index].waits = waits;
           responses[data_index].end_cycle = hclk_cycles;
+          responses[data_index].end_clk_cycle = clk_cycles;
+          responses[data_index].end_offset = $realtime - clk_rise_ns;
           ahb_last_end = hclk_cycles;
+          log_transfer(requests[data_index].write, requests[data_index].addr, requests[data_index].wdata,
+                       responses[data_index]);
         end
         waits = 0;
         if (address_index >= 0) begin
@@ -584,6 +599,61 @@ module fce_tb;
       end
     end
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // cycle-level reference of the partitions, the spine and the drain
+
+  // The pins of the whole run are kept and the reference replays them at the end, once the access
+  // cycle of every register write is known. The run itself is not touched, so every random stimulus
+  // stays as it was.
+  fce_block_ref block_reference;
+  bit reference_wanted = 0;
+  bit reset_low_seen = 0;
+
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    ahb_response_t response;
+  } transfer_t;
+
+  transfer_t transfers[$];
+
+  // a partition's state for debugging, +reference_trace=CYCLE (200 cycles) and +reference_site=N
+  initial begin
+    block_reference = new();
+    block_reference.trace = $value$plusargs("reference_trace=%d", block_reference.trace_from);
+    block_reference.trace_to = block_reference.trace_from + 200;
+    void'($value$plusargs("reference_trace_to=%d", block_reference.trace_to));
+    void'($value$plusargs("reference_site=%d", block_reference.trace_site));
+  end
+
+  always @(negedge rst_n)
+    reset_low_seen = 1;
+
+  always @(rst_n or hresetn)
+    reset_hclk = hclk_cycles;
+
+  always @(posedge clk) begin
+    if (reference_wanted)
+      block_reference.sample(clk_cycles, reset_low_seen || rst_n !== 1'b1, fail_valid, fail_data, rpt_ready);
+    reset_low_seen = rst_n !== 1'b1;
+  end
+
+  always @(negedge clk)
+    if (reference_wanted)
+      block_reference.port_taken(clk_cycles, rst_n === 1'b1 && rpt_valid === 1'b1 && rpt_ready === 1'b1, rpt_data);
+
+  function automatic void log_transfer(bit write, logic [11:0] addr, logic [31:0] data, ahb_response_t response);
+    transfer_t transfer;
+    if (!reference_wanted)
+      return;
+    transfer.write = write;
+    transfer.addr = addr;
+    transfer.data = data;
+    transfer.response = response;
+    transfers.push_back(transfer);
+  endfunction
 
   // Test sequences live in a class, whose methods each simulator keeps out of line
   class fce_tests;
@@ -803,6 +873,8 @@ module fce_tb;
     endtask
 
     function automatic void check_none_after_drained(string what);
+      if (reference_wanted)
+        block_reference.add_checkpoint(clk_cycles, {"at the end of a ", what});
       if (records_taken != taken_when_drained)
         fail($sformatf("%s: %0d records taken after STATUS showed the block drained", what,
                        records_taken - taken_when_drained));
@@ -4505,6 +4577,107 @@ module fce_tb;
                      phase, finish[0], finish[1], finish[2], finish[3], reference));
     endtask
 
+    // ---------------------------------------------------------------------------------------------
+    // FLUSH in the last cycle of a flush
+
+    // A FLUSH pulse that reaches the partitions in the last cycle of a flush, while flush_busy is still
+    // high, must be ignored. A second FLUSH is swept over the end of a flush of idle partitions, and a
+    // fail on lane 0 follows each. The design starts a new flush from the last cycle and drops that
+    // fail, so the case runs only with +late_flush_pulse.
+    task automatic late_flush_pulse();
+      set_enable(1);
+      epoch_begin();
+      measure_access_latency();
+      flush_all();
+      epoch_begin();
+      for (int offset = 258; offset <= 268; offset++) begin
+        ahb_response_t response;
+        longint unsigned first;
+        wait_quiet_bus();
+        ahb_access(1, ADDR_CTRL, {30'b0, 1'b1, model.enable}, response);
+        first = access_cycle(response);
+        forever begin
+          longint unsigned cycle;
+          int phase;
+          @(posedge hclk);
+          edge_ahead(1, cycle, phase);
+          if (hclk_cycles >= ahb_last_end + 8 && cycle + access_latency[phase] >= first + offset)
+            break;
+        end
+        #(DRIVE_DELAY);
+        ahb_access(1, ADDR_CTRL, {30'b0, 1'b1, model.enable}, response, 1);
+        push_fail(0, fail_word(2, 100 + 4 * offset, 100));
+        lanes_drain();
+        wait_flush_done(5000);
+        note($sformatf("second FLUSH %0d cycles after the first", access_cycle(response) - first));
+      end
+      flush_all();
+      check_conservation(0);
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // the partition reference, replayed over the whole run
+
+    // A transfer ends a fixed number of clk cycles after its access cycle, by the phase of its last
+    // hclk edge against clk, whatever it waited for before. Transfers on a quiet bus, whose access
+    // cycle follows from the measured latency, give that number, and every transfer takes its access
+    // cycle from its end. The counters are read once more first, so every run ends on a check of all
+    // of them.
+    task automatic reference_check();
+      int to_end[3];
+      bit known[3] = '{0, 0, 0};
+      longint unsigned last;
+      logic [31:0] value;
+      int offsets[6] = '{OFS_OPENED, OFS_MERGED, OFS_PROMOTED, OFS_REPORTED, OFS_DROPPED, OFS_PARITY};
+      for (int site = 0; site < LANES; site++) begin
+        reg_read(fails_addr(site), value, 0);
+        foreach (offsets[k])
+          reg_read(part_addr(site, offsets[k]), value, 0);
+      end
+      last = clk_cycles;
+      if (!model.enable)
+        set_enable(1);
+      measure_access_latency();
+      foreach (transfers[i]) begin
+        ahb_response_t response = transfers[i].response;
+        if (response.done && !response.error && response.quiet) begin
+          int phase = phase_index(response.end_offset);
+          int cycles = int'(response.end_clk_cycle - access_cycle(response));
+          if (!known[phase]) begin
+            to_end[phase] = cycles;
+            known[phase] = 1;
+          end else if (to_end[phase] != cycles) begin
+            fail($sformatf("transfer to %h ended %0d clk cycles after its access cycle, %0d at that phase before",
+                           transfers[i].addr, cycles, to_end[phase]));
+          end
+        end
+      end
+      foreach (transfers[i]) begin
+        ahb_response_t response = transfers[i].response;
+        if (response.done && !response.error && response.end_clk_cycle <= last) begin
+          int phase = phase_index(response.end_offset);
+          longint access = longint'(response.end_clk_cycle) - to_end[phase];
+          if (!known[phase])
+            fail($sformatf("transfer to %h: no transfer on a quiet bus ended at its phase of hclk", transfers[i].addr));
+          else if (transfers[i].write)
+            block_reference.add_write(transfers[i].addr, transfers[i].data, access);
+          else
+            block_reference.add_read(transfers[i].addr, response.rdata, access);
+        end
+      end
+      note($sformatf("transfers end %0d, %0d and %0d clk cycles after the access cycle, by the phase of their last edge",
+                     to_end[0], to_end[1], to_end[2]));
+      block_reference.replay(last);
+      foreach (block_reference.faults[i])
+        fail(block_reference.faults[i]);
+      note($sformatf("reference: %0d records compared with their cycles, %0d counter reads",
+                     block_reference.records_matched, block_reference.counters_compared));
+      if (block_reference.faults.size() > 0)
+        note($sformatf("reference: %0d records differ, %0d late or early, %0d counter reads differ, %0d end-of-flush checks found records unmatched",
+                       block_reference.record_faults, block_reference.cycle_faults, block_reference.counter_faults,
+                       block_reference.unseen_faults));
+    endtask
+
   endclass
 
   // ---------------------------------------------------------------------------------------------
@@ -4521,6 +4694,7 @@ module fce_tb;
       name = "regs";
     test_name = name;
     single_slave = name == "resets";
+    reference_wanted = !$test$plusargs("no_reference");
     tests = new();
 
     // record format against the worked example of the specification
@@ -4552,8 +4726,12 @@ module fce_tb;
       "overrun": begin watchdog_cycles = 60000; tests.test_overrun(); end
       default: fail($sformatf("no test named %s", name));
     endcase
+    if ($test$plusargs("late_flush_pulse"))
+      tests.late_flush_pulse();
     clk_wait(4);
     $display("FIGURE cycles %0d", clk_cycles);
+    if (reference_wanted)
+      tests.reference_check();
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -28,7 +28,8 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "fce_tb",
-    "files": ["build/eco/init/tree/model/fce_model.sv", "build/eco/init/tree/tb/fce_tb.sv"],
+    "files": ["build/eco/init/tree/model/fce_model.sv", "build/eco/init/tree/model/fce_partition_ref.sv",
+              "build/eco/init/tree/tb/fce_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
