@@ -382,10 +382,10 @@
        reg_slot_t slot = decode(addr);
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -3,8 +3,8 @@
+@@ -7,8 +7,8 @@
+ leaves in which cycle and what every counter reads, as the specification fixes them.
  
- ``fce_tb`` checks the whole block at its ports against the reference model in
- ``model/fce_model.sv``. The model is stepped at every rising clk edge with what the
+ The record-set model is stepped at every rising clk edge with what the
 -bench applies to the fail lanes. It holds the register image (ENABLE, RADIUS and the
 -permutations), descrambles every accepted fail, counts FAILSn and collects the
 +bench applies to the fail lanes. It holds the register image (ENABLE, INIT, RADIUS and
@@ -393,7 +393,7 @@
  records seen on the report stream. For directed patterns it also computes the exact
  set of records: per site, bank and tile every fail joins a record, and touching
  records merge until none touch, which gives one answer whatever the order. The
-@@ -38,9 +38,16 @@
+@@ -65,9 +65,16 @@
  * Registers: every read against the model where it knows the value, STATUS 0x10
    (``DRAINED`` alone) and every counter 0 after reset and after CLEAR. The first read
    served after every clk domain reset is a STATUS read and must return 0x10.
@@ -413,7 +413,7 @@
  * ``DRAINED`` at the end of a flush: a STATUS read in cycle t+1 to t+7 after the
    partition that sends the last record sends it in cycle t gives that partition's
    busy bit up to t+2 and ``DRAINED`` exactly from the cycle after the last transfer,
-@@ -68,7 +75,7 @@
+@@ -95,7 +102,7 @@
     * - run
       - covers
     * - ``regs``
@@ -422,7 +422,7 @@
     * - ``workload``
       - 4000 cycles with all four lanes valid every cycle; random permutations, radius 2; clusters from 1x1 to 200-long lines and blocks up to 51x51; 3% of runs 100-400 cycles on one cluster; lane 0 crowds 64 sets and fills blocks at random so its store evicts up to one a cycle, lanes 1-3 give each cluster its own set (674 evictions reported inside the window); conservation, containment, FAILS = 4 x window; prints `FIGURE fails_per_cycle` (4.000), `FIGURE cycles`, `FIGURE workload_start_ns` and `workload_end_ns`
     * - ``store``
-@@ -90,17 +97,20 @@
+@@ -117,17 +124,20 @@
     * - ``overrun``
       - the trials of ``burst`` one beyond each bound (12, 13, 14 reports, 12 against the full drain, a stall of 255 cycles); the site served last drops (each site against the full drain), records plus DROPPED equal FAILS, and the fails in no record are exactly DROPPED
     * - ``resets``
@@ -449,7 +449,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -111,65 +121,68 @@
+@@ -138,65 +148,68 @@
       - Verilator (s)
       - four-state (s)
     * - ``regs``
@@ -555,7 +555,7 @@
  
  The four-state runs take a few hundred cycles more or fewer than Verilator's. In
  ``flush`` there the first ``DRAINED`` read lands off t+7, so the bench makes one more
-@@ -278,9 +291,11 @@
+@@ -319,9 +332,11 @@
  --------------
  
  The sign-off mutates the design at two levels, each time through this bench. The
@@ -570,7 +570,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -292,7 +307,7 @@
+@@ -333,7 +348,7 @@
       - mutants, all (bar 26)
       - mutants, control (bar 14)
     * - top ``fce``
@@ -579,7 +579,7 @@
       - 289 of 293 (98.6%)
       - 28 of 30
       - 19 of 20
-@@ -310,9 +325,50 @@
+@@ -351,9 +366,50 @@
  synchronizer stuck at 1) is caught by the release trials of ``resets``, where writes
  at the first three edges after ``hresetn`` end one edge early. Top mutant 15
  (``u_regs.drained`` stuck at 0) is caught by every run at its first flush, because
@@ -631,7 +631,7 @@
  ``DRAINED`` trials against wrong RTL
  ------------------------------------
  
-@@ -432,6 +488,10 @@
+@@ -494,6 +550,10 @@
    cycles stay because REPORTED is then compared on a quiet stream.
  * The identity permutation written after reset adds no check. It keeps a wrong reset
    value of a permutation out of every run but ``regs``, which reads it.
