@@ -609,3 +609,53 @@ faults were shown.
        record lists the rerouted nets and whether a port net is among them.
      - ``flow/handoff/changed_nets.py`` (48 nets, none on a port) and the
        hand-off manifest against 2.0 in run ``release-2.0.1``
+
+Release 2.0.1 as released
+=========================
+
+Release 2.0.1 was read as a hand-off and its release run repeated from a fresh
+clone. The change, its checks and its masks are as planned. Three faults in
+the records and scripts were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - ``runs/checks-init.rst`` and the usage line of
+       ``tests/cases/spares_check_change.tcl`` name the layout tool, and four
+       commits of 2.0.1 changed ``tools/`` together with other files.
+     - low
+     - The record and the harness speak of the layout tool, and the
+       harness runs through ``make spares-change-case``, a target in
+       ``tools/`` added in a commit of its own (a49265c). Later ``tools/``
+       changes go in commits of their own.
+     - a search of the tree outside ``tools/`` for the four tools' names
+       (none found); ``make spares-change-case`` gave the record's lines for
+       ``planned`` and ``used_on_tie`` again
+   * - K2
+     - The ``regs`` spare groups stand at 1,330 to 1,376 um, about 330 um
+       east of ``host_rdata[5]`` (1,009 um) and 400 um from the ``index_q``
+       flops, so the change's nets ran 500 to 700 um and its first trial
+       missed setup by 0.082 ns.
+     - low
+     - None in this release, since the masks of 2.0.1 stand. The next
+       layout places the spare groups by the registers of ``u_regs`` and
+       ``u_bridge``, not by the module's centre.
+     - the next layout's spare record
+   * - K3
+     - On the changed top ``scripts/check_scan`` reads
+       ``build/fce/reports/scan_chains.txt`` and calls it release 1.0's
+       report; it is release 2.0's.
+     - low
+     - The message and the check scripts' notes on their default products
+       name release 2.0's top in ``build/fce``.
+     - ``scripts/check_scan --top-dir build/fce_init --expect-cells spare``
+       at commit 78f87fb: ``read chains build/fce/reports/scan_chains.txt
+       (release 2.0's report in build/fce, as build/fce_init has none)``,
+       PASS
