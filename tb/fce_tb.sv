@@ -1198,6 +1198,43 @@ module fce_tb;
       for (int site = 0; site < LANES; site++)
         if (model.records[site].size() != 0)
           fail($sformatf("site %0d reported %0d records with ENABLE low", site, model.records[site].size()));
+
+      // hrdata through the wait states of a read, both ways round between complementary words
+      read_hold_trial(32'h2A5A_C3F0);
+      read_hold_trial(32'h15A5_3C0F);
+      identity_permutation(1);
+    endtask
+
+    // PERM1_2 holds first and PERM1_3 its complement. After a read of one, every wait state of a read
+    // of the other must still show the first word on hrdata.
+    task automatic read_hold_trial(logic [31:0] first);
+      logic [31:0] second = ~first & 32'h3FFF_FFFF;
+      logic [31:0] value;
+      ahb_response_t response;
+      bit reading = 1;
+      int waits = 0;
+      reg_write(perm_addr(1, 2), first);
+      reg_write(perm_addr(1, 3), second);
+      reg_read(perm_addr(1, 2), value);
+      fork
+        begin
+          ahb_access(0, perm_addr(1, 3), '0, response);
+          reading = 0;
+        end
+        while (reading) begin
+          @(negedge hclk);
+          if (reading && ahb_phase == 1 && hreadyout === 1'b0) begin
+            waits++;
+            if (hrdata !== first)
+              fail($sformatf("hrdata %h in wait state %0d of a read of %h, %h of the read before expected",
+                             hrdata, waits, second, first));
+          end
+        end
+      join
+      if (response.rdata !== second)
+        fail($sformatf("read of PERM1_3 gave %h, %h expected", response.rdata, second));
+      if (waits == 0)
+        fail("read of PERM1_3 had no wait state");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1436,6 +1473,7 @@ module fce_tb;
       // eviction ways, promotion of every slot, and records with every extent bit set
       alternate_trial();
       promote_every_slot();
+      promote_by_way_trial();
       wide_record_trial();
 
       // victim slots and covering victims while evictions are held, and evictions to two sets in turn
@@ -1443,6 +1481,9 @@ module fce_tb;
       held_victims_trial(0);
       held_victims_trial(1);
       interleaved_evictions_trial();
+      blocked_way_trial();
+      other_way_trial();
+      victim_slots_trial();
       blocked_way_trial();
       other_way_trial();
     endtask
@@ -1694,6 +1735,15 @@ module fce_tb;
         merge_abort_case(kind);
       late_check_trial(0);
       late_check_trial(1);
+
+      // the merged entry's check in every slot, after every other slot's writes
+      for (int gap = 1; gap <= 3; gap += 2)
+        for (int first = 0; first < hot_entries; first++)
+          merge_wait_trial(first, gap);
+      for (int first = 0; first < hot_entries; first++)
+        abort_again_trial(first);
+      for (int pass = 0; pass < hot_entries - 1; pass++)
+        partner_pair_trial(pass);
     endtask
 
     // At radius 1, P (0,0), Q (2,2) and K (0,3) lie apart, and F (1,1) extends P so that it touches Q.
@@ -1741,6 +1791,69 @@ module fce_tb;
     // ---------------------------------------------------------------------------------------------
     // test: tiles, radius and permutation changes
 
+    // A pair r apart in columns joins, and a pair r + 1 apart in rows does not, after each radius
+    task automatic radius_sweep(int radii[$], string what);
+      box_list_t expected[LANES];
+      epoch_begin();
+      foreach (radii[step]) begin
+        int radius = radii[step];
+        set_radius(radius);
+        for (int lane = 0; lane < LANES; lane++) begin
+          box_t box;
+          int row = 256 * step + 100;
+          int col = 256 * lane + 50;
+          push_fail(lane, fail_word(5, row, col));
+          push_idle(lane, 8);
+          push_fail(lane, fail_word(5, row, col + radius));
+          push_idle(lane, 8);
+          push_fail(lane, fail_word(5, row + 50, col));
+          push_idle(lane, 8);
+          push_fail(lane, fail_word(5, row + 51 + radius, col));
+          push_idle(lane, 8);
+          box = fail_box(lane, fail_word(5, row, col));
+          box.col_hi = col + radius;
+          box.count = 2;
+          expected[lane].push_back(box);
+          expected[lane].push_back(fail_box(lane, fail_word(5, row + 50, col)));
+          expected[lane].push_back(fail_box(lane, fail_word(5, row + 51 + radius, col)));
+        end
+        lanes_drain();
+      end
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++)
+        check_exact(site, expected[site], what);
+    endtask
+
+    // After each of the 32 rotations (bit i takes raw bit i + k modulo 32) on every lane, a fail of all
+    // ones and one of all zeros. Each must land on its own cell, so two records of 32 fails result.
+    task automatic rotation_trial();
+      logic [31:0] words[2] = '{32'hFFFF_FFFF, 32'h0000_0000};
+      box_list_t expected[LANES];
+      set_radius(0);
+      epoch_begin();
+      for (int rotation = 0; rotation < 32; rotation++) begin
+        bit [4:0] select[32];
+        for (int i = 0; i < 32; i++)
+          select[i] = 5'((i + rotation) % 32);
+        for (int lane = 0; lane < LANES; lane++)
+          set_permutation(lane, select);
+        foreach (words[k])
+          push_all(words[k]);
+        lanes_drain();
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        identity_permutation(lane);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        foreach (words[k])
+          expected[site].push_back(cell_box(site, words[k], 32));
+        check_exact(site, expected[site], "permutation rotations");
+        check_counts(site, 2, 0, 0, 0, "permutation rotations");
+      end
+    endtask
+
     task automatic test_tiles();
       int order[$];
       start();
@@ -1787,37 +1900,23 @@ module fce_tb;
           note(box_text(seen[i]));
       end
 
-      // radius sweep: a pair r apart in columns joins, a pair r + 1 apart in rows does not
+      // radius sweep, then changes of one bit each
       begin
-        box_list_t expected[LANES];
-        epoch_begin();
-        for (int radius = 0; radius < 16; radius++) begin
-          set_radius(radius);
-          for (int lane = 0; lane < LANES; lane++) begin
-            box_t box;
-            int row = 256 * radius + 100;
-            int col = 256 * lane + 50;
-            push_fail(lane, fail_word(5, row, col));
-            push_idle(lane, 8);
-            push_fail(lane, fail_word(5, row, col + radius));
-            push_idle(lane, 8);
-            push_fail(lane, fail_word(5, row + 50, col));
-            push_idle(lane, 8);
-            push_fail(lane, fail_word(5, row + 51 + radius, col));
-            push_idle(lane, 8);
-            box = fail_box(lane, fail_word(5, row, col));
-            box.col_hi = col + radius;
-            box.count = 2;
-            expected[lane].push_back(box);
-            expected[lane].push_back(fail_box(lane, fail_word(5, row + 50, col)));
-            expected[lane].push_back(fail_box(lane, fail_word(5, row + 51 + radius, col)));
-          end
-          lanes_drain();
-        end
-        flush_all();
-        check_conservation(1);
-        for (int site = 0; site < LANES; site++)
-          check_exact(site, expected[site], "radius sweep");
+        int every[$];
+        for (int radius = 0; radius < 16; radius++)
+          every.push_back(radius);
+        radius_sweep(every, "radius sweep");
+        radius_sweep('{2, 6, 2, 10, 2, 3, 1, 5, 13, 15}, "radius changed in one bit");
+      end
+
+      // every rotation of the permutation, so that each descrambled bit selects every raw bit once
+      rotation_trial();
+
+      // entries just beyond the radius of a checked entry in every slot
+      measure_hot_entries();
+      for (int first = 0; first < hot_entries; first++) begin
+        near_miss_trial(first, 'h7F);
+        near_miss_trial(first, 'hFC);
       end
 
       // radius and permutation change between tests; fails spaced so that every merge finishes first
@@ -2373,6 +2472,53 @@ module fce_tb;
         note($sformatf("site %0d: %0d fails, %0d records, %0d dropped", site, counters[site].fails,
                        model.records[site].size(), counters[site].dropped));
       end
+
+      // DRAIN_HWM at small levels
+      drain_level_trial();
+    endtask
+
+    // With rpt_ready low, a flush of n records of partition 0 leaves all of them in the drain. The
+    // output FIFO fills first, and every further record stays in the macros, so from eight records on
+    // each extra record must raise DRAIN_HWM by exactly one.
+    task automatic drain_level_trial();
+      logic [31:0] last = 0;
+      string levels = "";
+      for (int count = 8; count <= 20; count++) begin
+        logic [31:0] status;
+        logic [31:0] hwm;
+        int polls = 0;
+        box_list_t expected;
+        epoch_begin();
+        for (int k = 0; k < count; k++) begin
+          logic [31:0] word = set_fail(30 + k, 9, 3, 40, 40);
+          push_fail(0, word);
+          expected.push_back(cell_box(0, word));
+        end
+        lanes_drain();
+        clk_wait(10);
+        set_ready(1'b0);
+        reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+        do begin
+          reg_read(ADDR_STATUS, status, 0);
+          polls++;
+        end while (status[3:0] !== 4'h0 && polls < 100);
+        if (status[3:0] !== 4'h0)
+          fail($sformatf("STATUS %h: flush of %0d records into a stalled drain did not end", status, count));
+        clk_wait(10);
+        reg_read(ADDR_DRAIN_HWM, hwm, 0);
+        set_ready(1'b1);
+        wait_flush_done(5000);
+        clk_wait(16);
+        check_none_after_drained("flush into a stalled drain");
+        check_exact(0, expected, $sformatf("flush of %0d records into a stalled drain", count));
+        levels = {levels, $sformatf(" %0d", hwm)};
+        if (count == 8 && hwm == 0)
+          fail("DRAIN_HWM 0 with eight records held in the drain");
+        if (count > 8 && hwm != last + 1)
+          fail($sformatf("DRAIN_HWM %0d with %0d records held, %0d with one fewer", hwm, count, last));
+        last = hwm;
+      end
+      note($sformatf("DRAIN_HWM for 8 to 20 records held:%s", levels));
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2728,9 +2874,18 @@ module fce_tb;
       set_radius(0);
       for (int offset = 1; offset <= 5; offset++)
         free_way_trial(offset);
+      for (int offset = 1; offset <= 5; offset++)
+        for (int flip = 0; flip < 2; flip++)
+          way1_write_trial(offset, flip);
 
       // store slots where a promotion, a victim write and an eviction read meet
-      promote_and_evict_trial();
+      for (int promoted = 0; promoted < 2; promoted++)
+        promote_and_evict_trial(promoted);
+      for (int round = 0; round < 2; round++)
+        written_way_evicted_trial();
+      head_beside_promotion_trial();
+      for (int round = 0; round < 2; round++)
+        head_behind_write_trial();
       promoted_while_written_trial();
       promoted_while_read_trial();
     endtask
@@ -2808,6 +2963,38 @@ module fce_tb;
         string what = $sformatf("a again %0d cycles after y", offset);
         check_exact(site, settle(site, model.accepted[site], 0), what);
         check_events(site, hot_entries + 1, 0, 1, what);
+      end
+    endtask
+
+    // As free_way_trial, but K is displaced first into way 0 of a's set, so a's record goes into way 1.
+    // With flip set, a and K lie in the complement tile at complement offsets, which share the set, so
+    // every bit of a's edges and tile is seen at both values.
+    task automatic way1_write_trial(int offset, bit flip);
+      int set = 40 + offset;
+      logic [31:0] a = set_fail(set, 6, 3, 10, 77);
+      logic [31:0] k = set_fail(set, 6, 3, 200, 200);
+      word_list_t others = fillers(160, 2, hot_entries - 2);
+      string what = $sformatf("a again %0d cycles after its write into way 1", offset);
+      if (flip) begin
+        what = {what, ", complement"};
+        a = fail_word(15 - word_bank(a), 65535 - word_row(a), 4095 - word_col(a));
+        k = fail_word(15 - word_bank(k), 65535 - word_row(k), 4095 - word_col(k));
+      end
+      epoch_begin();
+      push_all(k);
+      push_all(a);
+      push_words(others);
+      push_all(set_fail(150, 1, 12, 50, 50));
+      push_all(set_fail(151, 1, 12, 50, 50));
+      idle_all(offset - 1);
+      push_all(a);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        check_exact(site, settle(site, model.accepted[site], 0), what);
+        check_counts(site, hot_entries + 2, 0, 1, 0, what);
       end
     endtask
 
@@ -2947,6 +3134,49 @@ module fce_tb;
       for (int site = 0; site < LANES; site++) begin
         check_exact(site, settle(site, model.accepted[site], 0), "every store slot promoted");
         check_events(site, 128 + hot_entries, 0, 128, "every store slot promoted");
+      end
+    endtask
+
+    // Both ways of every set are filled with R0 in way 0 and R1 in way 1. Every R0 is promoted, then
+    // every R1, each followed at once by the R0 of its set. Their writes back swap the ways, and
+    // every R0 is promoted again, then every R1. A clear that strays to the other way of its set
+    // loses a record, which the next pass shows, and a way 0 hit taken away by the way 1 promotion
+    // of the cycle before opens a second record.
+    task automatic promote_by_way_trial();
+      word_list_t words[2];
+      string what = "records promoted by way";
+      set_radius(0);
+      epoch_begin();
+      for (int set = 0; set < 256; set++)
+        for (int way = 0; way < 2; way++)
+          words[way].push_back(set_fail(set, 5 + way, 0, 10 + 10 * way, 10 + 10 * way));
+      for (int set = 0; set < 256; set++) begin
+        push_all(words[0][set]);
+        push_all(words[1][set]);
+      end
+      idle_all(8);
+      push_words(words[0]);
+      idle_all(8);
+      for (int set = 0; set < 256; set++) begin
+        push_all(words[1][set]);
+        push_all(words[0][set]);
+      end
+      idle_all(8);
+      push_words(words[0]);
+      idle_all(8);
+      push_words(words[1]);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        for (int set = 0; set < 256; set++) begin
+          expected.push_back(cell_box(site, words[0][set], 4));
+          expected.push_back(cell_box(site, words[1][set], 3));
+        end
+        check_exact(site, expected, what);
+        check_counts(site, 512, 0, 1280, 0, what);
       end
     endtask
 
@@ -3228,6 +3458,87 @@ module fce_tb;
       end
     endtask
 
+    // At radius 1, F (v + 1, v + 1) extends C (v, v), and four entries lie two apart from C's new box,
+    // one on each side. The check must find no partner. v is 0x7F or 0xFC, so every bit of C's edges
+    // is set in one of the two runs. Lane n puts C into entry first + n.
+    task automatic near_miss_trial(int first, int value);
+      word_list_t words[LANES];
+      int slot_c[LANES];
+      logic [31:0] sides[4];
+      string what = $sformatf("entries just beyond the radius, edges at %0h", value);
+      sides[0] = spot(0, value - 2, value);
+      sides[1] = spot(0, value, value - 2);
+      sides[2] = spot(0, value + 3, value);
+      sides[3] = spot(0, value, value + 3);
+      set_radius(1);
+      epoch_begin();
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot_c[lane] = (first + lane) % hot_entries;
+        words[lane] = fillers(20 + 16 * lane, 11, hot_entries);
+        words[lane][slot_c[lane]] = spot(0, value, value);
+        foreach (sides[k])
+          words[lane][(slot_c[lane] + 1 + k) % hot_entries] = sides[k];
+        foreach (words[lane][k])
+          push_fail(lane, words[lane][k]);
+        push_idle(lane, 6);
+        push_fail(lane, spot(0, value + 1, value + 1));
+      end
+      lanes_drain();
+      clk_wait(10);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        entries_from(site, words[site], hot, used);
+        hot[slot_c[site]] = spot_box(site, 0, value, value + 1, value, value + 1, 2);
+        hot_walk(hot, used, expected);
+        check_order(site, expected, $sformatf("%s, C in entry %0d", what, slot_c[site]));
+        check_counts(site, hot_entries, 0, 0, 0, what);
+      end
+    endtask
+
+    // As partner_order_trial, with Qa in entry 0 and Qb in entry u, so every entry meets a lower partner
+    // in the same check. Lane n takes u = (pass + n) mod (size - 1) + 1, and C sits in the entry after
+    // Qb, or in entry 1 when Qb is the last.
+    task automatic partner_pair_trial(int pass);
+      word_list_t words[LANES];
+      int slot_c[LANES];
+      string what = "two partners, lowest-numbered first";
+      set_radius(1);
+      epoch_begin();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int upper = (pass + lane) % (hot_entries - 1) + 1;
+        slot_c[lane] = upper == hot_entries - 1 ? 1 : upper + 1;
+        words[lane] = fillers(20 + 16 * lane, 11, hot_entries);
+        words[lane][0] = spot(0, 9, 12);
+        words[lane][upper] = spot(0, 12, 9);
+        words[lane][slot_c[lane]] = spot(0, 10, 10);
+        foreach (words[lane][k])
+          push_fail(lane, words[lane][k]);
+        push_idle(lane, 6);
+        push_fail(lane, spot(0, 11, 11));
+      end
+      lanes_drain();
+      clk_wait(10);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        entries_from(site, words[site], hot, used);
+        hot[slot_c[site]] = spot_box(site, 0, 9, 12, 9, 12, 4);
+        foreach (words[site][k])
+          if (words[site][k] == spot(0, 9, 12) || words[site][k] == spot(0, 12, 9))
+            used[k] = 0;
+        hot_walk(hot, used, expected);
+        check_order(site, expected, $sformatf("%s, C in entry %0d", what, slot_c[site]));
+        check_counts(site, hot_entries, 2, 0, 0, what);
+      end
+    endtask
+
     // F1 extends M (entry 1) to touch P (entry 5), and their merge lands in the cycle in which F2
     // extends L (entry 3) to touch Y (entry 0). L, the newer write, is checked first, so Y is freed
     // before X (entry 2), which the union of M and P touches, and N takes entry 0.
@@ -3424,6 +3735,109 @@ module fce_tb;
       end
     endtask
 
+    // At radius 1, P (0, 1), Q (2, 0) and K (3, 3) lie apart. F (1, 2) extends P alone, so that P
+    // touches Q, and their union touches K. Two rounds of hits on every other entry follow F, so the
+    // merged P waits first behind newer pending entries and then behind newer checked ones. P must
+    // be checked as soon as the stream ends and take K. Lane n puts P into slot first + n, and Q and
+    // K gap and gap + 1 slots after it, so over all passes every other slot meets P in the stream.
+    task automatic merge_wait_trial(int first, int gap);
+      int bank = 12;
+      int rounds = 2;
+      word_list_t words[LANES];
+      int slot_p[LANES];
+      string what = $sformatf("merged entry waits behind the stream, Q %0d slots after P", gap);
+      set_radius(1);
+      epoch_begin();
+      for (int lane = 0; lane < LANES; lane++) begin
+        word_list_t stream;
+        slot_p[lane] = (first + lane) % hot_entries;
+        words[lane] = fillers(20 + 16 * lane, bank, hot_entries);
+        words[lane][slot_p[lane]] = spot(0, 0, 1);
+        words[lane][(slot_p[lane] + gap) % hot_entries] = spot(0, 2, 0);
+        words[lane][(slot_p[lane] + gap + 1) % hot_entries] = spot(0, 3, 3);
+        foreach (words[lane][k])
+          push_fail(lane, words[lane][k]);
+        push_idle(lane, 6);
+        push_fail(lane, spot(0, 1, 2));
+        for (int k = 1; k < hot_entries; k++)
+          if (k != gap && k != gap + 1)
+            stream.push_back(words[lane][(slot_p[lane] + k) % hot_entries]);
+        repeat (rounds)
+          foreach (stream[k])
+            push_fail(lane, stream[k]);
+      end
+      lanes_drain();
+      clk_wait(10);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        entries_from(site, words[site], hot, used);
+        foreach (hot[k])
+          hot[k].count = 1 + rounds;
+        hot[slot_p[site]] = spot_box(site, 0, 0, 3, 0, 3, 4);
+        used[(slot_p[site] + gap) % hot_entries] = 0;
+        used[(slot_p[site] + gap + 1) % hot_entries] = 0;
+        hot_walk(hot, used, expected);
+        check_order(site, expected, $sformatf("%s, P in slot %0d", what, slot_p[site]));
+        check_counts(site, hot_entries, 2, 0, 0, what);
+      end
+    endtask
+
+    // At radius 1, F (6, 6) extends E (5, 5) so that it touches P (4, 7) and X (7, 4), with P in a
+    // lower slot than X. P is the least recently written entry, so N, one cycle behind F, displaces
+    // it while the merge unit pairs E with P. The merge aborts, and E must be checked again and take X.
+    // Lane n puts E into slot first + n, and P and X into the two lowest slots left.
+    task automatic abort_again_trial(int first);
+      int bank = 13;
+      word_list_t words[LANES];
+      int slot_e[LANES];
+      int slot_p[LANES];
+      int slot_x[LANES];
+      logic [31:0] n = set_fail(150, bank, 12, 50, 50);
+      string what = "aborted check repeated";
+      set_radius(1);
+      epoch_begin();
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot_e[lane] = (first + lane) % hot_entries;
+        slot_p[lane] = slot_e[lane] == 0 ? 1 : 0;
+        slot_x[lane] = slot_e[lane] == slot_p[lane] + 1 ? slot_p[lane] + 2 : slot_p[lane] + 1;
+        words[lane] = fillers(20 + 16 * lane, bank, hot_entries);
+        words[lane][slot_e[lane]] = spot(0, 5, 5);
+        words[lane][slot_p[lane]] = spot(0, 4, 7);
+        words[lane][slot_x[lane]] = spot(0, 7, 4);
+        foreach (words[lane][k])
+          push_fail(lane, words[lane][k]);
+        push_idle(lane, 6);
+        foreach (words[lane][k])
+          if (k != slot_p[lane])
+            push_fail(lane, words[lane][k]);
+        push_fail(lane, spot(0, 6, 6));
+        push_fail(lane, n);
+      end
+      lanes_drain();
+      clk_wait(10);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        entries_from(site, words[site], hot, used);
+        foreach (hot[k])
+          hot[k].count = 2;
+        hot[slot_e[site]] = spot_box(site, 0, 5, 7, 4, 6, 5);
+        hot[slot_p[site]] = cell_box(site, n);
+        used[slot_x[site]] = 0;
+        hot_walk(hot, used, expected);
+        expected.push_back(cell_box(site, spot(0, 4, 7)));
+        check_order(site, expected, $sformatf("%s, E in slot %0d", what, slot_e[site]));
+        check_counts(site, hot_entries + 1, 1, 0, 0, what);
+      end
+    endtask
+
     // ---------------------------------------------------------------------------------------------
     // victim slots, seen through a flush of a stalled partition
 
@@ -3610,6 +4024,246 @@ module fce_tb;
       end
     endtask
 
+    // Hot image with the cycle of each entry's last write, for trials that mix hits and fills
+    int hot_written[];
+    int hot_clock;
+
+    function automatic void hot_clear(inout box_t hot[], inout bit used[]);
+      hot = new[hot_entries];
+      used = new[hot_entries];
+      hot_written = new[hot_entries];
+      hot_clock = 0;
+    endfunction
+
+    // Lowest free entry, else the least recently written one
+    function automatic int hot_oldest(bit used[]);
+      int entry = -1;
+      foreach (used[k])
+        if (!used[k] && entry < 0)
+          entry = k;
+      if (entry < 0) begin
+        entry = 0;
+        foreach (hot_written[k])
+          if (hot_written[k] < hot_written[entry])
+            entry = k;
+      end
+      return entry;
+    endfunction
+
+    function automatic int hot_fill(inout box_t hot[], inout bit used[], input box_t box);
+      int entry = hot_oldest(used);
+      hot[entry] = box;
+      used[entry] = 1;
+      hot_written[entry] = ++hot_clock;
+      return entry;
+    endfunction
+
+    function automatic void hot_hit(inout box_t hot[], input int entry);
+      hot[entry].count++;
+      hot_written[entry] = ++hot_clock;
+    endfunction
+
+    // With the drain full, Y0 to Y3 wait in victim slots 0 to 3 as in held_victims_trial. At radius 1
+    // a fail one row below and one column right of each promotes it and grows its box. Y0 goes first,
+    // so the records that the later promotions displace take slot 0 and leave slots 3, 2 and 1 empty.
+    // Then A0 and A1 wait in slots 0 and 1, B is displaced into slot 2 towards an empty set, and a
+    // fail on B promotes it in the cycle in which its write issues, while A2 takes slot 2. After hits
+    // on every older entry, C is promoted from slot 3 in the same way. Both writes are made, but
+    // neither slot stays valid. Last, G, F1 and F2 come back to back. G displaces D towards an empty
+    // set, F1 promotes A0, and F2, a fail on D, reads D's set as D's write issues and must promote D
+    // from the store. With eight entries this is repeated with A1 and the fourth open, whose set holds
+    // an early record in way 0, so that its write takes way 1.
+    task automatic victim_slots_trial();
+      int bank = 12;
+      int held_sets[4] = '{30, 31, 32, 33};
+      box_list_t sent[LANES];
+      word_list_t stream;
+      word_list_t base[2];
+      word_list_t xs;
+      word_list_t ys;
+      word_list_t pads;
+      word_list_t spares;
+      word_list_t early;
+      word_list_t opens;
+      logic [31:0] a[3];
+      logic [31:0] b = set_fail(52, bank, 6, 60, 60);
+      int order[4] = '{0, 3, 2, 1};
+      int gap_before;
+      string what = "victims promoted from every slot";
+      int opened;
+
+      if (hot_entries < 8) begin
+        note($sformatf("victim slot trial needs 8 hot entries, %0d measured", hot_entries));
+        return;
+      end
+      set_radius(1);
+      epoch_begin();
+      fill_drain(sent);
+
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 7; k++)
+          base[round].push_back(set_fail(20 + k, bank, 6, 10 + 100 * round, 10));
+        foreach (held_sets[j])
+          base[round].push_back(set_fail(held_sets[j], bank, 6, 10 + 100 * round, 10));
+      end
+      for (int k = 0; k < 7; k++)
+        xs.push_back(set_fail(20 + k, bank, 6, 60, 60));
+      foreach (held_sets[j])
+        ys.push_back(set_fail(held_sets[j], bank, 6, 60, 60));
+      for (int k = 0; k < hot_entries - 8; k++) begin
+        pads.push_back(set_fail(70 + k, bank, 6, 60, 60));
+        spares.push_back(set_fail(90 + k, bank, 6, 60, 60));
+      end
+      for (int k = 0; k < 4; k++)
+        early.push_back(set_fail(46 + k, bank, 6, 60, 60));
+      for (int k = 0; k < 6; k++)
+        opens.push_back(set_fail(60 + k, bank, 6, 60, 60));
+      opens[3] = set_fail(46, bank, 6, 160, 160);
+      for (int k = 0; k < 3; k++)
+        a[k] = set_fail(20 + k, bank, 6, 160, 160);
+
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      foreach (xs[i])
+        stream.push_back(xs[i]);
+      foreach (ys[i])
+        stream.push_back(ys[i]);
+      foreach (pads[i])
+        stream.push_back(pads[i]);
+      foreach (early[i])
+        stream.push_back(early[i]);
+      stream.push_back(a[0]);
+      stream.push_back(a[1]);
+      stream.push_back(b);
+      stream.push_back(a[2]);
+      gap_before = stream.size() - ys.size();
+      foreach (stream[i]) begin
+        if (i == gap_before)
+          idle_all(4);
+        push_all(stream[i]);
+      end
+      push_words(spares);
+      idle_all(6);
+
+      // Y0, Y3, Y2, Y1 promoted, each displacing a record towards an empty set
+      foreach (order[k]) begin
+        push_all(fail_word(bank, word_row(ys[order[k]]) + 1, word_col(ys[order[k]]) + 1));
+        idle_all(3);
+      end
+
+      // A0 and A1 wait, and B is promoted in the cycle of its write from slot 2
+      push_all(opens[0]);
+      push_all(opens[1]);
+      push_all(opens[2]);
+      push_all(b);
+      idle_all(3);
+
+      // C (the first open) is promoted in the cycle of its write from slot 3
+      foreach (spares[i])
+        push_all(spares[i]);
+      foreach (ys[j])
+        push_all(ys[j]);
+      push_all(opens[3]);
+      push_all(opens[0]);
+      idle_all(3);
+
+      // D (the third open) written as another victim is promoted
+      push_all(opens[4]);
+      push_all(a[0]);
+      push_all(opens[2]);
+      if (hot_entries == 8) begin
+        idle_all(3);
+        for (int j = 1; j < 4; j++)
+          push_all(ys[j]);
+        push_all(opens[5]);
+        push_all(a[1]);
+        push_all(opens[3]);
+      end
+      lanes_drain();
+      clk_wait(10);
+      stalled_flush();
+      check_conservation(1);
+
+      opened = 65 + stream.size() + spares.size() + opens.size();
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected = sent[site];
+        box_t hot[];
+        bit used[];
+        int entry_of_y[4];
+        box_t held;
+        int entry_of_spare[$];
+        int first;
+        first = way_of(site, expected.size(), base[0][0], base[1][0]);
+        if (first < 0) begin
+          fail($sformatf("site %0d %s: first eviction reported neither record of set 20", site, what));
+          first = 0;
+        end
+        image_clear();
+        for (int k = 0; k < 7; k++) begin
+          int way = first ^ (k % 2);
+          expected.push_back(cell_box(site, base[way][k]));
+          image_put(20 + k, way, cell_box(site, xs[k]));
+          image_put(20 + k, 1 - way, cell_box(site, base[1 - way][k]));
+        end
+        foreach (held_sets[j])
+          for (int round = 0; round < 2; round++)
+            image_put(held_sets[j], round, cell_box(site, base[round][7 + j]));
+        foreach (pads[i])
+          image_put(70 + i, 0, cell_box(site, pads[i]));
+        foreach (early[i])
+          image_put(46 + i, 0, cell_box(site, early[i]));
+        image_put(61, 0, cell_box(site, opens[1]));
+
+        hot_clear(hot, used);
+        foreach (stream[i])
+          void'(hot_fill(hot, used, cell_box(site, stream[i])));
+        foreach (spares[i])
+          entry_of_spare.push_back(hot_fill(hot, used, cell_box(site, spares[i])));
+        foreach (order[k]) begin
+          box_t grown = cell_box(site, ys[order[k]], 2);
+          grown.row_hi++;
+          grown.col_hi++;
+          entry_of_y[order[k]] = hot_fill(hot, used, grown);
+        end
+        for (int k = 0; k < 3; k++)
+          void'(hot_fill(hot, used, cell_box(site, opens[k])));
+        void'(hot_fill(hot, used, cell_box(site, b, 2)));
+        foreach (entry_of_spare[i])
+          hot_hit(hot, entry_of_spare[i]);
+        foreach (ys[j])
+          hot_hit(hot, entry_of_y[j]);
+        void'(hot_fill(hot, used, cell_box(site, opens[3])));
+        void'(hot_fill(hot, used, cell_box(site, opens[0], 2)));
+        void'(hot_fill(hot, used, cell_box(site, opens[4])));
+        image_put(52, 0, hot[hot_oldest(used)]);
+        void'(hot_fill(hot, used, cell_box(site, a[0], 2)));
+        held = hot[hot_oldest(used)];
+        void'(hot_fill(hot, used, cell_box(site, opens[2], 2)));
+        if (hot_entries == 8) begin
+          for (int j = 1; j < 4; j++)
+            hot_hit(hot, entry_of_y[j]);
+          void'(hot_fill(hot, used, cell_box(site, opens[5])));
+          image_put(60, 0, hot[hot_oldest(used)]);
+          void'(hot_fill(hot, used, cell_box(site, a[1], 2)));
+          image_put(64, 0, hot[hot_oldest(used)]);
+          void'(hot_fill(hot, used, cell_box(site, opens[3], 2)));
+        end
+        hot_walk(hot, used, expected);
+        if (hot_entries == 8) begin
+          expected.push_back(held);
+          expected.push_back(cell_box(site, a[2]));
+        end else begin
+          image_put(90, 0, held);
+          for (int k = 1; k < 3; k++)
+            expected.push_back(cell_box(site, a[k]));
+        end
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, opened - (hot_entries == 8 ? 0 : 1), 0, hot_entries == 8 ? 10 : 8, 0, what);
+      end
+    endtask
+
     // ---------------------------------------------------------------------------------------------
     // eviction ways and store slots
 
@@ -3687,11 +4341,11 @@ module fce_tb;
     endtask
 
     // S and S2 are full and P holds two records. A pilot victim evicts in P, and its record tells the
-    // way. F then promotes the way 0 record of S and displaces D, whose set is S, in the same cycle. S
-    // still counts as full then, so D evicts on the other way than the pilot: on way 0 the read
-    // finds the slot already cleared and reports nothing, on way 1 it reports S's way 1 record. F2
-    // and D2 repeat this on S2, which the alternation sends to the other way.
-    task automatic promote_and_evict_trial();
+    // way. F then promotes S's record in the given way and displaces D, whose set is S, in the same
+    // cycle. S still counts as full then, so D evicts on the other way than the pilot: on the promoted
+    // way the read finds the slot already cleared and reports nothing, on the other it reports that
+    // way's record. F2 and D2 repeat this on S2, which the alternation sends to the other way.
+    task automatic promote_and_evict_trial(int promoted);
       int bank = 9;
       int sets[3] = '{91, 92, 93};
       word_list_t base[2];
@@ -3700,7 +4354,7 @@ module fce_tb;
       word_list_t stream;
       logic [31:0] pilot = set_fail(92, bank, 8, 60, 60);
       logic [31:0] d[2];
-      string what = "store promotion and a victim of the same set";
+      string what = $sformatf("store promotion from way %0d and a victim of the same set", promoted);
       set_radius(0);
       epoch_begin();
       for (int round = 0; round < 2; round++)
@@ -3722,9 +4376,9 @@ module fce_tb;
       idle_all(5);
       push_all(pushers[pushers.size() - 1]);
       idle_all(5);
-      push_all(base[0][0]);
+      push_all(base[promoted][0]);
       idle_all(5);
-      push_all(base[0][2]);
+      push_all(base[promoted][2]);
       lanes_drain();
       clk_wait(20);
       flush_all();
@@ -3748,9 +4402,9 @@ module fce_tb;
         for (int k = 0; k < 2; k++) begin
           int set = k == 0 ? 91 : 93;
           int way = 1 - (first ^ k);
-          image_valid[set][0] = 0;
-          if (way == 1)
-            expected.push_back(image_box[set][1]);
+          image_valid[set][promoted] = 0;
+          if (way != promoted)
+            expected.push_back(image_box[set][way]);
           image_put(set, way, cell_box(site, d[k]));
         end
         hot = new[hot_entries];
@@ -3760,9 +4414,9 @@ module fce_tb;
           int index = position + i;
           logic [31:0] word = index < stream.size() ? stream[index] : pushers[pushers.size() - 1];
           if (index == stream.size() + 1)
-            hot[index % hot_entries] = cell_box(site, base[0][0], 2);
+            hot[index % hot_entries] = cell_box(site, base[promoted][0], 2);
           else if (index == stream.size() + 2)
-            hot[index % hot_entries] = cell_box(site, base[0][2], 2);
+            hot[index % hot_entries] = cell_box(site, base[promoted][2], 2);
           else
             hot[index % hot_entries] = cell_box(site, word);
           used[index % hot_entries] = 1;
@@ -3773,6 +4427,283 @@ module fce_tb;
         image_walk(expected);
         check_order(site, expected, what);
         check_counts(site, stream.size() + 1, 0, 2, 0, what);
+      end
+    endtask
+
+    // P and SB are full and SA holds A0 in way 0. B0, the way 0 record of SB, is promoted, so each of SA
+    // and SB has one free way. A pilot victim evicts in P, and its record tells the way. Then V1a and
+    // V2a are displaced into SA in consecutive cycles: V1a is written into way 1, and V2a evicts on the
+    // other way than the pilot. V1b and V2b do the same in SB, where V1b takes way 0. The eviction that
+    // lands on the way just written must report the victim written there a cycle before.
+    task automatic written_way_evicted_trial();
+      int bank = 10;
+      logic [31:0] p[2];
+      logic [31:0] a0 = set_fail(111, bank, 8, 10, 10);
+      logic [31:0] b[2];
+      logic [31:0] pilot = set_fail(110, bank, 8, 60, 60);
+      logic [31:0] va[2];
+      logic [31:0] vb[2];
+      word_list_t filler_words = fillers(120, bank, hot_entries);
+      word_list_t pushers = fillers(140, bank, hot_entries - 1);
+      word_list_t stream;
+      int first_pusher;
+      string what = "eviction of the way written a cycle before";
+      for (int k = 0; k < 2; k++) begin
+        p[k] = set_fail(110, bank, 8, 10 + 100 * k, 10);
+        b[k] = set_fail(112, bank, 8, 10 + 100 * k, 10);
+        va[k] = set_fail(111, bank, 8, 60 + 100 * k, 60);
+        vb[k] = set_fail(112, bank, 8, 60 + 100 * k, 60);
+      end
+      stream = '{p[0], p[1], a0, b[0], b[1]};
+      foreach (filler_words[i])
+        stream.push_back(filler_words[i]);
+      stream.push_back(pilot);
+      stream.push_back(va[0]);
+      stream.push_back(va[1]);
+      stream.push_back(vb[0]);
+      stream.push_back(vb[1]);
+      stream.push_back(b[0]);
+      first_pusher = stream.size();
+      foreach (pushers[i])
+        stream.push_back(pushers[i]);
+
+      // Gaps let each eviction's port finish before the next victim of the trial is decided
+      set_radius(0);
+      epoch_begin();
+      foreach (stream[i]) begin
+        if (i == first_pusher + hot_entries - 5 || i == first_pusher + hot_entries - 3)
+          idle_all(3);
+        push_all(stream[i]);
+      end
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        int way = way_of(site, 0, p[0], p[1]);
+        if (way < 0) begin
+          fail($sformatf("site %0d %s: pilot eviction reported neither record of P", site, what));
+          way = 0;
+        end
+        image_clear();
+        expected.push_back(cell_box(site, p[way]));
+        image_put(110, way, cell_box(site, pilot));
+        image_put(110, 1 - way, cell_box(site, p[1 - way]));
+        way = 1 - way;
+        expected.push_back(cell_box(site, way == 1 ? va[0] : a0));
+        image_put(111, 1 - way, cell_box(site, way == 1 ? a0 : va[0]));
+        image_put(111, way, cell_box(site, va[1]));
+        way = 1 - way;
+        expected.push_back(cell_box(site, way == 0 ? vb[0] : b[1]));
+        image_put(112, 1 - way, cell_box(site, way == 0 ? b[1] : vb[0]));
+        image_put(112, way, cell_box(site, vb[1]));
+        foreach (filler_words[i])
+          image_put(120 + i, 0, cell_box(site, filler_words[i]));
+        hot_clear(hot, used);
+        foreach (stream[i])
+          void'(hot_fill(hot, used, cell_box(site, stream[i], i == first_pusher - 1 ? 2 : 1)));
+        hot_walk(hot, used, expected);
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, stream.size() - 1, 0, 1, 0, what);
+      end
+    endtask
+
+    // Set S1 is full, SH holds R0 and R1, and a pilot eviction in P tells the way e of the next
+    // eviction. The record of SH in way e is then promoted, so that SH's free way is e. F1 displaces V
+    // into S1, which evicts on way e, F2 displaces H into SH, which must wait because the eviction holds
+    // port B of way e, and F3, a fail on V, promotes V in the cycle of its write and displaces E into
+    // SH. H, now the oldest, takes way e, so E waits and evicts SH's other record on the other way.
+    task automatic head_beside_promotion_trial();
+      int bank = 14;
+      logic [31:0] p[2];
+      logic [31:0] a[2];
+      logic [31:0] r[2];
+      logic [31:0] pilot = set_fail(172, bank, 8, 60, 60);
+      logic [31:0] v = set_fail(170, bank, 8, 60, 60);
+      logic [31:0] h = set_fail(171, bank, 8, 60, 60);
+      logic [31:0] e = set_fail(171, bank, 8, 160, 160);
+      word_list_t filler_words = fillers(180, bank, hot_entries);
+      word_list_t pushers = fillers(200, bank, hot_entries);
+      word_list_t spacers = fillers(220, bank, hot_entries - 4);
+      logic [31:0] f1 = set_fail(240, bank, 12, 50, 50);
+      logic [31:0] f2 = set_fail(241, bank, 12, 50, 50);
+      word_list_t stream;
+      int way[LANES];
+      string what = "oldest victim goes beside a victim promotion";
+      for (int k = 0; k < 2; k++) begin
+        p[k] = set_fail(172, bank, 8, 10 + 100 * k, 10);
+        a[k] = set_fail(170, bank, 8, 10 + 100 * k, 10);
+        r[k] = set_fail(171, bank, 8, 10 + 100 * k, 10);
+      end
+      stream = '{p[0], p[1], a[0], a[1], r[0], r[1]};
+      foreach (filler_words[i])
+        stream.push_back(filler_words[i]);
+      stream.push_back(pilot);
+      foreach (pushers[i])
+        stream.push_back(pushers[i]);
+      stream.push_back(v);
+      stream.push_back(h);
+      stream.push_back(e);
+
+      set_radius(0);
+      epoch_begin();
+      push_words(stream);
+      lanes_drain();
+      clk_wait(20);
+
+      // The pilot's record gives each partition's way, and the record of SH in the next way is promoted
+      for (int lane = 0; lane < LANES; lane++) begin
+        way[lane] = way_of(lane, 0, p[0], p[1]);
+        if (way[lane] < 0) begin
+          fail($sformatf("site %0d %s: pilot eviction reported neither record of P", lane, what));
+          way[lane] = 0;
+        end
+        push_fail(lane, r[1 - way[lane]]);
+      end
+      push_words(spacers);
+      idle_all(6);
+      push_all(f1);
+      push_all(f2);
+      push_all(v);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        int next = 1 - way[site];
+        expected.push_back(cell_box(site, p[way[site]]));
+        expected.push_back(cell_box(site, a[next]));
+        expected.push_back(cell_box(site, r[way[site]]));
+        image_clear();
+        image_put(172, way[site], cell_box(site, pilot));
+        image_put(172, next, cell_box(site, p[next]));
+        image_put(170, way[site], cell_box(site, a[way[site]]));
+        image_put(171, next, cell_box(site, h));
+        image_put(171, way[site], cell_box(site, e));
+        foreach (filler_words[i])
+          image_put(180 + i, 0, cell_box(site, filler_words[i]));
+        foreach (pushers[i])
+          image_put(200 + i, 0, cell_box(site, pushers[i]));
+        hot_clear(hot, used);
+        foreach (stream[i])
+          void'(hot_fill(hot, used, cell_box(site, stream[i])));
+        void'(hot_fill(hot, used, cell_box(site, r[next], 2)));
+        foreach (spacers[i])
+          void'(hot_fill(hot, used, cell_box(site, spacers[i])));
+        void'(hot_fill(hot, used, cell_box(site, f1)));
+        void'(hot_fill(hot, used, cell_box(site, f2)));
+        void'(hot_fill(hot, used, cell_box(site, v, 2)));
+        hot_walk(hot, used, expected);
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, stream.size() + spacers.size() + 2, 0, 2, 0, what);
+      end
+    endtask
+
+    // As head_beside_promotion_trial up to H, which here is G: G waits for way e of SH, whose port
+    // finishes V's eviction. F3 opens a record and displaces H into SH in the cycle in which G, now the
+    // oldest, takes way e. H waits, and in the next cycle SH counts as full because G's write issues,
+    // so H evicts SH's other record on the other way. A run makes three evictions, so two runs put G
+    // on each way.
+    task automatic head_behind_write_trial();
+      int bank = 14;
+      logic [31:0] p[2];
+      logic [31:0] a[2];
+      logic [31:0] r[2];
+      logic [31:0] pilot = set_fail(172, bank, 8, 60, 60);
+      logic [31:0] v = set_fail(170, bank, 8, 60, 60);
+      logic [31:0] g = set_fail(171, bank, 8, 60, 60);
+      logic [31:0] h = set_fail(171, bank, 8, 160, 160);
+      word_list_t filler_words = fillers(180, bank, hot_entries);
+      word_list_t pushers = fillers(200, bank, hot_entries);
+      word_list_t spacers = fillers(220, bank, hot_entries - 4);
+      logic [31:0] f1 = set_fail(240, bank, 12, 50, 50);
+      logic [31:0] f2 = set_fail(241, bank, 12, 50, 50);
+      logic [31:0] f3 = set_fail(242, bank, 12, 50, 50);
+      word_list_t stream;
+      int way[LANES];
+      string what = "victim behind a write into its set";
+      for (int k = 0; k < 2; k++) begin
+        p[k] = set_fail(172, bank, 8, 10 + 100 * k, 10);
+        a[k] = set_fail(170, bank, 8, 10 + 100 * k, 10);
+        r[k] = set_fail(171, bank, 8, 10 + 100 * k, 10);
+      end
+      stream = '{p[0], p[1], a[0], a[1], r[0], r[1]};
+      foreach (filler_words[i])
+        stream.push_back(filler_words[i]);
+      stream.push_back(pilot);
+      foreach (pushers[i])
+        stream.push_back(pushers[i]);
+      stream.push_back(v);
+      stream.push_back(g);
+      stream.push_back(h);
+
+      set_radius(0);
+      epoch_begin();
+      push_words(stream);
+      lanes_drain();
+      clk_wait(20);
+
+      // The pilot's record gives each partition's way, and the record of SH in the next way is promoted
+      for (int lane = 0; lane < LANES; lane++) begin
+        way[lane] = way_of(lane, 0, p[0], p[1]);
+        if (way[lane] < 0) begin
+          fail($sformatf("site %0d %s: pilot eviction reported neither record of P", lane, what));
+          way[lane] = 0;
+        end
+        push_fail(lane, r[1 - way[lane]]);
+      end
+      push_words(spacers);
+      idle_all(6);
+      push_all(f1);
+      push_all(f2);
+      push_all(f3);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        box_t hot[];
+        bit used[];
+        int next = 1 - way[site];
+        expected.push_back(cell_box(site, p[way[site]]));
+        expected.push_back(cell_box(site, a[next]));
+        expected.push_back(cell_box(site, r[way[site]]));
+        image_clear();
+        image_put(172, way[site], cell_box(site, pilot));
+        image_put(172, next, cell_box(site, p[next]));
+        image_put(170, next, cell_box(site, v));
+        image_put(170, way[site], cell_box(site, a[way[site]]));
+        image_put(171, next, cell_box(site, g));
+        image_put(171, way[site], cell_box(site, h));
+        foreach (filler_words[i])
+          image_put(180 + i, 0, cell_box(site, filler_words[i]));
+        foreach (pushers[i])
+          image_put(200 + i, 0, cell_box(site, pushers[i]));
+        hot_clear(hot, used);
+        foreach (stream[i])
+          void'(hot_fill(hot, used, cell_box(site, stream[i])));
+        void'(hot_fill(hot, used, cell_box(site, r[next], 2)));
+        foreach (spacers[i])
+          void'(hot_fill(hot, used, cell_box(site, spacers[i])));
+        void'(hot_fill(hot, used, cell_box(site, f1)));
+        void'(hot_fill(hot, used, cell_box(site, f2)));
+        void'(hot_fill(hot, used, cell_box(site, f3)));
+        hot_walk(hot, used, expected);
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, stream.size() + spacers.size() + 3, 0, 1, 0, what);
       end
     endtask
 
@@ -4299,6 +5230,43 @@ module fce_tb;
       for (int site = 0; site < LANES; site++)
         check_exact(site, settle(site, model.accepted[site], model.radius), "after rst_n");
 
+      // rst_n while the flush walks the empty stores. The reset must end the walk, which would block
+      // every victim for up to 256 cycles: 13 new records on lane 0 soon after the release fill the hot
+      // array and send five victims to empty sets, and none may drop.
+      begin
+        longint unsigned release_cycle;
+        box_list_t fresh;
+        epoch_begin();
+        reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+        clk_wait(120);
+        reg_read(ADDR_STATUS, value, 0);
+        if (value[3:0] !== 4'hF)
+          fail($sformatf("STATUS %h while the flush walks, all four partitions busy expected", value));
+        #(2.7);
+        rst_n_request = 1'b0;
+        model.reset_clk_domain();
+        #(4.5 * hclk_period_ns);
+        rst_n_request = 1'b1;
+        release_cycle = clk_cycles;
+        wait_registers_ready(1);
+        set_enable(1);
+        epoch_begin();
+        for (int k = 0; k < 13; k++) begin
+          logic [31:0] word = set_fail(150 + k, 3, 2, 40, 40);
+          push_fail(0, word);
+          fresh.push_back(cell_box(0, word));
+        end
+        lanes_drain();
+        if (clk_cycles - release_cycle > 220)
+          fail($sformatf("fails after the reset in the walk ended %0d cycles after the release, 220 at most planned",
+                         clk_cycles - release_cycle));
+        flush_all();
+        check_conservation(1);
+        check_exact(0, fresh, "records after rst_n in the walk");
+        check_counts(0, 13, 0, 0, 0, "records after rst_n in the walk");
+        set_radius(1);
+      end
+
       // hresetn alone in mid-traffic and in the middle of a write, several phases
       epoch_begin();
       traffic_burst(900, 3, 3);
@@ -4479,6 +5447,51 @@ module fce_tb;
           clk_release_trial(phase, edge_index);
         hclk_release_trial(phase);
       end
+
+      // hrdata after hresetn alone, with the clk side still holding the word of the last read
+      bus_reset_read_trial();
+    endtask
+
+    // After hresetn alone, hrdata is 0 in every idle cycle and in every wait state of the first read,
+    // although the clk side still holds the word that the read before the reset returned
+    task automatic bus_reset_read_trial();
+      logic [31:0] word = 32'h2A5A_C3F0;
+      logic [31:0] value;
+      ahb_response_t response;
+      bit reading = 1;
+      int samples = 0;
+      reg_write(perm_addr(2, 1), word);
+      reg_read(perm_addr(2, 1), value);
+      @(posedge hclk);
+      #(1.0);
+      hresetn_request = 1'b0;
+      #(42.0);
+      hresetn_request = 1'b1;
+      repeat (8) begin
+        @(negedge hclk);
+        samples++;
+        if (hrdata !== '0)
+          fail($sformatf("hrdata %h in idle cycle %0d after hresetn, 0 expected", hrdata, samples));
+      end
+      samples = 0;
+      fork
+        begin
+          ahb_access(0, ADDR_RADIUS, '0, response);
+          reading = 0;
+        end
+        while (reading) begin
+          @(negedge hclk);
+          if (reading && ahb_phase == 1 && hreadyout === 1'b0) begin
+            samples++;
+            if (hrdata !== '0)
+              fail($sformatf("hrdata %h in wait state %0d of the first read after hresetn, 0 expected", hrdata,
+                             samples));
+          end
+        end
+      join
+      if (!response.done || response.error || response.rdata !== model.radius)
+        fail($sformatf("first read after hresetn gave %h, RADIUS is %0d", response.rdata, model.radius));
+      identity_permutation(2);
     endtask
 
     // Wait for an hclk edge that comes a set fraction of a clk period after a clk edge. At the nominal
