@@ -417,145 +417,21 @@
     * - run
       - covers
     * - ``regs``
--     - whole map 0x000-0x2FC and 24 random higher words read after reset; all ones written everywhere (RO and unmapped ignore it); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM
-+     - whole map 0x000-0x2FC and 24 random higher words read after reset; ``INIT``: bit 5 written to RADIUS and to the ten words one index bit away from STATUS (CTRL among them) leaves it 0, STATUS written with 0xFFFFFFDF reads 0x10, with 0x20 reads 0x30, and with 0 and again 0xFFFFFFDF still 0x30, so the rest of the run and its flushes go with ``INIT`` set; all ones written everywhere (RO and unmapped ignore it, STATUS takes ``INIT`` alone); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM
+-     - whole map 0x000-0x2FC and 24 random higher words read after reset; all ones written everywhere (RO and unmapped ignore it); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM; ``hrdata`` through every wait state of a read keeps the word of the read before
++     - whole map 0x000-0x2FC and 24 random higher words read after reset; ``INIT``: bit 5 written to RADIUS and to the ten words one index bit away from STATUS (CTRL among them) leaves it 0, STATUS written with 0xFFFFFFDF reads 0x10, with 0x20 reads 0x30, and with 0 and again 0xFFFFFFDF still 0x30, so the rest of the run and its flushes go with ``INIT`` set; all ones written everywhere (RO and unmapped ignore it, STATUS takes ``INIT`` alone); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM; all ones written everywhere (RO and unmapped ignore it); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM; ``hrdata`` through every wait state of a read keeps the word of the read before
     * - ``workload``
       - 4000 cycles with all four lanes valid every cycle; random permutations, radius 2; clusters from 1x1 to 200-long lines and blocks up to 51x51; 3% of runs 100-400 cycles on one cluster; lane 0 crowds 64 sets and fills blocks at random so its store evicts up to one a cycle, lanes 1-3 give each cluster its own set (674 evictions reported inside the window); conservation, containment, FAILS = 4 x window; prints `FIGURE fails_per_cycle` (4.000), `FIGURE cycles`, `FIGURE workload_start_ns` and `workload_end_ns`
     * - ``store``
-@@ -117,17 +124,20 @@
+@@ -117,7 +124,7 @@
     * - ``overrun``
       - the trials of ``burst`` one beyond each bound (12, 13, 14 reports, 12 against the full drain, a stall of 255 cycles); the site served last drops (each site against the full drain), records plus DROPPED equal FAILS, and the fails in no record are exactly DROPPED
     * - ``resets``
--     - bus run as a single-slave system (hready = hreadyout); R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase
-+     - bus run as a single-slave system (hready = hreadyout); ``INIT`` set before each of the next three cases; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x2F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else, ``INIT`` still set after each); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x2F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; ``INIT`` in the first hclk cycle after each reset: after rst_n alone a STATUS write ends with ERROR and the first read served gives 0x10, after hresetn alone a STATUS write of 0x20 and a read back to back give 0x10 and 0x30, and a read after a second hresetn pulse gives 0x30; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write of RADIUS and one of STATUS at the third hclk edge after the clk domain leaves reset end with ERROR and those at the fourth with OKAY (the STATUS write returning 0x10 and setting ``INIT``, which is 0 after the ERROR), and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase
+-     - bus run as a single-slave system (hready = hreadyout); R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read
++     - bus run as a single-slave system (hready = hreadyout); ``INIT`` set before each of the next three cases; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x2F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else, ``INIT`` still set after each); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x2F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; ``INIT`` in the first hclk cycle after each reset: after rst_n alone a STATUS write ends with ERROR and the first read served gives 0x10, after hresetn alone a STATUS write of 0x20 and a read back to back give 0x10 and 0x30, and a read after a second hresetn pulse gives 0x30; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write of RADIUS and one of STATUS at the third hclk edge after the clk domain leaves reset end with ERROR and those at the fourth with OKAY (the STATUS write returning 0x10 and setting ``INIT``, which is 0 after the ERROR), and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read
  
  Run times
  ---------
- 
- Every run has a watchdog, and the sign-off gives each run 40 s in Verilator. The
--times below come from the sign-off's function checks on the bench of commit 0f8dd79
--(``signoff run signoff/fce.toml -j 4 --only lock,design,bench,coverage,mutants``,
--verdict SIGNOFF PARTIAL with lock, design, bench, coverage and mutants passed), as
--the wall time that Verilator printed for each run. The four-state column is one run
--after another with four threads each, compilation included.
-+times below come from the sign-off's function checks of release 2.0.1, on the tree
-+that its patches make (``signoff run signoff/fce_init.toml -j 4 --only
-+lock,design,bench,coverage,mutants``, verdict SIGNOFF PARTIAL with lock, design,
-+bench, coverage and mutants passed), as the wall time that Verilator printed for each
-+run. The four-state column is one run after another with four threads each,
-+compilation included. Single runs vary by a few tenths of a second between sign-off
-+checks: an earlier check on a draft of this bench, with the same cycle counts, took
-+6.0 s for all twelve, with ``flush`` the slowest at 0.87 s.
- 
- .. list-table::
-    :header-rows: 1
-@@ -138,65 +148,68 @@
-      - Verilator (s)
-      - four-state (s)
-    * - ``regs``
--     - 10,765
--     - 0.47
--     - 2.7
-+     - 11,005
-+     - 0.32
-+     - 2.4
-    * - ``workload``
-      - 5,529
--     - 0.26
--     - 2.0
-+     - 0.23
-+     - 1.4
-    * - ``store``
-      - 15,873
--     - 0.72
--     - 3.9
-+     - 0.38
-+     - 3.7
-    * - ``hot``
-      - 11,489
--     - 0.49
--     - 3.1
-+     - 0.42
-+     - 2.4
-    * - ``tiles``
-      - 7,985
--     - 0.39
--     - 2.2
-+     - 0.37
-+     - 2.3
-    * - ``flush``
-      - 20,987
--     - 0.93
--     - 6.2
-+     - 0.43
-+     - 5.4
-    * - ``stall``
-      - 5,397
--     - 0.28
--     - 2.1
-+     - 0.18
-+     - 1.7
-    * - ``saturate``
-      - 9,277
--     - 0.43
--     - 2.6
-+     - 0.28
-+     - 2.1
-    * - ``race``
-      - 21,009
--     - 1.18
--     - 6.4
-+     - 0.43
-+     - 5.1
-    * - ``resets``
--     - 9,001
--     - 0.22
--     - 2.8
-+     - 9,441
-+     - 0.36
-+     - 2.4
-    * - ``burst``
-      - 14,409
--     - 0.61
--     - 5.0
-+     - 0.46
-+     - 4.1
-    * - ``overrun``
-      - 14,413
--     - 0.63
--     - 4.7
-+     - 0.48
-+     - 3.4
-    * - all twelve
--     - 146,134
--     - 6.6
--     - 44
--
--The slowest run, ``race``, uses 3% of its 40 s. The runs simulate 146,134 clk cycles
--in all. Without the rotation, the second flush, the idle cycles and the identity
--writes they simulated 128,316 (5.2 s in the same sign-off check). The rotation of the
--``DRAINED`` trials adds 42 flushes, about 13,200 cycles, to ``flush``. The second
--flush after the stalled flush adds about 340 cycles, the 16 idle cycles after each
--flush about 1,100 over all runs, and the identity permutation written after reset
--about 290 a run. All of it fits, so none of these checks is left out for time.
-+     - 146,814
-+     - 4.3
-+     - 36
-+
-+The slowest run, ``overrun``, uses about 1% of its 40 s. The runs simulate 146,814
-+clk cycles in all, 680 more than the bench of release 2.0. The ``INIT`` cases add 240
-+cycles to ``regs`` and 440 to ``resets``, most of the latter in the six release
-+trials with a STATUS write. Without the rotation, the second flush, the idle cycles
-+and the identity writes, an earlier bench simulated 128,316 (5.2 s in the same
-+sign-off check). The rotation of the ``DRAINED`` trials adds 42 flushes, about 13,200
-+cycles, to ``flush``. The second flush after the stalled flush adds about 340 cycles,
-+the 16 idle cycles after each flush about 1,100 over all runs, and the identity
-+permutation written after reset about 290 a run. All of it fits, so none of these
-+checks is left out for time.
- 
- The four-state runs take a few hundred cycles more or fewer than Verilator's. In
- ``flush`` there the first ``DRAINED`` read lands off t+7, so the bench makes one more
-@@ -319,9 +332,11 @@
+@@ -333,9 +340,11 @@
  --------------
  
  The sign-off mutates the design at two levels, each time through this bench. The
@@ -570,7 +446,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -333,7 +348,7 @@
+@@ -347,7 +356,7 @@
       - mutants, all (bar 26)
       - mutants, control (bar 14)
     * - top ``fce``
@@ -579,7 +455,7 @@
       - 289 of 293 (98.6%)
       - 28 of 30
       - 19 of 20
-@@ -351,9 +366,50 @@
+@@ -365,9 +374,50 @@
  synchronizer stuck at 1) is caught by the release trials of ``resets``, where writes
  at the first three edges after ``hresetn`` end one edge early. Top mutant 15
  (``u_regs.drained`` stuck at 0) is caught by every run at its first flush, because
@@ -631,7 +507,7 @@
  ``DRAINED`` trials against wrong RTL
  ------------------------------------
  
-@@ -494,6 +550,10 @@
+@@ -508,6 +558,10 @@
    cycles stay because REPORTED is then compared on a quiet stream.
  * The identity permutation written after reset adds no check. It keeps a wrong reset
    value of a permutation out of every run but ``regs``, which reads it.
