@@ -2688,6 +2688,10 @@ module fce_tb;
       check_conservation(1);
       for (int site = 0; site < LANES; site++)
         check_exact(site, settle(site, model.accepted[site], model.radius), "saturation");
+
+      // victims with count bit 12 set, promoted from every slot
+      measure_hot_entries();
+      heavy_victim_slots_trial(4096);
     endtask
 
     // X reaches 8190 and takes its last fail as a promotion from victim slot 1. Set S holds S0 and S1,
@@ -2888,6 +2892,13 @@ module fce_tb;
         head_behind_write_trial();
       promoted_while_written_trial();
       promoted_while_read_trial();
+
+      // head eviction decided beside a store promotion of its set, on each way
+      for (int delay = 2; delay <= 6; delay++) begin
+        head_evicts_beside_promotion_trial(delay);
+        shift_eviction_way();
+        head_evicts_beside_promotion_trial(delay);
+      end
     endtask
 
     // A fail covered by two records of one set: with both in the store, way 0 (written first) is
@@ -4264,6 +4275,204 @@ module fce_tb;
       end
     endtask
 
+    // The victim slot trial again, with Y0 to Y3 each taking weight fails in a row before they are
+    // displaced. A count of 4096 or more sets count bit 12 in every slot from which a Y is promoted.
+    task automatic heavy_victim_slots_trial(int weight);
+      int bank = 12;
+      int held_sets[4] = '{30, 31, 32, 33};
+      box_list_t sent[LANES];
+      word_list_t stream;
+      word_list_t base[2];
+      word_list_t xs;
+      word_list_t ys;
+      word_list_t pads;
+      word_list_t spares;
+      word_list_t early;
+      word_list_t opens;
+      logic [31:0] a[3];
+      logic [31:0] b = set_fail(52, bank, 6, 60, 60);
+      int order[4] = '{0, 3, 2, 1};
+      int gap_before;
+      string what = $sformatf("victims of count %0d promoted from every slot", weight);
+      int first_y;
+      int opened;
+
+      if (hot_entries < 8) begin
+        note($sformatf("heavy victim slot trial needs 8 hot entries, %0d measured", hot_entries));
+        return;
+      end
+      set_radius(1);
+      epoch_begin();
+      fill_drain(sent);
+
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 7; k++)
+          base[round].push_back(set_fail(20 + k, bank, 6, 10 + 100 * round, 10));
+        foreach (held_sets[j])
+          base[round].push_back(set_fail(held_sets[j], bank, 6, 10 + 100 * round, 10));
+      end
+      for (int k = 0; k < 7; k++)
+        xs.push_back(set_fail(20 + k, bank, 6, 60, 60));
+      foreach (held_sets[j])
+        ys.push_back(set_fail(held_sets[j], bank, 6, 60, 60));
+      for (int k = 0; k < hot_entries - 8; k++) begin
+        pads.push_back(set_fail(70 + k, bank, 6, 60, 60));
+        spares.push_back(set_fail(90 + k, bank, 6, 60, 60));
+      end
+      for (int k = 0; k < 4; k++)
+        early.push_back(set_fail(46 + k, bank, 6, 60, 60));
+      for (int k = 0; k < 6; k++)
+        opens.push_back(set_fail(60 + k, bank, 6, 60, 60));
+      opens[3] = set_fail(46, bank, 6, 160, 160);
+      for (int k = 0; k < 3; k++)
+        a[k] = set_fail(20 + k, bank, 6, 160, 160);
+
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      foreach (xs[i])
+        stream.push_back(xs[i]);
+      first_y = stream.size();
+      foreach (ys[i])
+        stream.push_back(ys[i]);
+      foreach (pads[i])
+        stream.push_back(pads[i]);
+      foreach (early[i])
+        stream.push_back(early[i]);
+      stream.push_back(a[0]);
+      stream.push_back(a[1]);
+      stream.push_back(b);
+      stream.push_back(a[2]);
+      gap_before = stream.size() - ys.size();
+      foreach (stream[i]) begin
+        if (i == gap_before)
+          idle_all(4);
+        push_all(stream[i]);
+        if (i >= first_y && i < first_y + ys.size())
+          for (int n = 1; n < weight; n++)
+            push_all(stream[i]);
+      end
+      push_words(spares);
+      idle_all(6);
+
+      // Y0, Y3, Y2, Y1 promoted, each displacing a record towards an empty set
+      foreach (order[k]) begin
+        push_all(fail_word(bank, word_row(ys[order[k]]) + 1, word_col(ys[order[k]]) + 1));
+        idle_all(3);
+      end
+
+      // A0 and A1 wait, and B is promoted in the cycle of its write from slot 2
+      push_all(opens[0]);
+      push_all(opens[1]);
+      push_all(opens[2]);
+      push_all(b);
+      idle_all(3);
+
+      // C (the first open) is promoted in the cycle of its write from slot 3
+      foreach (spares[i])
+        push_all(spares[i]);
+      foreach (ys[j])
+        push_all(ys[j]);
+      push_all(opens[3]);
+      push_all(opens[0]);
+      idle_all(3);
+
+      // D (the third open) written as another victim is promoted
+      push_all(opens[4]);
+      push_all(a[0]);
+      push_all(opens[2]);
+      if (hot_entries == 8) begin
+        idle_all(3);
+        for (int j = 1; j < 4; j++)
+          push_all(ys[j]);
+        push_all(opens[5]);
+        push_all(a[1]);
+        push_all(opens[3]);
+      end
+      lanes_drain();
+      clk_wait(10);
+      stalled_flush();
+      check_conservation(1);
+
+      opened = 65 + stream.size() + spares.size() + opens.size();
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected = sent[site];
+        box_t hot[];
+        bit used[];
+        int entry_of_y[4];
+        box_t held;
+        int entry_of_spare[$];
+        int first;
+        first = way_of(site, expected.size(), base[0][0], base[1][0]);
+        if (first < 0) begin
+          fail($sformatf("site %0d %s: first eviction reported neither record of set 20", site, what));
+          first = 0;
+        end
+        image_clear();
+        for (int k = 0; k < 7; k++) begin
+          int way = first ^ (k % 2);
+          expected.push_back(cell_box(site, base[way][k]));
+          image_put(20 + k, way, cell_box(site, xs[k]));
+          image_put(20 + k, 1 - way, cell_box(site, base[1 - way][k]));
+        end
+        foreach (held_sets[j])
+          for (int round = 0; round < 2; round++)
+            image_put(held_sets[j], round, cell_box(site, base[round][7 + j]));
+        foreach (pads[i])
+          image_put(70 + i, 0, cell_box(site, pads[i]));
+        foreach (early[i])
+          image_put(46 + i, 0, cell_box(site, early[i]));
+        image_put(61, 0, cell_box(site, opens[1]));
+
+        hot_clear(hot, used);
+        foreach (stream[i])
+          void'(hot_fill(hot, used, cell_box(site, stream[i])));
+        foreach (spares[i])
+          entry_of_spare.push_back(hot_fill(hot, used, cell_box(site, spares[i])));
+        foreach (order[k]) begin
+          box_t grown = cell_box(site, ys[order[k]], weight + 1);
+          grown.row_hi++;
+          grown.col_hi++;
+          entry_of_y[order[k]] = hot_fill(hot, used, grown);
+        end
+        for (int k = 0; k < 3; k++)
+          void'(hot_fill(hot, used, cell_box(site, opens[k])));
+        void'(hot_fill(hot, used, cell_box(site, b, 2)));
+        foreach (entry_of_spare[i])
+          hot_hit(hot, entry_of_spare[i]);
+        foreach (ys[j])
+          hot_hit(hot, entry_of_y[j]);
+        void'(hot_fill(hot, used, cell_box(site, opens[3])));
+        void'(hot_fill(hot, used, cell_box(site, opens[0], 2)));
+        void'(hot_fill(hot, used, cell_box(site, opens[4])));
+        image_put(52, 0, hot[hot_oldest(used)]);
+        void'(hot_fill(hot, used, cell_box(site, a[0], 2)));
+        held = hot[hot_oldest(used)];
+        void'(hot_fill(hot, used, cell_box(site, opens[2], 2)));
+        if (hot_entries == 8) begin
+          for (int j = 1; j < 4; j++)
+            hot_hit(hot, entry_of_y[j]);
+          void'(hot_fill(hot, used, cell_box(site, opens[5])));
+          image_put(60, 0, hot[hot_oldest(used)]);
+          void'(hot_fill(hot, used, cell_box(site, a[1], 2)));
+          image_put(64, 0, hot[hot_oldest(used)]);
+          void'(hot_fill(hot, used, cell_box(site, opens[3], 2)));
+        end
+        hot_walk(hot, used, expected);
+        if (hot_entries == 8) begin
+          expected.push_back(held);
+          expected.push_back(cell_box(site, a[2]));
+        end else begin
+          image_put(90, 0, held);
+          for (int k = 1; k < 3; k++)
+            expected.push_back(cell_box(site, a[k]));
+        end
+        image_walk(expected);
+        check_order(site, expected, what);
+        check_counts(site, opened - (hot_entries == 8 ? 0 : 1), 0, hot_entries == 8 ? 10 : 8, 0, what);
+      end
+    endtask
+
     // ---------------------------------------------------------------------------------------------
     // eviction ways and store slots
 
@@ -4830,6 +5039,72 @@ module fce_tb;
         check_order(site, expected, what);
         check_counts(site, late.size() - 1, 0, 1, 0, what);
       end
+    endtask
+
+    // After the drain is full, X0 to X6 take the seven credits and E, a victim of the full set S,
+    // waits as the head. rpt_ready then rises, and a fail on S1, the way 1 record of S, follows delay
+    // idle cycles later. One delay in the sweep puts S1's promotion from the store in the cycle in which
+    // E's eviction is decided, so E must still report the way 0 record S0 when it evicts on way 0.
+    task automatic head_evicts_beside_promotion_trial(int delay);
+      int bank = 13;
+      int set_s = 27;
+      box_list_t sent[LANES];
+      word_list_t base[2];
+      word_list_t stream;
+      logic [31:0] e = set_fail(set_s, bank, 4, 60, 60);
+      string what = $sformatf("head eviction beside a store promotion, delay %0d", delay);
+      set_radius(0);
+      epoch_begin();
+      fill_drain(sent);
+
+      for (int round = 0; round < 2; round++)
+        for (int set = 20; set <= set_s; set++)
+          base[round].push_back(set_fail(set, bank, 4, 10 + 100 * round, 10));
+      for (int round = 0; round < 2; round++)
+        foreach (base[round][i])
+          stream.push_back(base[round][i]);
+      for (int set = 20; set < set_s; set++)
+        stream.push_back(set_fail(set, bank, 4, 60, 60));
+      stream.push_back(e);
+      foreach (stream[i])
+        push_all(stream[i]);
+      push_words(fillers(100, bank, hot_entries));
+      lanes_drain();
+      clk_wait(12);
+
+      @(negedge clk);
+      idle_all(delay);
+      push_all(base[1][base[1].size() - 1]);
+      rpt_ready_request = 1'b1;
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+
+      // S1 is either promoted or, once E has evicted it, opened again
+      for (int site = 0; site < LANES; site++)
+        if (counters[site].opened + counters[site].promoted != 65 + stream.size() + hot_entries + 1 ||
+            counters[site].merged != 0)
+          fail($sformatf("site %0d %s: OPENED %0d MERGED %0d PROMOTED %0d, %0d opens and promotions expected",
+                         site, what, counters[site].opened, counters[site].merged, counters[site].promoted,
+                         65 + stream.size() + hot_entries + 1));
+    endtask
+
+    // One eviction with the drain running, so that the next trial starts on the other way. A trial
+    // whose promotion comes before E's decision writes E into the free way and evicts once less, so
+    // the shift goes between two trials of the same delay.
+    task automatic shift_eviction_way();
+      int bank = 13;
+      set_radius(0);
+      epoch_begin();
+      push_all(set_fail(250, bank, 4, 10, 10));
+      push_all(set_fail(250, bank, 4, 110, 10));
+      push_all(set_fail(250, bank, 4, 60, 60));
+      push_words(fillers(230, bank, hot_entries));
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
     endtask
 
     // Partition 0 alone, radius 1. After the drain is full, X0 to X6 take the seven credits, X6's
@@ -5450,10 +5725,32 @@ module fce_tb;
 
       // hrdata after hresetn alone, with the clk side still holding the word of the last read
       bus_reset_read_trial();
+
+      // bus access with the reset synchronizers bypassed
+      test_mode_bus_trial();
     endtask
 
     // After hresetn alone, hrdata is 0 in every idle cycle and in every wait state of the first read,
     // although the clk side still holds the word that the read before the reset returned
+    // With test_mode high the bus domain takes hresetn straight from its pin, so the bridge keeps
+    // answering while the pin is high. RADIUS sits in the clk domain and keeps its value throughout.
+    task automatic test_mode_bus_trial();
+      logic [31:0] value;
+      set_radius(3);
+      @(negedge hclk);
+      test_mode = 1'b1;
+      clk_wait(4);
+      reg_read(ADDR_RADIUS, value);
+      set_radius(5);
+      reg_read(ADDR_RADIUS, value);
+
+      @(negedge hclk);
+      test_mode = 1'b0;
+      clk_wait(4);
+      reg_read(ADDR_RADIUS, value);
+      set_radius(0);
+    endtask
+
     task automatic bus_reset_read_trial();
       logic [31:0] word = 32'h2A5A_C3F0;
       logic [31:0] value;
