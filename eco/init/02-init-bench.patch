@@ -426,36 +426,12 @@
     * - ``overrun``
       - the trials of ``burst`` one beyond each bound (12, 13, 14 reports, 12 against the full drain, a stall of 255 cycles); the site served last drops (each site against the full drain), records plus DROPPED equal FAILS, and the fails in no record are exactly DROPPED
     * - ``resets``
--     - bus run as a single-slave system (hready = hreadyout); R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read
-+     - bus run as a single-slave system (hready = hreadyout); ``INIT`` set before each of the next three cases; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x2F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else, ``INIT`` still set after each); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x2F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; ``INIT`` in the first hclk cycle after each reset: after rst_n alone a STATUS write ends with ERROR and the first read served gives 0x10, after hresetn alone a STATUS write of 0x20 and a read back to back give 0x10 and 0x30, and a read after a second hresetn pulse gives 0x30; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write of RADIUS and one of STATUS at the third hclk edge after the clk domain leaves reset end with ERROR and those at the fourth with OKAY (the STATUS write returning 0x10 and setting ``INIT``, which is 0 after the ERROR), and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read
+-     - bus run as a single-slave system (hready = hreadyout); R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read; register reads and writes with ``test_mode`` high, which the reset synchronizers' bypass must let through
++     - bus run as a single-slave system (hready = hreadyout); ``INIT`` set before each of the next three cases; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x2F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else, ``INIT`` still set after each); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x2F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; ``INIT`` in the first hclk cycle after each reset: after rst_n alone a STATUS write ends with ERROR and the first read served gives 0x10, after hresetn alone a STATUS write of 0x20 and a read back to back give 0x10 and 0x30, and a read after a second hresetn pulse gives 0x30; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write of RADIUS and one of STATUS at the third hclk edge after the clk domain leaves reset end with ERROR and those at the fourth with OKAY (the STATUS write returning 0x10 and setting ``INIT``, which is 0 after the ERROR), and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read; register reads and writes with ``test_mode`` high, which the reset synchronizers' bypass must let through
  
  Run times
  ---------
-@@ -333,9 +340,11 @@
- --------------
- 
- The sign-off mutates the design at two levels, each time through this bench. The
--figures are those of the function checks named under `Run times`_ and of the same
--checks of the partition (``signoff run signoff/fce_cluster.toml`` with the same
--options), both on commit 0f8dd79.
-+top's figures are those of the function checks named under `Run times`_. The
-+partition's come from the same checks of the partition (``signoff run
-+signoff/fce_cluster.toml`` with the same options) on commit 0f8dd79, with the bench
-+of release 2.0. Release 2.0.1 changes no RTL of the partition, and those checks were
-+not run again with this bench.
- 
- .. list-table::
-    :header-rows: 1
-@@ -347,7 +356,7 @@
-      - mutants, all (bar 26)
-      - mutants, control (bar 14)
-    * - top ``fce``
--     - 885 of 887 (99.8%)
-+     - 887 of 889 (99.8%)
-      - 289 of 293 (98.6%)
-      - 28 of 30
-      - 19 of 20
-@@ -365,9 +374,50 @@
+@@ -376,9 +383,50 @@
  synchronizer stuck at 1) is caught by the release trials of ``resets``, where writes
  at the first three edges after ``hresetn`` end one edge early. Top mutant 15
  (``u_regs.drained`` stuck at 0) is caught by every run at its first flush, because
@@ -507,14 +483,14 @@
  ``DRAINED`` trials against wrong RTL
  ------------------------------------
  
-@@ -508,6 +558,10 @@
-   cycles stay because REPORTED is then compared on a quiet stream.
- * The identity permutation written after reset adds no check. It keeps a wrong reset
-   value of a permutation out of every run but ``regs``, which reads it.
+@@ -643,6 +691,10 @@
+ * The reference was written from the specification by reading it, and where the text
+   was open, the wording added to the specification follows what the RTL did. A
+   behaviour that the specification and the RTL share is not questioned by it.
 +* ``INIT`` is written only in ``regs`` and ``resets``. The other ten runs never write
 +  it, which is what keeps the 0x10 end of a flush checked, so only the flushes of
 +  ``regs`` and the one across ``hresetn`` in ``resets`` end with ``INIT`` set. A copy
 +  that loads bit 5 on every STATUS write fails ``regs`` alone.
- * Seven mutants survive, three of the top and four of the partition. Each is argued
-   above as equivalent or unreachable at the ports, since the sign-off's proofs did not
-   settle them.
+ 
+ Latency check
+ -------------
