@@ -659,3 +659,84 @@ the records and scripts were shown.
        at commit 78f87fb: ``read chains build/fce/reports/scan_chains.txt
        (release 2.0's report in build/fce, as build/fce_init has none)``,
        PASS
+
+Bench strength plan review
+==========================
+
+The plan for the bench job (every mutant draw, before the RTL changes for
+speed) was read against the requirements, the specification's hot array,
+victim buffer, eviction and merge sections, the bench and its notes, the draw
+record, the 2.0.1 patches and the sign-off command's help. Five faults were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - Sign-off's mutant check first runs every bench run with no mutant and
+       cannot run if one fails. A new case that fails on the released RTL,
+       kept among ``design.json``'s runs, would leave every draw without a
+       score and fail CI on every landing.
+     - high
+     - Such a case is kept out of the twelve runs behind a plusarg, run by a
+       project script of its own, listed in ``signoff/pending`` and the
+       README, and joins the runs with the release that fixes the RTL.
+     - the one case found, a FLUSH pulse in a flush's last busy cycle
+       (``+test=flush +late_flush_pulse``), run by
+       ``scripts/check_bench_faults``, which fails on ``rtl/`` and passes on
+       a copy with the fix; every draw scored (``runs/mutant-draws.rst``, 18 of 19 pass)
+   * - U2
+     - ``eco/init/02-init-bench.patch`` patches ``tb/fce_tb.sv``,
+       ``model/fce_model.sv`` and ``tb/README.rst`` where this job rewrites
+       them, and ``make init-tree`` stops on a rejected hunk, which stops CI,
+       ``make signoff`` and the draws of ``signoff/fce_init.toml``.
+     - high
+     - Every commit that changes the bench, the model or the bench notes
+       carries the patch onto them, made again by a three-way merge of the
+       old patched files with the new ones.
+     - ``make init-tree`` after each such commit, the function checks of
+       ``signoff/fce_init.toml`` (design and bench passed at commit b932f71)
+       and its eight draws, and CI
+   * - U3
+     - The plan gave the eviction way per set. The specification gave it as
+       alternating with "the previous eviction" and free in the next two
+       cycles, which left open whose previous eviction counts and what a busy
+       alternating way does. The RTL keeps one way for the partition and
+       takes the other way when the alternating one is taken.
+     - high
+     - The specification was made exact before the reference was written:
+       the way alternates with the partition's previous eviction, way 0
+       first after a reset, and falls back to the other way's free port only
+       when a victim starting in the same cycle has taken the alternating
+       one, else the victim waits. This meets every requirement and is what
+       the RTL does.
+     - ``interleaved_evictions_trial``, ``blocked_way_trial`` and
+       ``other_way_trial`` in ``store`` (with either eviction way first), and
+       the reference in every run; the eviction-way survivors of the draws caught, but one
+       that can never take effect (A11 in ``tb/README.rst``)
+   * - U4
+     - The plan let the reference accept a merge in any later cycle. The
+       specification fixes the merge to the cycle, and merge timing decides
+       recency and the flush order, so such a reference could not see the
+       ``partner`` and ``candidate`` survivors.
+     - medium
+     - The reference follows the merge unit cycle by cycle: the newest
+       pending entry checked in cycle m, the lowest-numbered touching entry
+       joined in m+1 unless aborted, ``evt_merge`` in m+2.
+     - the ``partner`` and ``candidate`` survivors of the draws caught
+       (``partner_order_trial``, ``partner_pair_trial``,
+       ``pending_order_trial``, ``merge_wait_trial``); the reference in every
+       run
+   * - U5
+     - The plan took seeds 1 to 8, leaving out seed 0, the draw that CI and
+       the release judge.
+     - medium
+     - Seeds 0 to 7 on the partition and the changed top, 0 to 2 on release
+       2.0's top.
+     - the draw table of ``runs/mutant-draws.rst``

@@ -103,6 +103,11 @@ Open items and listed misses of release 2.0.1
 * The partition's timing models agree with flat timing because both read sign-off's
   extraction.
 * Seven mutants of release 2.0 survive, each argued in ``tb/README.rst``.
+* Found after the release by the stronger bench: a FLUSH pulse that reaches the partitions in the
+  last cycle of a flush, while ``flush_busy`` is still high, starts a new flush, where the
+  specification ignores it. The fail that follows is then dropped. The RTL of releases 2.0 and
+  2.0.1 has it (earlier releases were not run). The case runs outside the sign-off runs, in
+  ``scripts/check_bench_faults``, and is listed in ``signoff/pending`` until a release fixes it.
 
 Rebuilding release 2.0
 ----------------------
