@@ -99,7 +99,8 @@ Open items and listed misses of release 2.0.1
 * The change's stage times the functional mode only; sign-off times both.
 * Sign-off's mutant draw puts no mutant on ``init_q``. Only the hand-made mutants test the change.
 * The mutant check passes with its default draw, but three of four other draws caught only 22 to
-  24 of 30 (bar 26), mostly in the partitions' hot array and store (``runs/mutant-draws.rst``).
+  24 of 30 (bar 26), mostly in the partitions' hot array and store. The stronger bench that
+  followed the release passes 18 of 19 draws (``runs/mutant-draws.rst``).
 * The partition's timing models agree with flat timing because both read sign-off's
   extraction.
 * Seven mutants of release 2.0 survive, each argued in ``tb/README.rst``.

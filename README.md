@@ -43,9 +43,22 @@ and ran every sign-off script of the project's own on the changed top, which all
 `checks-12`). `make handoff HANDOFF_RUN=release-2.0.1`, `make handoff-check` and `make
 init-compare` followed as commands of their own; the hand-off check passed once commit 1aa6a37
 had pointed it at the changed top's sign-off. The top's GDS differs from 2.0's on Metal1 to
-Metal5 and Via1 to Via4 only. The pending list [signoff/pending](signoff/pending) is empty. The release note is
+Metal5 and Via1 to Via4 only. The pending list was empty at the release. The release note is
 [doc/release.rst](doc/release.rst), and the records are [runs/init-2.rst](runs/init-2.rst)
 (the change) and [runs/release-2.0.1.rst](runs/release-2.0.1.rst) (the release run).
+
+Since the release the testbench has been made stronger, with no change to the RTL, the
+constraints or the layout, so release 2.0.1's masks and checksums stand. The bench now checks
+every record at the port bit for bit and in its cycle, and every counter read, against a
+cycle-level reference of the partitions, spine and drain written from the specification, and 52
+directed cases test the hot array's, victim buffer's, store's and merge unit's choices at their
+edges. Sign-off's mutant check with seeds 0 to 7 on the partition and the changed top and 0 to
+2 on release 2.0's top passed 6 of 19 draws on the release's bench and passes 18 of 19 on the
+bench of commit b932f71 ([runs/mutant-draws.rst](runs/mutant-draws.rst)). The stronger bench
+found one fault of the released RTL: a FLUSH that reaches the partitions in the last cycle of a
+flush starts a new flush, where the specification ignores it. That case is kept out of the
+sign-off runs, runs in `scripts/check_bench_faults` and is the one row of
+[signoff/pending](signoff/pending).
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
@@ -85,8 +98,9 @@ Metal5 and Via1 to Via4 only. The pending list [signoff/pending](signoff/pending
 Figures come from the release run `release-2.0.1` at commit cbabeaa, except the latency (run at
 commit df9666d on the same RTL), the global route (layout runs `route-14` and `route-16`, which
 the release rebuilt byte for byte) and the new paths (the change's own run `init-2`, which the
-release repeated exactly). Later commits change records and documents only
-([runs/release-2.0.1.rst](runs/release-2.0.1.rst)). The logic cells are counted two ways.
+release repeated exactly) ([runs/release-2.0.1.rst](runs/release-2.0.1.rst)). Later commits
+change the testbench, the specification's wording, scripts, records and documents, and no RTL,
+constraint or layout script; the bench's figures name their own commit. The logic cells are counted two ways.
 Sign-off's `logic_cells` is the synthesized netlist less its buffers and ties.
 `scripts/check_utilization` counts the routed layout less buffers, delay cells, ties, physical
 cells and spare cells, which is larger because timing repair added inverters and remapped gates
@@ -104,8 +118,14 @@ Closed:
 - Murphi models of the store pipeline and the bridge (`make model`, in CI): no error, with
   counterexamples for each bypass rule taken out.
 - Full-size RTL of both levels (release 2.0, with `DRAINED`) and its testbench of twelve runs,
-  which pass in the sign-off's simulator and in the four-state simulator. Coverage and mutants
-  pass at both levels in CI.
+  which pass in the sign-off's simulator and in the four-state simulator, from zeros, all ones
+  and random starts. Every record and counter read is checked against a cycle-level reference,
+  and directed cases cover every choice of the hot array, victim buffer, store ways and merge
+  unit ([tb/README.rst](tb/README.rst)). At commit b932f71 the twelve runs simulate 280,618 clk
+  cycles in 6.9 s. Coverage (top 885 of 887 lines, 290 of 293 branches; partition 632 of 634
+  and 173 of 175) and mutants pass at both levels in CI, and 18 of the 19 mutant draws of
+  [runs/mutant-draws.rst](runs/mutant-draws.rst) pass. The partition's bench runs all twelve
+  runs.
 - `INIT` (`STATUS[5]`) as patches in `eco/init/` to a copy of the tree (`make init-tree`), with
   new bench cases in the same twelve runs, the model, and four hand-made mutants of the change
   caught ([runs/init-bench.rst](runs/init-bench.rst)); the patched bench runs in CI beside the
@@ -134,6 +154,17 @@ Closed:
 
 Open and listed misses:
 
+- A fault of the released RTL, found by the stronger bench: a FLUSH pulse that reaches the
+  partitions in the last cycle of a flush, while `flush_busy` is still high, starts a new flush,
+  and the fail that follows is dropped; the specification ignores such a pulse. The case
+  (`+test=flush +late_flush_pulse`) is kept out of the sign-off runs, since the mutant check
+  cannot run while a run fails, and `scripts/check_bench_faults` runs it: it fails on `rtl/`
+  and passes on a copy whose C1 ignores the pulse while `flush_busy` is high. It stands in
+  [signoff/pending](signoff/pending) and joins the runs with the release that fixes the RTL.
+- Seed 6 of the changed top's mutant draw catches 25 of 30 (bar 26). Its five survivors are
+  four changes that no port can see, each argued in [tb/README.rst](tb/README.rst), and a bit of
+  OPENED0 that needs 2^28 fails.
+
 - Global route does not end within the adjusted capacity at either level. No gcell edge is short
   of free tracks and detailed routing is clean. The partition's hotspots lie over its store
   macros and at the ends of their rows, where the macros leave routes only Metal4 between their
@@ -149,10 +180,16 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
 - Sign-off's own mutant draw puts no mutant on `init_q`, so its mutant score says nothing about
   the change; only the four hand-made mutants test it. A never-reset `INIT` is caught only by
   the `resets` run, and a bit cleared by a write of 0 only by `regs`.
-- The mutant check passes with its default draw only: with seeds 2, 3 and 5 the changed top's
-  bench caught 23, 24 and 22 of 30 (bar 26), with seed 4 it passed, and seed 2 fails release 2.0's top and partition as well. 33 of the 40 survivors lie
-  in the partitions' hot array and store, six are lost resets of registers loaded before they are
-  read, and none has a better test yet ([runs/mutant-draws.rst](runs/mutant-draws.rst)).
+- Four survivors of the mutant draws are reachable at the ports and caught by no case yet
+  (M1 to M4 in [tb/README.rst](tb/README.rst): the flush's quiesce step meeting a single way 0
+  eviction or a record on its way to the queue, an eviction write beside a victim promotion, and
+  the drain step with a fail in C3). Three high counter bits need more events than any run
+  makes. The other 48 survivors of the draws are argued there by reading the RTL, since the
+  sign-off's proofs did not settle them.
+- The cycle-level reference was written from the specification, and where the text was open,
+  the wording added to the specification follows what the RTL did, so a behaviour that the two
+  share is not questioned by it. It holds the design's hot array of 8 entries and leaves STATUS
+  and `DRAIN_HWM` to the other checks.
 - The read mux of `INIT` moved the old read input of `host_rdata[5]` behind one more gate; that
   path keeps +0.851 ns on the stage's extraction, the register path with least slack near the
   change.
@@ -162,9 +199,6 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
   Which extraction is nearer the silicon was not judged.
 - The report bursts that the block absorbs are derived for bursts that start with empty report
   paths and partitions in step; nothing proves that this is the worst pattern.
-- Mutants that survive: three at the top and four in the partition, each explained in
-  [tb/README.rst](tb/README.rst). The partition's own sign-off bench runs the ten older runs, not
-  `burst` and `overrun`.
 
 ## Building and testing
 
@@ -187,6 +221,8 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
 | `make handoff-check` | the partition's timing models against flat timing |
 | `make release-check` | the rebuilt release 2.0 against its release checksums, before a change starts from it |
 | `make readme-pictures` | the pictures of this README |
+| `scripts/check_bench_faults` | the bench cases that the released RTL fails, kept out of the sign-off runs (`--rtl DIR` for a copy with a fix) |
+| `make spares-change-case SPARES_CASE=name` | the 2.0.1 spare table's check on 2.0's routed top, as released, as planned or spoilt |
 
 CI runs `.ci/run`, which installs what the build needs and calls `make ci`.
 
