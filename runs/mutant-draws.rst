@@ -226,6 +226,11 @@ reaches (three bits, one of them drawn for both tops), and four are reachable an
 case yet (M1 to M4), which the README lists as misses. The partition's draws took 1.5 to 5
 minutes and the tops' 8 to 16 minutes, at three jobs each with four or five draws at a time.
 
+Coverage did not fall. On the bench of commit b932f71 the sign-off's coverage check gives
+885 of 887 lines and 290 of 293 branches at the top (289 before), 632 of 634 and 173 of 175 in
+the partition (172 before), and 887 of 889 and 290 of 293 on the changed top (289 before). The
+branch that the top gained is the reset synchronizer's test-mode bypass.
+
 The function checks' figures did not move: ``bench_cycles`` stays 5,529 and the workload's
 window and rate are unchanged, because the reference replays each run after its end, so
 ``runs/signoff.csv`` needs no new rows.
