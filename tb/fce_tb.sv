@@ -2057,7 +2057,49 @@ module fce_tb;
         fail($sformatf("fails during the flush: DROPPED %0d of %0d, %0d records", counters[1].dropped,
                        stalled_fails, model.records[1].size()));
 
+      // a lone fail still in C1 to C3 as the drain step starts
+      for (int offset = 0; offset <= 12; offset += 4)
+        flush_behind_fail_trial(offset);
+
       drained_sweep();
+    endtask
+
+    // One fail per lane, lane l offset + l cycles into the FLUSH write, into idle partitions. A fail
+    // taken before the pulse is still in C1 to C3 when the drain step starts, and its record must
+    // leave with this flush. A later fail is dropped.
+    task automatic flush_behind_fail_trial(int offset);
+      logic [31:0] word = fail_word(3, 2000 + 4 * offset, 700);
+      int taken_before;
+      set_radius(0);
+      epoch_begin();
+      fork
+        reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
+        for (int lane = 0; lane < LANES; lane++) begin
+          push_idle(lane, offset + lane);
+          push_fail(lane, word);
+        end
+      join
+      lanes_drain();
+      wait_flush_done(5000);
+      clk_wait(16);
+      check_none_after_drained("flush behind a fail");
+      read_counters();
+      for (int site = 0; site < LANES; site++) begin
+        string what = $sformatf("site %0d: fail %0d cycles into the FLUSH write", site, offset + site);
+        if (counters[site].dropped == 1) begin
+          if (model.records[site].size() != 0)
+            fail($sformatf("%s: dropped, yet %0d records", what, model.records[site].size()));
+        end else if (counters[site].dropped != 0 || model.records[site].size() != 1 ||
+                     !box_equal(model.records[site][0], cell_box(site, word)))
+          fail($sformatf("%s: DROPPED %0d and %0d records, the fail's record or its drop expected", what,
+                         counters[site].dropped, model.records[site].size()));
+      end
+
+      taken_before = records_taken;
+      flush_all();
+      if (records_taken != taken_before)
+        fail($sformatf("flush after a fail %0d cycles into the FLUSH write sent %0d records, none expected",
+                       offset, records_taken - taken_before));
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2854,6 +2896,11 @@ module fce_tb;
       set_radius(0);
       set_enable(1);
       measure_hot_entries();
+
+      // a victim promoted from its slot beside another victim's eviction read
+      for (int delay = 2; delay <= 5; delay++)
+        promoted_beside_eviction_trial(delay);
+
       for (int target = 0; target < 2; target++) begin
         outcome = "";
         for (int offset = -1; offset <= 6; offset++) begin
@@ -5038,6 +5085,55 @@ module fce_tb;
         image_walk(expected);
         check_order(site, expected, what);
         check_counts(site, late.size() - 1, 0, 1, 0, what);
+      end
+    endtask
+
+    // After the drain is full, X0 to X6 take the seven credits, and E and W, victims of the full sets
+    // 27 and 28, wait for one. rpt_ready then rises, and a fail on W follows delay idle cycles later.
+    // One delay puts W's promotion from its slot in the cycle of E's eviction read, and E's write
+    // must still reach the store.
+    task automatic promoted_beside_eviction_trial(int delay);
+      int bank = 12;
+      box_list_t sent[LANES];
+      word_list_t stream;
+      word_list_t pushers = fillers(100, bank, hot_entries + 1);
+      logic [31:0] e = set_fail(27, bank, 4, 60, 60);
+      logic [31:0] w = set_fail(28, bank, 4, 60, 60);
+      string what = $sformatf("victim promoted beside another eviction, delay %0d", delay);
+      set_radius(0);
+      epoch_begin();
+      fill_drain(sent);
+
+      for (int round = 0; round < 2; round++)
+        for (int set = 20; set <= 28; set++)
+          stream.push_back(set_fail(set, bank, 4, 10 + 100 * round, 10));
+      for (int set = 20; set < 27; set++)
+        stream.push_back(set_fail(set, bank, 4, 60, 60));
+      stream.push_back(e);
+      stream.push_back(w);
+      push_words(stream);
+      push_words(pushers);
+      lanes_drain();
+      clk_wait(12);
+
+      @(negedge clk);
+      idle_all(delay);
+      push_all(w);
+      rpt_ready_request = 1'b1;
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+
+      for (int site = 0; site < LANES; site++) begin
+        int seen = 0;
+        check_cover(site);
+        foreach (model.records[site][i])
+          if (box_equal(model.records[site][i], cell_box(site, e)))
+            seen++;
+        if (seen != 1)
+          fail($sformatf("site %0d %s: E reported %0d times, once expected", site, what, seen));
+        check_counts(site, 65 + stream.size() + pushers.size(), 0, 1, 0, what);
       end
     endtask
 
