@@ -701,7 +701,7 @@ shown.
        carries the patch onto them, made again by a three-way merge of the
        old patched files with the new ones.
      - ``make init-tree`` after each such commit, the function checks of
-       ``signoff/fce_init.toml`` (design and bench passed at commit b932f71)
+       ``signoff/fce_init.toml`` (design and bench passed at commit e6e73e9)
        and its eight draws, and CI
    * - U3
      - The plan gave the eviction way per set. The specification gave it as

@@ -19,7 +19,7 @@ change, so each seed draws the same mutants before and after, and the released a
 draw the same mutants for one seed (only ``fce_regs`` differs). "Before" is the bench of release
 2.0.1 at commit 1d0d598, with seeds 2 to 5 of the changed top and seed 2 of the other two taken
 from the first draw record (commit d07a61e, the same bench). "After" is the bench of commit
-b932f71. The draws ran four to five at a time on 15 cores, so the times are those of a
+e6e73e9. The draws ran four to five at a time on 15 cores, so the times are those of a
 loaded machine.
 
 What changed in the bench
@@ -28,7 +28,7 @@ What changed in the bench
 The bench gained a cycle-level reference of the partitions, the spine and the drain, written
 from the specification and replayed over every run, which checks every record at the port bit
 for bit and in its cycle, every counter read and that no record is left over (``tb/README.rst``).
-It also gained 52 directed cases for the choices at their edges, in ``hot``, ``tiles``,
+It also gained 54 directed cases for the choices at their edges, in ``hot``, ``tiles``,
 ``store``, ``race``, ``saturate``, ``regs``, ``stall`` and ``resets``, most of them with the
 exact order of each site's records and exact counts. Where the reference found the specification open, the
 specification was made exact first (the eviction way, the flush steps' timing, a promoted
@@ -63,7 +63,7 @@ Draws
      - 225
      - 27
      - 19
-     - 271
+     - 258
    * - ``fce_cluster``
      - 1
      - 29
@@ -71,7 +71,7 @@ Draws
      - 215
      - 30
      - 20
-     - 127
+     - 116
    * - ``fce_cluster``
      - 2
      - **24**
@@ -79,7 +79,7 @@ Draws
      - 229
      - 30
      - 20
-     - 94
+     - 87
    * - ``fce_cluster``
      - 3
      - **25**
@@ -87,7 +87,7 @@ Draws
      - 238
      - 28
      - 20
-     - 177
+     - 153
    * - ``fce_cluster``
      - 4
      - **24**
@@ -95,7 +95,7 @@ Draws
      - 335
      - 28
      - 16
-     - 314
+     - 304
    * - ``fce_cluster``
      - 5
      - 29
@@ -103,7 +103,7 @@ Draws
      - 203
      - 30
      - 19
-     - 126
+     - 114
    * - ``fce_cluster``
      - 6
      - **24**
@@ -111,7 +111,7 @@ Draws
      - 250
      - 27
      - 20
-     - 240
+     - 227
    * - ``fce_cluster``
      - 7
      - **23**
@@ -119,7 +119,7 @@ Draws
      - 287
      - 29
      - 18
-     - 214
+     - 200
    * - ``fce_init``
      - 0
      - 28
@@ -127,7 +127,7 @@ Draws
      - 524
      - 28
      - 19
-     - 573
+     - 553
    * - ``fce_init``
      - 1
      - **23**
@@ -135,7 +135,7 @@ Draws
      - 850
      - 29
      - 20
-     - 470
+     - 400
    * - ``fce_init``
      - 2
      - **23**
@@ -143,7 +143,7 @@ Draws
      - 865
      - 27
      - 19
-     - 686
+     - 696
    * - ``fce_init``
      - 3
      - **24**
@@ -151,15 +151,15 @@ Draws
      - 838
      - 29
      - 19
-     - 494
+     - 440
    * - ``fce_init``
      - 4
      - 26
      - 16
      - 736
-     - 29
-     - 18
-     - 571
+     - 30
+     - 19
+     - 441
    * - ``fce_init``
      - 5
      - **22**
@@ -167,7 +167,7 @@ Draws
      - 846
      - 28
      - 18
-     - 633
+     - 604
    * - ``fce_init``
      - 6
      - **23**
@@ -175,7 +175,7 @@ Draws
      - 1077
      - **25**
      - 16
-     - 940
+     - 937
    * - ``fce_init``
      - 7
      - **25**
@@ -183,7 +183,7 @@ Draws
      - 740
      - 28
      - 19
-     - 502
+     - 498
    * - ``fce``
      - 0
      - 28
@@ -191,7 +191,7 @@ Draws
      - 519
      - 28
      - 19
-     - 551
+     - 531
    * - ``fce``
      - 1
      - **23**
@@ -199,7 +199,7 @@ Draws
      - 849
      - 29
      - 20
-     - 467
+     - 468
    * - ``fce``
      - 2
      - **23**
@@ -207,8 +207,7 @@ Draws
      - 656
      - 27
      - 19
-     - 686
-
+     - 666
 
 Figures in bold miss their bar, 26 of 30 over all modules and 14 of 20 in control logic.
 Before, 6 of the 19 draws passed both bars. After, 18 pass.
@@ -220,13 +219,15 @@ ports, and bit 28 of OPENED0 stuck at 0, which needs 2^28 fails. No port-level c
 catch the first four, and no run of the bench reaches the last, so this draw cannot pass with
 this design and bench. On release 2.0's bench the same draw caught 23.
 
-Across the 19 draws, 150 mutants survived before and 56 after. Of the 56, 48 are argued in
+Across the 19 draws, 150 mutants survived before and 54 after. Of the 54, 48 are argued in
 ``tb/README.rst`` as invisible at the ports (A1 to A13), four are high counter bits that no run
-reaches (three bits, one of them drawn for both tops), and four are reachable and caught by no
-case yet (M1 to M4), which the README lists as misses. The partition's draws took 1.5 to 5
-minutes and the tops' 8 to 16 minutes, at three jobs each with four or five draws at a time.
+reaches (three bits, one of them drawn for both tops), and two are reachable and caught by no
+case yet (M1 and M2), which the README lists as misses. An earlier round of these draws, on the
+bench of commit b932f71, left 56; the two cases added after it catch the other two reachable
+survivors. The partition's draws took 1.5 to 5 minutes and the tops' 7 to 16 minutes, at three
+jobs each with four or five draws at a time.
 
-Coverage did not fall. On the bench of commit b932f71 the sign-off's coverage check gives
+Coverage did not fall. On the bench of commit e6e73e9 the sign-off's coverage check gives
 885 of 887 lines and 290 of 293 branches at the top (289 before), 632 of 634 and 173 of 175 in
 the partition (172 before), and 887 of 889 and 290 of 293 on the changed top (289 before). The
 branch that the top gained is the reset synchronizer's test-mode bypass.
@@ -427,18 +428,6 @@ The arguments are given in full in ``tb/README.rst``, section *Mutation check*.
      - A1
    * - changed top
      - 4
-     - 28 (all)
-     - ``fce_store``:417
-     - 'take_slot == op_slot[w]' stuck at 1, in the logic of u_cluster1.u_store.op_next
-     - M3 (miss)
-   * - changed top
-     - 4
-     - 98 (control)
-     - ``fce_hot_array``:671
-     - '!c3_valid' stuck at 1 in '!c1_valid && !c2_valid && !c3_valid', in the logic of u_cluster1.u_hot.pipeline_empty
-     - M4 (miss)
-   * - changed top
-     - 4
      - 110 (control)
      - ``fce_store``:646
      - 'read_ready == '0' stuck at 1, in the logic of u_cluster2.u_hot.port_idle
@@ -587,7 +576,6 @@ The arguments are given in full in ``tb/README.rst``, section *Mutation check*.
      - ``fce_sync``:15
      - u_regs.u_request_sync.stage1_q is never reset
      - A12
-
 
 Survivors before
 ----------------
@@ -1144,13 +1132,13 @@ whether the same mutant survives the stronger bench.
      - 28 (all)
      - ``fce_store``:417
      - 'take_slot == op_slot[w]' stuck at 1, in the logic of u_cluster1.u_store.op_next
-     - survives
+     - caught
    * - changed top
      - 4
      - 98 (control)
      - ``fce_hot_array``:671
      - '!c3_valid' stuck at 1 in '!c1_valid && !c2_valid && !c3_valid', in the logic of u_cluster1.u_hot.pipeline_empty
-     - survives
+     - caught
    * - changed top
      - 4
      - 100 (control)
@@ -1505,7 +1493,6 @@ whether the same mutant survives the stronger bench.
      - ``fce_hot_array``:372
      - u_cluster2.u_hot.entry_older[35] stuck at 1 in '!entry_pending[j] || entry_older[j][i]', in the logic of u_cluster2.u_hot.candidate
      - caught
-
 
 The first draws
 ---------------

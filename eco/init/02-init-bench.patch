@@ -431,7 +431,7 @@
  
  Run times
  ---------
-@@ -376,9 +383,50 @@
+@@ -375,9 +382,50 @@
  synchronizer stuck at 1) is caught by the release trials of ``resets``, where writes
  at the first three edges after ``hresetn`` end one edge early. Top mutant 15
  (``u_regs.drained`` stuck at 0) is caught by every run at its first flush, because
@@ -483,7 +483,7 @@
  ``DRAINED`` trials against wrong RTL
  ------------------------------------
  
-@@ -643,6 +691,10 @@
+@@ -634,6 +682,10 @@
  * The reference was written from the specification by reading it, and where the text
    was open, the wording added to the specification follows what the RTL did. A
    behaviour that the specification and the RTL share is not questioned by it.

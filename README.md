@@ -50,11 +50,11 @@ Metal5 and Via1 to Via4 only. The pending list was empty at the release. The rel
 Since the release the testbench has been made stronger, with no change to the RTL, the
 constraints or the layout, so release 2.0.1's masks and checksums stand. The bench now checks
 every record at the port bit for bit and in its cycle, and every counter read, against a
-cycle-level reference of the partitions, spine and drain written from the specification, and 52
+cycle-level reference of the partitions, spine and drain written from the specification, and 54
 directed cases test the hot array's, victim buffer's, store's and merge unit's choices at their
 edges. Sign-off's mutant check with seeds 0 to 7 on the partition and the changed top and 0 to
 2 on release 2.0's top passed 6 of 19 draws on the release's bench and passes 18 of 19 on the
-bench of commit b932f71 ([runs/mutant-draws.rst](runs/mutant-draws.rst)). The stronger bench
+bench of commit e6e73e9 ([runs/mutant-draws.rst](runs/mutant-draws.rst)). The stronger bench
 found one fault of the released RTL: a FLUSH that reaches the partitions in the last cycle of a
 flush starts a new flush, where the specification ignores it. That case is kept out of the
 sign-off runs, runs in `scripts/check_bench_faults` and is the one row of
@@ -123,8 +123,8 @@ Closed:
   which pass in the sign-off's simulator and in the four-state simulator, from zeros, all ones
   and random starts. Every record and counter read is checked against a cycle-level reference,
   and directed cases cover every choice of the hot array, victim buffer, store ways and merge
-  unit ([tb/README.rst](tb/README.rst)). At commit b932f71 the twelve runs simulate 280,618 clk
-  cycles in 6.9 s. Coverage (top 885 of 887 lines, 290 of 293 branches; partition 632 of 634
+  unit ([tb/README.rst](tb/README.rst)). At commit e6e73e9 the twelve runs simulate 290,294 clk
+  cycles in 7.9 s. Coverage (top 885 of 887 lines, 290 of 293 branches; partition 632 of 634
   and 173 of 175) and mutants pass at both levels in CI, and 18 of the 19 mutant draws of
   [runs/mutant-draws.rst](runs/mutant-draws.rst) pass. The partition's bench runs all twelve
   runs.
@@ -182,12 +182,11 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
 - Sign-off's own mutant draw puts no mutant on `init_q`, so its mutant score says nothing about
   the change; only the four hand-made mutants test it. A never-reset `INIT` is caught only by
   the `resets` run, and a bit cleared by a write of 0 only by `regs`.
-- Four survivors of the mutant draws are reachable at the ports and caught by no case yet
-  (M1 to M4 in [tb/README.rst](tb/README.rst): the flush's quiesce step meeting a single way 0
-  eviction or a record on its way to the queue, an eviction write beside a victim promotion, and
-  the drain step with a fail in C3). Three high counter bits need more events than any run
-  makes. The other 48 survivors of the draws are argued there by reading the RTL, since the
-  sign-off's proofs did not settle them.
+- Two survivors of the mutant draws are reachable at the ports and caught by no case yet (M1
+  and M2 in [tb/README.rst](tb/README.rst): the flush's quiesce step meeting a single way 0
+  eviction, or a record on its way to the report queue). Three high counter bits need more
+  events than any run makes. The other 48 survivors of the draws are argued there by reading
+  the RTL, since the sign-off's proofs did not settle them.
 - The cycle-level reference was written from the specification, and where the text was open,
   the wording added to the specification follows what the RTL did, so a behaviour that the two
   share is not questioned by it. It holds the design's hot array of 8 entries and leaves STATUS
