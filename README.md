@@ -59,8 +59,8 @@ found one fault of the released RTL: a FLUSH that reaches the partitions in the 
 flush starts a new flush, where the specification ignores it. That case is kept out of the
 sign-off runs, runs in `scripts/check_bench_faults` and is the one row of
 [signoff/pending](signoff/pending). CI (`.ci/run` on a clean clone with an empty HOME) passed
-at commit 12fa952 in 602 s, with the mutant checks of the partition, the top and the changed
-top taking 226, 467 and 468 s side by side; the commits after it change records only.
+at commit 32665d9 in 650 s, with the mutant checks of the partition, the top and the changed
+top taking 231, 501 and 502 s side by side; the commits after it change records only.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
