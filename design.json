@@ -32,7 +32,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=regs", "+test=workload", "+test=store", "+test=hot", "+test=tiles", "+test=flush", "+test=stall", "+test=saturate", "+test=race", "+test=resets", "+test=burst", "+test=overrun"]
+    "plusargs": ["+test=regs +hclk_ns=10.037", "+test=workload", "+test=store", "+test=hot +hclk_ns=9.963", "+test=tiles", "+test=flush +hclk_ns=10.061", "+test=stall", "+test=saturate", "+test=race +hclk_ns=9.941", "+test=resets +hclk_ns=10.023", "+test=burst +hclk_ns=9.977", "+test=overrun"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fce_model.sv",

@@ -7,7 +7,6 @@ module fce_tb;
   import fce_ref_pkg::*;
 
   localparam int AHB_WAIT_LIMIT = 200;
-  localparam int AHB_WAIT_NOMINAL = 20;
 
   // The bench moves its inputs this long after a clock edge. Driving at the edge itself races
   // with flops behind clock gates, which some simulators clock a step later than the rest.
@@ -64,11 +63,19 @@ module fce_tb;
   logic [10:0] sideband_request = {3'b010, 3'b000, 4'b0011, 1'b0};
   logic sideband_strobe = 1'b0;
 
-  always @(posedge rst_n_request or negedge rst_n_request)
+  // A reset pin never moves at the instant of a clock edge, where a flop's release or the bench's
+  // own sampling would race it; it moves 1 ps later instead.
+  always @(posedge rst_n_request or negedge rst_n_request) begin
+    while (on_clk_edge(now_ps()) || on_hclk_edge(now_ps()))
+      #0.001;
     rst_n = rst_n_request;
+  end
 
-  always @(posedge hresetn_request or negedge hresetn_request)
+  always @(posedge hresetn_request or negedge hresetn_request) begin
+    while (on_clk_edge(now_ps()) || on_hclk_edge(now_ps()))
+      #0.001;
     hresetn = hresetn_request;
+  end
 
   always @(posedge clk) begin
     #(DRIVE_DELAY);
@@ -134,7 +141,6 @@ module fce_tb;
   int errors = 0;
   longint unsigned clk_cycles = 0;
   longint unsigned hclk_cycles = 0;
-  realtime hclk_rise_ns = 0.0;
   int watchdog_cycles = 200000;
   bit [31:0] random_state = 32'h1234_5678;
 
@@ -162,19 +168,88 @@ module fce_tb;
     return int'(random32() % limit);
   endfunction
 
-  // clocks; hclk starts off the clk grid
-  initial begin
-    void'($value$plusargs("period_ns=%f", clk_period_ns));
-    forever #(clk_period_ns / 2.0) clk = ~clk;
-  end
+  // clocks, in whole picoseconds
+  typedef longint unsigned edge_t;
+  longint clk_half_ps = 3750;
+  longint hclk_period_ps = 10000;
+  localparam longint HCLK_START_PS = 1300;
+
+  // $realtime goes into a variable first, since one simulator scales it wrongly inside an expression
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // rising clk edge number index, 0 the first
+  function automatic longint clk_edge_ps(longint unsigned index);
+    return (2 * longint'(index) + 1) * clk_half_ps;
+  endfunction
+
+  function automatic bit on_clk_edge(longint at);
+    return at > 0 && at % clk_half_ps == 0;
+  endfunction
+
+  function automatic bit on_clk_rise(longint at);
+    return at >= clk_half_ps && (at - clk_half_ps) % (2 * clk_half_ps) == 0;
+  endfunction
+
+  // An hclk edge that would fall at the very instant of a clk edge comes 1 ps later. Zero-delay
+  // simulation has no order between a flop that launches at such an instant and one that samples,
+  // and a netlist's clock buffers would decide it by delta cycles.
+  function automatic longint hclk_edge_ps(longint unsigned index);
+    longint at = HCLK_START_PS + hclk_period_ps / 2 + longint'(index) * hclk_period_ps;
+    return on_clk_edge(at) ? at + 1 : at;
+  endfunction
+
+  function automatic longint hclk_fall_ps(longint unsigned index);
+    longint at = HCLK_START_PS + hclk_period_ps / 2 + longint'(index) * hclk_period_ps + hclk_period_ps / 2;
+    return on_clk_edge(at) ? at + 1 : at;
+  endfunction
+
+  // first rising edge of each clock after a time
+  function automatic longint unsigned clk_rise_after(longint at);
+    if (at < clk_half_ps)
+      return 0;
+    return edge_t'((at - clk_half_ps) / (2 * clk_half_ps) + 1);
+  endfunction
+
+  function automatic longint unsigned hclk_rise_after(longint at);
+    longint first = HCLK_START_PS + hclk_period_ps / 2;
+    longint unsigned index = at < first ? 0 : edge_t'((at - first) / hclk_period_ps);
+    while (hclk_edge_ps(index) <= at)
+      index++;
+    return index;
+  endfunction
+
+  function automatic bit on_hclk_edge(longint at);
+    longint unsigned first = hclk_rise_after(at - 2 * hclk_period_ps);
+    for (edge_t index = first; index < first + 3; index++)
+      if (hclk_edge_ps(index) == at || hclk_fall_ps(index) == at)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_until_ps(longint at);
+    #(real'(at - now_ps()) / 1000.0);
+  endtask
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
-    if (hclk_period_ns == 10.0 && clk_period_ns > 7.42 && clk_period_ns < 7.58)
-      ahb_wait_limit = AHB_WAIT_NOMINAL;
-    #(1.3);
-    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+    clk_half_ps = longint'(clk_period_ns * 500.0);
+    hclk_period_ps = longint'(hclk_period_ns * 1000.0);
+    fork
+      forever begin
+        #(real'(clk_half_ps) / 1000.0);
+        clk = ~clk;
+      end
+      for (edge_t index = 0; ; index++) begin
+        wait_until_ps(hclk_edge_ps(index));
+        hclk = 1'b1;
+        wait_until_ps(hclk_fall_ps(index));
+        hclk = 1'b0;
+      end
+    join
   end
 
   always @(posedge clk) begin
@@ -187,14 +262,15 @@ module fce_tb;
   end
 
   always @(posedge hclk) begin
+    if (now_ps() != hclk_edge_ps(hclk_cycles))
+      fail($sformatf("hclk edge %0d at %0d ps, planned at %0d ps", hclk_cycles, now_ps(), hclk_edge_ps(hclk_cycles)));
     hclk_cycles <= hclk_cycles + 1;
-    hclk_rise_ns = $realtime;
   end
 
-  realtime clk_rise_ns = 0.0;
-
-  always @(posedge clk)
-    clk_rise_ns = $realtime;
+  always @(posedge clk) begin
+    if (now_ps() != clk_edge_ps(clk_cycles))
+      fail($sformatf("clk edge %0d at %0d ps, planned at %0d ps", clk_cycles, now_ps(), clk_edge_ps(clk_cycles)));
+  end
 
   // ---------------------------------------------------------------------------------------------
   // fail lanes: one queue of pin values per lane, one entry a clk cycle
@@ -342,9 +418,20 @@ module fce_tb;
   bit ahb_judged = 0;
   int ahb_phase = 0;          // 0 none, 1 transfer in its data phase, 2 idle or busy data phase
   int ahb_waits = 0;
-  int ahb_wait_limit = AHB_WAIT_LIMIT;
+  int ahb_waits_most = 0;
   bit ahb_error_first = 0;
   int ahb_reset_edges = 0;
+
+  // Wait states of a transfer at most, from the clock periods and the synchronizers. A transfer
+  // right behind another waits for the old handshake to return (three clk edges, two hclk edges
+  // and one to start), then for its own request (four clk edges) and acknowledge (four hclk
+  // edges). One that waits out the bridge's own reset starts five hclk edges after hresetn.
+  function automatic int ahb_wait_bound();
+    longint clk_ps = 2 * clk_half_ps;
+    int behind = int'((7 * clk_ps + hclk_period_ps - 1) / hclk_period_ps) + 5;
+    int after_reset = int'((4 * clk_ps + hclk_period_ps - 1) / hclk_period_ps) + 9;
+    return behind > after_reset ? behind : after_reset;
+  endfunction
 
 
   // Outputs are judged at the falling edge. The address phase is taken at the rising edge, where
@@ -380,8 +467,11 @@ module fce_tb;
         end else begin
           ahb_error_first = hresp === 1'b1;
           ahb_waits++;
-          if (ahb_waits == ahb_wait_limit)
-            fail($sformatf("AHB transfer not completed after %0d wait states", ahb_waits));
+          if (ahb_waits > ahb_waits_most)
+            ahb_waits_most = ahb_waits;
+          if (ahb_waits == ahb_wait_bound() + 1)
+            fail($sformatf("AHB transfer not completed after %0d wait states, %0d at most at these clocks",
+                           ahb_waits, ahb_wait_bound()));
         end
       end else if (hresp === 1'b1) begin
         fail("hresp high outside a data phase");
@@ -405,6 +495,331 @@ module fce_tb;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------------------------
+  // the register crossing, replayed over the whole run
+
+  // Bus pins at every rising hclk edge, the slave's answer at every falling edge and each move of
+  // a reset pin or test_mode, so that the crossing can be replayed at the end of the run
+  typedef struct {
+    longint unsigned index;
+    bit take;
+    bit ready;
+  } bus_rise_t;
+
+  typedef struct {
+    longint unsigned index;
+    bit ready;
+    bit error;
+    bit judged;
+  } bus_fall_t;
+
+  typedef struct {
+    longint at;
+    int pin;
+    bit value;
+  } pin_move_t;
+
+  localparam int PIN_RST_N = 0;
+  localparam int PIN_HRESETN = 1;
+  localparam int PIN_TEST_MODE = 2;
+
+  bus_rise_t bus_rises[$];
+  bus_fall_t bus_falls[$];
+  pin_move_t pin_moves[$];
+
+  always @(posedge hclk) begin
+    bus_rise_t rise;
+    rise.index = hclk_cycles;
+    rise.take = hsel === 1'b1 && htrans[1] === 1'b1;
+    rise.ready = hready === 1'b1;
+    bus_rises.push_back(rise);
+  end
+
+  always @(negedge hclk) begin
+    bus_fall_t fall;
+    fall.index = hclk_cycles - 1;
+    fall.ready = hreadyout === 1'b1;
+    fall.error = hresp === 1'b1;
+    fall.judged = ahb_judged && hclk_cycles > 0;
+    bus_falls.push_back(fall);
+  end
+
+  function automatic void pin_moved(int pin, logic value);
+    pin_move_t move;
+    move.at = now_ps();
+    move.pin = pin;
+    move.value = value === 1'b1;
+    pin_moves.push_back(move);
+  endfunction
+
+  always @(rst_n)
+    pin_moved(PIN_RST_N, rst_n);
+
+  always @(hresetn)
+    pin_moved(PIN_HRESETN, hresetn);
+
+  always @(test_mode)
+    pin_moved(PIN_TEST_MODE, test_mode);
+
+  // The bridge and the clk side of the handshake as the specification describes them, stepped over
+  // the recorded edges in time order. It gives the access cycle of every transfer and the
+  // slave's answer in every hclk cycle.
+  class bridge_crossing;
+    typedef enum {IDLE, REQUEST, DONE, ERROR_FIRST, ERROR_SECOND} state_t;
+
+    bit rst_n;
+    bit hresetn;
+    bit test_mode;
+
+    // clk side: reset synchronizer, request synchronizer, access and acknowledge
+    bit clk_reset1;
+    bit clk_reset2;
+    bit request1;
+    bit request2;
+    bit access;
+    bit ack;
+
+    // hclk side: reset synchronizer, the clk domain's reset flag and its synchronizer, the
+    // acknowledge synchronizer, reset entry, address phase and transfer state
+    bit bus_reset1;
+    bit bus_reset2;
+    bit flag1;
+    bit flag2;
+    bit live1;
+    bit live2;
+    bit ack1;
+    bit ack2;
+    bit entered;
+    bit entered_last;
+    bit phase_valid;
+    longint unsigned phase_edge;
+    state_t state;
+    bit request;
+    longint unsigned request_edge;
+
+    longint unsigned access_of[longint unsigned];
+    string faults[$];
+    int compared;
+
+    // Phase of each request against clk and of each acknowledge against hclk, in sixteenths of
+    // a period
+    int request_phases[16];
+    int ack_phases[16];
+    longint ack_rise_ps;
+
+    function new();
+      rst_n = 0;
+      hresetn = 0;
+      test_mode = 0;
+      entered_last = 0;
+      phase_edge = 0;
+      request_edge = 0;
+      hold_resets();
+    endfunction
+
+    function bit clk_released();
+      return test_mode ? rst_n : clk_reset2;
+    endfunction
+
+    function bit bus_released();
+      return test_mode ? hresetn : bus_reset2;
+    endfunction
+
+    // asynchronous reset of every flop whose reset is low
+    function void hold_resets();
+      if (!rst_n) begin
+        clk_reset1 = 0;
+        clk_reset2 = 0;
+      end
+      if (!clk_released()) begin
+        request1 = 0;
+        request2 = 0;
+        access = 0;
+        ack = 0;
+        flag1 = 0;
+        flag2 = 0;
+      end
+      if (!hresetn) begin
+        bus_reset1 = 0;
+        bus_reset2 = 0;
+        phase_valid = 0;
+      end
+      if (!bus_released()) begin
+        live1 = 0;
+        live2 = 0;
+        ack1 = 1;
+        ack2 = 1;
+        entered = 0;
+        state = IDLE;
+        request = 0;
+      end
+    endfunction
+
+    function void pin_move(int pin, bit value);
+      case (pin)
+        PIN_RST_N: rst_n = value;
+        PIN_HRESETN: hresetn = value;
+        default: test_mode = value;
+      endcase
+      hold_resets();
+    endfunction
+
+    // A flop whose reset is low just before an edge keeps its reset value at that edge
+    function void clk_rise(longint unsigned index);
+      bit released = clk_released();
+      bit capture = request2 && !access && !ack;
+      bit next_ack = access || (ack && request2);
+      if (rst_n) begin
+        clk_reset2 = clk_reset1;
+        clk_reset1 = 1;
+      end
+      if (released) begin
+        if (next_ack && !ack)
+          ack_rise_ps = clk_edge_ps(index);
+        ack = next_ack;
+        access = capture;
+        request2 = request1;
+        request1 = request;
+        if (capture)
+          access_of[request_edge] = index + 1;
+      end
+    endfunction
+
+    function void hclk_rise(longint unsigned index, bit take, bit ready);
+      bit released = bus_released();
+      bit flag_released = clk_released();
+      bit reset_entry = entered_last && !entered;
+      bit clk_live = live2;
+      bit ack_sync = ack2;
+      bit start = state == IDLE && phase_valid && !ack_sync && clk_live;
+      bit was_valid = phase_valid;
+      longint unsigned was_edge = phase_edge;
+      bit old_flag2 = flag2;
+      bit old_ack1 = ack1;
+      bit old_live1 = live1;
+
+      entered_last = entered;
+      if (hresetn) begin
+        if (ready || reset_entry) begin
+          phase_valid = take && ready;
+          phase_edge = index;
+        end
+        bus_reset2 = bus_reset1;
+        bus_reset1 = 1;
+      end
+      if (flag_released) begin
+        flag2 = flag1;
+        flag1 = 1;
+      end
+      if (released) begin
+        live2 = old_live1;
+        live1 = old_flag2;
+        ack2 = old_ack1;
+        ack1 = ack;
+        entered = 1;
+        if (ack && !old_ack1)
+          ack_phases[int'((hclk_edge_ps(index) - ack_rise_ps) * 16 / hclk_period_ps) % 16]++;
+        case (state)
+          IDLE:
+            if (start) begin
+              longint at = hclk_edge_ps(index);
+              request_phases[int'((at - clk_edge_ps(clk_rise_after(at) - 1)) * 8 / clk_half_ps) % 16]++;
+              request = 1;
+              request_edge = was_edge;
+              state = REQUEST;
+            end else if (was_valid && !ack_sync && !clk_live) begin
+              state = ERROR_FIRST;
+            end
+          REQUEST:
+            if (ack_sync) begin
+              request = 0;
+              state = DONE;
+            end else if (!clk_live) begin
+              request = 0;
+              state = ERROR_FIRST;
+            end
+          ERROR_FIRST:
+            state = ERROR_SECOND;
+          default:
+            state = IDLE;
+        endcase
+      end
+    endfunction
+
+    function bit ready_out();
+      bit finish = state == DONE || state == ERROR_SECOND;
+      return !(phase_valid && !(entered_last && !entered) && !finish);
+    endfunction
+
+    function bit error_out();
+      return state == ERROR_FIRST || state == ERROR_SECOND;
+    endfunction
+  endclass
+
+  bridge_crossing crossing;
+
+  // Replays the crossing up to now and compares the slave's answer in every judged hclk cycle
+  function automatic void replay_crossing();
+    longint last = now_ps();
+    longint unsigned clk_index = 0;
+    int rise_index = 0;
+    int fall_index = 0;
+    int move_index = 0;
+    crossing = new();
+    forever begin
+      longint clk_at = clk_edge_ps(clk_index);
+      longint rise_at = rise_index < bus_rises.size() ? hclk_edge_ps(bus_rises[rise_index].index) : last + 1;
+      longint fall_at = fall_index < bus_falls.size() ? hclk_fall_ps(bus_falls[fall_index].index) : last + 1;
+      longint move_at = move_index < pin_moves.size() ? pin_moves[move_index].at : last + 1;
+      longint first = clk_at;
+      if (rise_at < first)
+        first = rise_at;
+      if (fall_at < first)
+        first = fall_at;
+      if (move_at < first)
+        first = move_at;
+      if (first > last)
+        break;
+      if (move_at == first) begin
+        if (pin_moves[move_index].pin != PIN_TEST_MODE && (move_at == clk_at || move_at == rise_at || move_at == fall_at))
+          crossing.faults.push_back($sformatf("a reset pin moved at a clock edge, %0d ps", move_at));
+        crossing.pin_move(pin_moves[move_index].pin, pin_moves[move_index].value);
+        move_index++;
+      end else if (clk_at == first) begin
+        if (clk_at == rise_at)
+          crossing.faults.push_back($sformatf("hclk and clk rise together at %0d ps", clk_at));
+        crossing.clk_rise(clk_index);
+        clk_index++;
+      end else if (rise_at == first) begin
+        crossing.hclk_rise(bus_rises[rise_index].index, bus_rises[rise_index].take, bus_rises[rise_index].ready);
+        rise_index++;
+      end else begin
+        bus_fall_t fall = bus_falls[fall_index];
+        if (fall.judged) begin
+          crossing.compared++;
+          if (fall.ready != crossing.ready_out() || fall.error != crossing.error_out())
+            crossing.faults.push_back($sformatf("hclk cycle %0d: hreadyout %b hresp %b, the crossing gives %b %b",
+                                                fall.index, fall.ready, fall.error, crossing.ready_out(),
+                                                crossing.error_out()));
+        end
+        fall_index++;
+      end
+    end
+  endfunction
+
+  // clk cycle of the access that a transfer on a quiet bus makes when its address phase is taken at
+  // hclk edge address_edge. The request rises at the next edge, two clk flops synchronize it, the
+  // word index is copied in the following cycle, and the access comes in the cycle after that.
+  function automatic longint unsigned quiet_access_cycle(longint unsigned address_edge);
+    return clk_rise_after(hclk_edge_ps(address_edge + 1)) + 3;
+  endfunction
+
+  // hclk edge that ends that transfer. The acknowledge rises at the end of the access cycle, two
+  // hclk flops synchronize it, and the bridge answers OKAY in the cycle after.
+  function automatic longint unsigned quiet_end_edge(longint unsigned address_edge);
+    return hclk_rise_after(clk_edge_ps(quiet_access_cycle(address_edge))) + 3;
+  endfunction
 
   // report stream trace for debugging, +rpt_trace
   bit rpt_trace = 0;
@@ -442,10 +857,10 @@ module fce_tb;
     int waits;
     longint unsigned end_cycle;
     longint unsigned address_cycle;
-    real address_offset;
+    longint unsigned address_edge;
+    bit makes_access;
     bit quiet;
     longint unsigned end_clk_cycle;
-    real end_offset;
   } ahb_response_t;
 
   typedef ahb_request_t ahb_request_list_t[$];
@@ -504,10 +919,10 @@ module fce_tb;
       empty.waits = 0;
       empty.end_cycle = 0;
       empty.address_cycle = 0;
-      empty.address_offset = 0.0;
+      empty.address_edge = 0;
+      empty.makes_access = 0;
       empty.quiet = 0;
       empty.end_clk_cycle = 0;
-      empty.end_offset = 0.0;
       responses.push_back(empty);
     end
     if (count == 0)
@@ -561,7 +976,6 @@ module fce_tb;
           responses[data_index].waits = waits;
           responses[data_index].end_cycle = hclk_cycles;
           responses[data_index].end_clk_cycle = clk_cycles;
-          responses[data_index].end_offset = $realtime - clk_rise_ns;
           ahb_last_end = hclk_cycles;
           log_transfer(requests[data_index].write, requests[data_index].addr, requests[data_index].wdata,
                        responses[data_index]);
@@ -569,7 +983,8 @@ module fce_tb;
         waits = 0;
         if (address_index >= 0) begin
           responses[address_index].address_cycle = clk_cycles;
-          responses[address_index].address_offset = $realtime - clk_rise_ns;
+          responses[address_index].address_edge = hclk_cycles;
+          responses[address_index].makes_access = requests[address_index].select && requests[address_index].trans[1];
         end
         data_index = address_index;
         #(DRIVE_DELAY);
@@ -646,8 +1061,6 @@ module fce_tb;
 
   function automatic void log_transfer(bit write, logic [11:0] addr, logic [31:0] data, ahb_response_t response);
     transfer_t transfer;
-    if (!reference_wanted)
-      return;
     transfer.write = write;
     transfer.addr = addr;
     transfer.data = data;
@@ -2105,35 +2518,23 @@ module fce_tb;
     // ---------------------------------------------------------------------------------------------
     // DRAINED at the end of a flush
 
-    // clk cycles from the hclk edge that takes an address phase to the access cycle, at each of the
-    // three phases of hclk against clk, for a transfer that starts on a quiet bus
-    int access_latency[3];
-
-    function automatic int phase_index(real offset);
-      int index = int'($floor(offset / (clk_period_ns / 3.0)));
-      return index < 0 ? 0 : (index > 2 ? 2 : index);
-    endfunction
-
+    // Access cycle of a transfer made on a quiet bus, from the clock edges and the synchronizers.
+    // The replay of the crossing at the end of the run finds the same cycle or fails.
     function automatic longint unsigned access_cycle(ahb_response_t response);
-      return response.address_cycle + longint'(access_latency[phase_index(response.address_offset)]);
+      if (!response.quiet)
+        fail($sformatf("access cycle of a transfer made on a busy bus (address phase at hclk edge %0d) asked for",
+                       response.address_edge));
+      return quiet_access_cycle(response.address_edge);
     endfunction
 
-    // clk cycle and phase of the hclk edge that comes some edges after this one; call at an hclk edge
-    function automatic void edge_ahead(int ahead, output longint unsigned cycle, output int phase);
-      real since = $realtime + ahead * hclk_period_ns - clk_rise_ns;
-      longint unsigned whole = longint'($floor(since / clk_period_ns));
-      cycle = clk_cycles + whole;
-      phase = phase_index(since - whole * clk_period_ns);
-    endfunction
-
+    // Whether a transfer on a quiet bus can be made in cycle target, with its address phase at least
+    // two hclk edges after this one; call at an hclk edge
     function automatic bit access_reachable(longint unsigned target);
-      for (int ahead = 2; ahead < 2000; ahead++) begin
-        longint unsigned cycle;
-        int phase;
-        edge_ahead(ahead, cycle, phase);
-        if (cycle + access_latency[phase] == target)
+      for (edge_t address_edge = hclk_cycles + 2; address_edge < hclk_cycles + 2000; address_edge++) begin
+        longint unsigned cycle = quiet_access_cycle(address_edge);
+        if (cycle == target)
           return 1;
-        if (cycle + access_latency[phase] > target)
+        if (cycle > target)
           return 0;
       end
       return 0;
@@ -2142,11 +2543,8 @@ module fce_tb;
     // STATUS read from the first edge, on a quiet bus, whose access cycle is target or later
     task automatic status_read_at(longint unsigned target, output ahb_response_t response);
       forever begin
-        longint unsigned cycle;
-        int phase;
         @(posedge hclk);
-        edge_ahead(1, cycle, phase);
-        if (hclk_cycles >= ahb_last_end + 8 && cycle + access_latency[phase] >= target)
+        if (hclk_cycles >= ahb_last_end + 8 && quiet_access_cycle(hclk_cycles + 1) >= target)
           break;
       end
       #(DRIVE_DELAY);
@@ -2158,25 +2556,69 @@ module fce_tb;
         @(posedge hclk);
     endtask
 
+    // The hclk edge, of the next eight, after which a transfer on a quiet bus raises its request
+    // closest to a set fraction of a clk period after a clk edge. What fractions occur depends on
+    // the two periods.
+    function automatic edge_t near_phase_edge(real fraction);
+      longint clk_ps = 2 * clk_half_ps;
+      longint target = longint'(fraction * real'(clk_ps));
+      longint best = clk_ps;
+      edge_t chosen = hclk_cycles + 1;
+      for (edge_t ahead = hclk_cycles + 1; ahead < hclk_cycles + 9; ahead++) begin
+        longint distance = request_offset_ps(ahead + 1) - target;
+        if (distance < 0)
+          distance = -distance;
+        if (distance < best) begin
+          best = distance;
+          chosen = ahead;
+        end
+      end
+      return chosen;
+    endfunction
+
+    task automatic wait_hclk_edge(edge_t edge_index);
+      do
+        @(posedge hclk);
+      while (hclk_cycles < edge_index);
+    endtask
+
+    task automatic near_phase(real fraction, output edge_t edge_index);
+      edge_index = near_phase_edge(fraction);
+      wait_hclk_edge(edge_index);
+    endtask
+
+    // time from the last clk edge to the request of a transfer whose address phase is at this edge
+    function automatic longint request_offset_ps(longint unsigned address_edge);
+      longint at = hclk_edge_ps(address_edge + 1);
+      return at - clk_edge_ps(clk_rise_after(at) - 1);
+    endfunction
+
     // ENABLE applies to fails on the pins from the cycle after the access cycle, so a write that clears
     // it while lane 0 fails every cycle ends FAILS0 at the fail of the access cycle. Run inside a flush,
-    // which drops the fails, so that they make no record.
+    // which drops the fails, so that they make no record. Three writes, with their address phases at
+    // different offsets of hclk against clk as far as the periods allow, must each be made in the cycle
+    // that the synchronizers give.
     task automatic measure_access_latency();
       logic [31:0] counted_before;
       logic [31:0] counted_after;
-      bit measured[3] = '{0, 0, 0};
+      string seen = "";
       reg_read(fails_addr(0), counted_before, 0);
       for (int trial = 0; trial < 3; trial++) begin
         ahb_response_t response;
         longint unsigned aligned;
         int taken;
+        longint unsigned planned;
         wait_quiet_bus();
+        @(posedge hclk);
+        aligned = near_phase_edge(real'(trial) / 3.0 + 0.05);
+        planned = quiet_access_cycle(aligned + 1);
         fail_log.delete();
         fail_log_on = 1;
+        if (planned > clk_cycles + 9)
+          push_idle(0, int'(planned - clk_cycles - 9));
         for (int i = 0; i < 16; i++)
           push_fail(0, fail_word(9, 4000, 700));
-        clk_wait(3);
-        align_hclk(trial, aligned);
+        wait_hclk_edge(aligned);
         #(DRIVE_DELAY);
         ahb_access(1, ADDR_CTRL, 32'h0, response, 1);
         model.reg_write(ADDR_CTRL, 32'h0);
@@ -2188,17 +2630,18 @@ module fce_tb;
         if (!response.done || response.error || taken < 1 || taken >= fail_log.size()) begin
           fail($sformatf("access cycle not found, %0d of %0d fails taken around the ENABLE write", taken,
                          fail_log.size()));
+        end else if (fail_log[taken - 1] != access_cycle(response)) begin
+          fail($sformatf("ENABLE write with its request %0.3f ns after a clk edge made in cycle %0d, the synchronizers give %0d",
+                         real'(request_offset_ps(response.address_edge)) / 1000.0, fail_log[taken - 1],
+                         access_cycle(response)));
         end else begin
-          int phase = phase_index(response.address_offset);
-          access_latency[phase] = int'(fail_log[taken - 1] - response.address_cycle);
-          measured[phase] = 1;
+          seen = {seen, $sformatf(" %0.3f ns (%0d cycles after the address phase)",
+                                  real'(request_offset_ps(response.address_edge)) / 1000.0,
+                                  access_cycle(response) - response.address_cycle)};
         end
         set_enable(1);
       end
-      if (!(measured[0] && measured[1] && measured[2]))
-        fail("access cycle not measured at every phase of hclk against clk");
-      note($sformatf("access cycle %0d, %0d and %0d clk cycles after the address phase", access_latency[0],
-                     access_latency[1], access_latency[2]));
+      note($sformatf("access cycles as the synchronizers give them, requests at%s", seen));
     endtask
 
     // Store sets of the one stored record of each partition, by its turn. A flush walks set 255 last, so
@@ -2275,16 +2718,27 @@ module fce_tb;
       if (stalled)
         set_ready(1'b0);
 
-      // FLUSH from an edge at which the reads can be made in their cycles
-      forever begin
-        longint unsigned cycle;
-        int phase;
+      // FLUSH from an edge at which the reads can be made in their cycles. Where the two periods have a
+      // small common multiple, few cycles can be reached from a quiet bus, and the early read and the
+      // middle one may never both fit. The middle read then goes to another partition, or after 64
+      // edges to whatever cycle it reaches.
+      for (int searched = 0; ; searched++) begin
+        bit found = 0;
         @(posedge hclk);
-        edge_ahead(1, cycle, phase);
-        flush_access = cycle + access_latency[phase];
-        if (hclk_cycles >= ahb_last_end + 8 && access_reachable(flush_access + flush_to_send[0] + offset) &&
-            (stalled || access_reachable(flush_access + flush_to_send[turn_of(q)] + 1)))
-          break;
+        flush_access = quiet_access_cycle(hclk_cycles + 1);
+        if (hclk_cycles >= ahb_last_end + 8 && access_reachable(flush_access + flush_to_send[0] + offset)) begin
+          if (stalled || searched >= 64)
+            break;
+          for (int other = 0; other < 3 && !found; other++) begin
+            int candidate = (last_site + 1 + (trial + other) % 3) % LANES;
+            if (access_reachable(flush_access + flush_to_send[turn_of(candidate)] + 1)) begin
+              q = candidate;
+              found = 1;
+            end
+          end
+          if (found)
+            break;
+        end
       end
       #(DRIVE_DELAY);
       taken_before = records_taken;
@@ -2296,6 +2750,11 @@ module fce_tb;
       send_cycle = flush_access + flush_to_send[0];
       release_cycle = send_cycle + 20;
       late_target = release_cycle + release_to_take + offset - 4;
+      // the stream is released up to four cycles later, so that the late read can be made in its cycle
+      for (int later = 0; later < 4 && stalled && !access_reachable(late_target); later++) begin
+        release_cycle++;
+        late_target++;
+      end
       fork
         begin
           status_read_at(send_cycle + offset, early);
@@ -5797,8 +6256,7 @@ module fce_tb;
         #(4.5 * hclk_period_ns);
         do
           @(posedge clk);
-        while (!(hclk_rise_ns + hclk_period_ns - $realtime > 1.5 &&
-                 hclk_rise_ns + hclk_period_ns - $realtime < 4.5));
+        while (!(hclk_edge_ps(hclk_cycles) - now_ps() > 1500 && hclk_edge_ps(hclk_cycles) - now_ps() < 4500));
         #(0.2 + 1.0 * p);
         rst_n_request = 1'b1;
         repeat (2) @(posedge clk);
@@ -5887,21 +6345,9 @@ module fce_tb;
       identity_permutation(2);
     endtask
 
-    // Wait for an hclk edge that comes a set fraction of a clk period after a clk edge. At the nominal
-    // clocks the three phases are all that occur, 2.5 ns apart.
+    // An hclk edge at about phase thirds of a clk period, as far as the periods allow
     task automatic align_hclk(int phase, output longint unsigned edge_cycle);
-      real target = phase * clk_period_ns / 3.0;
-      real offset;
-      for (int attempt = 0; attempt < 64; attempt++) begin
-        @(posedge hclk);
-        offset = $realtime - clk_rise_ns;
-        if (offset > target - clk_period_ns / 6.0 && offset < target + clk_period_ns / 6.0) begin
-          edge_cycle = hclk_cycles;
-          return;
-        end
-      end
-      fail($sformatf("no hclk edge found at phase %0d of clk", phase));
-      edge_cycle = hclk_cycles;
+      near_phase(real'(phase) / 3.0 + 0.05, edge_cycle);
     endtask
 
     // rst_n rises just after an aligned hclk edge. A write whose address phase is at hclk edge
@@ -5937,13 +6383,16 @@ module fce_tb;
     endtask
 
     // hresetn rises just after an aligned hclk edge, and a write has its address phase at one of the
-    // first four hclk edges after that. Each must end at the same edge as a write whose address phase
-    // is four edges after an aligned edge long after the reset.
+    // first four hclk edges after that. The bridge starts it five edges after the aligned edge, once
+    // its own reset and the acknowledge's synchronizer have released, so each must end where a write
+    // whose address phase is four edges after that edge on a quiet bus ends. A write made so long
+    // after the reset must end there too.
     task automatic hclk_release_trial(int phase);
       ahb_response_t response;
       logic [31:0] value;
       longint unsigned aligned;
       longint unsigned reference;
+      longint unsigned expected;
       longint unsigned finish[4];
 
       clk_wait(4);
@@ -5956,6 +6405,9 @@ module fce_tb;
       else
         model.reg_write(ADDR_RADIUS, 32'(phase));
       reference = response.end_cycle - aligned;
+      if (response.done && response.end_cycle != quiet_end_edge(aligned + 4))
+        fail($sformatf("write four hclk edges after an aligned edge ended %0d edges after it, %0d expected (phase %0d)",
+                       reference, quiet_end_edge(aligned + 4) - aligned, phase));
       reg_read(ADDR_RADIUS, value);
 
       for (int edge_index = 1; edge_index <= 4; edge_index++) begin
@@ -5970,11 +6422,12 @@ module fce_tb;
           #(DRIVE_DELAY);
         ahb_access(1, ADDR_RADIUS, data, response, 1);
         finish[edge_index - 1] = response.end_cycle - aligned;
+        expected = quiet_end_edge(aligned + 4) - aligned;
         if (!response.done || response.error)
           fail($sformatf("write at hclk edge %0d after hresetn rose ended badly (phase %0d)", edge_index, phase));
-        else if (finish[edge_index - 1] != reference)
+        else if (finish[edge_index - 1] != expected)
           fail($sformatf("write at hclk edge %0d after hresetn rose ended %0d edges after the aligned edge, %0d expected (phase %0d)",
-                         edge_index, finish[edge_index - 1], reference, phase));
+                         edge_index, finish[edge_index - 1], expected, phase));
         if (response.done && !response.error)
           model.reg_write(ADDR_RADIUS, data);
         reg_read(ADDR_RADIUS, value);
@@ -6000,18 +6453,24 @@ module fce_tb;
         ahb_response_t response;
         longint unsigned first;
         wait_quiet_bus();
-        ahb_access(1, ADDR_CTRL, {30'b0, 1'b1, model.enable}, response);
-        first = access_cycle(response);
-        forever begin
-          longint unsigned cycle;
-          int phase;
+        do begin
           @(posedge hclk);
-          edge_ahead(1, cycle, phase);
-          if (hclk_cycles >= ahb_last_end + 8 && cycle + access_latency[phase] >= first + offset)
+          first = quiet_access_cycle(hclk_cycles + 1);
+        end while (!access_reachable(first + offset));
+        #(DRIVE_DELAY);
+        ahb_access(1, ADDR_CTRL, {30'b0, 1'b1, model.enable}, response, 1);
+        if (access_cycle(response) != first)
+          fail("first FLUSH not made in its planned cycle");
+        forever begin
+          @(posedge hclk);
+          if (hclk_cycles >= ahb_last_end + 8 && quiet_access_cycle(hclk_cycles + 1) >= first + offset)
             break;
         end
         #(DRIVE_DELAY);
         ahb_access(1, ADDR_CTRL, {30'b0, 1'b1, model.enable}, response, 1);
+        if (access_cycle(response) != first + offset)
+          fail($sformatf("second FLUSH made %0d cycles after the first, %0d planned", access_cycle(response) - first,
+                         offset));
         push_fail(0, fail_word(2, 100 + 4 * offset, 100));
         lanes_drain();
         wait_flush_done(5000);
@@ -6024,14 +6483,53 @@ module fce_tb;
     // ---------------------------------------------------------------------------------------------
     // the partition reference, replayed over the whole run
 
-    // A transfer ends a fixed number of clk cycles after its access cycle, by the phase of its last
-    // hclk edge against clk, whatever it waited for before. Transfers on a quiet bus, whose access
-    // cycle follows from the measured latency, give that number, and every transfer takes its access
-    // cycle from its end. The counters are read once more first, so every run ends on a check of all
-    // of them.
+    // The crossing is replayed over the whole run and must give the slave's answer in every judged
+    // hclk cycle, so no transfer waits a cycle more or less than the clocks and the synchronizers
+    // allow. Every transfer that ends OKAY must have made its access, and one on a quiet bus must
+    // have made it in the cycle that the trials planned with.
+    function automatic void crossing_check();
+      int okay = 0;
+      int quiet = 0;
+      replay_crossing();
+      foreach (crossing.faults[i])
+        if (i < 20)
+          fail(crossing.faults[i]);
+      foreach (transfers[i]) begin
+        ahb_response_t response = transfers[i].response;
+        if (response.done && !response.error && !response.makes_access) begin
+          if (crossing.access_of.exists(response.address_edge))
+            fail($sformatf("IDLE or BUSY transfer with its address phase at hclk edge %0d made an access",
+                           response.address_edge));
+        end else if (response.done && !response.error) begin
+          okay++;
+          if (!crossing.access_of.exists(response.address_edge)) begin
+            fail($sformatf("transfer to %h with its address phase at hclk edge %0d ended OKAY without an access",
+                           transfers[i].addr, response.address_edge));
+          end else if (response.quiet) begin
+            quiet++;
+            if (crossing.access_of[response.address_edge] != quiet_access_cycle(response.address_edge))
+              fail($sformatf("transfer to %h on a quiet bus made in cycle %0d, planned in %0d", transfers[i].addr,
+                             crossing.access_of[response.address_edge], quiet_access_cycle(response.address_edge)));
+          end
+        end
+      end
+      note($sformatf("crossing: %0d hclk cycles compared, %0d faults, %0d transfers OKAY (%0d on a quiet bus), at most %0d wait states of %0d allowed",
+                     crossing.compared, crossing.faults.size(), okay, quiet, ahb_waits_most, ahb_wait_bound()));
+      begin
+        int request_bins = 0;
+        int ack_bins = 0;
+        foreach (crossing.request_phases[i]) begin
+          request_bins += crossing.request_phases[i] > 0;
+          ack_bins += crossing.ack_phases[i] > 0;
+        end
+        note($sformatf("crossing: requests at %0d and acknowledges at %0d of 16 phases", request_bins, ack_bins));
+      end
+    endfunction
+
+    // The counters are read once more first, so every run ends on a check of all of them, and the
+    // access cycles are measured once more. Every transfer takes its access cycle from the replay of
+    // the crossing.
     task automatic reference_check();
-      int to_end[3];
-      bit known[3] = '{0, 0, 0};
       longint unsigned last;
       logic [31:0] value;
       int offsets[6] = '{OFS_OPENED, OFS_MERGED, OFS_PROMOTED, OFS_REPORTED, OFS_DROPPED, OFS_PARITY};
@@ -6044,35 +6542,19 @@ module fce_tb;
       if (!model.enable)
         set_enable(1);
       measure_access_latency();
+      crossing_check();
       foreach (transfers[i]) begin
         ahb_response_t response = transfers[i].response;
-        if (response.done && !response.error && response.quiet) begin
-          int phase = phase_index(response.end_offset);
-          int cycles = int'(response.end_clk_cycle - access_cycle(response));
-          if (!known[phase]) begin
-            to_end[phase] = cycles;
-            known[phase] = 1;
-          end else if (to_end[phase] != cycles) begin
-            fail($sformatf("transfer to %h ended %0d clk cycles after its access cycle, %0d at that phase before",
-                           transfers[i].addr, cycles, to_end[phase]));
-          end
-        end
-      end
-      foreach (transfers[i]) begin
-        ahb_response_t response = transfers[i].response;
-        if (response.done && !response.error && response.end_clk_cycle <= last) begin
-          int phase = phase_index(response.end_offset);
-          longint access = longint'(response.end_clk_cycle) - to_end[phase];
-          if (!known[phase])
-            fail($sformatf("transfer to %h: no transfer on a quiet bus ended at its phase of hclk", transfers[i].addr));
-          else if (transfers[i].write)
+        if (response.done && !response.error && response.makes_access &&
+            crossing.access_of.exists(response.address_edge) &&
+            crossing.access_of[response.address_edge] <= last) begin
+          longint access = longint'(crossing.access_of[response.address_edge]);
+          if (transfers[i].write)
             block_reference.add_write(transfers[i].addr, transfers[i].data, access);
           else
             block_reference.add_read(transfers[i].addr, response.rdata, access);
         end
       end
-      note($sformatf("transfers end %0d, %0d and %0d clk cycles after the access cycle, by the phase of their last edge",
-                     to_end[0], to_end[1], to_end[2]));
       block_reference.replay(last);
       foreach (block_reference.faults[i])
         fail(block_reference.faults[i]);
@@ -6138,6 +6620,8 @@ module fce_tb;
     $display("FIGURE cycles %0d", clk_cycles);
     if (reference_wanted)
       tests.reference_check();
+    else
+      tests.crossing_check();
     if (errors == 0)
       $display("BENCH PASS");
     else
