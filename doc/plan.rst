@@ -752,6 +752,22 @@ those copies and never from the ``hclk`` flops, so that no decode of an ``hclk``
 bus can glitch into a ``clk`` edge. The write data are used only as flop data.
 Reading a counter in one ``clk`` cycle makes every read coherent.
 
+Each step of the handshake takes a fixed number of edges, so the cycle of every
+access follows from the edges of the two clocks. The request rises at the
+``hclk`` edge after the address phase, or later at the first edge before which
+the bridge is idle, sees the ``clk`` domain out of reset and sees the
+synchronized acknowledge low. The first ``clk`` edge after the request rises
+takes it into the synchronizer's first flop, and the access cycle is the third
+cycle after that edge. The acknowledge rises at the end of the access cycle and
+falls at the end of the first ``clk`` cycle in which the synchronized request is
+low. On the ``hclk`` side, the first edge after the acknowledge rises takes it
+into the first flop, the bridge lowers the request at the second edge after
+that one, and the data phase ends with OKAY at the third. With ``clk`` at 7.5
+ns and ``hclk`` at 10 ns, a transfer on a quiet bus therefore makes its access 4
+or 5 ``clk`` cycles after the cycle of its address phase and waits 6
+``hclk`` cycles. The clocks are asynchronous, so an edge of one that meets an
+edge of the other may be taken at either.
+
 The bridge has to know when the ``clk`` domain is in reset. A flag on the
 ``hclk`` side is set asynchronously by the ``clk`` domain's synchronized reset
 and cleared through two ``hclk`` flops after that reset releases, so it always
