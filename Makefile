@@ -104,6 +104,13 @@ bench:
 	for run in $(BENCH_RUNS); do cat build/signoff-ci/$${run%%:*}.log; done; \
 	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
 
+# The bench's runs at pairs of clock periods and from several starts, in both simulators
+.PHONY: bench-clocks
+bench-clocks:
+	scripts/bench_clocks --jobs $(BENCH_CLOCK_JOBS)
+
+BENCH_CLOCK_JOBS ?= 8
+
 # Continuous integration, stopping at the first failure
 .PHONY: ci
 ci:
