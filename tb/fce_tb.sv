@@ -2476,11 +2476,11 @@ module fce_tb;
 
       drained_sweep();
 
-      // port B busy as the drain step ends
-      begin
+      // port B busy as the drain step ends, in each partition
+      for (int site = 0; site < LANES; site++) begin
         int next_way;
-        flush_into_evictions(next_way);
-        held_eviction_sweep(next_way);
+        flush_into_evictions(site, next_way);
+        held_eviction_sweep(site, next_way);
       end
     endtask
 
@@ -2525,16 +2525,16 @@ module fce_tb;
     // ---------------------------------------------------------------------------------------------
     // port B at the end of the drain step
 
-    // Lane 0 alone at radius 0 with the stream free. Eight records fill the hot array, two more fill
+    // One lane alone at radius 0 with the stream free. Eight records fill the hot array, two more fill
     // both ways of set S, and from then on every new record displaces one of S, which evicts at once, one
     // a cycle on alternating ways. The FLUSH lands in the middle of the stream. The last fail taken
     // before the pulse opens an entry in its C4 cycle c and evicts, so the check of that entry ends the
     // drain step in c+2, while the record read in c+1 is still on its way to the report queue in the
     // first cycle of the quiesce step. The partition offers that record 8 cycles after its fail was on
     // the pins, and the free stream takes it 6 cycles later. The quiesce step waits for it, so the
-    // first hot entry follows it at the port two cycles later. next_way is the way that partition 0
+    // first hot entry follows it at the port two cycles later. next_way is the way that the partition
     // evicts on next.
-    task automatic flush_into_evictions(output int next_way);
+    task automatic flush_into_evictions(int site, output int next_way);
       int bank = 11;
       int set_s = 77;
       int count = 64;
@@ -2551,7 +2551,7 @@ module fce_tb;
       bit watching = 1;
       longint unsigned watched_cycle[$];
       box_t watched_box[$];
-      string what = "FLUSH into a stream of evictions";
+      string what = $sformatf("FLUSH into a stream of evictions on lane %0d", site);
 
       next_way = -1;
       set_radius(0);
@@ -2561,7 +2561,7 @@ module fce_tb;
       fork
         while (watching) begin
           @(negedge clk);
-          if (rpt_valid === 1'b1 && rpt_ready === 1'b1 && rpt_data[62:61] == 2'd0) begin
+          if (rpt_valid === 1'b1 && rpt_ready === 1'b1 && rpt_data[62:61] == 2'(site)) begin
             watched_cycle.push_back(clk_cycles);
             watched_box.push_back(record_unpack(rpt_data));
           end
@@ -2570,7 +2570,7 @@ module fce_tb;
           @(negedge clk);
           first_pin = clk_cycles + 1;
           foreach (words[k])
-            push_fail(0, words[k]);
+            push_fail(site, words[k]);
           clk_wait(30);
           reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
           lanes_drain();
@@ -2583,40 +2583,40 @@ module fce_tb;
       read_counters();
 
       // Every fail after the last one taken is dropped
-      taken = count - int'(counters[0].dropped);
+      taken = count - int'(counters[site].dropped);
       evictions = taken - 2 - hot_entries;
-      if (counters[0].dropped == 0 || evictions < 2) begin
+      if (counters[site].dropped == 0 || evictions < 2) begin
         fail($sformatf("%s: %0d of %0d fails taken, a FLUSH inside the evictions expected", what, taken, count));
         return;
       end
-      first = way_of(0, 0, words[0], words[1]);
+      first = way_of(site, 0, words[0], words[1]);
       if (first < 0) begin
         fail($sformatf("%s: first eviction reported neither record of set S", what));
         first = 0;
       end
-      way_box[0] = cell_box(0, words[0]);
-      way_box[1] = cell_box(0, words[1]);
+      way_box[0] = cell_box(site, words[0]);
+      way_box[1] = cell_box(site, words[1]);
       for (int j = 0; j < evictions; j++) begin
         int way = first ^ (j % 2);
         expected.push_back(way_box[way]);
-        way_box[way] = cell_box(0, words[2 + j]);
+        way_box[way] = cell_box(site, words[2 + j]);
       end
       next_way = first ^ (evictions % 2);
       hot = new[hot_entries];
       used = new[hot_entries];
       for (int k = taken - hot_entries; k < taken; k++) begin
-        hot[k % hot_entries] = cell_box(0, words[k]);
+        hot[k % hot_entries] = cell_box(site, words[k]);
         used[k % hot_entries] = 1;
       end
       hot_walk(hot, used, expected);
       expected.push_back(way_box[0]);
       expected.push_back(way_box[1]);
-      check_order(0, expected, what);
-      check_counts(0, taken, 0, 0, count - taken, what);
+      check_order(site, expected, what);
+      check_counts(site, taken, 0, 0, count - taken, what);
 
       last = evictions - 1;
       if (watched_box.size() != expected.size() || !box_equal(watched_box[last], expected[last]))
-        fail($sformatf("%s: %0d records of site 0 watched at the port, %0d expected", what, watched_box.size(),
+        fail($sformatf("%s: %0d records watched at the port, %0d expected", what, watched_box.size(),
                        expected.size()));
       else if (watched_cycle[last] != first_pin + taken - 1 + 14)
         fail($sformatf("%s: last eviction taken %0d cycles after the fail that made it, 14 expected", what,
@@ -2629,18 +2629,18 @@ module fce_tb;
                        what, taken, count));
     endtask
 
-    // Partition 0 alone at radius 1, behind a full drain, so that its evictions wait for credits. R0
+    // One partition alone at radius 1, behind a full drain, so that its evictions wait for credits. R0
     // and R1 fill set S and the later R are displaced into S: the first 7 + extra evict and take the
     // credits (extra being one record let out of the drain beforehand), and the last four, V0 to V3, wait
     // in victim slots 0 to 3. E, a row of cells, and P1 to P7, single cells two rows below it and two
     // columns apart, fill the hot array without touching. A last fail between E and P1 makes a record
     // that touches all the others, and the merge unit joins one every two cycles, so the drain step
     // ends 16 cycles after that fail's C4 cycle, 20 after it was on the pins, whatever cycle the FLUSH
-    // reaches the partition in. rpt_ready then rises, and a credit reaches partition 0 five cycles
+    // reaches the partition in. rpt_ready then rises, and a credit reaches the partition five cycles
     // later and in every cycle after that. So when V0 alone is evicted before the hot entries leave,
     // its eviction was decided in the drain step's last cycle, with port B idle for many cycles before,
     // and the credit of the next cycle is free for the hot entry step.
-    task automatic held_eviction_trial(int extra, int lead, output int evicted, output int way,
+    task automatic held_eviction_trial(int site, int extra, int lead, output int evicted, output int way,
                                        output int way_after);
       int bank = 12;
       int set_s = 90;
@@ -2658,7 +2658,8 @@ module fce_tb;
       box_t way_box[2];
       int first;
       int start;
-      string what = $sformatf("victim held to the drain step's end, %0d credits, lead %0d", credits, lead);
+      string what = $sformatf("victim of partition %0d held to the drain step's end, %0d credits, lead %0d", site,
+                              credits, lead);
 
       set_radius(1);
       epoch_begin();
@@ -2678,15 +2679,15 @@ module fce_tb;
       // Each displacement waits for the write of the one before, so victims take the lowest slot
       foreach (rs[k]) begin
         if (k >= hot_entries)
-          push_idle(0, 3);
-        push_fail(0, rs[k]);
+          push_idle(site, 3);
+        push_fail(site, rs[k]);
       end
-      push_idle(0, 3);
+      push_idle(site, 3);
       foreach (row[j])
-        push_fail(0, row[j]);
+        push_fail(site, row[j]);
       foreach (partner_words[j]) begin
-        push_idle(0, 3);
-        push_fail(0, partner_words[j]);
+        push_idle(site, 3);
+        push_fail(site, partner_words[j]);
       end
       lanes_drain();
       clk_wait(10);
@@ -2695,7 +2696,7 @@ module fce_tb;
         reg_write(ADDR_CTRL, {30'b0, 1'b1, model.enable});
         begin
           @(negedge clk);
-          push_fail(0, trigger);
+          push_fail(site, trigger);
           clk_wait(lead);
           set_ready(1'b1);
         end
@@ -2705,14 +2706,14 @@ module fce_tb;
       check_none_after_drained(what);
       check_conservation(1);
 
-      merged = span(0, bank, word_row(base), word_row(base) + 2, word_col(base), word_col(base) + 2 * partners - 2,
+      merged = span(site, bank, word_row(base), word_row(base) + 2, word_col(base), word_col(base) + 2 * partners - 2,
                     row.size() + partners + 1);
-      start = sent[0].size();
+      start = sent[site].size();
       evicted = -1;
-      for (int i = start + credits; i < model.records[0].size() && evicted < 0; i++)
-        if (box_equal(model.records[0][i], merged))
+      for (int i = start + credits; i < model.records[site].size() && evicted < 0; i++)
+        if (box_equal(model.records[site][i], merged))
           evicted = i - start - credits;
-      first = way_of(0, start, rs[0], rs[1]);
+      first = way_of(site, start, rs[0], rs[1]);
       if (evicted < 0 || evicted > 4 || first < 0) begin
         fail($sformatf("%s: merged record or first eviction not found", what));
         evicted = 0;
@@ -2723,23 +2724,24 @@ module fce_tb;
       way = first ^ (credits % 2);
       way_after = first ^ ((credits + evicted) % 2);
 
-      expected = sent[0];
-      way_box[0] = cell_box(0, rs[0]);
-      way_box[1] = cell_box(0, rs[1]);
+      expected = sent[site];
+      way_box[0] = cell_box(site, rs[0]);
+      way_box[1] = cell_box(site, rs[1]);
       for (int j = 0; j < credits + evicted; j++) begin
         int turn = first ^ (j % 2);
         expected.push_back(way_box[turn]);
-        way_box[turn] = cell_box(0, rs[2 + j]);
+        way_box[turn] = cell_box(site, rs[2 + j]);
       end
       expected.push_back(merged);
       for (int k = 2 + credits + evicted; k < stored; k++)
-        expected.push_back(cell_box(0, rs[k]));
+        expected.push_back(cell_box(site, rs[k]));
       expected.push_back(way_box[0]);
       expected.push_back(way_box[1]);
-      check_order(0, expected, what);
-      check_counts(0, sent[0].size() + stored + 1 + partners, partners, 0, 0, what);
-      for (int site = 1; site < LANES; site++)
-        check_order(site, sent[site], what);
+      check_order(site, expected, what);
+      check_counts(site, sent[site].size() + stored + 1 + partners, partners, 0, 0, what);
+      for (int other = 0; other < LANES; other++)
+        if (other != site)
+          check_order(other, sent[other], what);
       if (evicted > 0)
         note($sformatf("%s: %0d held victims evicted before the quiesce step, V0 on way %0d", what, evicted, way));
       else
@@ -2751,14 +2753,14 @@ module fce_tb;
     // after rpt_ready rises, which gives lead. The way follows from the evictions before, so a trial
     // that meets the cycle but not the way is repeated with one eviction more, and one that misses the
     // cycle moves rpt_ready by what it missed.
-    task automatic held_eviction_sweep(int next_way);
+    task automatic held_eviction_sweep(int site, int next_way);
       int lead = 2 * hot_entries - 1;
       bit reached = 0;
       for (int trial = 0; trial < 4 && !reached; trial++) begin
         int extra = next_way < 0 ? 0 : 1 - next_way;
         int evicted;
         int way;
-        held_eviction_trial(extra, lead, evicted, way, next_way);
+        held_eviction_trial(site, extra, lead, evicted, way, next_way);
         reached = evicted == 1 && way == 0;
         if (evicted == 0)
           lead--;
@@ -2766,7 +2768,7 @@ module fce_tb;
           lead += evicted - 1;
       end
       if (!reached)
-        fail("no held victim evicted on way 0 in the drain step's last cycle");
+        fail($sformatf("partition %0d: no held victim evicted on way 0 in the drain step's last cycle", site));
     endtask
 
     // ---------------------------------------------------------------------------------------------
