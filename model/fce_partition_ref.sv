@@ -18,6 +18,7 @@ package fce_ref_pkg;
   localparam int TRANSFERS_HELD = 4096;
   localparam int CHECKPOINTS = 512;
   localparam int PENDING_RECORDS = 1024;
+  localparam int FLIPS_HELD = 16;
 
   typedef enum int {
     PORT_IDLE, PORT_WRITE, PORT_EVICT_READ, PORT_EVICT_WRITE, PORT_WALK_READ
@@ -83,6 +84,13 @@ package fce_ref_pkg;
     // store and port B; port[way][k] issues k cycles from now
     bit store_valid[SETS][2];
     box_t store[SETS][2];
+
+    // Bits of a stored word flipped from outside, as an XOR on the record, and the cycle of the
+    // last flip. A port B read sees a flip made in its own cycle, and a lookup one made in its C1
+    // cycle or earlier, since port A reads at the end of C1.
+    logic [63:0] store_flip[SETS][2];
+    longint store_flip_cycle[SETS][2];
+
     port_command_t port[2][3];
     int last_evict_way;
 
@@ -137,8 +145,10 @@ package fce_ref_pkg;
         victim_decided[v] = 0;
       end
       next_age = 0;
-      foreach (store_valid[set, way])
+      foreach (store_valid[set, way]) begin
         store_valid[set][way] = 0;
+        store_flip[set][way] = '0;
+      end
       foreach (port[way, k])
         port[way][k] = '{PORT_IDLE, 0, 0};
       last_evict_way = 1;
@@ -245,6 +255,14 @@ package fce_ref_pkg;
       $display("reference %0d site %0d: port %0d/%0d %0d/%0d victims %b hot %b valid %b ready %b credits %0d phase %0d | grant %0d reserved %0d port %0d",
                cycle, site, port[0][1].kind, port[0][1].set, port[1][1].kind, port[1][1].set, victim_bits, hot_bits,
                rpt_valid, spine_ready, credits_used, phase, grant, reserved, port_count);
+    endfunction
+
+    // A bit of a stored word flipped in this cycle, ahead of port B. Two flipped bits in one word
+    // give good parity and a box that the reference does not follow, so that returns 0.
+    function bit flip(int set, int way, int bit_index, longint cycle);
+      store_flip[set][way][bit_index] = !store_flip[set][way][bit_index];
+      store_flip_cycle[set][way] = cycle;
+      return store_flip[set][way] == '0 || ^store_flip[set][way];
     endfunction
 
     function bit writes_now(int slot);
@@ -490,6 +508,9 @@ package fce_ref_pkg;
                         port[w][0].set == set;
           box_t record = writing ? victim[port[w][0].slot] : store[set][w];
           bit valid = (store_valid[set][w] && !reading) || writing;
+          // The lookup read port A two cycles ago, and a word with bad parity is never hit
+          if (!writing && ^store_flip[set][w] && store_flip_cycle[set][w] + 2 <= cycle)
+            valid = 0;
           if (store_promote && promote_set == set && promote_way == w)
             valid = 0;
           if (writing && promoted_slot == port[w][0].slot)
@@ -549,6 +570,7 @@ package fce_ref_pkg;
         case (command.kind)
           PORT_WRITE, PORT_EVICT_WRITE: begin
             store[command.set][w] = victim[command.slot];
+            store_flip[command.set][w] = '0;
             store_valid[command.set][w] = promoted_slot != command.slot;
             victim_valid[command.slot] = 0;
             victim_decided[command.slot] = 0;
@@ -556,7 +578,7 @@ package fce_ref_pkg;
           PORT_EVICT_READ: begin
             bit promoted_here = store_promote && promote_set == command.set && promote_way == w;
             if (store_valid[command.set][w] && !promoted_here)
-              push_read(cycle + 2, record_pack(store[command.set][w]));
+              push_read(cycle + 2, record_pack(store[command.set][w]) ^ store_flip[command.set][w]);
             else
               credits_back++;
             store_valid[command.set][w] = 0;
@@ -564,7 +586,7 @@ package fce_ref_pkg;
               port[w][1] = '{PORT_IDLE, 0, 0};
           end
           PORT_WALK_READ: begin
-            push_read(cycle + 2, record_pack(store[command.set][w]));
+            push_read(cycle + 2, record_pack(store[command.set][w]) ^ store_flip[command.set][w]);
             store_valid[command.set][w] = 0;
           end
           default: ;
@@ -701,6 +723,15 @@ package fce_ref_pkg;
     longint checkpoint_cycle[CHECKPOINTS];
     string checkpoint_what[CHECKPOINTS];
 
+    // store bits flipped by the bench, by cycle
+    int flip_count;
+    int flip_next;
+    int flip_site[FLIPS_HELD];
+    int flip_way[FLIPS_HELD];
+    int flip_set[FLIPS_HELD];
+    int flip_bit[FLIPS_HELD];
+    longint flip_cycle[FLIPS_HELD];
+
     // counter reads by access cycle
     int read_count;
     int read_next;
@@ -739,6 +770,7 @@ package fce_ref_pkg;
       for (int p = 0; p < LANES; p++)
         part[p] = new(p);
       write_count = 0;
+      flip_count = 0;
       read_count = 0;
       checkpoint_count = 0;
       last_cycle_seen = -1;
@@ -829,6 +861,23 @@ package fce_ref_pkg;
       checkpoint_cycle[checkpoint_count] = cycle;
       checkpoint_what[checkpoint_count] = what;
       checkpoint_count++;
+    endfunction
+
+    // A bit of a stored record flipped in the given cycle, ahead of that cycle's port B command
+    function void add_flip(int site, int way, int set, int bit_index, longint cycle);
+      if (flip_count == FLIPS_HELD) begin
+        fault($sformatf("more than %0d store words flipped in one run", FLIPS_HELD));
+        return;
+      end
+      if (flip_count > 0 && cycle < flip_cycle[flip_count - 1])
+        fault($sformatf("store bit flipped in cycle %0d, before the flip ahead of it (cycle %0d)", cycle,
+                        flip_cycle[flip_count - 1]));
+      flip_site[flip_count] = site;
+      flip_way[flip_count] = way;
+      flip_set[flip_count] = set;
+      flip_bit[flip_count] = bit_index;
+      flip_cycle[flip_count] = cycle;
+      flip_count++;
     endfunction
 
     // A counter read that ended OKAY, with its access cycle; other registers are ignored
@@ -951,6 +1000,7 @@ package fce_ref_pkg;
       reset_all();
       reset_hold = 0;
       write_next = 0;
+      flip_next = 0;
       read_next = 0;
       records_matched = 0;
       counters_compared = 0;
@@ -1061,6 +1111,15 @@ package fce_ref_pkg;
 
       if (trace && cycle >= trace_from && cycle < trace_to)
         part[trace_site].show(cycle, spine_ready[trace_site], grant, reserved, output_count);
+
+      // store bits flipped in this cycle; one made while the clk domain was in reset is lost
+      while (flip_next < flip_count && flip_cycle[flip_next] <= cycle) begin
+        if (flip_cycle[flip_next] == cycle &&
+            !part[flip_site[flip_next]].flip(flip_set[flip_next], flip_way[flip_next], flip_bit[flip_next], cycle))
+          fault($sformatf("site %0d: a second bit flipped in set %0d way %0d (cycle %0d), which the reference cannot follow",
+                          flip_site[flip_next], flip_set[flip_next], flip_way[flip_next], cycle));
+        flip_next++;
+      end
 
       // the port
       take = output_count > 0 && seen_ready[cycle];
