@@ -370,6 +370,19 @@ module fce_tb;
   int port_sites[$];
   int last_port_site = -1;
 
+  // Store bit flips for the parity case, served at a falling clk edge by a module that
+  // scripts/check_parity binds in, which notes the cycle of the flip. The monitor then takes the
+  // one record with bad parity that the case expects, once.
+  int parity_site;
+  int parity_way;
+  int parity_set;
+  int parity_bit;
+  int parity_requests = 0;
+  int parity_served = 0;
+  longint unsigned parity_cycle = 0;
+  bit parity_expected = 0;
+  logic [63:0] parity_record;
+
   always @(negedge clk) begin
     if (rst_n !== 1'b1) begin
       stream_held = 0;
@@ -387,6 +400,10 @@ module fce_tb;
         if (rpt_ready === 1'b1) begin
           string fault;
           fault = record_fault(rpt_data);
+          if (parity_expected && rpt_data === parity_record) begin
+            parity_expected = 0;
+            fault = "";
+          end
           if (fault != "")
             fail($sformatf("record %h: %s", rpt_data, fault));
           else
@@ -6737,6 +6754,146 @@ module fce_tb;
     endtask
 
     // ---------------------------------------------------------------------------------------------
+    // a stored record with bad parity
+
+    // Set T holds R0 in way 0 and R1 in way 1 on every site, and one bit of one of them is flipped
+    // in one partition's store macro. No port reaches the macros, so the flip comes from a module
+    // bound in by scripts/check_parity, and the case runs only with +parity_fault. First bit 3 (the
+    // count, in the low macro) of R0 in partition 2: a fail on R0 must open a new record there and
+    // promote R0 everywhere else, and the flush walk then reports the flipped word. Then bit 37 (the
+    // row extent, in the high macro) of R1 in partition 1, which two victims evict together with R0
+    // before the flush. The flipped record is reported as read, with its parity bit unchanged, and
+    // PARITY counts it once on its own site and nowhere else.
+    task automatic parity_fault();
+      int set = 141;
+      int bank = 12;
+      logic [31:0] r[2];
+      logic [31:0] v[2];
+      r[0] = set_fail(set, bank, 1, 10, 10);
+      r[1] = set_fail(set, bank, 1, 200, 200);
+      v[0] = set_fail(set, bank, 1, 100, 100);
+      v[1] = set_fail(set, bank, 1, 150, 150);
+      set_radius(0);
+      set_enable(1);
+
+      for (int round = 0; round < 2; round++) begin
+        int site = round == 0 ? 2 : 1;
+        int way = round;
+        int bit_index = round == 0 ? 3 : 37;
+        string what = round == 0 ? "bad parity word walked by the flush" : "bad parity word evicted";
+        word_list_t first_fillers;
+        logic [63:0] bad;
+        box_t bad_box;
+
+        // R0 and R1 displaced into both ways of T
+        foreach (set_use[i])
+          set_use[i] = 0;
+        set_use[set] = 1;
+        epoch_begin();
+        push_all(r[0]);
+        push_all(r[1]);
+        for (int k = 0; k < hot_entries; k++)
+          first_fillers.push_back(set_fail(free_set(set), 13, 14, 40, 40));
+        push_words(first_fillers);
+        lanes_drain();
+        clk_wait(20);
+
+        // the flip, and the record as the walk or an eviction will read it
+        parity_site = site;
+        parity_way = way;
+        parity_set = set;
+        parity_bit = bit_index;
+        parity_requests++;
+        for (int k = 0; k < 4 && parity_served != parity_requests; k++)
+          clk_wait(1);
+        if (parity_served != parity_requests) begin
+          fail("no module answered the request to flip a stored bit (scripts/check_parity builds the bench with one)");
+          return;
+        end
+        note($sformatf("bit %0d of set %0d way %0d flipped in partition %0d in cycle %0d", bit_index, set, way,
+                       site, parity_cycle));
+        if (reference_wanted)
+          block_reference.add_flip(site, way, set, bit_index, parity_cycle);
+        bad = record_pack(cell_box(site, r[way])) ^ (64'd1 << bit_index);
+        bad_box = record_unpack(bad);
+        parity_record = bad;
+        parity_expected = 1;
+
+        if (round == 0) begin
+          // A fail on R0 takes the entry of the least recently written filler, whose record goes
+          // into a free way of its own set. Only partition 2 keeps R0 in the store.
+          box_list_t hot_order;
+          push_all(r[0]);
+          lanes_drain();
+          clk_wait(20);
+          for (int s = 0; s < LANES; s++)
+            if (model.records[s].size() != 0)
+              fail($sformatf("site %0d %s: %0d records reported before the flush", s, what,
+                             model.records[s].size()));
+          flush_all();
+          read_counters();
+          for (int s = 0; s < LANES; s++) begin
+            box_list_t expected;
+            expected.push_back(cell_box(s, first_fillers[hot_entries - 2]));
+            expected.push_back(cell_box(s, first_fillers[hot_entries - 1]));
+            expected.push_back(cell_box(s, r[0], s == site ? 1 : 2));
+            for (int k = 1; k < hot_entries - 2; k++)
+              expected.push_back(cell_box(s, first_fillers[k]));
+            image_clear();
+            if (s == site)
+              image_put(set, 0, bad_box);
+            image_put(set, 1, cell_box(s, r[1]));
+            image_put(int'(set_index(first_fillers[0])), 0, cell_box(s, first_fillers[0]));
+            image_walk(expected);
+            check_order(s, expected, what);
+            check_counts(s, hot_entries + (s == site ? 3 : 2), 0, s == site ? 0 : 1, 0, what);
+          end
+        end else begin
+          // V0 and V1 evict both ways of T five cycles apart, so R0 and R1 leave before the flush
+          box_list_t expected;
+          push_all(v[0]);
+          push_all(v[1]);
+          idle_all(4);
+          for (int k = 0; k < hot_entries; k++) begin
+            push_all(set_fail(free_set(set), 13, 14, 40, 40));
+            idle_all(4);
+          end
+          lanes_drain();
+          clk_wait(20);
+          for (int s = 0; s < LANES; s++) begin
+            expected = {};
+            expected.push_back(cell_box(s, r[0]));
+            expected.push_back(s == site ? bad_box : cell_box(s, r[1]));
+            check_exact(s, expected, {what, ", before the flush"});
+          end
+          flush_all();
+          read_counters();
+          for (int s = 0; s < LANES; s++) begin
+            expected = settle(s, model.accepted[s], 0);
+            if (s == site)
+              foreach (expected[i])
+                if (box_equal(expected[i], cell_box(s, r[1])))
+                  expected[i] = bad_box;
+            check_exact(s, expected, what);
+            check_counts(s, 2 * hot_entries + 4, 0, 0, 0, what);
+          end
+        end
+
+        if (parity_expected) begin
+          fail($sformatf("%s: record %h with the flipped bit never taken at the port", what, bad));
+          parity_expected = 0;
+        end
+        for (int s = 0; s < LANES; s++) begin
+          if (counters[s].parity != (s == site ? 1 : 0))
+            fail($sformatf("site %0d %s: PARITY %0d, expected %0d", s, what, counters[s].parity, s == site ? 1 : 0));
+          if (counters[s].opened - counters[s].merged != counters[s].reported)
+            fail($sformatf("site %0d %s: OPENED %0d - MERGED %0d differs from REPORTED %0d", s, what,
+                           counters[s].opened, counters[s].merged, counters[s].reported));
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
     // the partition reference, replayed over the whole run
 
     // The crossing is replayed over the whole run and must give the slave's answer in every judged
@@ -6872,6 +7029,8 @@ module fce_tb;
     endcase
     if ($test$plusargs("late_flush_pulse"))
       tests.late_flush_pulse();
+    if ($test$plusargs("parity_fault"))
+      tests.parity_fault();
     clk_wait(4);
     $display("FIGURE cycles %0d", clk_cycles);
     if (reference_wanted)

@@ -1,6 +1,6 @@
 --- a/tb/fce_tb.sv
 +++ b/tb/fce_tb.sv
-@@ -1150,9 +1150,10 @@
+@@ -1167,9 +1167,10 @@
                                 REG_PARITY, REG_DRAIN_HWM};
      endfunction
  
@@ -13,7 +13,7 @@
      endfunction
  
      function automatic bit is_mapped(logic [11:0] addr);
-@@ -1252,9 +1253,9 @@
+@@ -1269,9 +1270,9 @@
        for (int attempt = 0; attempt < 20; attempt++) begin
          ahb_access(0, ADDR_STATUS, '0, response);
          if (response.done && !response.error) begin
@@ -25,7 +25,7 @@
            return;
          end
        end
-@@ -1272,6 +1273,8 @@
+@@ -1289,6 +1290,8 @@
  
      // Poll STATUS until no partition is busy and DRAINED is set. Every record of the flush has been
      // taken by then, and taken_when_drained lets the caller check that none comes later.
@@ -34,7 +34,7 @@
      int taken_when_drained = 0;
  
      task automatic wait_flush_done(int limit_cycles);
-@@ -1279,10 +1282,12 @@
+@@ -1296,10 +1299,12 @@
        longint unsigned start = clk_cycles;
        do begin
          reg_read(ADDR_STATUS, status, 0);
@@ -49,7 +49,7 @@
      endtask
  
      function automatic void check_none_after_drained(string what);
-@@ -1314,6 +1319,38 @@
+@@ -1331,6 +1336,38 @@
        check_none_after_drained("flush");
      endtask
  
@@ -88,7 +88,7 @@
      typedef struct {
        logic [31:0] fails;
        logic [31:0] opened;
-@@ -1470,12 +1507,23 @@
+@@ -1487,12 +1524,23 @@
        // reset values over the whole map; counters are zero and STATUS shows DRAINED alone
        for (int addr = 0; addr < 'h300; addr += 4) begin
          reg_read(12'(addr), value);
@@ -113,7 +113,7 @@
        // all ones everywhere but CTRL: RW fields keep their bits, read-only and unmapped words ignore it
        for (int addr = 4; addr < 'h300; addr += 4)
          reg_write(12'(addr), 32'hFFFF_FFFF);
-@@ -1483,7 +1531,7 @@
+@@ -1500,7 +1548,7 @@
          reg_write(12'('h300 + 4 * random_below('h340)), 32'hFFFF_FFFF);
        for (int addr = 0; addr < 'h300; addr += 4) begin
          reg_read(12'(addr), value);
@@ -122,7 +122,7 @@
            fail($sformatf("read-only register %h took a write (%h)", addr, value));
        end
  
-@@ -2933,7 +2981,7 @@
+@@ -2950,7 +2998,7 @@
      task automatic judge_drained(ahb_response_t response, logic [3:0] busy, longint unsigned send_cycle,
                                   longint unsigned taken_cycle, string what);
        longint unsigned access = access_cycle(response);
@@ -131,7 +131,7 @@
        if (!response.done || response.error)
          fail($sformatf("%s: STATUS read ended badly", what));
        else if (response.rdata[3:0] === 4'd0 && response.rdata[STATUS_DRAINED] === 1'b1 && access <= taken_cycle)
-@@ -6229,9 +6277,10 @@
+@@ -6246,9 +6294,10 @@
        set_radius(1);
        set_enable(1);
        epoch_begin();
@@ -143,7 +143,7 @@
        traffic_burst(600, 1);
        while (clk_cycles < 300 + start_cycle)
          reg_read(fails_addr(clk_cycles % 4), value, 0);
-@@ -6257,7 +6306,7 @@
+@@ -6274,7 +6323,7 @@
        lanes_drain();
        for (int addr = 0; addr < 'h2A4; addr += 4) begin
          reg_read(12'(addr), value);
@@ -152,7 +152,7 @@
            fail($sformatf("register %h is %h after rst_n", addr, value));
        end
        if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
-@@ -6269,6 +6318,7 @@
+@@ -6286,6 +6335,7 @@
        set_radius(1);
        set_enable(1);
        epoch_begin();
@@ -160,7 +160,7 @@
        traffic_burst(200, 4);
        lanes_drain();
        set_ready(1'b0);
-@@ -6276,9 +6326,9 @@
+@@ -6293,9 +6343,9 @@
        traffic_burst(100, 5);
        clk_wait(40);
        reg_read(ADDR_STATUS, value, 0);
@@ -173,7 +173,7 @@
        #(2.7);
        rst_n_request = 1'b0;
        model.reset_clk_domain();
-@@ -6297,7 +6347,7 @@
+@@ -6314,7 +6364,7 @@
        for (int addr = 0; addr < 'h2A4; addr += 4)
          if (addr < 'h100 || addr >= 'h200) begin
            reg_read(12'(addr), value);
@@ -182,7 +182,7 @@
              fail($sformatf("register %h is %h after rst_n during a flush", addr, value));
          end
        if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
-@@ -6353,8 +6403,9 @@
+@@ -6370,8 +6420,9 @@
          set_radius(1);
        end
  
@@ -193,7 +193,7 @@
        traffic_burst(900, 3, 3);
        foreach (phases[p]) begin
          logic [31:0] old_value = model.perm_value(3, 2);
-@@ -6382,6 +6433,7 @@
+@@ -6399,6 +6450,7 @@
            model.reg_write(perm_addr(3, 2), new_value);
          else if (value !== old_value)
            fail($sformatf("write cut by hresetn left %h, neither %h nor %h", value, old_value, new_value));
@@ -201,7 +201,7 @@
          // and again in the second and third cycle
          #(hclk_period_ns * 0.3);
          hresetn_request = 1'b0;
-@@ -6410,9 +6462,9 @@
+@@ -6427,9 +6479,9 @@
        ahb_access(0, ADDR_STATUS, '0, response, 1);
        if (!response.done || response.error)
          fail("STATUS read in the first hclk cycle after hresetn rose ended badly");
@@ -214,7 +214,7 @@
        set_ready(1'b1);
        wait_flush_done(2000);
        check_conservation(1);
-@@ -6420,6 +6472,47 @@
+@@ -6437,6 +6489,47 @@
        for (int site = 0; site < LANES; site++)
          check_exact(site, settle(site, model.accepted[site], model.radius), "across hresetn");
  
@@ -262,7 +262,7 @@
        // rst_n falls while an access waits for its acknowledge
        for (int p = 0; p < 8; p++) begin
          longint unsigned fall_cycle;
-@@ -6528,8 +6621,10 @@
+@@ -6545,8 +6638,10 @@
  
        // release edges of both reset synchronizers, at each phase of hclk against clk
        for (int phase = 0; phase < 3; phase++) begin
@@ -275,7 +275,7 @@
          hclk_release_trial(phase);
        end
  
-@@ -6608,11 +6703,12 @@
+@@ -6625,11 +6720,12 @@
  
      // rst_n rises just after an aligned hclk edge. A write whose address phase is at hclk edge
      // edge_index after the clk domain leaves reset must end with ERROR before the fourth and OKAY from it.
@@ -290,7 +290,7 @@
        rst_n_request = 1'b0;
        model.reset_clk_domain();
        #(4.5 * hclk_period_ns);
-@@ -6622,20 +6718,27 @@
+@@ -6639,20 +6735,27 @@
        repeat (2) @(posedge clk);
        repeat (edge_index - 1) @(posedge hclk);
        #(DRIVE_DELAY);
