@@ -483,7 +483,7 @@
  ``DRAINED`` trials against wrong RTL
  ------------------------------------
  
-@@ -638,6 +686,10 @@
+@@ -816,6 +864,10 @@
  * The reference was written from the specification by reading it, and where the text
    was open, the wording added to the specification follows what the RTL did. A
    behaviour that the specification and the RTL share is not questioned by it.
