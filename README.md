@@ -58,7 +58,7 @@ bench of commit e6e73e9 ([runs/mutant-draws.rst](runs/mutant-draws.rst)). The st
 found one fault of the released RTL: a FLUSH that reaches the partitions in the last cycle of a
 flush starts a new flush, where the specification ignores it. That case is kept out of the
 sign-off runs, runs in `scripts/check_bench_faults` and is the one row of
-[signoff/pending](signoff/pending). CI (`.ci/run` on a clean clone with an empty HOME) passed
+[signoff/pending](signoff/pending). The bench now finds every register access cycle from the ports at any pair of clock periods (the bench notes' section on the register crossing is still to be written). At commit 1a34d36 `make bench-clocks` passed all 744 runs: the twelve runs at `clk` 7.5, 6.666, 6.0, 6.6, 7.0 and 8.0 ns with `hclk` 10 ns and at `hclk` 9.9 and 10.1 ns with `clk` 7.5 and 6.666 ns, from zeros, ones and three random starts in Verilator, and at 7.5 and 6.666 ns in the four-state simulator ([runs/bench-clocks.tsv](runs/bench-clocks.tsv)); a bridge copy that acknowledges one `hclk` cycle late failed all 744. `scripts/lock_rehearsal` passed at 1a34d36: design and bench at 6.666 ns on the 2.0.1 tree at both levels, with the listed FLUSH fault still failing. Sign-off's coverage and gate simulation passed at 7.5 ns at both levels on commit 1a34d36 (gatesim 24 of 24 items each). Still open: the bench notes, the design review's entries for V1 to V5 and W1, and the record of the mutant draws at 7.5 and 6.666 ns in runs/mutant-draws.rst (on commit 5b97fcf, whose bench is that of 1a34d36, seed 6 of the changed top at 6.666 ns failed its bar with 25 of 30 and 16 of 20; seeds 0 to 5 and 7 and every seed 0 draw passed). CI passed at commit cfc1a17 in 589 s. Before that, CI (`.ci/run` on a clean clone with an empty HOME) passed
 at commit 32665d9 in 650 s, with the mutant checks of the partition, the top and the changed
 top taking 231, 501 and 502 s side by side; the commits after it change records only.
 
