@@ -3670,6 +3670,8 @@ module fce_tb;
       for (int round = 0; round < 2; round++)
         head_behind_write_trial();
       promoted_while_written_trial();
+      for (int round = 0; round < 2; round++)
+        promoted_while_written_full_trial();
       promoted_while_read_trial();
 
       // head eviction decided beside a store promotion of its set, on each way
@@ -5735,6 +5737,49 @@ module fce_tb;
       end
     endtask
 
+    // S holds R in way 0, and V's write into way 1 issues in the cycle in which G promotes V back, while
+    // X, displaced by G in that cycle, finds both ways of S taken and evicts one. Each round makes one
+    // eviction, and evictions alternate between the ways, so of two rounds one evicts way 1, where V's
+    // write leaves the slot empty: that read is not live and reports nothing, and X takes way 1. The
+    // other evicts R from way 0. The reference checks every record and its cycle.
+    task automatic promoted_while_written_full_trial();
+      int bank = 9;
+      int set = 93;
+      logic [31:0] r = set_fail(set, bank, 11, 10, 10);
+      logic [31:0] v = set_fail(set, bank, 11, 60, 60);
+      logic [31:0] x = set_fail(set, bank, 11, 110, 110);
+      word_list_t words = fillers(100, bank, hot_entries);
+      word_list_t opens = fillers(150, bank, 2);
+      string what = "victim promoted while its write issues into a full set";
+      words[0] = r;
+      words[1] = v;
+      words[2] = x;
+      set_radius(0);
+      epoch_begin();
+      push_words(words);
+      idle_all(6);
+      push_all(opens[0]);
+      idle_all(6);
+      push_all(opens[1]);
+      push_all(v);
+      lanes_drain();
+      clk_wait(20);
+      flush_all();
+      check_conservation(1);
+      for (int site = 0; site < LANES; site++) begin
+        box_list_t expected;
+        expected.push_back(cell_box(site, r));
+        expected.push_back(cell_box(site, v, 2));
+        expected.push_back(cell_box(site, x));
+        for (int k = 3; k < hot_entries; k++)
+          expected.push_back(cell_box(site, words[k]));
+        expected.push_back(cell_box(site, opens[0]));
+        expected.push_back(cell_box(site, opens[1]));
+        check_exact(site, expected, what);
+        check_counts(site, hot_entries + 2, 0, 1, 0, what);
+      end
+    endtask
+
     // S (95) is full. After a pilot eviction in P (96) fixes the way, V is displaced into S and
     // evicts on the other way, and G promotes V in the cycle of the eviction read. The read still
     // reports its record, no write follows, and W, displaced later, takes the freed way.
@@ -6758,12 +6803,13 @@ module fce_tb;
 
     // Set T holds R0 in way 0 and R1 in way 1 on every site, and one bit of one of them is flipped
     // in one partition's store macro. No port reaches the macros, so the flip comes from a module
-    // bound in by scripts/check_parity, and the case runs only with +parity_fault. First bit 3 (the
-    // count, in the low macro) of R0 in partition 2: a fail on R0 must open a new record there and
-    // promote R0 everywhere else, and the flush walk then reports the flipped word. Then bit 37 (the
-    // row extent, in the high macro) of R1 in partition 1, which two victims evict together with R0
-    // before the flush. The flipped record is reported as read, with its parity bit unchanged, and
-    // PARITY counts it once on its own site and nowhere else.
+    // bound in by scripts/check_parity, and the case runs only with +parity_fault. Four rounds, one
+    // in each partition (2, 1, 0 and 3), so that every PARITY counter counts once. In rounds 1 and 3
+    // bit 3 (the count, in the low macro) of R0: a fail on R0 must open a new record in the flipped
+    // partition and promote R0 everywhere else, and the flush walk then reports the flipped word. In
+    // rounds 2 and 4 bit 37 (the row extent, in the high macro) of R1, which two victims evict
+    // together with R0 before the flush. The flipped record is reported as read, with its parity bit
+    // unchanged, and PARITY counts it once on its own site and nowhere else.
     task automatic parity_fault();
       int set = 141;
       int bank = 12;
@@ -6776,11 +6822,12 @@ module fce_tb;
       set_radius(0);
       set_enable(1);
 
-      for (int round = 0; round < 2; round++) begin
-        int site = round == 0 ? 2 : 1;
-        int way = round;
-        int bit_index = round == 0 ? 3 : 37;
-        string what = round == 0 ? "bad parity word walked by the flush" : "bad parity word evicted";
+      for (int round = 0; round < 4; round++) begin
+        int round_site[4] = '{2, 1, 0, 3};
+        int site = round_site[round];
+        int way = round % 2;
+        int bit_index = way == 0 ? 3 : 37;
+        string what = way == 0 ? "bad parity word walked by the flush" : "bad parity word evicted";
         word_list_t first_fillers;
         logic [63:0] bad;
         box_t bad_box;
@@ -6819,9 +6866,9 @@ module fce_tb;
         parity_record = bad;
         parity_expected = 1;
 
-        if (round == 0) begin
+        if (way == 0) begin
           // A fail on R0 takes the entry of the least recently written filler, whose record goes
-          // into a free way of its own set. Only partition 2 keeps R0 in the store.
+          // into a free way of its own set. Only the flipped partition keeps R0 in the store.
           box_list_t hot_order;
           push_all(r[0]);
           lanes_drain();

@@ -131,7 +131,7 @@
        if (!response.done || response.error)
          fail($sformatf("%s: STATUS read ended badly", what));
        else if (response.rdata[3:0] === 4'd0 && response.rdata[STATUS_DRAINED] === 1'b1 && access <= taken_cycle)
-@@ -6246,9 +6294,10 @@
+@@ -6291,9 +6339,10 @@
        set_radius(1);
        set_enable(1);
        epoch_begin();
@@ -143,7 +143,7 @@
        traffic_burst(600, 1);
        while (clk_cycles < 300 + start_cycle)
          reg_read(fails_addr(clk_cycles % 4), value, 0);
-@@ -6274,7 +6323,7 @@
+@@ -6319,7 +6368,7 @@
        lanes_drain();
        for (int addr = 0; addr < 'h2A4; addr += 4) begin
          reg_read(12'(addr), value);
@@ -152,7 +152,7 @@
            fail($sformatf("register %h is %h after rst_n", addr, value));
        end
        if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
-@@ -6286,6 +6335,7 @@
+@@ -6331,6 +6380,7 @@
        set_radius(1);
        set_enable(1);
        epoch_begin();
@@ -160,7 +160,7 @@
        traffic_burst(200, 4);
        lanes_drain();
        set_ready(1'b0);
-@@ -6293,9 +6343,9 @@
+@@ -6338,9 +6388,9 @@
        traffic_burst(100, 5);
        clk_wait(40);
        reg_read(ADDR_STATUS, value, 0);
@@ -173,7 +173,7 @@
        #(2.7);
        rst_n_request = 1'b0;
        model.reset_clk_domain();
-@@ -6314,7 +6364,7 @@
+@@ -6359,7 +6409,7 @@
        for (int addr = 0; addr < 'h2A4; addr += 4)
          if (addr < 'h100 || addr >= 'h200) begin
            reg_read(12'(addr), value);
@@ -182,7 +182,7 @@
              fail($sformatf("register %h is %h after rst_n during a flush", addr, value));
          end
        if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
-@@ -6370,8 +6420,9 @@
+@@ -6415,8 +6465,9 @@
          set_radius(1);
        end
  
@@ -193,7 +193,7 @@
        traffic_burst(900, 3, 3);
        foreach (phases[p]) begin
          logic [31:0] old_value = model.perm_value(3, 2);
-@@ -6399,6 +6450,7 @@
+@@ -6444,6 +6495,7 @@
            model.reg_write(perm_addr(3, 2), new_value);
          else if (value !== old_value)
            fail($sformatf("write cut by hresetn left %h, neither %h nor %h", value, old_value, new_value));
@@ -201,7 +201,7 @@
          // and again in the second and third cycle
          #(hclk_period_ns * 0.3);
          hresetn_request = 1'b0;
-@@ -6427,9 +6479,9 @@
+@@ -6472,9 +6524,9 @@
        ahb_access(0, ADDR_STATUS, '0, response, 1);
        if (!response.done || response.error)
          fail("STATUS read in the first hclk cycle after hresetn rose ended badly");
@@ -214,7 +214,7 @@
        set_ready(1'b1);
        wait_flush_done(2000);
        check_conservation(1);
-@@ -6437,6 +6489,47 @@
+@@ -6482,6 +6534,47 @@
        for (int site = 0; site < LANES; site++)
          check_exact(site, settle(site, model.accepted[site], model.radius), "across hresetn");
  
@@ -262,7 +262,7 @@
        // rst_n falls while an access waits for its acknowledge
        for (int p = 0; p < 8; p++) begin
          longint unsigned fall_cycle;
-@@ -6545,8 +6638,10 @@
+@@ -6590,8 +6683,10 @@
  
        // release edges of both reset synchronizers, at each phase of hclk against clk
        for (int phase = 0; phase < 3; phase++) begin
@@ -275,7 +275,7 @@
          hclk_release_trial(phase);
        end
  
-@@ -6625,11 +6720,12 @@
+@@ -6670,11 +6765,12 @@
  
      // rst_n rises just after an aligned hclk edge. A write whose address phase is at hclk edge
      // edge_index after the clk domain leaves reset must end with ERROR before the fourth and OKAY from it.
@@ -290,7 +290,7 @@
        rst_n_request = 1'b0;
        model.reset_clk_domain();
        #(4.5 * hclk_period_ns);
-@@ -6639,20 +6735,27 @@
+@@ -6684,20 +6780,27 @@
        repeat (2) @(posedge clk);
        repeat (edge_index - 1) @(posedge hclk);
        #(DRIVE_DELAY);
