@@ -740,3 +740,114 @@ shown.
      - Seeds 0 to 7 on the partition and the changed top, 0 to 2 on release
        2.0's top.
      - the draw table of ``runs/mutant-draws.rst``
+
+Bench strength as landed
+========================
+
+The bench job was read as landed, at commit 0873bca, and its bench was then tried at other
+``clk`` periods on a copy with the 2.0.1 patches applied and only ``design.json``'s ``clk``
+changed (``signoff run signoff/fce.toml --only design,bench``). Five faults were shown. The
+bench notes' section *Clocks and the register crossing* gives the method of the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The bench measured the crossing's latency at three phases of ``hclk``
+       against ``clk``, which exist only at 10 and 7.5 ns (``hclk`` edges 0.05,
+       2.55 and 5.05 ns after a ``clk`` edge). At 7.0 ns 6 of 12 runs failed,
+       at 6.666 and 6.6 ns all twelve ("no hclk edge found at phase 0 of
+       clk", "access cycle not found").
+     - high
+     - Every edge of both clocks is planned in whole picoseconds, the access
+       cycle of a transfer on a quiet bus follows from the planned edges and
+       the synchronizers' stages, and a model of the crossing replayed over the
+       recorded edges at the run's end gives every transfer's access cycle and
+       must match ``hreadyout`` and ``hresp`` in every judged cycle. Six runs
+       drift ``hclk`` by up to 0.61% so that every phase occurs.
+     - ``make bench-clocks``: all twelve runs at twelve pairs of periods, in
+       Verilator from five starts and in the four-state simulator at 7.5 and
+       6.666 ns, all passed at commit 08eb519 (``runs/bench-clocks.tsv``); the
+       ENABLE writes of every run hold the replay to the design; a bridge copy
+       that takes the acknowledge one edge late failed all 744 runs at commit
+       1a34d36
+   * - V2
+     - The AHB wait bound was 20 ``hclk`` cycles only with ``clk`` within 7.42
+       to 7.58 ns and 200 elsewhere, so a bridge ten times too slow passed at
+       any other period.
+     - medium
+     - The bound is the larger of ceil(7T/H) + 5 and ceil(4T/H) + 9 wait
+       states (a transfer behind another, and one behind the bridge's reset),
+       12 at 10 and 7.5 ns and at 10 and 6.666 ns.
+     - a bridge copy that answers 60 ``hclk`` cycles late failed at 7.5 and
+       6.666 ns on the bound ("not completed after 13 wait states, 12 at most")
+   * - V3
+     - No run stored a word with bad parity, so the parity check, ``evt_parity``
+       and the PARITY counters were never exercised.
+     - medium
+     - The case ``parity_fault`` flips one stored bit through a side module
+       bound into the bench, once in each partition, and checks the new record,
+       the record read out as stored, PARITY on each site and the reference in
+       every cycle. Sign-off's runs cannot bind the module, so the case runs in
+       ``scripts/check_parity``.
+     - ``scripts/check_parity`` on the RTL at 7.5 and 6.666 ns and on the
+       synthesized and final netlists of both levels at 7.5 ns, passed at
+       commit bcd57cc; RTL copies with the parity check, ``evt_parity`` or
+       bit 0 of PARITY0's high half broken, and a bench copy that expects no
+       PARITY count, fail it. The mutant check still counts the parity
+       survivors (A8 of the bench notes), since the case is not one of its
+       runs.
+   * - V4
+     - The reachable survivors M1 (``port_idle`` ignoring a way 0 command) and
+       M2 (the quiesce step ending a cycle early) had no case.
+     - low
+     - ``flush`` holds a victim to the drain step's last cycle and flushes into a
+       stream of evictions, in every partition.
+     - RTL copies with M1 and with M2 fail ``flush`` at 7.5 and 6.666 ns, in
+       each partition's trial, on the bench of commit bcd57cc; no draw of that
+       bench leaves either. The draws at 6.666 ns found a third, M3
+       (``take_victim`` stuck at 0 in an eviction's live bit), which ``race``
+       now catches at both periods.
+   * - V5
+     - ``scripts/check_bench_faults`` ran by hand only.
+     - low
+     - ``make signoff`` runs it with the project's other scripts and reports
+       its failure as the listed miss without stopping the rest.
+     - the script still fails on the released RTL (lock rehearsal at commit
+       08eb519); the next release run's log
+
+Release 3.0 plan review: the bench
+==================================
+
+The plan for a 150 MHz speed grade (``clk`` 6.666 ns, ``hclk`` 10 ns) locks the bench for the
+whole release. Of the five faults shown in it, W1 is the bench's and is covered here. W2 to W5
+concern the RTL, the constraints and the release of 3.0 and are covered by that release's work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The bench to be locked failed every run at 6.666 ns, which would stop
+       bench, gate simulation, mutants and CI from the first 3.0 landing.
+     - high
+     - The bench of V1 and V2, tried at the grade's clocks on the 2.0.1 tree
+       before the lock: ``signoff/fce_clk6666.toml``,
+       ``signoff/fce_cluster_clk6666.toml`` and ``signoff/fce_init_clk6666.toml``
+       run sign-off's function checks with ``clk`` at 6.666 ns on the same
+       bench and runs.
+     - ``scripts/lock_rehearsal`` at commit 08eb519: design and bench at
+       6.666 ns on the patched tree at both levels passed, and
+       ``scripts/check_bench_faults`` still fails as listed; the draws at 6.666
+       ns of the draw record's section *Draws at both clocks*

@@ -393,7 +393,7 @@
  records seen on the report stream. For directed patterns it also computes the exact
  set of records: per site, bank and tile every fail joins a record, and touching
  records merge until none touch, which gives one answer whatever the order. The
-@@ -65,9 +65,16 @@
+@@ -75,9 +75,16 @@
  * Registers: every read against the model where it knows the value, STATUS 0x10
    (``DRAINED`` alone) and every counter 0 after reset and after CLEAR. The first read
    served after every clk domain reset is a STATUS read and must return 0x10.
@@ -413,25 +413,25 @@
  * ``DRAINED`` at the end of a flush: a STATUS read in cycle t+1 to t+7 after the
    partition that sends the last record sends it in cycle t gives that partition's
    busy bit up to t+2 and ``DRAINED`` exactly from the cycle after the last transfer,
-@@ -95,7 +102,7 @@
+@@ -105,7 +112,7 @@
     * - run
       - covers
     * - ``regs``
 -     - whole map 0x000-0x2FC and 24 random higher words read after reset; all ones written everywhere (RO and unmapped ignore it); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM; ``hrdata`` through every wait state of a read keeps the word of the read before
-+     - whole map 0x000-0x2FC and 24 random higher words read after reset; ``INIT``: bit 5 written to RADIUS and to the ten words one index bit away from STATUS (CTRL among them) leaves it 0, STATUS written with 0xFFFFFFDF reads 0x10, with 0x20 reads 0x30, and with 0 and again 0xFFFFFFDF still 0x30, so the rest of the run and its flushes go with ``INIT`` set; all ones written everywhere (RO and unmapped ignore it, STATUS takes ``INIT`` alone); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM; all ones written everywhere (RO and unmapped ignore it); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM; ``hrdata`` through every wait state of a read keeps the word of the read before
++     - whole map 0x000-0x2FC and 24 random higher words read after reset; ``INIT``: bit 5 written to RADIUS and to the ten words one index bit away from STATUS (CTRL among them) leaves it 0, STATUS written with 0xFFFFFFDF reads 0x10, with 0x20 reads 0x30, and with 0 and again 0xFFFFFFDF still 0x30, so the rest of the run and its flushes go with ``INIT`` set; all ones written everywhere (RO and unmapped ignore it, STATUS takes ``INIT`` alone); random RW values read back; CTRL bits; haddr[1:0], hsize, hburst, hprot, hmastlock ignored; back-to-back write-read and SEQ; IDLE and BUSY zero-wait; hsel low; hready low from another slave; random and duplicate-select permutations with traffic; CLEAR; ENABLE low; DRAIN_HWM; ``hrdata`` through every wait state of a read keeps the word of the read before
     * - ``workload``
       - 4000 cycles with all four lanes valid every cycle; random permutations, radius 2; clusters from 1x1 to 200-long lines and blocks up to 51x51; 3% of runs 100-400 cycles on one cluster; lane 0 crowds 64 sets and fills blocks at random so its store evicts up to one a cycle, lanes 1-3 give each cluster its own set (674 evictions reported inside the window); conservation, containment, FAILS = 4 x window; prints `FIGURE fails_per_cycle` (4.000), `FIGURE cycles`, `FIGURE workload_start_ns` and `workload_end_ns`
     * - ``store``
-@@ -117,7 +124,7 @@
+@@ -127,7 +134,7 @@
     * - ``overrun``
       - the trials of ``burst`` one beyond each bound (12, 13, 14 reports, 12 against the full drain, a stall of 255 cycles); the site served last drops (each site against the full drain), records plus DROPPED equal FAILS, and the fails in no record are exactly DROPPED
     * - ``resets``
--     - bus run as a single-slave system (hready = hreadyout); R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read; register reads and writes with ``test_mode`` high, which the reset synchronizers' bypass must let through
-+     - bus run as a single-slave system (hready = hreadyout); ``INIT`` set before each of the next three cases; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x2F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else, ``INIT`` still set after each); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x2F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; ``INIT`` in the first hclk cycle after each reset: after rst_n alone a STATUS write ends with ERROR and the first read served gives 0x10, after hresetn alone a STATUS write of 0x20 and a read back to back give 0x10 and 0x30, and a read after a second hresetn pulse gives 0x30; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write of RADIUS and one of STATUS at the third hclk edge after the clk domain leaves reset end with ERROR and those at the fourth with OKAY (the STATUS write returning 0x10 and setting ``INIT``, which is 0 after the ERROR), and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at each of the three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge of a reference write made without a reset four edges after an edge of the same phase; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read; register reads and writes with ``test_mode`` high, which the reset synchronizers' bypass must let through
+-     - bus run as a single-slave system (hready = hreadyout); R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x0F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x0F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at three phases of hclk against clk: a write at the third hclk edge after the clk domain leaves reset ends with ERROR and one at the fourth with OKAY, and writes at the first to fourth hclk edge after hresetn rises all end at the edge that the synchronizers give for a write on a quiet bus four edges after the release edge, where a reference write made without a reset ends too; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read; register reads and writes with ``test_mode`` high, which the reset synchronizers' bypass must let through
++     - bus run as a single-slave system (hready = hreadyout); ``INIT`` set before each of the next three cases; R7: rst_n alone in mid-traffic with reads going on, accesses during it end in the two-cycle ERROR, the access in the first hclk cycle after rst_n rises ends in ERROR with no effect, every register at its reset value afterwards, no stale record, traffic works after; rst_n in the middle of a flush with the stream stalled and fails arriving: STATUS 0x2F before it, a STATUS read in the first hclk cycle after rst_n rises ends in ERROR, the first read served gives 0x10, FAILS and the partition counters 0, no record once the stream runs again, the next flush exact; hresetn alone in mid-traffic at six phases of a write in flight (old or new value, nothing else, ``INIT`` still set after each); review case 4: a write in the first hclk cycle after hresetn rises takes effect, and in the next cycles; hresetn alone in a flush with the stream stalled, a STATUS read in the first hclk cycle after it served with 0x2F, and the flush ends with every record taken once the stream runs; records exact across the hresetn pulses; ``INIT`` in the first hclk cycle after each reset: after rst_n alone a STATUS write ends with ERROR and the first read served gives 0x10, after hresetn alone a STATUS write of 0x20 and a read back to back give 0x10 and 0x30, and a read after a second hresetn pulse gives 0x30; review case 2: rst_n falls while an access waits, 8 phases, ERROR (OKAY only within 4 hclk cycles), then ERROR during the reset; B1: rst_n pulses of exactly four hclk periods falling 0.7 to 66 ns into a write (ERROR or OKAY, RADIUS 0 after), and the model's sequence (rst_n rises, hresetn two hclk periods later, a write in the first hclk cycle after hresetn meets a four-period rst_n pulse, 4 phases); a write whose address phase is the third hclk edge after the clk domain leaves reset ends with ERROR; synchronizer release at three phases of hclk against clk: a write of RADIUS and one of STATUS at the third hclk edge after the clk domain leaves reset end with ERROR and those at the fourth with OKAY (the STATUS write returning 0x10 and setting ``INIT``, which is 0 after the ERROR), and writes at the first to fourth hclk edge after hresetn rises all end at the edge that the synchronizers give for a write on a quiet bus four edges after the release edge, where a reference write made without a reset ends too; ``rst_n`` while the flush walks the stores, then 13 new records on one lane soon after the release, none dropped; ``hrdata`` 0 after ``hresetn`` alone, in idle cycles and in the wait states of the first read; register reads and writes with ``test_mode`` high, which the reset synchronizers' bypass must let through
  
- Run times
- ---------
-@@ -375,9 +382,50 @@
+ Clocks and the register crossing
+ --------------------------------
+@@ -657,9 +664,50 @@
  synchronizer stuck at 1) is caught by the release trials of ``resets``, where writes
  at the first three edges after ``hresetn`` end one edge early. Top mutant 15
  (``u_regs.drained`` stuck at 0) is caught by every run at its first flush, because
@@ -483,7 +483,7 @@
  ``DRAINED`` trials against wrong RTL
  ------------------------------------
  
-@@ -816,6 +864,10 @@
+@@ -1159,6 +1207,10 @@
  * The reference was written from the specification by reading it, and where the text
    was open, the wording added to the specification follows what the RTL did. A
    behaviour that the specification and the RTL share is not questioned by it.

@@ -58,7 +58,34 @@ bench of commit e6e73e9 ([runs/mutant-draws.rst](runs/mutant-draws.rst)). The st
 found one fault of the released RTL: a FLUSH that reaches the partitions in the last cycle of a
 flush starts a new flush, where the specification ignores it. That case is kept out of the
 sign-off runs, runs in `scripts/check_bench_faults` and is the one row of
-[signoff/pending](signoff/pending). The bench now finds every register access cycle from the ports at any pair of clock periods (the bench notes' section on the register crossing is still to be written). At commit 1a34d36 `make bench-clocks` passed all 744 runs: the twelve runs at `clk` 7.5, 6.666, 6.0, 6.6, 7.0 and 8.0 ns with `hclk` 10 ns and at `hclk` 9.9 and 10.1 ns with `clk` 7.5 and 6.666 ns, from zeros, ones and three random starts in Verilator, and at 7.5 and 6.666 ns in the four-state simulator ([runs/bench-clocks.tsv](runs/bench-clocks.tsv)); a bridge copy that acknowledges one `hclk` cycle late failed all 744. `scripts/lock_rehearsal` passed at 1a34d36: design and bench at 6.666 ns on the 2.0.1 tree at both levels, with the listed FLUSH fault still failing. Sign-off's coverage and gate simulation passed at 7.5 ns at both levels on commit 1a34d36 (gatesim 24 of 24 items each). Still open: the bench notes, the design review's entries for V1 to V5 and W1, and the record of the mutant draws at 7.5 and 6.666 ns in runs/mutant-draws.rst (on commit 5b97fcf, whose bench is that of 1a34d36, seed 6 of the changed top at 6.666 ns failed its bar with 25 of 30 and 16 of 20; seeds 0 to 5 and 7 and every seed 0 draw passed). CI passed at commit cfc1a17 in 589 s. Before that, CI (`.ci/run` on a clean clone with an empty HOME) passed
+[signoff/pending](signoff/pending). The bench now runs at any pair of clock periods: every edge of both clocks is planned in whole
+picoseconds, and each register transfer's access cycle comes from the clock edges and a replay
+of the register crossing over the whole run, which must also give `hreadyout` and `hresp` in
+every judged `hclk` cycle ([tb/README.rst](tb/README.rst), section *Clocks and the register
+crossing*). Six of the twelve runs drift `hclk` by up to 0.61% so that the crossing meets every
+phase, and the AHB wait bound follows from the periods and the synchronizers (12 wait states at
+7.5 and at 6.666 ns). At commit 08eb519 (the bench of commit bcd57cc) `make bench-clocks`
+passed all 744 runs: the twelve runs at `clk` 7.5, 6.666, 6.0, 6.6, 7.0 and 8.0 ns with `hclk`
+10 ns and at `hclk` 9.9 and 10.1 ns with `clk` 7.5 and 6.666 ns, from zeros, ones and three
+random starts in Verilator, and at 7.5 and 6.666 ns in the four-state simulator
+([runs/bench-clocks.tsv](runs/bench-clocks.tsv)). New cases catch three mutants that earlier
+draws left (M1 and M2 in the flush's quiesce step, M3 in the eviction plan) at both periods,
+and `scripts/check_parity` corrupts a stored word in each partition and checks the parity
+event, the PARITY counters and the record's handling on the RTL at 7.5 and 6.666 ns and on the
+four netlists of sign-off's gate simulation at 7.5 ns (passed at commit bcd57cc). On the bench of
+commit bcd57cc, sign-off's mutant check with seed 0 passes on the partition, the top and the
+changed top at 7.5 ns and with `clk` at 6.666 ns (`signoff/*_clk6666.toml`: the same bench and
+runs, not release configurations), and of seeds 0 to 7 on the changed top at 6.666 ns all pass
+but seed 6, which catches 25 of 30 (bar 26) ([runs/mutant-draws.rst](runs/mutant-draws.rst),
+section *Draws at both clocks*). On the same bench, sign-off's coverage at 7.5 ns is as at commit
+0873bca (top 885 of 887 lines and 290 of 293 branches, partition 632 of 634 and 173 of 175) and
+its gate simulation passes at both levels (24 of 24 items each). `scripts/lock_rehearsal` passed
+at commit 08eb519: design and bench at 6.666 ns on the 2.0.1 tree at both levels, with the
+listed FLUSH fault still failing. The four files to lock for the 150 MHz grade, as the 2.0.1
+patches leave them, have these SHA-256 at the last commit: `tb/fce_tb.sv` b11ecb52d5f102c4d40c08543de4df3bc955b2a0d508bc0107cbfeb335f9b230, `tb/fce_tb.f` 8b55b884a7577d86486b2a105cfae8e36cd988fb37ab6a2ccda386b264f67c7f, `model/fce_model.sv` 234873a00e5c8ed24d0a317f9f8b59e2a46209a8fa9397fc179eee4dd3bb980a, `model/fce_partition_ref.sv` 06c01148d1685cc61bfcbd30dfbf60fded7e218688a1ec1851ff7081222c6799. `make signoff` runs
+`scripts/check_bench_faults` with the project's other scripts and reports its failure as the
+listed miss without stopping the rest. CI (`.ci/run` on a clean clone with an empty HOME)
+passed at commit cfc1a17 in 589 s; this bench has not yet been through CI. Before the bench job, CI passed
 at commit 32665d9 in 650 s, with the mutant checks of the partition, the top and the changed
 top taking 231, 501 and 502 s side by side; the commits after it change records only.
 
@@ -123,11 +150,15 @@ Closed:
   which pass in the sign-off's simulator and in the four-state simulator, from zeros, all ones
   and random starts. Every record and counter read is checked against a cycle-level reference,
   and directed cases cover every choice of the hot array, victim buffer, store ways and merge
-  unit ([tb/README.rst](tb/README.rst)). At commit e6e73e9 the twelve runs simulate 290,294 clk
-  cycles in 7.9 s. Coverage (top 885 of 887 lines, 290 of 293 branches; partition 632 of 634
-  and 173 of 175) and mutants pass at both levels in CI, and 18 of the 19 mutant draws of
+  unit ([tb/README.rst](tb/README.rst)). The bench runs at any pair of clock periods. At commit
+  bcd57cc the twelve runs simulate 301,081 clk cycles in 8.1 s at 7.5 ns and 315,323 in 8.6 s at
+  6.666 ns. Coverage (top 885 of 887 lines, 290 of 293 branches; partition 632 of 634 and 173 of
+  175) and mutants pass at both levels in CI, and 12 of the 13 mutant draws at both periods of
   [runs/mutant-draws.rst](runs/mutant-draws.rst) pass. The partition's bench runs all twelve
   runs.
+- The parity case in `scripts/check_parity`, on the RTL at both periods and on the four netlists
+  of sign-off's gate simulation, and cases for the three reachable mutants M1 to M3 of the
+  bench notes.
 - `INIT` (`STATUS[5]`) as patches in `eco/init/` to a copy of the tree (`make init-tree`), with
   new bench cases in the same twelve runs, the model, and four hand-made mutants of the change
   caught ([runs/init-bench.rst](runs/init-bench.rst)); the patched bench runs in CI beside the
@@ -163,9 +194,11 @@ Open and listed misses:
   cannot run while a run fails, and `scripts/check_bench_faults` runs it: it fails on `rtl/`
   and passes on a copy whose C1 ignores the pulse while `flush_busy` is high. It stands in
   [signoff/pending](signoff/pending) and joins the runs with the release that fixes the RTL.
-- Seed 6 of the changed top's mutant draw catches 25 of 30 (bar 26). Its five survivors are
-  four changes that no port can see, each argued in [tb/README.rst](tb/README.rst), and a bit of
-  OPENED0 that needs 2^28 fails.
+- Seed 6 of the changed top's mutant draw catches 25 of 30 (bar 26), at 7.5 ns on the bench of
+  commit e6e73e9 and at 6.666 ns on that of bcd57cc. Its survivors at 6.666 ns are changes that
+  no port can see, each argued in [tb/README.rst](tb/README.rst), bit 0 of PARITY0's high half,
+  which only `scripts/check_parity` catches, and bits of OPENED0 and MERGED1 that need 2^28 and
+  2^23 events.
 
 - Global route does not end within the adjusted capacity at either level. No gcell edge is short
   of free tracks and detailed routing is clean. The partition's hotspots lie over its store
@@ -182,11 +215,14 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
 - Sign-off's own mutant draw puts no mutant on `init_q`, so its mutant score says nothing about
   the change; only the four hand-made mutants test it. A never-reset `INIT` is caught only by
   the `resets` run, and a bit cleared by a write of 0 only by `regs`.
-- Two survivors of the mutant draws are reachable at the ports and caught by no case yet (M1
-  and M2 in [tb/README.rst](tb/README.rst): the flush's quiesce step meeting a single way 0
-  eviction, or a record on its way to the report queue). Three high counter bits need more
-  events than any run makes. The other 48 survivors of the draws are argued there by reading
-  the RTL, since the sign-off's proofs did not settle them.
+- Three high counter bits need more events than any run makes. The other survivors of the
+  mutant draws are argued in [tb/README.rst](tb/README.rst) by reading the RTL, since the
+  sign-off's proofs did not settle them. The parity survivors are caught only by
+  `scripts/check_parity`, whose side module sign-off's runs cannot bind.
+- Random traffic caught M3 at 7.5 ns and not at 6.666 ns until a directed case was added; other
+  mutants that only random traffic catches may survive at other periods. With both periods
+  fixed at 10 and 7.5 ns the crossing meets three phases, so a fault that shows only at some
+  phases is seen only in the six runs that drift `hclk`.
 - The cycle-level reference was written from the specification, and where the text was open,
   the wording added to the specification follows what the RTL did, so a behaviour that the two
   share is not questioned by it. It holds the design's hot array of 8 entries and leaves STATUS
