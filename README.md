@@ -85,7 +85,8 @@ listed FLUSH fault still failing. The four files to lock for the 150 MHz grade, 
 patches leave them, have these SHA-256 at the last commit: `tb/fce_tb.sv` b11ecb52d5f102c4d40c08543de4df3bc955b2a0d508bc0107cbfeb335f9b230, `tb/fce_tb.f` 8b55b884a7577d86486b2a105cfae8e36cd988fb37ab6a2ccda386b264f67c7f, `model/fce_model.sv` 234873a00e5c8ed24d0a317f9f8b59e2a46209a8fa9397fc179eee4dd3bb980a, `model/fce_partition_ref.sv` 06c01148d1685cc61bfcbd30dfbf60fded7e218688a1ec1851ff7081222c6799. `make signoff` runs
 `scripts/check_bench_faults` with the project's other scripts and reports its failure as the
 listed miss without stopping the rest. CI (`.ci/run` on a clean clone with an empty HOME)
-passed at commit cfc1a17 in 589 s; this bench has not yet been through CI. Before the bench job, CI passed
+passed at commit 125a8d6 in 662 s (aim 20 minutes), with the mutant checks of the
+partition, the top and the changed top taking 270, 519 and 521 s side by side. Before the bench job, CI passed
 at commit 32665d9 in 650 s, with the mutant checks of the partition, the top and the changed
 top taking 231, 501 and 502 s side by side; the commits after it change records only.
 
