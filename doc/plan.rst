@@ -838,8 +838,8 @@ before the synchronized control selects them.
 Registers and counters
 ----------------------
 
-``fce_regs`` holds ``CTRL``, ``STATUS``, ``RADIUS`` and the 24 permutation
-registers. ``fce_stats`` holds the 28 event counters and the drain high-water
+``fce_regs`` holds ``CTRL``, ``STATUS``, ``RADIUS``, the reset flag ``INIT``
+and the 24 permutation registers. ``fce_stats`` holds the 28 event counters and the drain high-water
 mark. The map, fields and reset values are in the *Baseline-FCE interface*
 document. The event pulses are registered in the spine, and each counter
 advances behind its own clock gate one cycle later. ``CLEAR`` wins over an
@@ -865,6 +865,34 @@ word 0x001, so a read sees it as it stands in the access cycle, never older than
 the registered ``flush_busy`` beside it. After a ``clk`` domain reset nothing is
 held, so ``STATUS`` resets to 0x00000010. The software rule and its cycle
 timing are in the *Baseline-FCE interface*, section Drain status.
+
+Reset flag
+----------
+
+``STATUS[5]`` (``INIT``) tells software whether a ``clk`` domain reset came
+since it configured the block. It reads 0 after any ``clk`` domain reset, that
+is ``rst_n`` through ``u_clk_reset``, or the pin itself in test mode, as every
+register of ``u_regs`` takes it. An AHB write to ``STATUS`` (0x004) with
+``hwdata[5]`` set makes it 1 in the ``clk`` cycle in which ``u_regs`` takes the
+write, as every register write is taken. A write with bit 5 clear leaves it as
+it is, ``hresetn`` alone does not clear it, and no other bit of ``STATUS``
+becomes writable. Software sets the bit once it has configured the block, and
+a later read of 0 shows that a ``clk`` domain reset came in between. In RTL
+terms it is one register of ``fce_regs``::
+
+    init_q <= init_q | (write_access && index_q == 10'h001 && host_wdata[5]);
+
+with ``init_q`` in bit 5 of the read select at word 0x001.
+
+The sense is chosen for the drivers already written. ``STATUS`` still reads
+0x00000010 after reset, so a driver of release 1.1 or 2.0, which never writes
+the bit, polls a flush to its end as before. A bit that read 1 after reset
+would make such a driver poll forever. A driver that sets ``INIT`` reads
+0x00000030 at rest and must test bits 4:0 at the end of a flush.
+
+The flag came first as a metal-only change to release 2.0 (release 2.0.1,
+section `Metal-only ECO: init flag (release 2.0.1)`_). From release 3.0 it is
+part of the RTL in ``rtl/`` and is synthesized and laid out with the rest.
 
 Resets
 ======
@@ -1730,6 +1758,11 @@ Release 2.0.1 adds ``STATUS[5]`` (``INIT``) to the routed top of release 2.0,
 on the spare cells that 2.0 placed, in the metal and via layers alone. Every
 cell of 2.0, fill included, stays where it is, and the partition is not
 touched. Release 2.0 does not contain the bit, and its ``STATUS[5]`` reads 0.
+
+This section records the change as released in 2.0.1. The function is now in
+section `Reset flag`_, and from release 3.0 the register is in ``rtl/``; the
+patch, the gate netlist's table and the spare table of 2.0.1 are kept at its
+release commit, whose release note gives the commands that rebuild it.
 
 Function
 --------

@@ -19,6 +19,7 @@ package fce_model_pkg;
   // STATUS with no flush running and no record held, which is also its reset value
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0010;
   localparam int STATUS_DRAINED = 4;
+  localparam int STATUS_INIT = 5;
 
   localparam int OFS_OPENED = 'h0;
   localparam int OFS_MERGED = 'h4;
@@ -279,6 +280,7 @@ package fce_model_pkg;
 
     // register image
     bit enable;
+    bit init;
     bit [3:0] radius;
     bit [4:0] select[LANES][32];
     bit [31:0] fails[LANES];
@@ -294,6 +296,7 @@ package fce_model_pkg;
 
     function void reset_clk_domain();
       enable = 0;
+      init = 0;
       radius = 0;
       foreach (select[lane, bit_index])
         select[lane][bit_index] = 5'(bit_index);
@@ -395,6 +398,9 @@ package fce_model_pkg;
           if (data[2])
             clear_counters();
         end
+        REG_STATUS:
+          if (data[STATUS_INIT])
+            init = 1;
         REG_RADIUS: radius = data[3:0];
         REG_PERM:
           for (int j = 0; j < 6; j++)
@@ -402,6 +408,16 @@ package fce_model_pkg;
               select[slot.index][6 * slot.field + j] = data[5*j +: 5];
         default: ;
       endcase
+    endfunction
+
+    // STATUS from the busy bits and DRAINED, which only the bench can judge, and INIT from the image
+    function bit [31:0] status_value(bit [3:0] busy, bit drained);
+      return {26'b0, init, drained, busy};
+    endfunction
+
+    // STATUS with no flush running and no record held
+    function bit [31:0] status_rest();
+      return status_value(4'b0000, 1'b1);
     endfunction
 
     // Expected read value; known is 0 where only the bench can judge the value

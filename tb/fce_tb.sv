@@ -1167,9 +1167,10 @@ module fce_tb;
                                REG_PARITY, REG_DRAIN_HWM};
     endfunction
 
-    function automatic logic [31:0] reset_value(logic [11:0] addr);
+    // STATUS at rest carries INIT as the model holds it, which is 0 after every clk domain reset
+    function automatic logic [31:0] rest_value(logic [11:0] addr);
       reg_slot_t slot = model.decode(addr);
-      return slot.kind == REG_STATUS ? STATUS_IDLE : 32'd0;
+      return slot.kind == REG_STATUS ? model.status_rest() : 32'd0;
     endfunction
 
     function automatic bit is_mapped(logic [11:0] addr);
@@ -1269,9 +1270,9 @@ module fce_tb;
       for (int attempt = 0; attempt < 20; attempt++) begin
         ahb_access(0, ADDR_STATUS, '0, response);
         if (response.done && !response.error) begin
-          if (after_clk_reset && response.rdata !== STATUS_IDLE)
+          if (after_clk_reset && response.rdata !== model.status_rest())
             fail($sformatf("STATUS %h in the first read after a clk domain reset, %h expected", response.rdata,
-                           STATUS_IDLE));
+                           model.status_rest()));
           return;
         end
       end
@@ -1289,6 +1290,8 @@ module fce_tb;
 
     // Poll STATUS until no partition is busy and DRAINED is set. Every record of the flush has been
     // taken by then, and taken_when_drained lets the caller check that none comes later.
+    // The poll tests bits 4:0, as a driver that sets INIT must, and the whole word must then be the
+    // model's, so a run that never writes INIT ends every flush at 0x10.
     int taken_when_drained = 0;
 
     task automatic wait_flush_done(int limit_cycles);
@@ -1296,10 +1299,12 @@ module fce_tb;
       longint unsigned start = clk_cycles;
       do begin
         reg_read(ADDR_STATUS, status, 0);
-      end while (status !== STATUS_IDLE && clk_cycles - start < limit_cycles);
+      end while (status[4:0] !== STATUS_IDLE[4:0] && clk_cycles - start < limit_cycles);
       taken_when_drained = records_taken;
-      if (status !== STATUS_IDLE)
+      if (status[4:0] !== STATUS_IDLE[4:0])
         fail($sformatf("STATUS still %h after %0d cycles of flush", status, limit_cycles));
+      else if (status !== model.status_rest())
+        fail($sformatf("STATUS %h at the end of a flush, %h expected", status, model.status_rest()));
     endtask
 
     function automatic void check_none_after_drained(string what);
@@ -1329,6 +1334,38 @@ module fce_tb;
                          model.reported[site]));
       end
       check_none_after_drained("flush");
+    endtask
+
+    // STATUS with no flush running and no record held, INIT included
+    task automatic check_status_rest(string what);
+      logic [31:0] value;
+      reg_read(ADDR_STATUS, value, 0);
+      if (value !== model.status_rest())
+        fail($sformatf("%s: STATUS %h, %h expected", what, value, model.status_rest()));
+    endtask
+
+    // INIT alone, for reads that may meet a record in flight
+    task automatic check_init(string what);
+      logic [31:0] value;
+      reg_read(ADDR_STATUS, value, 0);
+      if (value[STATUS_INIT] !== model.init)
+        fail($sformatf("%s: STATUS %h, INIT %0d expected", what, value, model.init));
+    endtask
+
+    // STATUS write at rest, which returns the old value as every write does
+    task automatic status_write(logic [31:0] data, string what);
+      ahb_response_t response;
+      logic [31:0] previous = model.status_rest();
+      ahb_access(1, ADDR_STATUS, data, response);
+      if (!response.done || response.error) begin
+        fail($sformatf("%s: STATUS write of %h ended badly", what, data));
+      end else begin
+        if (response.rdata !== previous)
+          fail($sformatf("%s: STATUS write of %h returned %h, its old value is %h", what, data, response.rdata,
+                         previous));
+        model.reg_write(ADDR_STATUS, data);
+      end
+      check_status_rest(what);
     endtask
 
     typedef struct {
@@ -1487,11 +1524,22 @@ module fce_tb;
       // reset values over the whole map; counters are zero and STATUS shows DRAINED alone
       for (int addr = 0; addr < 'h300; addr += 4) begin
         reg_read(12'(addr), value);
-        if (fixed_after_reset(12'(addr)) && value !== reset_value(12'(addr)))
+        if (fixed_after_reset(12'(addr)) && value !== rest_value(12'(addr)))
           fail($sformatf("register %h is %h after reset", addr, value));
       end
       for (int i = 0; i < 24; i++)
         reg_read(12'('h300 + 4 * random_below('h340)), value);
+
+      // INIT: bit 5 written to RADIUS and to the words one index bit away from STATUS, CTRL among them,
+      // leaves it clear; STATUS takes no other bit, a 1 sets INIT and a 0 leaves it set
+      for (int bit_index = 0; bit_index < 10; bit_index++)
+        reg_write(12'(4 * (1 ^ (1 << bit_index))), 32'h0000_0020);
+      reg_write(ADDR_RADIUS, 32'h0000_0020);
+      check_status_rest("bit 5 written next to STATUS");
+      status_write(32'hFFFF_FFDF, "STATUS written with every bit but INIT");
+      status_write(32'h0000_0020, "INIT written with 1");
+      status_write(32'h0000_0000, "STATUS written with 0 after INIT");
+      status_write(32'hFFFF_FFDF, "STATUS written with every bit but INIT after INIT");
 
       // all ones everywhere but CTRL: RW fields keep their bits, read-only and unmapped words ignore it
       for (int addr = 4; addr < 'h300; addr += 4)
@@ -1500,7 +1548,7 @@ module fce_tb;
         reg_write(12'('h300 + 4 * random_below('h340)), 32'hFFFF_FFFF);
       for (int addr = 0; addr < 'h300; addr += 4) begin
         reg_read(12'(addr), value);
-        if (fixed_after_reset(12'(addr)) && value !== reset_value(12'(addr)))
+        if (fixed_after_reset(12'(addr)) && value !== rest_value(12'(addr)))
           fail($sformatf("read-only register %h took a write (%h)", addr, value));
       end
 
@@ -2950,7 +2998,7 @@ module fce_tb;
     task automatic judge_drained(ahb_response_t response, logic [3:0] busy, longint unsigned send_cycle,
                                  longint unsigned taken_cycle, string what);
       longint unsigned access = access_cycle(response);
-      logic [31:0] expected = {27'd0, access > taken_cycle, busy};
+      logic [31:0] expected = model.status_value(busy, access > taken_cycle);
       if (!response.done || response.error)
         fail($sformatf("%s: STATUS read ended badly", what));
       else if (response.rdata[3:0] === 4'd0 && response.rdata[STATUS_DRAINED] === 1'b1 && access <= taken_cycle)
@@ -6291,9 +6339,10 @@ module fce_tb;
       set_radius(1);
       set_enable(1);
       epoch_begin();
+      status_write(32'h0000_0020, "INIT set before rst_n in mid-traffic");
       start_cycle = clk_cycles;
 
-      // rst_n alone in mid-traffic, with reads going on
+      // rst_n alone in mid-traffic, with reads going on; it clears INIT
       traffic_burst(600, 1);
       while (clk_cycles < 300 + start_cycle)
         reg_read(fails_addr(clk_cycles % 4), value, 0);
@@ -6319,7 +6368,7 @@ module fce_tb;
       lanes_drain();
       for (int addr = 0; addr < 'h2A4; addr += 4) begin
         reg_read(12'(addr), value);
-        if (fixed_after_reset(12'(addr)) && value !== reset_value(12'(addr)))
+        if (fixed_after_reset(12'(addr)) && value !== rest_value(12'(addr)))
           fail($sformatf("register %h is %h after rst_n", addr, value));
       end
       if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
@@ -6331,6 +6380,7 @@ module fce_tb;
       set_radius(1);
       set_enable(1);
       epoch_begin();
+      status_write(32'h0000_0020, "INIT set before rst_n in a flush");
       traffic_burst(200, 4);
       lanes_drain();
       set_ready(1'b0);
@@ -6338,9 +6388,9 @@ module fce_tb;
       traffic_burst(100, 5);
       clk_wait(40);
       reg_read(ADDR_STATUS, value, 0);
-      if (value !== 32'h0000_000F)
-        fail($sformatf("STATUS %h during the stalled flush, all four partitions busy and records held expected",
-                       value));
+      if (value !== model.status_value(4'hF, 1'b0))
+        fail($sformatf("STATUS %h during the stalled flush, %h expected with all four partitions busy and records held",
+                       value, model.status_value(4'hF, 1'b0)));
       #(2.7);
       rst_n_request = 1'b0;
       model.reset_clk_domain();
@@ -6359,7 +6409,7 @@ module fce_tb;
       for (int addr = 0; addr < 'h2A4; addr += 4)
         if (addr < 'h100 || addr >= 'h200) begin
           reg_read(12'(addr), value);
-          if (fixed_after_reset(12'(addr)) && value !== reset_value(12'(addr)))
+          if (fixed_after_reset(12'(addr)) && value !== rest_value(12'(addr)))
             fail($sformatf("register %h is %h after rst_n during a flush", addr, value));
         end
       if (model.records[0].size() + model.records[1].size() + model.records[2].size() + model.records[3].size() != 0)
@@ -6415,8 +6465,9 @@ module fce_tb;
         set_radius(1);
       end
 
-      // hresetn alone in mid-traffic and in the middle of a write, several phases
+      // hresetn alone in mid-traffic and in the middle of a write, several phases; INIT stays set
       epoch_begin();
+      status_write(32'h0000_0020, "INIT set before hresetn in mid-traffic");
       traffic_burst(900, 3, 3);
       foreach (phases[p]) begin
         logic [31:0] old_value = model.perm_value(3, 2);
@@ -6444,6 +6495,7 @@ module fce_tb;
           model.reg_write(perm_addr(3, 2), new_value);
         else if (value !== old_value)
           fail($sformatf("write cut by hresetn left %h, neither %h nor %h", value, old_value, new_value));
+        check_init($sformatf("hresetn in mid-traffic (phase %0.1f)", phases[p]));
         // and again in the second and third cycle
         #(hclk_period_ns * 0.3);
         hresetn_request = 1'b0;
@@ -6472,15 +6524,56 @@ module fce_tb;
       ahb_access(0, ADDR_STATUS, '0, response, 1);
       if (!response.done || response.error)
         fail("STATUS read in the first hclk cycle after hresetn rose ended badly");
-      else if (response.rdata !== 32'h0000_000F)
-        fail($sformatf("STATUS %h after hresetn in a stalled flush, all four partitions busy and records held expected",
-                       response.rdata));
+      else if (response.rdata !== model.status_value(4'hF, 1'b0))
+        fail($sformatf("STATUS %h after hresetn in a stalled flush, %h expected with all four partitions busy and records held",
+                       response.rdata, model.status_value(4'hF, 1'b0)));
       set_ready(1'b1);
       wait_flush_done(2000);
       check_conservation(1);
       check_none_after_drained("flush across hresetn");
       for (int site = 0; site < LANES; site++)
         check_exact(site, settle(site, model.accepted[site], model.radius), "across hresetn");
+
+      // INIT in the first hclk cycle after each reset: a write after rst_n ends with ERROR and leaves INIT
+      // clear, a write and a read back to back after hresetn set it, and a read after a second hresetn
+      // pulse still finds it set
+      begin
+        ahb_request_list_t requests;
+        ahb_response_list_t responses;
+        check_status_rest("INIT set before rst_n alone");
+        rst_n_request = 1'b0;
+        model.reset_clk_domain();
+        #(4.5 * hclk_period_ns);
+        rst_n_request = 1'b1;
+        ahb_access(1, ADDR_STATUS, 32'h0000_0020, response, 1);
+        if (!response.done || !response.error)
+          fail("STATUS write in the first hclk cycle after rst_n rose did not end with ERROR");
+        wait_registers_ready(1);
+        check_status_rest("INIT after rst_n alone");
+        hresetn_request = 1'b0;
+        #(42.0);
+        hresetn_request = 1'b1;
+        requests.push_back(ahb_request(1, ADDR_STATUS, 32'h0000_0020));
+        requests.push_back(ahb_request(0, ADDR_STATUS));
+        ahb_run(requests, responses, 1);
+        if (!responses[0].done || responses[0].error || !responses[1].done || responses[1].error) begin
+          fail("STATUS write and read in the first hclk cycles after hresetn rose ended badly");
+        end else begin
+          if (responses[0].rdata !== STATUS_IDLE || responses[1].rdata !== 32'h0000_0030)
+            fail($sformatf("STATUS write of INIT after hresetn returned %h and the read after it %h, %h and %h expected",
+                           responses[0].rdata, responses[1].rdata, STATUS_IDLE, 32'h0000_0030));
+          model.reg_write(ADDR_STATUS, 32'h0000_0020);
+        end
+        hresetn_request = 1'b0;
+        #(42.0);
+        hresetn_request = 1'b1;
+        ahb_access(0, ADDR_STATUS, '0, response, 1);
+        if (!response.done || response.error)
+          fail("STATUS read in the first hclk cycle after a second hresetn pulse ended badly");
+        else if (response.rdata !== model.status_rest())
+          fail($sformatf("STATUS %h in the first hclk cycle after a second hresetn pulse, %h expected", response.rdata,
+                         model.status_rest()));
+      end
 
       // rst_n falls while an access waits for its acknowledge
       for (int p = 0; p < 8; p++) begin
@@ -6590,8 +6683,10 @@ module fce_tb;
 
       // release edges of both reset synchronizers, at each phase of hclk against clk
       for (int phase = 0; phase < 3; phase++) begin
-        for (int edge_index = 3; edge_index <= 4; edge_index++)
-          clk_release_trial(phase, edge_index);
+        for (int edge_index = 3; edge_index <= 4; edge_index++) begin
+          clk_release_trial(phase, edge_index, ADDR_RADIUS);
+          clk_release_trial(phase, edge_index, ADDR_STATUS);
+        end
         hclk_release_trial(phase);
       end
 
@@ -6670,11 +6765,12 @@ module fce_tb;
 
     // rst_n rises just after an aligned hclk edge. A write whose address phase is at hclk edge
     // edge_index after the clk domain leaves reset must end with ERROR before the fourth and OKAY from it.
-    task automatic clk_release_trial(int phase, int edge_index);
+    // A STATUS write sets INIT, so STATUS then shows whether it landed.
+    task automatic clk_release_trial(int phase, int edge_index, logic [11:0] addr);
       ahb_response_t response;
       logic [31:0] value;
       longint unsigned aligned;
-      logic [31:0] data = 32'(4 * phase + edge_index);
+      logic [31:0] data = addr == ADDR_STATUS ? 32'h0000_0020 : 32'(4 * phase + edge_index);
       rst_n_request = 1'b0;
       model.reset_clk_domain();
       #(4.5 * hclk_period_ns);
@@ -6684,20 +6780,27 @@ module fce_tb;
       repeat (2) @(posedge clk);
       repeat (edge_index - 1) @(posedge hclk);
       #(DRIVE_DELAY);
-      ahb_access(1, ADDR_RADIUS, data, response, 1);
+      ahb_access(1, addr, data, response, 1);
       if (!response.done)
-        fail($sformatf("write at hclk edge %0d after the clk domain left reset never completed (phase %0d)",
-                       edge_index, phase));
+        fail($sformatf("write of %h at hclk edge %0d after the clk domain left reset never completed (phase %0d)",
+                       addr, edge_index, phase));
       else if (response.error && edge_index >= 4)
-        fail($sformatf("write at hclk edge %0d after the clk domain left reset ended with ERROR (phase %0d)",
-                       edge_index, phase));
+        fail($sformatf("write of %h at hclk edge %0d after the clk domain left reset ended with ERROR (phase %0d)",
+                       addr, edge_index, phase));
       else if (!response.error && edge_index < 4)
-        fail($sformatf("write at hclk edge %0d after the clk domain left reset ended OKAY (phase %0d)",
-                       edge_index, phase));
+        fail($sformatf("write of %h at hclk edge %0d after the clk domain left reset ended OKAY (phase %0d)",
+                       addr, edge_index, phase));
+      else if (!response.error && addr == ADDR_STATUS && response.rdata !== STATUS_IDLE)
+        fail($sformatf("STATUS write at hclk edge %0d after the clk domain left reset returned %h, %h expected (phase %0d)",
+                       edge_index, response.rdata, STATUS_IDLE, phase));
       if (response.done && !response.error)
-        model.reg_write(ADDR_RADIUS, data);
+        model.reg_write(addr, data);
       wait_registers_ready(1);
-      reg_read(ADDR_RADIUS, value);
+      if (addr == ADDR_STATUS)
+        check_status_rest($sformatf("STATUS write at hclk edge %0d after the clk domain left reset (phase %0d)",
+                                    edge_index, phase));
+      else
+        reg_read(addr, value);
     endtask
 
     // hresetn rises just after an aligned hclk edge, and a write has its address phase at one of the
