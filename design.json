@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -32,7 +32,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=regs +hclk_ns=10.037", "+test=workload", "+test=store", "+test=hot +hclk_ns=9.963", "+test=tiles", "+test=flush +hclk_ns=10.061", "+test=stall", "+test=saturate", "+test=race +hclk_ns=9.941", "+test=resets +hclk_ns=10.023", "+test=burst +hclk_ns=9.977", "+test=overrun"]
+    "plusargs": ["+test=regs +hclk_ns=10.037", "+test=workload", "+test=store", "+test=hot +hclk_ns=9.963", "+test=tiles", "+test=flush +hclk_ns=10.061 +late_flush_pulse", "+test=stall", "+test=saturate", "+test=race +hclk_ns=9.941", "+test=resets +hclk_ns=10.023", "+test=burst +hclk_ns=9.977", "+test=overrun"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fce_model.sv",

@@ -15,7 +15,7 @@ if {$sdc_mode eq "shift"} {
     set clk_period 40.0
     set hclk_period 40.0
 } else {
-    set clk_period 7.5
+    set clk_period 6.666
     set hclk_period 10.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -30,7 +30,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test pins
 # The flow mode leaves scan_en free, so that repair also times the shift paths, which both
-# sign-off modes hold constant. It holds test_mode low: in the flow's 7.5 ns clock the reset
+# sign-off modes hold constant. It holds test_mode low: in the flow's 6.666 ns clock the reset
 # bypass would otherwise put a test pin in front of every asynchronous reset, a path that only
 # the 40 ns shift mode uses.
 if {$sdc_mode eq "func"} {
@@ -130,14 +130,15 @@ set_false_path -hold -from [get_ports hresetn]
 # Register bridge crossings
 # clk and hclk are asynchronous. Each crossing is a two-flop synchronizer, a word held still
 # while a synchronized request or acknowledge is high, or the clk reset into the bridge's
-# reset flag. Every one is bounded to 7.5 ns, the shorter of the two periods, so held data
-# settles a full cycle before the synchronized control can select it.
+# reset flag. Every one is bounded to 6.666 ns, the shorter of the two functional periods, so
+# held data settles a full cycle before the synchronized control can select it.
+set crossing_bound 6.666
 
 # Request, held index, direction and write data into clk
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check across the asynchronous boundary
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Acknowledge, held read data and the reset flag into hclk
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check across the asynchronous boundary
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -14,7 +14,7 @@ if {$sdc_mode ni {func shift flow}} {
 if {$sdc_mode eq "shift"} {
     set clk_period 40.0
 } else {
-    set clk_period 7.5
+    set clk_period 6.666
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -47,16 +47,19 @@ set_timing_derate -late 1.05 -net_delay
 # Port budgets
 # Every port is registered on both sides, so each budget splits one cycle between the
 # top and the partition. Delays count from the mean clock arrival at the registers.
+# At 6.666 ns each budget is release 2.0's at 7.5 ns (3.5, 4.0, 4.5 and 4.5 ns) scaled by
+# the period ratio and rounded to 0.05 ns, so the top and the partition give up the 0.834 ns
+# in proportion to their shares.
 if {$sdc_mode eq "shift"} {
     set lane_delay 10.0
     set reset_delay 10.0
     set config_delay 10.0
     set report_delay 10.0
 } else {
-    set lane_delay 3.5
-    set reset_delay 4.0
-    set config_delay 4.5
-    set report_delay 4.5
+    set lane_delay 3.1
+    set reset_delay 3.55
+    set config_delay 4.0
+    set report_delay 4.0
 }
 set test_delay [expr {0.25 * $clk_period}]
 

@@ -11,7 +11,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5}
+    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
@@ -35,13 +35,13 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=regs +hclk_ns=10.037", "+test=workload", "+test=store", "+test=hot +hclk_ns=9.963", "+test=tiles", "+test=flush +hclk_ns=10.061", "+test=stall", "+test=saturate", "+test=race +hclk_ns=9.941", "+test=resets +hclk_ns=10.023", "+test=burst +hclk_ns=9.977", "+test=overrun"]
+    "plusargs": ["+test=regs +hclk_ns=10.037", "+test=workload", "+test=store", "+test=hot +hclk_ns=9.963", "+test=tiles", "+test=flush +hclk_ns=10.061 +late_flush_pulse", "+test=stall", "+test=saturate", "+test=race +hclk_ns=9.941", "+test=resets +hclk_ns=10.023", "+test=burst +hclk_ns=9.977", "+test=overrun"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fce_model.sv",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/cluster/settings.tcl", "sdc": ["constraints/fce_cluster.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": 7.5},
+  "goal": {"figure": "period_ns", "claimed": 6.666},
   "lineage": {"kind": "own", "documents": []}
 }

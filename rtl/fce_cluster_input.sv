@@ -54,7 +54,9 @@ module fce_cluster_input (
   assign a_addr = fail_data[27:20] ^ {fail_data[11:8], fail_data[31:28]};
   assign a_en = enable;
 
-  // C1: fails arriving during a flush travel on as drop tokens
+  // C1: fails arriving during a flush travel on as drop tokens. A FLUSH pulse that reaches the
+  // partition while flush_busy is high is ignored, the last busy cycle included, so that it never
+  // starts a new flush in the cycle after the old one ends.
 
   logic accept;
   logic flushing;
@@ -72,7 +74,7 @@ module fce_cluster_input (
       c1_valid <= accept && !flushing;
       c1_drop <= accept && flushing;
       c1_fail <= fail_data;
-      flush_request <= cfg_flush;
+      flush_request <= cfg_flush && !flush_busy;
     end
   end
 

@@ -17,6 +17,17 @@ gds = "build/fce/final.gds"
 # The layout is made with the kit's own technology and cell LEFs, whose via rules the flow's DEF names
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+# The 150 MHz grade (release 3.0): the locked limits allow clk up to 7.5 ns and ask 532 M
+# fails/s; the grade holds clk to 6.666 ns and asks 600 M fails/s of the workload run
+[[goal]]
+figure = "period_clk_ns"
+max = 6.666
+
+[[goal]]
+figure = "block_fail_rate_150mhz_mfps"
+value = "bench_fails_per_cycle * 1000 / period_clk_ns"
+min = 600.0
+
 # Modes
 [[mode]]
 name = "func"

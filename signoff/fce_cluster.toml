@@ -25,31 +25,32 @@ vars = { SIGNOFF_MODE = "shift" }
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Port budgets from the top's floorplan
+# Port budgets from the top's floorplan, release 2.0's at 7.5 ns scaled to 6.666 ns as in
+# constraints/fce_cluster.sdc
 # The fail lane crosses up to 2.8 mm of the spine from the lane register, and its set hash
 # reaches the port A address of all four store macros in the same cycle.
 [[timing.port]]
 name = ["fail_valid", "fail_data"]
 modes = ["func"]
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 3.1]
 
 # Release from the top's reset synchronizer, fanned out to four partitions
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.55]
 
 # Configuration from fce_regs, the site tie-off and the spine queue's ready
 [[timing.port]]
 name = ["cfg_*", "rpt_ready"]
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.0]
 
 # Reports into the spine queue, events into fce_stats, flush status into fce_regs
 [[timing.port]]
 name = ["rpt_valid", "rpt_data", "evt_*", "flush_busy"]
 modes = ["func"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.0]
 
 # Test pins at a quarter of the clock period
 [[timing.port]]
@@ -83,3 +84,9 @@ reason = "scan flops and chains are inserted in the layout, and the RTL ties sca
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer or test mux of its own, so test_mode reaches nothing inside it"
+
+# The 150 MHz grade (release 3.0): the locked limits allow clk up to 7.5 ns, and the grade
+# holds it to 6.666 ns
+[[goal]]
+figure = "period_clk_ns"
+max = 6.666
