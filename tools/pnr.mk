@@ -127,6 +127,16 @@ $(PNR_CLUSTER)/reports/3_place.%.figures: $(PNR_CLUSTER)/3_place.odb flow/common
 $(PNR_TOP)/reports/3_place.%.figures: $(PNR_TOP)/3_place.odb flow/common/report.tcl $(PNR_TOP_INPUTS)
 	$(call pnr_run,$(PNR_TOP),fce,flow/common/report.tcl,report_3_place_$*,REPORT_STAGE=3_place SIGNOFF_MODE=$*)
 
+# Worst setup path of each path class at a stage (flow/common/path_classes.tcl)
+.PHONY: path-classes
+path-classes: $(foreach level,$(PNR_CLUSTER) $(PNR_TOP),$(level)/reports/3_place.classes.tsv)
+
+$(PNR_CLUSTER)/reports/%.classes.tsv: $(PNR_CLUSTER)/%.odb flow/common/path_classes.tcl $(PNR_CLUSTER_INPUTS)
+	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/common/path_classes.tcl,classes_$*,CLASS_STAGE=$* SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME))
+
+$(PNR_TOP)/reports/%.classes.tsv: $(PNR_TOP)/%.odb flow/common/path_classes.tcl $(PNR_TOP_INPUTS)
+	$(call pnr_run,$(PNR_TOP),fce,flow/common/path_classes.tcl,classes_$*,CLASS_STAGE=$* SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME))
+
 # Stage checks: constraints clean, macros legal, supplies joined
 $(PNR_CLUSTER)/%.checked: $(PNR_CLUSTER)/%.odb flow/common/check.tcl $(PNR_CLUSTER_INPUTS)
 	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/common/check.tcl,check_$*,CHECK_STAGE=$*)
