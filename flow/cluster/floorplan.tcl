@@ -118,8 +118,15 @@ foreach inst $macros {
   set above [expr {round(($pins_north ? $halo_pin : $halo_side) * $dbu)}]
   set side [expr {round($halo_side * $dbu)}]
   set_macro_halo -macro_name [$inst getName] -halo [list $halo_side $halo_side $halo_side $halo_side]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $side}] [expr {[$box yMin] - $below}] \
-    [expr {[$box xMax] + $side}] [expr {[$box yMax] + $above}]
+  set left [expr {[$box xMin] - $side}]
+  set right [expr {[$box xMax] + $side}]
+  foreach path $route_strips {
+    if {[string match "*${path}*" [$inst getName]]} {
+      set left [expr {round($core_x * $dbu)}]
+      set right [expr {round(($core_x + $core_width) * $dbu)}]
+    }
+  }
+  odb::dbBlockage_create $block $left [expr {[$box yMin] - $below}] $right [expr {[$box yMax] + $above}]
 }
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
 

@@ -12,6 +12,9 @@ set band_a 510.30
 set band_b 189.00
 set halo_pin 7.56
 set halo_side 2.5
+# The strips beside the macros that the bands' wires pass (M0, M1 and M2) carry no cells,
+# since about 290 nets cross M1 and M2 and 240 cross M0, more than the tracks over them.
+set route_strips {u_way0_lo u_way0_hi u_way1_lo}
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
