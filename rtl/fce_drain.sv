@@ -30,12 +30,29 @@ module fce_drain (
     logic [7:0]  read_index_q;
     logic [2:0]  out_count_q;
     logic        read_issue;
-    logic        pop;
+    logic        head_valid_q;
 
     // reserved_q counts records popped by the arbiter and not yet read from the macros. The pop in
     // progress is not in it yet, so the next grant needs room for both. Both terms come from flops.
     assign drain_room = drain_reserve ? (reserved_q < 9'd255) : (reserved_q < 9'd256);
     assign read_issue = (fill_q != 9'd0) && (out_count_q != 3'd4);
+
+    // rpt_ready arrives late in the cycle, so every register that it steers has its next value
+    // computed for both values of the port, and the port only selects between them at the register.
+    logic [2:0]  out_count_on_ready;
+    logic [2:0]  out_count_on_wait;
+
+    logic [2:0]  out_count_next;
+
+    assign out_count_on_wait  = out_count_q + {2'd0, read_issue};
+    assign out_count_on_ready = out_count_q + {2'd0, read_issue} - {2'd0, head_valid_q};
+
+    fce_ready_select #(.WIDTH(3)) u_ready_out_count (
+        .select    (rpt_ready),
+        .when_high (out_count_on_ready),
+        .when_low  (out_count_on_wait),
+        .chosen    (out_count_next)
+    );
     assign fill_level = fill_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -48,7 +65,7 @@ module fce_drain (
         end else begin
             reserved_q  <= reserved_q + {8'd0, drain_reserve} - {8'd0, read_issue};
             fill_q      <= fill_q + {8'd0, write_valid} - {8'd0, read_issue};
-            out_count_q <= out_count_q + {2'd0, read_issue} - {2'd0, pop};
+            out_count_q <= out_count_next;
             if (write_valid) begin
                 write_index_q <= write_index_q + 8'd1;
             end
@@ -110,27 +127,20 @@ module fce_drain (
     end
 
     // Output FIFO: the head register drives the port and three more entries wait behind it. The
-    // waiting entries are a ring that is written whenever a record arrives, so rpt_ready only
-    // selects the head's next value and steers the few control flops.
-    logic        head_valid_q;
+    // waiting entries are a ring that is written whenever a record arrives. The next state of the
+    // head and the ring's control is computed once for a pop (rpt_ready high with a record at the
+    // head) and once without, and rpt_ready selects between the two at the registers.
     logic [63:0] head_q;
     logic [1:0]  ring_count_q;
     logic [1:0]  ring_write_q;
     logic [1:0]  ring_read_q;
     logic [63:0] ring [3];
-    logic        refill;
     logic        ring_empty;
-    logic        arrival_to_ring;
-    logic        ring_pop;
     logic [63:0] ring_head;
     logic [63:0] head_on_pop;
     logic [63:0] head_on_hold;
 
-    assign pop             = head_valid_q & rpt_ready;
-    assign refill          = pop | ~head_valid_q;
-    assign ring_empty      = ring_count_q == 2'd0;
-    assign ring_pop        = refill & ~ring_empty;
-    assign arrival_to_ring = read_valid_q & ~(refill & ring_empty);
+    assign ring_empty = ring_count_q == 2'd0;
 
     always_comb begin
         case (ring_read_q)
@@ -143,6 +153,81 @@ module fce_drain (
     assign head_on_pop  = ring_empty ? read_data_q : ring_head;
     assign head_on_hold = head_valid_q ? head_q : read_data_q;
 
+    // Next state with rpt_ready low: the head refills only when empty
+    logic        wait_refill;
+    logic        wait_ring_pop;
+    logic        wait_arrival;
+    logic        head_valid_on_wait;
+    logic [1:0]  ring_count_on_wait;
+    logic [1:0]  ring_read_on_wait;
+
+    assign wait_refill        = ~head_valid_q;
+    assign wait_ring_pop      = wait_refill & ~ring_empty;
+    assign wait_arrival       = read_valid_q & ~(wait_refill & ring_empty);
+    assign head_valid_on_wait = head_valid_q | read_valid_q;
+    assign ring_count_on_wait = ring_count_q + {1'b0, wait_arrival} - {1'b0, wait_ring_pop};
+    assign ring_read_on_wait  = !wait_ring_pop ? ring_read_q : (ring_read_q == 2'd2) ? 2'd0 : ring_read_q + 2'd1;
+
+    // Next state with rpt_ready high: a held record leaves and the head always refills
+    logic        ready_ring_pop;
+    logic        ready_arrival;
+    logic        head_valid_on_ready;
+    logic [63:0] head_on_ready;
+    logic [1:0]  ring_count_on_ready;
+    logic [1:0]  ring_read_on_ready;
+
+    assign ready_ring_pop      = ~ring_empty;
+    assign ready_arrival       = read_valid_q & ~ring_empty;
+    assign head_valid_on_ready = head_valid_q ? (~ring_empty | read_valid_q) : read_valid_q;
+    assign head_on_ready       = head_valid_q ? head_on_pop : head_on_hold;
+    assign ring_count_on_ready = ring_count_q + {1'b0, ready_arrival} - {1'b0, ready_ring_pop};
+    assign ring_read_on_ready  = !ready_ring_pop ? ring_read_q : (ring_read_q == 2'd2) ? 2'd0 : ring_read_q + 2'd1;
+
+    // The port's selects, one kept mux for each register
+    logic        head_valid_next;
+    logic [63:0] head_next;
+    logic [1:0]  ring_count_next;
+    logic [1:0]  ring_read_next;
+    logic [1:0]  ring_write_step;
+    logic [1:0]  ring_write_next;
+
+    fce_ready_select #(.WIDTH(1)) u_ready_head_valid (
+        .select    (rpt_ready),
+        .when_high (head_valid_on_ready),
+        .when_low  (head_valid_on_wait),
+        .chosen    (head_valid_next)
+    );
+
+    fce_ready_select #(.WIDTH(64)) u_ready_head (
+        .select    (rpt_ready),
+        .when_high (head_on_ready),
+        .when_low  (head_on_hold),
+        .chosen    (head_next)
+    );
+
+    fce_ready_select #(.WIDTH(2)) u_ready_ring_count (
+        .select    (rpt_ready),
+        .when_high (ring_count_on_ready),
+        .when_low  (ring_count_on_wait),
+        .chosen    (ring_count_next)
+    );
+
+    fce_ready_select #(.WIDTH(2)) u_ready_ring_read (
+        .select    (rpt_ready),
+        .when_high (ring_read_on_ready),
+        .when_low  (ring_read_on_wait),
+        .chosen    (ring_read_next)
+    );
+
+    assign ring_write_step = (ring_write_q == 2'd2) ? 2'd0 : ring_write_q + 2'd1;
+
+    fce_ready_select #(.WIDTH(2)) u_ready_ring_write (
+        .select    (rpt_ready),
+        .when_high (ready_arrival ? ring_write_step : ring_write_q),
+        .when_low  (wait_arrival ? ring_write_step : ring_write_q),
+        .chosen    (ring_write_next)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid_q <= 1'b0;
@@ -151,15 +236,11 @@ module fce_drain (
             ring_write_q <= 2'd0;
             ring_read_q  <= 2'd0;
         end else begin
-            head_valid_q <= head_valid_q ? (~pop | ~ring_empty | read_valid_q) : read_valid_q;
-            head_q       <= pop ? head_on_pop : head_on_hold;
-            ring_count_q <= ring_count_q + {1'b0, arrival_to_ring} - {1'b0, ring_pop};
-            if (arrival_to_ring) begin
-                ring_write_q <= (ring_write_q == 2'd2) ? 2'd0 : ring_write_q + 2'd1;
-            end
-            if (ring_pop) begin
-                ring_read_q <= (ring_read_q == 2'd2) ? 2'd0 : ring_read_q + 2'd1;
-            end
+            head_valid_q <= head_valid_next;
+            head_q       <= head_next;
+            ring_count_q <= ring_count_next;
+            ring_read_q  <= ring_read_next;
+            ring_write_q <= ring_write_next;
         end
     end
 

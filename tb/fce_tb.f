@@ -18,6 +18,7 @@ rtl/fce_regs.sv
 rtl/fce_stats.sv
 rtl/fce_spine_queue.sv
 rtl/fce_report_arbiter.sv
+rtl/fce_ready_select.sv
 rtl/fce_drain.sv
 rtl/fce.sv
 model/fce_model.sv
