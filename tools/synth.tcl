@@ -66,6 +66,17 @@ if {[llength $clock_gates] == 0} {
 }
 set_dont_touch $clock_gates
 
+# Selects of late inputs
+# Each kept mux takes its input as the select alone, so the input is not merged into the logic
+# of the next state.
+set late_selects [get_cells -hierarchical *u_ready_*]
+if {$level eq "fce" && [llength $late_selects] == 0} {
+    error "synth.tcl: no select of rpt_ready found by its instance name u_ready_*"
+}
+if {[llength $late_selects] > 0} {
+    set_dont_touch $late_selects
+}
+
 # Build
 file delete -force $out/synth_stages
 synthesize -stages $out/synth_stages
