@@ -204,6 +204,37 @@ foreach cell $ready_cells {
 set_dont_touch $ready_cells
 set_dont_touch $ready_nets
 stage_log "kept at $ready_input: [llength $ready_cells] cells, [llength $ready_nets] nets"
+
+# That hold delay goes on the port's own net, behind its buffer, as one delay
+# cell sized so that no branch of the cone needs its own. Branch cells would
+# sit on the setup paths into the head register as well. The cell is chosen
+# against the routed hold margin, since every step of it costs setup here.
+proc ready_hold_slack {port} {
+  estimate_parasitics -placement
+  set paths [find_timing_paths -path_delay min -from [get_ports $port] -corner fast -sort_by_slack]
+  get_property [lindex $paths 0] slack
+}
+set ready_buffer [lindex $ready_cells 0]
+set ready_out [get_nets -of_objects [get_pins -of_objects $ready_buffer -filter "direction == output"]]
+unset_dont_touch $ready_buffer
+unset_dont_touch $ready_out
+set ready_delay [insert_buffer -buffer_cell [lindex $ready_hold_cells 0] -net [get_full_name $ready_out] \
+  -buffer_name ready_hold -net_name ready_hold]
+set_dont_touch $ready_buffer
+set_dont_touch $ready_out
+set ready_delay_inst [$block findInst [get_full_name $ready_delay]]
+set chosen {}
+foreach master $ready_hold_cells {
+  $ready_delay_inst swapMaster [[ord::get_db] findMaster $master]
+  set slack [ready_hold_slack $ready_input]
+  set chosen [list $master $slack]
+  if {$slack >= $hold_margin_routed} {
+    break
+  }
+}
+lassign $chosen master slack
+set_dont_touch [get_cells [get_full_name $ready_delay]]
+stage_log [format "hold delay on %s: %s, worst hold %.3f ns at the fast corner" $ready_input $master $slack]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 
 # Hold at the clk inputs against the flat design. With the partitions'

@@ -140,6 +140,8 @@ foreach {cell x y pins} $partition_clock_branches {
 
 # Port whose fan-out cone the tree stage rebuilds and keeps its buffer
 set ready_input rpt_ready
+# Delay cells tried, smallest first, for the rpt_ready cone's hold delay on the port's net
+set ready_hold_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Hold repair at both corners
 set hold_margin 0.15
