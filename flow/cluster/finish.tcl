@@ -11,3 +11,4 @@ set ::clock_tree_built 1
 open_corners [file join $results 5_route.odb]
 
 finish_level $fill_cells
+spares_report_distances $spare_plan [file join $reports spare_distances.tsv]

@@ -587,3 +587,58 @@ proc spares_check_change {table stage} {
   stage_log [format "spares after %s: %d cells on the change's nets, %d of its ties without a load, %d unused spares as in the table" \
     $stage $used $emptied $unused]
 }
+
+# Distance from each group that stands by named registers to them: from the
+# middle of the group's cells to the median place of the registers and to the
+# nearest of them
+proc spares_report_distances {plan file} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set out [open $file w]
+  puts $out "group\tregion\tto_middle_um\tto_nearest_um\tregisters"
+  foreach spec $plan {
+    lassign $spec region pattern count clock
+    if {$pattern eq ""} continue
+    set targets {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      foreach item $pattern {
+        if {[string match $item [$inst getName]]} {
+          lappend targets [$inst getLocation]
+          break
+        }
+      }
+    }
+    lassign [cells_middle $pattern] middle_x middle_y
+    for {set index 0} {$index < $count} {incr index} {
+      set group [format "spare_%s_%02d" $region $index]
+      set xs {}
+      set ys {}
+      foreach inst [spare_insts] {
+        if {[string match ${group}_* [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] == 0} {
+        error "spare group $group has no cells"
+      }
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+      set to_middle [expr {hypot($x - $middle_x, $y - $middle_y) / $units}]
+      set nearest {}
+      foreach target $targets {
+        lassign $target tx ty
+        set distance [expr {hypot($x - $tx, $y - $ty) / $units}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      puts $out [format "%s\t%s\t%.1f\t%.1f\t%d" $group $region $to_middle $nearest [llength $targets]]
+      stage_log [format "spare group %s: %.1f um from the middle of its %d registers, %.1f um from the nearest" \
+        $group $to_middle [llength $targets] $nearest]
+    }
+  }
+  close $out
+}

@@ -6,10 +6,12 @@ source [file join $flow_root flow fce settings.tcl]
 
 open_stage [file join $results 2_grid.odb]
 
-global_placement -density $place_density -skip_io
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Spares take free sites before the chains are stitched, so that their flops
-# join the chains and the second pass places the logic around them.
+# join the chains and the second pass places the logic around them. The first
+# pass is timing-driven as well, so that the registers that the regs, rdata and
+# bridge groups stand by are near their last places when the groups are placed.
 spares_create $spare_plan $spare_grid $spare_spacing $spare_halo [spare_clock_points] \
   $spare_clock_keepout $spare_table
 

@@ -116,11 +116,15 @@ set partition_clock_branches {
 # Spare cells: groups beside the logic that a fix is likeliest to touch, the
 # bridge's with hclk flops, the rest on a grid along the spine, every group
 # 30 um from the next and clear of the macros' halos and of the clock root.
-# The regs groups stand by the register port's index, strobes and read data,
-# not by the permutation registers, which sit at the lanes.
+# The regs groups stand by the register port's index and strobes, the rdata
+# groups by its read data, not by the permutation registers, which sit at the
+# lanes, and the bridge's groups by its held index, direction, write data, read
+# data and request. The read data spreads over 300 um of the spine's east half,
+# so the register port's groups are placed by each end.
 set spare_plan {
-  {regs    {u_regs.index_q* u_regs.access_q* u_regs.write_q* u_regs.host_rdata*} 5 clk}
-  {bridge  u_bridge.*  4 hclk}
+  {regs    {u_regs.index_q* u_regs.access_q* u_regs.write_q*} 2 clk}
+  {rdata   u_regs.host_rdata* 3 clk}
+  {bridge  {u_bridge.index_q* u_bridge.write_q* u_bridge.wdata_q* u_bridge.rdata_q* u_bridge.request_q*} 4 hclk}
   {arbiter u_arbiter.* 3 clk}
   {drain   u_drain.*   4 clk}
   {grid    {}          8 clk}
