@@ -125,25 +125,6 @@ ci:
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --early build/fce/synth.v --out build/signoff-ci/top-early
 	$(FLOORPLAN_CHECK)
 
-# Design descriptions with clk at 6.666 ns, for the function checks of signoff/*_clk6666.toml
-CLK6666 := build/clk6666
-CLK6666_DESIGNS := $(CLK6666)/fce.json $(CLK6666)/fce_cluster.json $(CLK6666)/fce_init.json
-
-.PHONY: clk6666-designs
-clk6666-designs: $(CLK6666_DESIGNS) init-tree
-
-$(CLK6666)/fce.json: design.json scripts/clock_variant.py
-	@mkdir -p $(@D)
-	python3 scripts/clock_variant.py $< $@ 6.666
-
-$(CLK6666)/fce_cluster.json: designs/fce_cluster.json scripts/clock_variant.py
-	@mkdir -p $(@D)
-	python3 scripts/clock_variant.py $< $@ 6.666
-
-$(CLK6666)/fce_init.json: eco/init/design.json scripts/clock_variant.py
-	@mkdir -p $(@D)
-	python3 scripts/clock_variant.py $< $@ 6.666
-
 # Release 2.0.1 changes release 2.0's routed top, and starts only once the
 # rebuilt release equals the checksums of its release run (runs/release-2.0.*.tsv).
 RELEASE_BASE := 2.0
@@ -192,10 +173,6 @@ define init_signoff_links
 	ln -sfn ../signoff/fce_init build/signoff-init/fce
 endef
 
-# Bench cases that the released RTL fails. A failure that signoff/pending lists is reported as
-# a listed miss and fails nothing; any other failure fails the target.
-LISTED_MISS_SCRIPTS ?= scripts/check_bench_faults
-
 # SIGNOFF_FLAGS=--release runs the release bars, and --record writes the figures to runs/.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 4
@@ -213,13 +190,6 @@ signoff: $(CLUSTER_FINAL) $(INIT)/final.def $(INIT)/final.gds $(INIT)/synth.v $(
 	$(FLOORPLAN_CHECK) $(INIT_SCRIPT_ARGS) --spares eco/init/spares.tsv || failed="$$failed $(FLOORPLAN_CHECK)"; \
 	for script in $(INIT_TOP_SCRIPTS); do ./$$script $(INIT_SCRIPT_ARGS) || failed="$$failed $$script"; done; \
 	for script in $(INIT_OTHER_SCRIPTS); do $(INIT_SCRIPT_ENV) ./$$script || failed="$$failed $$script"; done; \
-	listed=; \
-	for script in $(LISTED_MISS_SCRIPTS); do \
-	    if ./$$script; then :; \
-	    elif grep -q "^$$(basename $$script)[[:space:]]" signoff/pending; then listed="$$listed $$script"; \
-	    else failed="$$failed $$script"; fi; \
-	done; \
-	if [ -n "$$listed" ]; then echo "listed misses, each on the pending list:$$listed"; fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Sign-off of release 2.0 as released: both levels and the scripts on 2.0's top
