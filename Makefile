@@ -83,7 +83,7 @@ $(TECH_FILES) &: build/tech/tech.hash
 	tclsh flow/tech/make_tech.tcl build/tech
 
 # Tool steps, the layout and the models
-include $(filter-out tools/init.mk,$(wildcard tools/*.mk)) $(wildcard model/model.mk)
+include $(filter-out tools/change.mk tools/init.mk,$(wildcard tools/*.mk)) $(wildcard model/model.mk)
 
 
 # Bench on the RTL through sign-off's function checks
@@ -115,7 +115,6 @@ BENCH_CLOCK_JOBS ?= 8
 .PHONY: ci
 ci:
 	$(MAKE) tech-check tech-new
-	signoff validate signoff/fce_init.toml
 	$(MAKE) model MODEL_THREADS=8
 	$(MAKE) bench
 	$(MAKE) $(CI_PLACE_TARGETS) $(CLUSTER_PLACED_DEF) $(CLUSTER_PLACED_NETLIST)
@@ -125,12 +124,10 @@ ci:
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) --early build/fce/synth.v --out build/signoff-ci/top-early
 	$(FLOORPLAN_CHECK)
 
-# Release 2.0.1 changes release 2.0's routed top, and starts only once the
-# rebuilt release equals the checksums of its release run (runs/release-2.0.*.tsv).
-RELEASE_BASE := 2.0
-INIT := build/fce_init
-INIT_TREE_DIR := build/eco/init
-INIT_TREE := $(INIT_TREE_DIR)/tree
+# A change on the routed top starts only once the rebuilt release equals the checksums
+# of its release run (runs/release-$(RELEASE_BASE).*.tsv), which are committed after that run.
+RELEASE_BASE := 3.0
+RELEASE_BASE_SUMS := runs/release-$(RELEASE_BASE).manifest.tsv runs/release-$(RELEASE_BASE).layout.tsv
 # The partition's views that the top's layout read are the flow's, which the hand-off does not
 # carry, so they are in the layout checksums under names of their own.
 RELEASE_BASE_FILES := fce.def=build/fce/final.def fce.v=build/fce/final.v fce.gds=build/fce/final.gds \
@@ -143,69 +140,112 @@ RELEASE_BASE_FILES := fce.def=build/fce/final.def fce.v=build/fce/final.v fce.gd
 .PHONY: release-check
 release-check: build/eco/release-$(RELEASE_BASE).checked
 
+# Without the checksums the check stops before it builds any layout.
+ifeq ($(wildcard $(RELEASE_BASE_SUMS)),$(RELEASE_BASE_SUMS))
 build/eco/release-$(RELEASE_BASE).checked: $(foreach file,$(RELEASE_BASE_FILES),$(lastword $(subst =, ,$(file)))) \
-        runs/release-$(RELEASE_BASE).manifest.tsv runs/release-$(RELEASE_BASE).layout.tsv flow/handoff/release_match.py
+        $(RELEASE_BASE_SUMS) flow/handoff/release_match.py
 	@mkdir -p $(@D)
-	python3 flow/handoff/release_match.py --release $(RELEASE_BASE) runs/release-$(RELEASE_BASE).manifest.tsv \
-	    runs/release-$(RELEASE_BASE).layout.tsv $(RELEASE_BASE_FILES)
+	python3 flow/handoff/release_match.py --release $(RELEASE_BASE) $(RELEASE_BASE_SUMS) $(RELEASE_BASE_FILES)
 	touch $@
+else
+build/eco/release-$(RELEASE_BASE).checked:
+	@echo "release-check: no checksums of release $(RELEASE_BASE) yet ($(RELEASE_BASE_SUMS) come from its release run)"
+	@exit 1
+endif
 
-# Sign-off of release 2.0.1: the partition first, whose pass the top needs and
-# whose parasitics its timing views are written on, then the changed top on
-# those views, and every project script on the changed top. The stage margins
-# compare the changed top's routing with 2.0's placement and clock tree, which
-# the change kept.
+# Sign-off: the partition first, whose pass the top needs and whose parasitics its timing
+# views are written on, then the top on those views, and every project script on the top.
+# Every step runs even when one before it failed, and the failures are listed at the end.
+# Only the steps that call make run under make -n, so each call has a line of its own.
 SIGNOFF_SCRIPTS ?= $(FLOORPLAN_CHECK) scripts/check_scan scripts/check_xprop scripts/check_clock \
                    scripts/check_flat_timing scripts/check_interface scripts/check_rc \
                    scripts/check_stage_margin scripts/check_utilization scripts/check_tech
-INIT_TOP_SCRIPTS ?= scripts/check_scan scripts/check_xprop scripts/check_clock scripts/check_flat_timing \
-                    scripts/check_interface
-INIT_OTHER_SCRIPTS ?= scripts/check_rc scripts/check_stage_margin scripts/check_utilization scripts/check_tech
-INIT_SCRIPT_ARGS := --top-dir $(INIT) --signoff-out build/signoff/fce_init --design eco/init/design.json \
-                    --cluster-views $(VIEWS_CLUSTER)
-INIT_SCRIPT_ENV := TOP_DEF=$(abspath $(INIT)/final.def) SIGNOFF_OUT=$(abspath build/signoff-init)
-
-# The scripts that read a sign-off folder a level take the changed top's as the top's
-# (make signoff makes the same links).
-define init_signoff_links
-	mkdir -p build/signoff-init
-	ln -sfn ../signoff/fce_cluster build/signoff-init/fce_cluster
-	ln -sfn ../signoff/fce_init build/signoff-init/fce
-endef
+SIGNOFF_FAILED := build/signoff-failed.txt
 
 # SIGNOFF_FLAGS=--release runs the release bars, and --record writes the figures to runs/.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 4
 
-.PHONY: signoff signoff-2.0
-signoff: $(CLUSTER_FINAL) $(INIT)/final.def $(INIT)/final.gds $(INIT)/synth.v $(INIT_TREE)/applied
-	failed=; \
-	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce_cluster"; \
-	$(MAKE) cluster-timing-views || failed="$$failed cluster-timing-views"; \
-	signoff run signoff/fce_init.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D cluster_views=$(VIEWS_CLUSTER) \
-	    || failed="$$failed fce_init"; \
-	mkdir -p build/signoff-init; \
-	ln -sfn ../signoff/fce_cluster build/signoff-init/fce_cluster; \
-	ln -sfn ../signoff/fce_init build/signoff-init/fce; \
-	$(FLOORPLAN_CHECK) $(INIT_SCRIPT_ARGS) --spares eco/init/spares.tsv || failed="$$failed $(FLOORPLAN_CHECK)"; \
-	for script in $(INIT_TOP_SCRIPTS); do ./$$script $(INIT_SCRIPT_ARGS) || failed="$$failed $$script"; done; \
-	for script in $(INIT_OTHER_SCRIPTS); do $(INIT_SCRIPT_ENV) ./$$script || failed="$$failed $$script"; done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-# Sign-off of release 2.0 as released: both levels and the scripts on 2.0's top
-signoff-2.0: $(CLUSTER_FINAL) $(TOP_FINAL)
-	failed=; \
-	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fce_cluster"; \
-	$(MAKE) cluster-timing-views || failed="$$failed cluster-timing-views"; \
+.PHONY: signoff
+signoff: $(CLUSTER_FINAL) $(TOP_FINAL)
+	@rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	signoff run signoff/fce_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo fce_cluster >> $(SIGNOFF_FAILED)
+	$(MAKE) cluster-timing-views || echo cluster-timing-views >> $(SIGNOFF_FAILED)
 	signoff run signoff/fce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D cluster_views=$(VIEWS_CLUSTER) \
-	    || failed="$$failed fce"; \
-	for script in $(SIGNOFF_SCRIPTS); do ./$$script || failed="$$failed $$script"; done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	    || echo fce >> $(SIGNOFF_FAILED)
+	for script in $(SIGNOFF_SCRIPTS); do ./$$script || echo $$script >> $(SIGNOFF_FAILED); done
+	$(if $(CHANGE),$(MAKE) change-signoff || echo change-signoff >> $(SIGNOFF_FAILED))
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
-# Hand-off of release 2.0.1: the changed top's layout and views, the partition's layout and timing views
-# on sign-off's parasitics, and its constraints of each mode
+# A metal-only change on the routed top of release $(RELEASE_BASE). Its folder eco/NAME holds the
+# patches to rtl/, tb/ and model/, the design description of the patched copy, the gate netlist
+# (netlist.tsv) and the spare table that is written from it (spares.tsv), and
+# signoff/fce_NAME.toml is its sign-off. While eco/ holds no such folder, no rule of a change runs.
+CHANGE ?= $(patsubst eco/%/design.json,%,$(wildcard eco/*/design.json))
+ifneq ($(word 2,$(CHANGE)),)
+$(error eco/ holds more than one change ($(CHANGE)); name one with CHANGE=NAME)
+endif
+
+.PHONY: change-config change-signoff
+ifneq ($(CHANGE),)
+CHANGE_DIR := eco/$(CHANGE)
+CHANGE_TOP := build/fce_$(CHANGE)
+CHANGE_TREE_DIR := build/eco/$(CHANGE)
+CHANGE_TREE := $(CHANGE_TREE_DIR)/tree
+CHANGE_CONFIG := signoff/fce_$(CHANGE).toml
+CHANGE_SIGNOFF_OUT := build/signoff-$(CHANGE)
+
+# The change's configuration: the top's, on the change's design description and layout, with
+# the [frozen] table and the goals of signoff/fce_change.toml.in. It is written once and
+# committed, and its rerouted nets are then set from the change's plan.
+change-config:
+	@test ! -e $(CHANGE_CONFIG) || { echo "change-config: $(CHANGE_CONFIG) exists"; exit 1; }
+	sed -e 's|^design = "design.json"$$|design = "$(CHANGE_DIR)/design.json"|' -e 's|"build/fce/|"$(CHANGE_TOP)/|' \
+	    signoff/fce.toml > $(CHANGE_CONFIG).new
+	sed 's|@CHANGE@|$(CHANGE)|g' signoff/fce_change.toml.in >> $(CHANGE_CONFIG).new
+	mv $(CHANGE_CONFIG).new $(CHANGE_CONFIG)
+	@echo "change-config: set the goal nets_rerouted of $(CHANGE_CONFIG) from the change's plan"
+
+# The changed top's sign-off on the partition's views, and the project scripts on the changed
+# top. The scripts that read a sign-off folder a level take the changed top's as the top's.
+# The stage margins compare the changed top's routing with the release's placement and clock
+# tree, which the change keeps.
+CHANGE_TOP_SCRIPTS ?= scripts/check_scan scripts/check_xprop scripts/check_clock scripts/check_flat_timing \
+                      scripts/check_interface
+CHANGE_OTHER_SCRIPTS ?= scripts/check_rc scripts/check_stage_margin scripts/check_utilization scripts/check_tech
+CHANGE_SCRIPT_ARGS := --top-dir $(CHANGE_TOP) --signoff-out build/signoff/fce_$(CHANGE) --design $(CHANGE_DIR)/design.json \
+                      --cluster-views $(VIEWS_CLUSTER)
+CHANGE_SCRIPT_ENV := TOP_DEF=$(abspath $(CHANGE_TOP)/final.def) SIGNOFF_OUT=$(abspath $(CHANGE_SIGNOFF_OUT))
+
+define change_signoff_links
+	mkdir -p $(CHANGE_SIGNOFF_OUT)
+	ln -sfn ../signoff/fce_cluster $(CHANGE_SIGNOFF_OUT)/fce_cluster
+	ln -sfn ../signoff/fce_$(CHANGE) $(CHANGE_SIGNOFF_OUT)/fce
+endef
+
+change-signoff: $(CHANGE_TOP)/final.def $(CHANGE_TOP)/final.gds $(CHANGE_TOP)/synth.v $(CHANGE_TREE)/applied
+	$(change_signoff_links)
+	failed=; \
+	signoff run $(CHANGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D cluster_views=$(VIEWS_CLUSTER) \
+	    || failed="$$failed fce_$(CHANGE)"; \
+	$(FLOORPLAN_CHECK) $(CHANGE_SCRIPT_ARGS) --spares $(CHANGE_DIR)/spares.tsv || failed="$$failed $(FLOORPLAN_CHECK)"; \
+	for script in $(CHANGE_TOP_SCRIPTS); do ./$$script $(CHANGE_SCRIPT_ARGS) || failed="$$failed $$script"; done; \
+	for script in $(CHANGE_OTHER_SCRIPTS); do $(CHANGE_SCRIPT_ENV) ./$$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "change $(CHANGE) failed:$$failed"; exit 1; fi
+
+# The change's bench runs beside the released levels' in CI.
+BENCH_RUNS += $(CHANGE):$(CHANGE_CONFIG)
+bench: $(CHANGE_TREE)/applied
+else
+change-config change-signoff:
+	@echo "$@: no change defined (eco/ holds no change folder with a design.json)"
+	@exit 1
+endif
+
+# Hand-off: the top's layout and views, the partition's layout and timing views on sign-off's
+# parasitics, and its constraints of each mode. With a change, the top is the changed top.
 HANDOFF := build/handoff
-HANDOFF_TOP ?= $(INIT)
+HANDOFF_TOP ?= $(if $(CHANGE),$(CHANGE_TOP),build/fce)
 HANDOFF_CLUSTER_VIEWS ?= $(VIEWS_CLUSTER)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -219,21 +259,25 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIE
                    $(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_CLUSTER_VIEWS_FILES) fce_cluster.spef $(HANDOFF_CLUSTER_SDC) \
                    $(HANDOFF_SPARES))
 
-# Names that the manifest gives: the run that made the files that change, as
-# in runs/runs.csv, and the change that the files carry. Each file is marked
-# unchanged, changed or new against the manifest of release 2.0.
+# Names that the manifest gives: the run that made the files that change, as in runs/runs.csv,
+# and the change that the files carry. Each file is marked unchanged, changed or new against
+# the manifest of the release before: 2.0.1 for release 3.0, 3.0 for a change on it.
 HANDOFF_RUN ?= unnamed
-HANDOFF_CHANGE ?= STATUS[5] INIT in metal and vias on spare cells of the top
-HANDOFF_PREVIOUS := runs/release-$(RELEASE_BASE).manifest.tsv
+HANDOFF_CHANGE ?= $(if $(CHANGE),metal-only change $(CHANGE) on release $(RELEASE_BASE),150 MHz grade$(comma) a new mask set)
+HANDOFF_PREVIOUS ?= $(if $(CHANGE),runs/release-$(RELEASE_BASE).manifest.tsv,runs/release-2.0.1.manifest.tsv)
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/LAYOUT.tsv
 
 # Accuracy of the partition's timing view against flat timing, on sign-off's parasitics and
-# the changed top
+# the hand-off's top
 handoff-check:
-	$(init_signoff_links)
-	SIGNOFF_OUT=$(abspath build/signoff-init) scripts/check_abstract
+ifneq ($(CHANGE),)
+	$(change_signoff_links)
+	SIGNOFF_OUT=$(abspath $(CHANGE_SIGNOFF_OUT)) scripts/check_abstract
+else
+	scripts/check_abstract
+endif
 
 $(HANDOFF_TOP_LAYOUT:%=$(HANDOFF)/%): $(HANDOFF)/fce.%: $(HANDOFF_TOP)/final.%
 	@mkdir -p $(@D)
@@ -251,13 +295,18 @@ $(HANDOFF_CLUSTER_VIEWS_FILES:%=$(HANDOFF)/%): $(HANDOFF)/%: $(HANDOFF_CLUSTER_V
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The spare cells of each level as the layout made them, for the next metal-only change
+# The spare cells of each level as the layout made them, for the next metal-only change. Each
+# level's table is written by its global placement stage.
+$(PNR_CLUSTER)/reports/spares.tsv $(PNR_TOP)/reports/spares.tsv: %/reports/spares.tsv: %/3_gplace.odb ;
+
 $(HANDOFF)/fce_cluster.spares.tsv: build/fce_cluster/reports/spares.tsv build/fce_cluster/final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The top's table marks the spares that 2.0.1 uses and gives their nets.
-$(HANDOFF)/fce.spares.tsv: eco/init/spares.tsv $(HANDOFF_TOP)/final.def
+# A change's table marks the spares that it uses and gives their nets.
+HANDOFF_TOP_SPARES ?= $(if $(CHANGE),$(CHANGE_DIR)/spares.tsv,build/fce/reports/spares.tsv)
+
+$(HANDOFF)/fce.spares.tsv: $(HANDOFF_TOP_SPARES) $(HANDOFF_TOP)/final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -298,10 +347,10 @@ clean:
 PICTURES := build/pictures
 
 .PHONY: readme-pictures
-readme-pictures: doc/images/fce_routed.png doc/images/fce_init_change.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png \
+readme-pictures: doc/images/fce_routed.png doc/images/fce_cluster_routed.png doc/images/fce_spine_congestion.png \
         doc/images/fce_cluster_congestion.png doc/images/fce_spares.png doc/images/fce_cluster_spares.png
 
-doc/images/fce_routed.png: $(INIT)/final.png
+doc/images/fce_routed.png: $(PNR_TOP)/final.png
 	cp $< $@
 
 # Partition: placement with the wires hidden beside the routing, supplies hidden in both
@@ -342,5 +391,5 @@ doc/images/fce_cluster_congestion.png: $(PNR_CLUSTER)/5_grt.odb $(PNR_CLUSTER)/f
 doc/images/fce_cluster_spares.png: $(PNR_CLUSTER)/final.def flow/common/congestion.py
 	$(call congestion_picture,$@,$(PNR_CLUSTER),$(PNR_KIT_LEFS),,$(PICTURE_CLUSTER))
 
-# Release 2.0.1, the change on release 2.0's routed top, after the names that it uses
-include tools/init.mk
+# A change on the release's routed top, after the names that it uses
+include tools/change.mk
