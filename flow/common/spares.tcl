@@ -435,7 +435,7 @@ proc spare_pin_nets {text} {
 # output net and the change's name. A cell that the change uses must be on its
 # planned nets. The change takes dont_touch off such cells and off their tie
 # nets, and may leave a tie with no load. Every other spare stays exactly as
-# release 2.0's table has it. Any difference stops the stage.
+# the level's own table has it. Any difference stops the stage.
 proc spares_check_change {table stage} {
   set block [ord::get_db_block]
   if {![file exists $table]} {

@@ -1,11 +1,12 @@
-# Spare table of release 2.0.1: release 2.0's top spares with the INIT change's nets on the
-# cells that it uses, resolved against 2.0's routed top
+# Spare table of a metal-only change: the routed top's spares with the change's nets on the
+# cells that it uses, resolved against the routed top
 #
-# usage: init_plan.py NETLIST.tsv SPARES_2.0.tsv FINAL.def OUT.tsv
-# NETLIST.tsv is the change's gate netlist (eco/init/netlist.tsv), SPARES_2.0.tsv the spare
-# table of release 2.0's top, FINAL.def 2.0's routed top. OUT.tsv has 2.0's columns and two
-# more: the net on each output pin, and "init" on every cell whose pins the change moves. The
-# cells of 2.0's logic whose pins the change moves follow the spares, with "-" as their group.
+# usage: change_plan.py --change NAME NETLIST.tsv SPARES.tsv FINAL.def OUT.tsv
+# NETLIST.tsv is the change's gate netlist (eco/NAME/netlist.tsv), SPARES.tsv the routed top's
+# own spare table, FINAL.def the routed top. New nets are named NAME_*. OUT.tsv has the spare
+# table's columns and two more: the net on each output pin, and NAME on every cell whose pins
+# the change moves. The cells of the top's logic whose pins the change moves follow the spares,
+# with "-" as their group.
 # The report gives each join's length between cell centres (x plus y, in um) and each
 # touched net's loads before and after.
 
@@ -21,7 +22,7 @@ SKIPPED_INPUTS = {"CLK", "SCD", "SCE"}
 
 
 def fail(text):
-    print(f"init_plan: FAIL: {text}")
+    print(f"change_plan: FAIL: {text}")
     sys.exit(1)
 
 
@@ -31,9 +32,13 @@ def rtl_name(instance):
     return name.split("$", 1)[0]
 
 
-if len(sys.argv) != 5:
-    fail("usage: init_plan.py NETLIST.tsv SPARES_2.0.tsv FINAL.def OUT.tsv")
-netlist_path, spares_path, def_path, out_path = sys.argv[1:]
+if len(sys.argv) != 7 or sys.argv[1] != "--change":
+    fail("usage: change_plan.py --change NAME NETLIST.tsv SPARES.tsv FINAL.def OUT.tsv")
+change_name = sys.argv[2]
+if not re.fullmatch(r"\w+", change_name):
+    fail(f"the change's name '{change_name}' is not a word")
+new_prefix = change_name + "_"
+netlist_path, spares_path, def_path, out_path = sys.argv[3:]
 
 # The change
 plan = []
@@ -50,7 +55,7 @@ for line in lines[1:]:
         fail(f"unparsed line in {netlist_path}: {line.strip()}")
     plan.append(tuple(words))
 
-# Release 2.0's spares
+# The routed top's spares
 try:
     with open(spares_path, newline="") as handle:
         reader = csv.DictReader(handle, delimiter="\t")
@@ -62,7 +67,7 @@ if columns != ["group", "region", "clock", "cell", "master", "x_um", "y_um", "or
     fail(f"{spares_path} has other columns: {columns}")
 spare_rows = {row["cell"]: row for row in spares}
 
-# 2.0's routed top: places, masters, and the pins of every net
+# The routed top: places, masters, and the pins of every net
 try:
     with open(def_path) as handle:
         design = handle.read()
@@ -140,7 +145,7 @@ def instance_of(name):
         return name
     found = by_rtl.get(name, [])
     if len(found) != 1:
-        fail(f"{len(found)} cells named {name} in 2.0's top")
+        fail(f"{len(found)} cells named {name} in the routed top")
     return found[0]
 
 
@@ -168,7 +173,7 @@ def same_value_nets(net):
     return found
 
 
-# Resolve each planned net. A reference PIN:register takes the net on that pin of 2.0; where
+# Resolve each planned net. A reference PIN:register takes the net on that pin of the top; where
 # it has 8 loads, the nearest net of the same value with room is taken instead.
 cells = {}
 for cell, pin, net in plan:
@@ -176,9 +181,9 @@ for cell, pin, net in plan:
 added = {}
 for cell, pins in cells.items():
     if instance_of(cell) not in places:
-        fail(f"{cell} is not in 2.0's top")
+        fail(f"{cell} is not in the routed top")
     for pin, net in pins.items():
-        if net.startswith("init_"):
+        if net.startswith(new_prefix):
             continue
         if net == "tie":
             if cell not in spare_rows:
@@ -207,7 +212,7 @@ for cell, pins in cells.items():
             if pin not in OUTPUTS:
                 added.setdefault(net, set()).add((instance, pin))
 for net in list(added):
-    if net.startswith("init_"):
+    if net.startswith(new_prefix):
         continue
     total = len(loads(net)) - len(removed.get(net, set())) + len(added[net])
     if total <= MAX_LOADS:
@@ -222,13 +227,13 @@ for net in list(added):
     best = min(options, key=lambda other: min(
         distance(point, centre(instance)) for point in spot for instance, _ in loads(other) + [driver(other)]
         if instance in places))
-    print(f"init_plan: {net} has {total - len(new_loads)} loads, so the change reads {best}")
+    print(f"change_plan: {net} has {total - len(new_loads)} loads, so the change reads {best}")
     added[best] = new_loads
     for instance, pin in new_loads:
         cell = next(name for name in cells if instance_of(name) == instance)
         cells[cell][pin] = best
 
-# The table: 2.0's rows, with the change's nets on the cells that it uses
+# The table: the top's rows, with the change's nets on the cells that it uses
 def tie_net(row, pin):
     for item in row["inputs"].split(","):
         name, _, net = item.partition("=")
@@ -264,11 +269,11 @@ for row in spares:
             inputs.append(f"{pin}={net if target == 'tie' else target}")
         new["inputs"] = ",".join(inputs)
         for pin, net in planned.items():
-            if pin in OUTPUTS and net.startswith("init_"):
+            if pin in OUTPUTS and net.startswith(new_prefix):
                 output = f"{pin}={net}"
-        change = "init"
+        change = change_name
     if row["master"] in ("sg13g2_tielo", "sg13g2_tiehi") and output.split("=", 1)[-1] in touched_ties:
-        change = "init"
+        change = change_name
     new["output"] = output
     new["change"] = change
     rows.append(new)
@@ -286,23 +291,22 @@ for cell, pins in cells.items():
             output = f"{pin}={net}"
     rows.append({"group": "-", "region": "-", "clock": "-", "cell": instance, "master": master,
                  "x_um": f"{x:.2f}", "y_um": f"{y:.2f}", "orient": orient, "inputs": inputs,
-                 "output": output, "change": "init"})
+                 "output": output, "change": change_name})
 
 with open(out_path, "w", newline="") as handle:
-    handle.write("# Generated by flow/handoff/init_plan.py from eco/init/netlist.tsv, release 2.0's top spare table\n")
-    handle.write("# and its routed top; do not edit\n")
+    handle.write(f"# Generated by flow/handoff/change_plan.py from the gate netlist of change {change_name}, the top's\n")
+    handle.write("# spare table and its routed top; do not edit\n")
     writer = csv.DictWriter(handle, fieldnames=columns + ["output", "change"], delimiter="\t", lineterminator="\n")
     writer.writeheader()
     writer.writerows(rows)
 
 # Report: each join with its length, and the loads of every touched net
-flop = centre("spare_regs_01_flop")
 print(f"{'cell':28} {'pin':7} {'net':40} {'from':>8}")
 longest = 0.0
 for cell, pins in cells.items():
     instance = instance_of(cell)
     for pin, net in pins.items():
-        if net == "tie" or net.startswith("init_"):
+        if net == "tie" or net.startswith(new_prefix):
             continue
         others = [other for other, _ in net_pins.get(net, []) if other in places and other != instance]
         length = min(distance(centre(instance), centre(other)) for other in others) if others else 0.0
@@ -318,7 +322,7 @@ for net in sorted(set(added) | set(removed)):
     print(f"{net:40} {before:12d} {after:6d}")
     if after > MAX_LOADS:
         fail(f"{net} would drive {after} loads")
-used = sum(1 for row in rows if row["change"] == "init" and row["group"] != "-"
+used = sum(1 for row in rows if row["change"] == change_name and row["group"] != "-"
            and row["master"] not in ("sg13g2_tielo", "sg13g2_tiehi"))
-print(f"init_plan: {used} spare cells used, {len(touched_ties)} tie nets touched, longest join to 2.0's "
+print(f"change_plan: {used} spare cells used, {len(touched_ties)} tie nets touched, longest join to the top's "
       f"logic {longest:.1f} um, at most {worst} loads on a touched net")

@@ -1,4 +1,4 @@
-# STATUS[5] INIT on the spare cells of release 2.0's routed top, in metal and vias alone
+# A metal-only change on the spare cells of the release's routed top, in metal and vias alone
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join $flow_root flow common clock.tcl]
@@ -7,13 +7,18 @@ source [file join $flow_root flow common route.tcl]
 source [file join $flow_root flow common eco.tcl]
 source [file join $flow_root flow fce settings.tcl]
 
-# The change's spare table gives every pin that it joins, as PIN=net, on the
-# spares that it uses and on the one cell of 2.0 whose pin moves. Rows marked
-# "init" are the change. New nets are named init_*, and every other net is one
-# of 2.0's, which must exist.
-set change_table [file join $flow_root eco init spares.tsv]
+# The change's spare table (CHANGE_TABLE) gives every pin that it joins, as
+# PIN=net, on the spares that it uses and on the cells of the release whose pins
+# move. Rows marked with the change's name (CHANGE) are the change. New nets are
+# named after the change (CHANGE_*), and every other net is one of the
+# release's, which must exist.
+set change $::env(CHANGE)
+set change_table $::env(CHANGE_TABLE)
+if {![regexp {^\w+$} $change]} {
+  error "the change's name '$change' is not a word"
+}
 
-proc change_rows {table} {
+proc change_rows {table change} {
   set handle [open $table]
   set lines [split [string trim [read $handle]] \n]
   close $handle
@@ -31,7 +36,7 @@ proc change_rows {table} {
     if {[llength $fields] != [llength $columns]} {
       error "unparsed row in $table: $line"
     }
-    if {[lindex $fields end] eq "init"} {
+    if {[lindex $fields end] eq $change} {
       lappend rows $fields
     }
   }
@@ -52,13 +57,13 @@ proc pin_nets {text} {
   return $pins
 }
 
-proc change_net {block name} {
+proc change_net {block name change} {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     return $net
   }
-  if {![string match init_* $name]} {
-    error "2.0's top has no net $name"
+  if {![string match ${change}_* $name]} {
+    error "the routed top has no net $name"
   }
   return [odb::dbNet_create $block $name]
 }
@@ -72,7 +77,10 @@ set spef [file join $results 7_eco.spef]
 eco_extract $spef
 set before [eco_slacks]
 stage_figures 7_eco.before
-set rows [change_rows $change_table]
+set rows [change_rows $change_table $change]
+if {[llength $rows] == 0} {
+  error "$change_table marks no cell of the change $change"
+}
 
 # Every cell stays where it stands: the router sees them all locked.
 set statuses {}
@@ -94,7 +102,7 @@ foreach row $rows {
   lassign $row group region clock name master x y orient inputs output
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    error "2.0's top has no $master $name"
+    error "the routed top has no $master $name"
   }
   if {$master in {sg13g2_tielo sg13g2_tiehi}} {
     [[$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet] setDoNotTouch 0
@@ -106,7 +114,7 @@ foreach row $rows {
     if {$iterm eq "NULL"} {
       error "[$inst getName] has no pin $pin"
     }
-    set net [change_net $block $name]
+    set net [change_net $block $name $change]
     set old [$iterm getNet]
     if {$old eq $net} continue
     if {$old ne "NULL"} {
@@ -137,7 +145,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus [dict get $statuses [$inst getName]]
 }
 
-# Final checks, as in the finish stage. The fill stays as 2.0 placed it.
+# Final checks, as in the finish stage. The fill stays as the release placed it.
 set final_markers [file join $reports 7_eco.final.drc.rpt]
 detailed_route -check_only -output_drc $final_markers
 set violations [count_markers $final_markers]
@@ -175,7 +183,7 @@ read_constraints
 
 # Report: slack, the changed nets with their wires, and the new paths
 set report [open [file join $reports 7_eco.rpt] w]
-puts $report "INIT change on [file tail $::env(ECO_START)] of release 2.0, functional mode"
+puts $report "Change $change on [file tail $::env(ECO_START)], functional mode"
 puts $report ""
 puts $report [format "%-12s %8s %8s" slack before after]
 foreach {name value} $before {
@@ -206,10 +214,11 @@ foreach name [lsort [concat $planned $neighbours]] {
 }
 close $report
 
-# New paths: the worst path from each startpoint into the flop, and through
-# the change's new nets into the read data register, setup at the slow corner
-# and hold at the fast one, with the length of every data net on it
-proc new_paths {endpoint corner kind through_new} {
+# New paths: the worst path from each startpoint into the spare flops that the
+# change uses, and through the change's new nets into the cells of the release
+# whose pins it moves, setup at the slow corner and hold at the fast one, with
+# the length of every data net on it
+proc new_paths {endpoint corner kind through_new change} {
   set worst {}
   foreach path [find_timing_paths -to $endpoint -path_delay $kind -scenes $corner \
                   -group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint] {
@@ -222,7 +231,7 @@ proc new_paths {endpoint corner kind through_new} {
         lappend nets [get_full_name $net]
       }
     }
-    if {$through_new && ![llength [lsearch -all -inline $nets init_*]]} continue
+    if {$through_new && ![llength [lsearch -all -inline $nets ${change}_*]]} continue
     set start [get_full_name [get_property $path startpoint]]
     set slack [get_property $path slack]
     if {![dict exists $worst $start] || $slack < [lindex [dict get $worst $start] 0]} {
@@ -235,16 +244,30 @@ proc new_paths {endpoint corner kind through_new} {
 set block_units [expr {double([$block getDbUnitsPerMicron])}]
 set paths [open [file join $reports 7_eco.paths.rpt] w]
 puts $paths [format "%-6s %-44s %-26s %8s %9s  %s" check startpoint endpoint slack_ns wire_um nets]
-foreach {corner kind check} {slow max setup fast min hold} {
-  set endpoints [list [get_pins spare_regs_01_flop/D] [get_pins spare_regs_01_flop/RESET_B]]
-  foreach pin [get_pins -of_objects [get_nets init_read_5]] {
-    if {[get_property $pin direction] eq "input"} {
-      lappend endpoints $pin
+set register_pins [dict create]
+foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+  dict set register_pins [get_full_name $pin] 1
+}
+set endpoints {}
+foreach row $rows {
+  lassign $row group region clock name master x y orient inputs
+  if {$group eq "-" || ![string match *_flop $name]} continue
+  foreach pin [dict keys [pin_nets $inputs]] {
+    lappend endpoints [list [get_pins $name/$pin] 0]
+  }
+}
+foreach net [get_nets -quiet ${change}_*] {
+  foreach pin [get_pins -of_objects $net] {
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] eq "input" && [dict exists $register_pins $name] && ![string match spare_* $name]} {
+      lappend endpoints [list $pin 1]
     }
   }
-  foreach endpoint $endpoints {
-    set through_new [string match *host_rdata* [get_full_name $endpoint]]
-    dict for {start found} [new_paths $endpoint $corner $kind $through_new] {
+}
+foreach {corner kind check} {slow max setup fast min hold} {
+  foreach item $endpoints {
+    lassign $item endpoint through_new
+    dict for {start found} [new_paths $endpoint $corner $kind $through_new $change] {
       lassign $found slack nets
       set length 0.0
       foreach name $nets {
@@ -263,7 +286,7 @@ foreach {corner kind check} {slow max setup fast min hold} {
   }
 }
 close $paths
-stage_log [format "INIT change done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+stage_log [format "change %s done in %.1f min" $change [expr {([clock seconds] - $started) / 60.0}]]
 
 set faults {}
 if {$violations + $antennas + $wiring > 0} {
@@ -275,5 +298,5 @@ foreach {name value} $after {
   }
 }
 if {[llength $faults]} {
-  error "INIT change: [join $faults {, }]"
+  error "change $change: [join $faults {, }]"
 }
