@@ -153,6 +153,11 @@ build/eco/release-$(RELEASE_BASE).checked:
 	@exit 1
 endif
 
+# The hand-off of a change marks its files against its release's manifest.
+runs/release-%.manifest.tsv:
+	@echo "no manifest of release $* yet ($@ comes from its release run)"
+	@exit 1
+
 # Sign-off: the partition first, whose pass the top needs and whose parasitics its timing
 # views are written on, then the top on those views, and every project script on the top.
 # Every step runs even when one before it failed, and the failures are listed at the end.
