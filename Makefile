@@ -83,7 +83,7 @@ $(TECH_FILES) &: build/tech/tech.hash
 	tclsh flow/tech/make_tech.tcl build/tech
 
 # Tool steps, the layout and the models
-include $(filter-out tools/change.mk tools/init.mk,$(wildcard tools/*.mk)) $(wildcard model/model.mk)
+include $(filter-out tools/change.mk,$(wildcard tools/*.mk)) $(wildcard model/model.mk)
 
 
 # Bench on the RTL through sign-off's function checks
