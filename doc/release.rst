@@ -110,14 +110,32 @@ Open items and listed misses of release 2.0.1
   2.0.1 has it (earlier releases were not run). The case runs outside the sign-off runs, in
   ``scripts/check_bench_faults``, and is listed in ``signoff/pending`` until a release fixes it.
 
-Rebuilding release 2.0
-----------------------
+Rebuilding releases 2.0 and 2.0.1
+=================================
 
-Release 2.0's layout is the start of 2.0.1, so ``make`` on ``main`` rebuilds it (``make
-route-cluster gds-cluster route-fce gds-fce``), and ``make release-check`` holds it to its
-release checksums. Its own sign-off is ``make signoff-2.0 SIGNOFF_FLAGS=--release``, and
-its hand-off, as released, comes from commit 26d4ebd (``make handoff HANDOFF_RUN=release-2.0``
-there).
+``main`` builds release 3.0 alone. Releases 2.0 and 2.0.1 are rebuilt from their own commits,
+each in a fresh clone with an empty build folder. Release 2.0 is commit 26d4ebd:
+
+.. code-block:: sh
+
+   git checkout 26d4ebd
+   make signoff SIGNOFF_FLAGS=--release
+
+Release 2.0.1 is commit cbabeaa, whose ``make signoff`` rebuilds 2.0, holds it to 2.0's release
+checksums and makes the change on it:
+
+.. code-block:: sh
+
+   git checkout cbabeaa
+   make signoff SIGNOFF_FLAGS=--release
+
+A release run checks the project against the lock, which stands beside the clone. The lock of
+3.0 also holds the bench of 3.0, which neither commit has, so the clone must stand beside a folder
+``shared/lock/signoff/`` that holds only the two limits files ``signoff/fce.limits.toml`` and
+``signoff/fce_cluster.limits.toml`` as they stood at that commit (``git show
+cbabeaa:signoff/fce.limits.toml``, for example). The hand-off of either release comes from the
+same clone (``make handoff HANDOFF_RUN=release-2.0`` at 26d4ebd, ``make handoff
+HANDOFF_RUN=release-2.0.1`` at cbabeaa).
 
 Release 2.0
 ===========
