@@ -1678,12 +1678,13 @@ its master, place, orientation and tie connections. Every later layout stage
 checks the spares against that table and stops if any of them changed. Timing
 repair, hold repair and the timing ECO stage leave spare cells alone.
 
-A metal-only change brings a table of its own, 2.0's with the planned nets on
-the cells that it uses (``eco/init/spares.tsv`` for 2.0.1). On the changed top
-the change's stage (``spares_check_change``) and the floorplan check
-(``check_floorplan --spares``) hold every used cell to its planned nets, accept
-a tie of the change that is left without a load, and hold every unused spare
-as 2.0 left it.
+A metal-only change brings a table of its own, the top's table with the
+planned nets on the cells that it uses (``eco/NAME/spares.tsv``). On the
+changed top the change's stage (``spares_check_change``) and the floorplan
+check (``check_floorplan --spares``) hold every used cell to its planned nets,
+accept a tie of the change that is left without a load, and hold every unused
+spare as the release left it. Given the top's own table, the floorplan check
+holds every spare of the top to it.
 
 With ``scan_en`` held at 0 nothing reads a spare flop, so the equivalence step
 of CI is told that unread spare registers are expected. Reports count logic
@@ -1786,9 +1787,10 @@ In RTL terms the change is one register in ``fce_regs``::
 
     init_q <= init_q | (write_access && index_q == 10'h001 && host_wdata[5]);
 
-with ``init_q`` in bit 5 of the read select at word 0x001. The patch is in
-``eco/init/``, and ``make init-tree`` applies it to a copy of the tree in
-``build/eco/init/tree``, so that ``rtl/`` stays release 2.0.
+with ``init_q`` in bit 5 of the read select at word 0x001. In 2.0.1 this was a
+patch that the build applied to a copy of the tree, so that ``rtl/`` stayed
+release 2.0. From release 3.0 the register is in ``rtl/`` (section `Reset
+flag`_).
 
 Gate netlist
 ------------
@@ -1888,35 +1890,50 @@ loads, so the flop's RESET_B joins another net of the same buffer tree
 loads (``index_q[3:1]``). Three tie nets are left without a load
 (``spare_regs_01_lo_0``, ``spare_regs_01_hi`` and ``spare_regs_04_lo_0``).
 
-The change's netlist is kept as ``eco/init/netlist.tsv``, one row a pin.
-``flow/handoff/init_plan.py`` resolves it against 2.0's routed top and writes
-the spare table of 2.0.1, ``eco/init/spares.tsv``: 2.0's table with the
-planned net on every pin of a used cell, the net on every output and a mark on
-each cell that the change touches. ``make init-table-check`` writes the table
-again and compares it with the committed one.
+The change's netlist was kept as a table, one row a pin. The planning script
+(now ``flow/handoff/change_plan.py``) resolved it against 2.0's routed top and
+wrote the spare table of 2.0.1: 2.0's table with the planned net on every pin
+of a used cell, the net on every output and a mark on each cell that the change
+touches. The build wrote the table again and compared it with the committed
+one.
 
 The change on the layout
 ------------------------
 
-``flow/fce/eco_init.tcl`` (``make init-change``) runs on 2.0's routed
-``6_final.odb`` in ``build/fce_init``, and only after ``make release-check``
-has matched the rebuilt 2.0 with its release checksums. It reads the spare
-table, takes ``dont_touch`` off the used cells and their tie nets, moves each
-planned pin from its tie or its old net to the planned one, and routes the
-changed nets again with every cell locked. It adds, removes, moves and resizes
-no cell. The flop keeps its chain, its ``scan_en`` and its place on the
+The change's stage (now ``flow/fce/eco_change.tcl``) ran on 2.0's routed
+``6_final.odb``, and only after ``make release-check`` had matched the rebuilt
+2.0 with its release checksums. It reads the spare table, takes ``dont_touch``
+off the used cells and their tie nets, moves each planned pin from its tie or
+its old net to the planned one, and routes the changed nets again with every
+cell locked. It adds, removes, moves and resizes no cell. The flop keeps its chain, its ``scan_en`` and its place on the
 ungated ``clk`` root, and only its D, RESET_B and Q are rewired. A timing or
 electrical problem on the new paths would be fixed with other spares or with
 the route, never with a new cell. The fill stays as 2.0 placed it.
 
-``signoff/fce_init.toml`` signs the changed top off with ``rtl`` and ``equiv``
-against the patched RTL, and a ``[frozen]`` table that starts at 2.0's routed
-top and keeps ``base_layers``, placement, pins, pin order, outline, ports and
-clock tree. Its goals were set from the plan before the change was run: no
-cell added, removed, moved or resized, and at most 76 nets rerouted, which is
-the 38 nets that the change joins (15 new, 16 of 2.0's logic and 7 tie nets)
-and as many neighbours. The project's own checks of the spares read the 2.0.1
-table on the changed top (`Checks`_).
+The changed top had a sign-off configuration of its own, with ``rtl`` and
+``equiv`` against the patched RTL, and a ``[frozen]`` table that starts at
+2.0's routed top and keeps ``base_layers``, placement, pins, pin order,
+outline, ports and clock tree. Its goals were set from the plan before the
+change was run: no cell added, removed, moved or resized, and at most 76 nets
+rerouted, which is the 38 nets that the change joins (15 new, 16 of 2.0's logic
+and 7 tie nets) and as many neighbours. The project's own checks of the spares
+read the 2.0.1 table on the changed top (`Checks`_).
+
+A next change
+-------------
+
+A next metal-only change on the routed top of release 3.0 takes the same
+steps. Its folder ``eco/NAME/`` holds the patches to ``rtl/``, ``tb/`` and
+``model/``, the design description of the patched copy, the gate netlist
+(``netlist.tsv``, new nets named ``NAME_*``) and the spare table written from
+it by ``flow/handoff/change_plan.py`` against 3.0's own top table
+(``spares.tsv``). ``make change-config`` writes its sign-off configuration,
+``signoff/fce_NAME.toml``, from the top's with the ``[frozen]`` table and goals
+of ``signoff/fce_change.toml.in``, and the count of rerouted nets is then set
+from the plan. The stage starts only once ``make release-check`` has matched
+the rebuilt 3.0 with the checksums of its release run, and ``make signoff``
+then signs off the changed top after 3.0's two levels. While ``eco/`` holds no
+change, none of this runs.
 
 Functional ECO: drain status (release 1.1)
 ==========================================
