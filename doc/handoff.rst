@@ -24,33 +24,36 @@ handoff-check`` prints the partition's clock insertion and the timing model's ac
 Building the views
 ==================
 
-``make handoff`` gathers the views of release 2.0.1 in ``build/handoff/`` and writes
-``MANIFEST.tsv`` and ``LAYOUT.tsv`` beside them. The top's layout and views come from the
-changed top in ``build/fce_init``, and the partition's timing models are those written on sign-off's parasitics
+``make handoff`` gathers the views in ``build/handoff/`` and writes ``MANIFEST.tsv`` and
+``LAYOUT.tsv`` beside them. The top's layout, views and spare table come from ``build/fce``, and
+the partition's timing models are those written on sign-off's parasitics
 (``build/fce_cluster/views``). The manifest gives for each file its level, view, corner or mode,
 size and SHA-256, the commit that was checked out, whether the working tree was clean, the run
 name given to make, the change that the file carries, and whether the file is unchanged, changed
-or new against the manifest of release 2.0 (``runs/release-2.0.manifest.tsv``). Against 2.0 the
-top's GDS, DEF, netlist, SPEF, timing views and spare table change, and the top's LEF, its
-constraints and every partition file keep 2.0's checksums. The LEF would change only if a port
-net had been routed again, since its antenna areas follow the wiring, and none was. ``LAYOUT.tsv``
+or new against the manifest of the release before (``runs/release-2.0.1.manifest.tsv`` for
+release 3.0). Where a metal-only change is defined (``eco/NAME/``), the top is the changed top in
+``build/fce_NAME`` with the change's spare table, and its files are marked against release 3.0.
+In release 2.0.1, against 2.0, the top's GDS, DEF, netlist, SPEF, timing views and spare table
+changed, and the top's LEF, its constraints and every partition file kept 2.0's checksums. The
+LEF would have changed only if a port net had been routed again, since its antenna areas follow
+the wiring, and none was. ``LAYOUT.tsv``
 holds the checksums of what the hand-off does not carry but a later change starts from: both
 routed databases, the partition's DEF and the partition views that the top's layout read. The
 views are gathered and their timing model checked with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=release-2.0.1
+   make handoff HANDOFF_RUN=release-3.0
    make handoff-check
 
 Without ``HANDOFF_RUN`` the run is written as ``unnamed``. The manifest is written on every call,
 and a file whose checksum has not changed keeps the run and commit of the call that delivered it.
 ``make handoff-check`` times the partition's timing model against the flat design (see `Accuracy
 of the partition's timing model`_). It is not part of ``make signoff``. The manifests of releases
-1.0, 1.1 and 2.0 are kept in ``runs/``, and releases 1.0 and 1.1 are rebuilt from their own
-commits (*Baseline-FCE releases*). The changed top's views are written from its routed database
-with ``make views-init`` (2.0's with ``make views-fce``), which times it on the partition's
-hand-off models.
+1.0 to 2.0.1 are kept in ``runs/``, and each of those releases is rebuilt from its own commit
+(*Baseline-FCE releases*). The top's views are
+written from its routed database with ``make views-fce`` (a changed top's with ``make
+views-change``), which times it on the partition's hand-off models.
 
 The partition's corrected timing models are written on the parasitics that sign-off extracts from
 the routed partition, so they follow the partition's sign-off and come ahead of the top's:
@@ -128,8 +131,8 @@ Views
      - top, partition
      - 
      - every spare cell of the level with its group, region, clock, master, place, orientation
-       and tie connections; the top's also gives each output's net and marks the cells that
-       2.0.1 uses, with their nets
+       and tie connections; after a metal-only change the top's also gives each output's net
+       and marks the cells that the change uses, with their nets
    * - ``MANIFEST.tsv``
      - both
      - 
@@ -561,11 +564,11 @@ A team that makes a metal-only change on the spares should know the following:
   ``route-16``). The top's ``regs`` groups stand by the register port's index, strobes and read
   data, for the ``INIT`` change planned for release 2.0.1.
 * Release 2.0.1 used 15 gates and the flop of ``spare_regs_01``, ``spare_regs_04`` and
-  ``spare_grid_02`` (rows marked ``init`` in ``fce.spares.tsv``). Three of their tie nets are now
-  without a load, and the other spares of those groups stay on their ties. A next change takes
-  its spares from the unused rows, and its sign-off keeps ``base_layers``, placement, pins, pin
-  order, outline, ports and the clock tree against 2.0.1's routed top, as
-  ``signoff/fce_init.toml`` does against 2.0's.
+  ``spare_grid_02`` of 2.0's top (rows marked ``init`` in its ``fce.spares.tsv``). Release 3.0
+  lays the top out again with ``INIT`` in its RTL, so every spare of 3.0 is unused and its
+  ``fce.spares.tsv`` is the top's own table. A next change takes its spares from that table, and
+  its sign-off keeps ``base_layers``, placement, pins, pin order, outline, ports and the clock
+  tree against 3.0's routed top, as 2.0.1's did against 2.0's.
 
 Open items for the receiving team
 =================================
