@@ -1594,12 +1594,18 @@ Each level keeps 2 to 4% of its logic cells as spares.
      - a grid over the rest of the standard-cell area
    * - top
      - ``regs``
-     - 5
-     - ``u_regs``, with ``clk`` flops for the change planned for release 2.0.1
+     - 2
+     - the register index and strobes of ``u_regs`` (``index_q``, ``access_q``,
+       ``write_q``)
+   * - top
+     - ``rdata``
+     - 3
+     - the read data register of ``u_regs`` (``host_rdata``)
    * - top
      - ``bridge``
      - 4
-     - ``u_bridge``, with ``hclk`` flops
+     - the held index, direction, write data, read data and request of
+       ``u_bridge``, with ``hclk`` flops
    * - top
      - ``arbiter``
      - 3
@@ -1640,9 +1646,12 @@ Placement
 ---------
 
 The spares are made after the first global placement and before the scan
-chains are stitched. The flow finds each region from where its module's cells
+chains are stitched. The flow finds each region from where its named registers
 landed, by a query on the instance names, and places the region's groups on
-free sites near it. The grid groups are spread evenly over the standard-cell
+free sites near it. At the top the first placement is timing-driven, as the
+second is, so that the register port's and the bridge's registers stand near
+their last places when their groups are placed, and the finish stage writes
+each group's distance to its registers (``reports/spare_distances.tsv``). The grid groups are spread evenly over the standard-cell
 area. Every group is FIXED. A group stays clear of macro halos, placement
 blockages and the clock root (the ``clk`` pin and the root delay cells), and it
 is placed only where rows lie under both of its rows.
