@@ -83,11 +83,13 @@ set_input_delay {*}$clk_outside -min 0.0 [get_ports rpt_ready]
 set report_outputs [get_ports {rpt_valid rpt_data[*]}]
 set_output_delay {*}$clk_outside -max $report_delay $report_outputs
 set_output_delay {*}$clk_outside -min 0.0 $report_outputs
-# The flow repairs the report outputs' hold 0.3 ns beyond the budget. At the fast
-# corner the DMA neighbor's flop may be clocked up to 0.1 ns after our mean arrival,
-# from which the budget counts (integration notes, section Clocks).
+# The flow repairs the report outputs' hold 0.2 ns beyond the budget. At the fast
+# corner the DMA neighbor's flop may be clocked up to 0.13 ns after our mean arrival,
+# from which the budget counts (integration notes, section Clocks). The 0.3 ns of
+# release 2.0 left 0.31 ns of hold at the neighbor and cost the outputs 1.4 ns of
+# delay cells at the slow corner, more than 6.666 ns leaves them.
 if {$sdc_mode eq "flow"} {
-    set_output_delay {*}$clk_outside -min -0.3 $report_outputs
+    set_output_delay {*}$clk_outside -min -0.2 $report_outputs
 }
 
 # AHB-Lite register port

@@ -64,12 +64,15 @@ set clock_max_skew 0.10
 # own sinks. The partitions add 1.6 to 2.0 ns of their own behind their pins,
 # and the top's delay stands in for it. Each cell is {cell x y}, x and y in um.
 
-# Root chain at the clk pin, then buffers east along the spine to its middle
+# Root chain at the clk pin, then buffers east along the spine to its middle.
+# At 6.666 ns the partitions' latest sinks came 5.129 ns after the pin behind a
+# chain that ended on a dlygate4sd1, so a buf_2 takes its place (about 0.17 ns
+# less), and the top's trim puts its own registers back at their target.
 set clock_root_chain {
   sg13g2_dlygate4sd3_1   30.0 190.0
   sg13g2_dlygate4sd3_1   40.0 190.0
   sg13g2_dlygate4sd2_1   50.0 190.0
-  sg13g2_dlygate4sd1_1   60.0 190.0
+  sg13g2_buf_2           60.0 190.0
   sg13g2_buf_8           70.0 190.0
   sg13g2_buf_8          420.0 190.0
   sg13g2_buf_8          810.0 190.0
@@ -159,7 +162,7 @@ set hold_margin_routed 0.10
 set flat_hold_inputs {fail_valid[*] fail_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
   scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
   scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}
-set flat_hold_offset 0.40
+set flat_hold_offset 0.0
 
 # Setup on routed wires
 # The rpt_ready paths carry about 0.5 ns of hold delay. The flow's wires read

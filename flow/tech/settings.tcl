@@ -60,12 +60,13 @@ set track_pitch {
 # Layer capacitance by level
 # Share of the neighbouring tracks that carry a wire (occupancy), and share of the adjacent layers
 # that are covered (cover), fitted to the extracted nets over 100 um of each routed level: the mean
-# of runs route-6b and route-7, and for the top's Metal3, Metal4 and Metal5 of route-14, whose
-# spine routes more on them over the empty band above u_drain_lo.
+# of runs route-6b and route-7, for the top's Metal3, Metal4 and Metal5 of route-14, whose
+# spine routes more on them over the empty band above u_drain_lo, and for the top's TopMetal1 of
+# the first layout at 6.666 ns, which carries a third less of it than release 2.0's.
 # Metal1 and TopMetal2 carry no such nets and keep estimates.
 set track_occupancy {
     fce_cluster {Metal1 0.50 Metal2 0.07 Metal3 0.16 Metal4 0.36 Metal5 0.19 TopMetal1 0.46 TopMetal2 0.20}
-    fce         {Metal1 0.50 Metal2 0.07 Metal3 0.30 Metal4 0.15 Metal5 0.28 TopMetal1 0.66 TopMetal2 0.20}
+    fce         {Metal1 0.50 Metal2 0.07 Metal3 0.30 Metal4 0.15 Metal5 0.28 TopMetal1 0.48 TopMetal2 0.20}
 }
 set track_cover {
     fce_cluster {Metal1 0.40 Metal2 1.00 Metal3 1.00 Metal4 0.80 Metal5 0.80 TopMetal1 0.50 TopMetal2 0.20}
