@@ -208,7 +208,8 @@ stage_log "kept at $ready_input: [llength $ready_cells] cells, [llength $ready_n
 # That hold delay goes on the port's own net, behind its buffer, as one delay
 # cell sized so that no branch of the cone needs its own. Branch cells would
 # sit on the setup paths into the head register as well. The cell is chosen
-# against the routed hold margin, since every step of it costs setup here.
+# against the hold margin of the later stages' repairs, which would otherwise
+# add a cell on the shortest branches.
 proc ready_hold_slack {port} {
   estimate_parasitics -placement
   set paths [find_timing_paths -path_delay min -from [get_ports $port] -corner fast -sort_by_slack]
@@ -228,7 +229,7 @@ foreach master $ready_hold_cells {
   $ready_delay_inst swapMaster [[ord::get_db] findMaster $master]
   set slack [ready_hold_slack $ready_input]
   set chosen [list $master $slack]
-  if {$slack >= $hold_margin_routed} {
+  if {$slack >= $hold_margin} {
     break
   }
 }
