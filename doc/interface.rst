@@ -36,7 +36,7 @@ Top ports
      - 
      - west
      - 
-     - fail and report clock, 7.5 ns
+     - fail and report clock, 6.666 ns (150 MHz; 7.5 ns up to release 2.0.1)
    * - ``rst_n``
      - in
      - 1
@@ -277,7 +277,10 @@ Partition ports
 ``fce_cluster`` is instantiated four times (``u_cluster0`` to ``u_cluster3``).
 All its ports are on the south edge. Every output comes from a flop, and every
 input goes to a flop, except ``fail_data``, whose set index also drives the
-store macros' port A address in the same cycle.
+store macros' port A address in the same cycle. Each budget splits one cycle between the top
+and the partition, counted from the mean clock arrival at the registers. At 6.666 ns they are
+release 2.0's budgets at 7.5 ns scaled by the period ratio, so both sides give up the 0.834 ns
+in proportion.
 
 .. list-table::
    :header-rows: 1
@@ -299,75 +302,75 @@ store macros' port A address in the same cycle.
      - in
      - 1
      - ``clk``
-     - 4.0 ns in
+     - 3.55 ns in
      - reset, already synchronized in the top, asserted asynchronously,
        release timed as recovery
    * - ``fail_valid``
      - in
      - 1
      - ``clk``
-     - 3.5 ns in
+     - 3.1 ns in
      - a fail from the lane register (L1)
    * - ``fail_data``
      - in
      - 32
      - ``clk``
-     - 3.5 ns in
+     - 3.1 ns in
      - descrambled fail word, which also drives the set index to port A
    * - ``cfg_radius``
      - in
      - 4
      - ``clk``
-     - 4.5 ns in
+     - 4.0 ns in
      - merge radius, 0 to 15
    * - ``cfg_enable``
      - in
      - 1
      - ``clk``
-     - 4.5 ns in
+     - 4.0 ns in
      - ``ENABLE``, the partition takes fails only while its copy is set
    * - ``cfg_flush``
      - in
      - 1
      - ``clk``
-     - 4.5 ns in
+     - 4.0 ns in
      - one-cycle pulse, starts a flush unless one is running
    * - ``cfg_site``
      - in
      - 2
      - ``clk``
-     - 4.5 ns in
+     - 4.0 ns in
      - partition number, tied in the top (``u_clusterN`` gets N)
    * - ``rpt_valid``
      - out
      - 1
      - ``clk``
-     - 4.5 ns out
+     - 4.0 ns out
      - a record is sent in this cycle
    * - ``rpt_data``
      - out
      - 64
      - ``clk``
-     - 4.5 ns out
+     - 4.0 ns out
      - the record sent
    * - ``rpt_ready``
      - in
      - 1
      - ``clk``
-     - 4.5 ns in
+     - 4.0 ns in
      - credit from the spine queue, see below
    * - ``evt_open``, ``evt_merge``, ``evt_promote``, ``evt_report``,
        ``evt_drop``, ``evt_parity``
      - out
      - 1 each
      - ``clk``
-     - 4.5 ns out
+     - 4.0 ns out
      - one-cycle pulse per event, at most one of each per cycle
    * - ``flush_busy``
      - out
      - 1
      - ``clk``
-     - 4.5 ns out
+     - 4.0 ns out
      - a flush is running
    * - ``scan_en``, ``test_mode``
      - in

@@ -921,30 +921,62 @@ least four periods of the slower clock.
 Timing budget
 =============
 
-A register-to-register stage at the slow corner has about 6.0 ns for logic and
-wire before the stage margin.
+From release 3.0 ``clk`` runs at 6.666 ns (150 MHz) at the slow corner, and a
+register-to-register stage has about 5.2 ns for logic and wire before the stage
+margin. Release 2.0.1 and earlier ran at 7.5 ns, with about 6.0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - item
-     - ns
+     - 3.0 (ns)
+     - 2.0.1 (ns)
    * - clock period
+     - 6.666
      - 7.50
    * - setup uncertainty
      - -0.25
+     - -0.25
    * - clock to output of the launching flop
+     - about -0.45
      - about -0.45
    * - setup of the capturing flop
      - -0.20
+     - -0.20
    * - 5% OCV on the data path and the unshared clock paths
+     - about -0.55
      - about -0.6
    * - logic and wire, before the stage margin
+     - about 5.2
      - about 6.0
 
 The flow carries its own setup margin at each stage before routing, so the
-design must close with that margin taken from the 6.0 ns.
+design must close with that margin taken from the 5.2 ns. The margins stay at
+0.50 ns after placement, 0.30 ns after the clock tree and 0.10 ns at global
+route. They cover the planned partition skew of 0.4 ns and the wire estimate's
+error, neither of which shrinks with the period, and ``scripts/check_stage_margin``
+finds no endpoint that met them and fails after routing at 6.666 ns.
+
+RTL freeze for release 3.0 is at commit dceb66a. Placed timing at the slow
+corner, with scan, clock gates, OCV and uncertainty in, was +0.091 ns in the
+partition on the folded tree and +0.723 ns on the ``rpt_ready`` paths of the
+top after the change below, against the 5% of the period (-0.33 ns) that a
+freeze asks for. A later RTL change needs a reason from a report, a review or a
+failing test.
+
+Release 3.0 changes two things for speed, each for a path class of the placed
+trial.
+
+* ``rpt_ready`` steers the drain's head register, its valid flop, the ring's
+  count and pointers and the output count. The next value of each is computed
+  for both values of the port, and the port selects between them with a kit
+  ``mux2`` at each register (``fce_ready_select``), so that it reaches select
+  pins only, in one polarity. Its hold delay is one delay cell on the port's
+  own net, behind its input buffer.
+* The strips beside the macros M0, M1 and M2 of the partition carry no cells
+  (`Partition`_), since the nets that cross those macros need all their
+  tracks.
 
 Three paths set the pipeline.
 
@@ -1167,8 +1199,13 @@ other and centered, with every pin edge facing a logic band. Each macro is the
 
 Every macro has a halo of two rows (7.56 um) on its pin edge, where the C2
 flops and the delay cells crowd, and 2.5 um on its other three edges. A macro
-with its halos takes a slot of 39 rows (147.42 um). The strips beside the
-macros (about 16 um on each side) hold cells too.
+with its halos takes a slot of 39 rows (147.42 um). The strips beside M3 (about
+16 um on each side) hold cells. From release 3.0 the strips beside M0, M1 and M2
+hold none. About 290 nets cross M1 and M2 between bands A and B and about 240
+cross M0, more than the tracks over the macros carry, so the rest run down the
+strips. With cells there, global route at 6.666 ns left 67 gcell edges with more
+wires than free tracks at the strips' mouths; with the strips kept free it left
+none. This takes about 1 point of starting utilization.
 
 .. list-table:: Partition stack at 1,400 um, from the south
    :header-rows: 1
