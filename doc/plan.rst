@@ -959,10 +959,9 @@ error, neither of which shrinks with the period, and ``scripts/check_stage_margi
 finds no endpoint that met them and fails after routing at 6.666 ns.
 
 RTL freeze for release 3.0 is at commit dceb66a. Placed timing at the slow
-corner, with scan, clock gates, OCV and uncertainty in, was +0.091 ns in the
-partition on the folded tree and +0.723 ns on the ``rpt_ready`` paths of the
-top after the change below, against the 5% of the period (-0.33 ns) that a
-freeze asks for. A later RTL change needs a reason from a report, a review or a
+corner, with scan, clock gates, OCV and uncertainty in, is +0.051 ns in the
+partition and +0.085 ns at the top in that commit's layout (``rpt_ready``
++0.960 ns), against the 5% of the period (-0.33 ns) that a freeze asks for. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 Release 3.0 changes two things for speed, each for a path class of the placed
