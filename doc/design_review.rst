@@ -851,3 +851,93 @@ concern the RTL, the constraints and the release of 3.0 and are covered by that 
        6.666 ns on the patched tree at both levels passed, and
        ``scripts/check_bench_faults`` still fails as listed; the draws at 6.666
        ns of the draw record's section *Draws at both clocks*
+
+Release 3.0 as built
+====================
+
+The 150 MHz grade was read as built, from the placed trial to the layouts that sign off at
+6.666 ns: the RTL changes and their paths, the floorplan and clock changes, the runs of the
+locked bench, the spare groups and the rebuild of release 2.0.1. One new fault was shown (Y1),
+in the plan's list of bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W2
+     - A free victim slot computed a cycle ahead would miss the slot that this
+       fail's own promotion frees, and drop a fail that hits a victim.
+     - high
+     - No term of C4 was moved a cycle ahead. The trial's C4 class met at
+       placement (+0.385 ns) and within 0.04 ns of zero at global route, and
+       the partition signs off at +0.174 ns, so the loop keeps release 2.0's
+       logic, where ``victim_free`` counts the slot of the fail's own victim
+       compare.
+     - An RTL copy without that term (``victim_free`` of ``!victim_valid ||
+       victim_leave`` only) fails the locked ``store`` run at 7.5 and 6.666 ns
+       ("4 fails dropped where none may be", 2,440 errors). ``stall``, ``hot``,
+       ``workload`` and ``race`` pass on the copy, so ``store`` alone covers it.
+   * - W3
+     - The lane inputs went from +0.571 ns to about -0.26 ns against the
+       neighbours' clock, with about 0.4 ns of hold delay added for a
+       fast-corner gap between the partitions' and the top's sinks.
+     - medium
+     - The top's and the partitions' mean clock arrivals at the fast corner
+       were measured on the first 3.0 layout (2.142 and 2.144 ns), so the
+       flow's extra hold offset on the lanes went (0.40 to 0 ns). The
+       permutation stays ahead of L1.
+     - ``scripts/check_interface`` on the layout of commit 06a1243: lanes
+       +0.692 ns setup at the slow corner and +0.275 ns hold at the fast one.
+   * - W4
+     - Release 2.0.1 could not be rebuilt with ``--release`` beside the 3.0
+       lock.
+     - medium
+     - The rebuild stands beside a lock of the two limits files as they stood
+       at 2.0.1, and the release note says so.
+     - A fresh clone of cbabeaa beside such a lock: ``make signoff
+       SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS at both levels and every
+       script passed (31 min), and 27 files of its hand-off and layout equal
+       release 2.0.1's checksums (``runs/rebuild-2.0.1.rst``).
+   * - W5
+     - A slower grade cannot be released under the release bars with an open
+       item.
+     - low
+     - No class was left short of 6.666 ns, so no miss was listed.
+     - the release record of 3.0
+   * - X1
+     - A locked ``tb/fce_tb.f`` would fix the RTL file list.
+     - medium
+     - The file list stays the project's. The speed change added
+       ``rtl/fce_ready_select.sv`` to it and to both design descriptions.
+     - ``signoff lock`` passes with the three locked files (every sign-off run
+       of 3.0).
+   * - X2
+     - The bench's runs stand in the unlocked design descriptions.
+     - low
+     - The twelve runs of b615a16 keep their tests and ``hclk`` drift. The FLUSH
+       case joins the ``flush`` run (Y1).
+     - ``runs/release-3.0.rst`` lists the runs beside b615a16's.
+   * - Y1
+     - The plan adds the FLUSH case as a thirteenth run, but sign-off allows
+       twelve ("bench/runs: 13 runs (at most 12)" at both levels).
+     - low
+     - ``+late_flush_pulse`` is added to the ``flush`` run, whose test runs in
+       full first and keeps its drift (``+test=flush +hclk_ns=10.061
+       +late_flush_pulse``). The case takes 6,294 more cycles.
+     - design and bench at both levels, 14 of 14 and 16 of 16 items; the
+       released RTL fails the case as listed before.
+   * - K2
+     - The spare groups for a register-port change stood up to 330 um from the
+       registers that it taps.
+     - low
+     - The top's first placement is timing-driven, the register port's groups
+       split into ``regs`` (index and strobes) and ``rdata`` (read data), and
+       the bridge's stand by its held registers. The finish stage writes each
+       group's distance to its registers.
+     - ``reports/spare_distances.tsv`` of the 3.0 layout: ``regs`` 6 and 6 um
+       from the nearest register, ``rdata`` 6 to 15 um, ``bridge`` 6 to 11 um.
