@@ -939,5 +939,7 @@ in the plan's list of bench runs.
        split into ``regs`` (index and strobes) and ``rdata`` (read data), and
        the bridge's stand by its held registers. The finish stage writes each
        group's distance to its registers.
-     - ``reports/spare_distances.tsv`` of the 3.0 layout: ``regs`` 6 and 6 um
-       from the nearest register, ``rdata`` 6 to 15 um, ``bridge`` 6 to 11 um.
+     - ``reports/spare_distances.tsv`` of the layout of commit 06a1243: ``regs``
+       10 and 35 um from the nearest register, ``rdata`` 10 to 27 um,
+       ``bridge`` 6 to 14 um (each group within 48 um of its registers'
+       median).
