@@ -24,8 +24,8 @@ it and signed off both levels with the release bars::
 
 Every project script of that commit passed on the changed top (``check_floorplan``,
 ``check_scan``, ``check_xprop``, ``check_clock``, ``check_flat_timing``, ``check_interface``,
-``check_rc``, ``check_stage_margin``, ``check_utilization``, ``check_tech``), and
-``check_bench_faults`` failed as the one listed miss of that release.
+``check_rc``, ``check_stage_margin``, ``check_utilization``, ``check_tech``). That commit
+predates the bench's fault check, so the listed FLUSH fault was not run.
 
 Checksums
 ---------
