@@ -313,7 +313,7 @@ partition. The delays count from the mean clock arrival at the partition's regis
 handed-over SDC repeats this table in its header, with the register clock pin that stands for
 the mean arrival and the origin of each budget as ``constraints/fce_cluster.sdc`` explains it.
 
-.. list-table:: Port budgets in ``func`` mode (7.5 ns, 0.25 ns setup uncertainty)
+.. list-table:: Port budgets in ``func`` mode (6.666 ns, 0.25 ns setup uncertainty)
    :header-rows: 1
    :widths: 30 30 13 13 14
 
@@ -324,28 +324,28 @@ the mean arrival and the origin of each budget as ``constraints/fce_cluster.sdc`
      - minimum
    * - ``fail_valid``, ``fail_data[31:0]``
      - the lane register of ``fce_lane``
-     - 3.5 ns
-     - 3.75 ns
+     - 3.1 ns
+     - 3.32 ns
      - 0 ns
    * - ``rst_n``
      - the top's reset synchronizer
-     - 4.0 ns
-     - 3.25 ns
+     - 3.55 ns
+     - 2.87 ns
      - 0 ns
    * - ``cfg_radius``, ``cfg_enable``, ``cfg_flush``, ``rpt_ready``
      - ``fce_regs``, the spine queue (``rpt_ready``)
-     - 4.5 ns
-     - 2.75 ns
+     - 4.0 ns
+     - 2.42 ns
      - 0 ns
    * - ``rpt_valid``, ``rpt_data``, ``evt_*``, ``flush_busy``
      - the spine queue, ``fce_stats``, ``fce_regs``
-     - 4.5 ns
-     - 2.75 ns
+     - 4.0 ns
+     - 2.42 ns
      - 0 ns
    * - ``scan_in``, ``scan_out``
      - top scan ports
-     - 1.875 ns
-     - 5.375 ns
+     - 1.67 ns
+     - 4.75 ns
      - 0 ns
 
 ``cfg_site`` is tied off at the top and has no path. ``scan_en`` and ``test_mode`` are held at 0
