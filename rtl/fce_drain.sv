@@ -153,20 +153,19 @@ module fce_drain (
     assign head_on_pop  = ring_empty ? read_data_q : ring_head;
     assign head_on_hold = head_valid_q ? head_q : read_data_q;
 
-    // Next state with rpt_ready low: the head refills only when empty
-    logic        wait_refill;
-    logic        wait_ring_pop;
+    // Next state with rpt_ready low. The ring holds records only while the head is valid (a
+    // record goes to the ring only behind a valid head, and the head empties only when the ring
+    // is empty), so without a pop the ring is never read and an arrival goes to the ring exactly
+    // when the head is valid.
     logic        wait_arrival;
     logic        head_valid_on_wait;
     logic [1:0]  ring_count_on_wait;
     logic [1:0]  ring_read_on_wait;
 
-    assign wait_refill        = ~head_valid_q;
-    assign wait_ring_pop      = wait_refill & ~ring_empty;
-    assign wait_arrival       = read_valid_q & ~(wait_refill & ring_empty);
+    assign wait_arrival       = read_valid_q & head_valid_q;
     assign head_valid_on_wait = head_valid_q | read_valid_q;
-    assign ring_count_on_wait = ring_count_q + {1'b0, wait_arrival} - {1'b0, wait_ring_pop};
-    assign ring_read_on_wait  = !wait_ring_pop ? ring_read_q : (ring_read_q == 2'd2) ? 2'd0 : ring_read_q + 2'd1;
+    assign ring_count_on_wait = ring_count_q + {1'b0, wait_arrival};
+    assign ring_read_on_wait  = ring_read_q;
 
     // Next state with rpt_ready high: a held record leaves and the head always refills
     logic        ready_ring_pop;
