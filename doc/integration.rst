@@ -4,7 +4,7 @@ Baseline-FCE integration notes
 
 Baseline-FCE (module ``fce``) is a hard block of 3,200 by 1,650 um in IHP
 SG13G2. It contains four instances of the cluster partition ``fce_cluster``
-and 18 SRAM macros, and closes at 7.5 ns on ``clk`` and 10 ns on ``hclk`` at
+and 18 SRAM macros, and closes at 6.666 ns (150 MHz) on ``clk`` and 10 ns on ``hclk`` at
 the slow corner (1.08 V, 125 C). These notes list what the chip needs to hook
 it up. The ports and registers are specified in full in the *Baseline-FCE
 interface* document, and the design, floorplan and budgets in the
@@ -44,7 +44,7 @@ neighbor's side.
 Clocks
 ======
 
-``clk`` runs at 7.5 ns (133 MHz) and ``hclk``, the fabric clock, at 10 ns. The
+``clk`` runs at 6.666 ns (150 MHz; 7.5 ns up to release 2.0.1) and ``hclk``, the fabric clock, at 10 ns. The
 two are asynchronous, and the only crossing is inside the register bridge. In
 scan shift the tester drives both at 25 MHz (40 ns).
 
@@ -52,9 +52,9 @@ The block's ``clk`` tree reaches every flop and macro at most 5.1 ns from the
 ``clk`` pin, with at most 0.7 ns of skew (4.8 ns and 0.4 ns planned). The
 comparator and the DMA neighbor balance their own trees to 5.1 ns, so their
 port flops are clocked 5.1 ns after the ``clk`` edge at the slow corner. In
-release 2.0.1 (run ``checks-12``, on the tree of release 2.0, which the change
-kept) our tree spans 4.458 to 5.073 ns with 0.616 ns of skew, spare flops
-included, and the port registers are clocked at 4.998 to 5.043 ns.
+release 3.0 (run ``checks-13``) our tree spans 4.514 to 5.027 ns with 0.512 ns of
+skew, spare flops included, and the port registers are clocked at 4.927 to
+5.027 ns.
 ``hclk`` has no insertion target, and the AHB budgets assume a short tree on
 both sides.
 
@@ -69,10 +69,10 @@ uses the mean ratio of our port registers. Branches that are built differently
 lowest and highest ratio over every ``clk`` sink of the block, flops and macros
 of the top and of the partitions, rounded outwards to 10 ps. The figures below
 are measured without derates on the flat design, with the parasitics that
-sign-off extracted in runs ``signoff-22`` (partition) and ``signoff-23``
-(changed top), as the interface check of run ``checks-12`` reported them.
+sign-off extracted in the release run of 3.0, as its interface check (run
+``checks-13``) reported them.
 
-.. list-table:: ``clk`` arrival at our sinks, release 2.0.1 (run ``checks-12``)
+.. list-table:: ``clk`` arrival at our sinks, release 3.0 (run ``checks-13``)
    :header-rows: 1
    :widths: 34 10 19 19 18
 
@@ -83,27 +83,27 @@ sign-off extracted in runs ``signoff-22`` (partition) and ``signoff-23``
      - fast over slow
    * - fail lane registers
      - 132
-     - 4.998 to 5.016
-     - 2.118 to 2.139
-     - 0.426 (mean)
+     - 4.942 to 5.027
+     - 2.106 to 2.153
+     - 0.427 (mean)
    * - registers behind ``rpt_ready``
      - 74
-     - 5.000 to 5.043
-     - 2.135 to 2.173
-     - 0.431 (mean)
+     - 4.927 to 4.994
+     - 2.105 to 2.133
+     - 0.427 (mean)
    * - report stream registers
      - 65
-     - 5.028 to 5.043
-     - 2.165 to 2.173
-     - 0.431 (mean)
+     - 4.927 to 4.994
+     - 2.105 to 2.133
+     - 0.427 (mean)
    * - every ``clk`` sink
-     - 12,950
-     - 4.458 to 5.073
-     - 1.882 to 2.197
-     - 0.419 to 0.434
+     - 12,951
+     - 4.514 to 5.027
+     - 
+     - 0.422 to 0.444
 
 The mean ratio over all port registers is 0.427, which puts the neighbors'
-flops at 2.18 ns at the fast corner, within a range of 2.13 to 2.22 ns. Each
+flops at 2.18 ns at the fast corner, within a range of 2.15 to 2.27 ns. Each
 check takes the end of the range that is worse for it. A late neighbor clock
 is worse for output hold and input setup, and an early one for input hold and
 output setup. The interface check derives the range again from each layout.
@@ -118,8 +118,8 @@ the neighbors' clock instead. It reads the flat design (the top's netlist with
 the four partitions, and the parasitics that sign-off extracted) in ``func``
 mode with the constraints of the top. A virtual clock with ``clk``'s period,
 waveform and uncertainties is added, with a source latency equal to the
-neighbors' insertion (5.1 ns at the slow corner, 2.13 to 2.22 ns at the fast
-corner in release 2.0). The budgets of the fail lanes and the report stream, including their
+neighbors' insertion (5.1 ns at the slow corner, 2.15 to 2.27 ns at the fast
+corner in release 3.0). The budgets of the fail lanes and the report stream, including their
 0 ns minimum delays, are then counted from that clock. Our side keeps its
 propagated tree, and the 5% derates, the driving cell and the output load of
 the constraints still apply.
@@ -131,9 +131,10 @@ constraint names nothing, a port group has no timed path or the timing session
 does not finish. Its reports are written to ``build/checks/interface/fce``.
 
 The layout of record passes. The table gives the worst slack of each check in
-release 2.0.1, as run ``checks-12`` reported it.
+release 3.0, as run ``checks-13`` reported it, with release 2.0.1's at 7.5 ns
+(run ``checks-12``) in brackets.
 
-.. list-table:: Port timing against the neighbors' clock, release 2.0.1 (run ``checks-12``)
+.. list-table:: Port timing against the neighbors' clock, release 3.0 (run ``checks-13``)
    :header-rows: 1
    :widths: 22 18 15 15 15 15
 
@@ -145,30 +146,33 @@ release 2.0.1, as run ``checks-12`` reported it.
      - hold, fast (ns)
    * - fail lanes
      - 132
-     - +0.571
-     - +1.196
-     - +2.717
-     - +0.396
+     - +0.289 (+0.571)
+     - +0.946 (+1.196)
+     - +2.081 (+2.717)
+     - +0.308 (+0.396)
    * - ``rpt_ready``
      - 74
-     - +0.586
-     - +1.013
-     - +2.064
-     - +0.312
+     - +0.239 (+0.586)
+     - +0.949 (+1.013)
+     - +1.347 (+2.064)
+     - +0.342 (+0.312)
    * - report stream
      - 65
-     - +0.943
-     - +0.951
-     - +2.180
-     - +0.308
+     - +0.688 (+0.943)
+     - +0.519 (+0.951)
+     - +1.633 (+2.180)
+     - +0.056 (+0.308)
 
-The closest margins are the fail lanes' setup at the slow corner
-(``fail_data[22]`` into ``u_lane0``), whose inputs carry hold delay for the
-flat design's port reference, the ``rpt_ready`` setup into the drain
-(``u_drain.ring_count_q[1]``), and the report outputs' hold at the fast corner
-against a DMA flop clocked at the late end of the range (``rpt_data[12]``). The
-flow repairs the report outputs' hold 0.3 ns beyond the budget for that
-reason.
+The cycle is 0.834 ns shorter than in release 2.0.1 and the port budgets are
+the same, so the block's own share of each port path is that much shorter. The
+closest margins are the ``rpt_ready`` setup into the drain's head register
+(``u_drain.head_q[60]``), the fail lanes' setup at the slow corner
+(``fail_data[81]`` into ``u_lane2``) and the report outputs' hold at the fast
+corner against a DMA flop clocked at the late end of the range
+(``rpt_data[18]``). The flow repairs the report outputs' hold 0.2 ns beyond the
+budget for that reason. In release 2.0.1 it repaired 0.3 ns, which left +0.31
+ns at the neighbor and took 1.4 ns of delay cells that the shorter cycle no
+longer leaves.
 
 Resets
 ======

@@ -961,8 +961,12 @@ finds no endpoint that met them and fails after routing at 6.666 ns.
 RTL freeze for release 3.0 is at commit dceb66a. Placed timing at the slow
 corner, with scan, clock gates, OCV and uncertainty in, is +0.051 ns in the
 partition and +0.085 ns at the top in that commit's layout (``rpt_ready``
-+0.960 ns), against the 5% of the period (-0.33 ns) that a freeze asks for. A later RTL change needs a reason from a report, a review or a
-failing test.
++0.960 ns), against the 5% of the period (-0.33 ns) that a freeze asks for. A
+later RTL change needs a reason from a report, a review or a failing test. One
+came after the freeze: commit 1662f1c takes out a ring pop of the drain that no
+state reaches (the ring holds records only behind a valid head), because
+sign-off's coverage report left its three arms uncovered and its mutant check a
+survivor in them.
 
 Release 3.0 changes two things for speed, each for a path class of the placed
 trial.
