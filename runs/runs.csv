@@ -119,3 +119,15 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-21,signoff-22,fce_cluster,signoff-timing,0.400,0.000,0.107,,0,377776,25614,cbabeaa
 2026-12-21,signoff-23,fce_init,signoff-timing,0.511,0.000,0.115,,0,387382,22464,cbabeaa
 2026-12-21,checks-12,flat,final,0.502,0.000,0.052,,,,,cbabeaa
+2026-12-22,trial-3.0,fce_cluster,3_place,0.091,0.000,,,,,,b765dc9
+2026-12-22,trial-3.0,fce_cluster,5_grt,-0.031,,,67,,,,b765dc9
+2026-12-22,trial-3.0,fce,3_place,-0.064,,,,,,,b765dc9
+2026-12-22,trial-3.0,fce,6_final,-0.159,,,0,0,,,5806787
+2026-12-22,route-17,fce_cluster,4_cts,0.150,0.000,0.123,,,382599,25984,06a1243
+2026-12-22,route-17,fce_cluster,5_grt,-0.005,-0.005,0.114,0,,383473,25941,06a1243
+2026-12-22,route-17,fce_cluster,6_final,0.191,0.000,0.083,,0,383479,25942,06a1243
+2026-12-22,signoff-24,fce_cluster,signoff-timing,0.174,0.000,0.071,,0,383479,25942,06a1243
+2026-12-22,route-18,fce,4_cts,-0.030,-0.147,0.150,,,374347,21292,1662f1c
+2026-12-22,route-18,fce,5_grt,0.063,0.000,0.145,0,,385074,22754,1662f1c
+2026-12-22,route-18,fce,6_final,0.127,0.000,0.102,,0,385108,22760,1662f1c
+2026-12-22,signoff-25,fce,signoff-timing,0.206,0.000,0.086,,0,385108,22760,1662f1c
