@@ -2,6 +2,124 @@
 Baseline-FCE releases
 =====================
 
+Release 3.0
+===========
+
+Release 3.0 is the 150 MHz speed grade: the same block with ``clk`` at 6.666 ns at the slow
+corner (1.08 V, 125 C), so it takes 600 M fails/s. It is a new mask set on release 2.0's outline,
+pins and pin order, partition outline and places, macro places and power grid. Cells,
+placement, spare cells, clock tree and routing are made again. The function is release 2.0.1's
+with one fault fixed, cycle for cycle at the ports, and the bench that decides it is locked.
+
+How 3.0 differs from 2.0.1
+--------------------------
+
+* ``INIT`` (``STATUS[5]``) is in ``rtl/fce_regs.sv``, and the bench and model of 2.0.1 are in
+  ``tb/`` and ``model/`` (the folded files equal the patched tree, ``runs/fold-2.0.1.rst``).
+* The FLUSH fault is fixed. A FLUSH pulse that reaches a partition while ``flush_busy`` is high,
+  its last cycle included, is ignored (``fce_cluster_input``). Its case joins the ``flush`` run
+  of both levels.
+* ``rpt_ready`` selects between next states computed for both of its values, at a kit ``mux2``
+  in front of each drain register that it steers (``rtl/fce_ready_select.sv``), and its hold
+  delay is one cell on the port's own net.
+* The partition's strips beside the macros M0, M1 and M2 carry no cells, so the nets that
+  cross those macros route.
+* The top's clock root chain ends on a buffer in place of a delay cell, the lanes carry no
+  extra hold offset, the report outputs' flow hold margin is 0.2 ns, and the top's TopMetal1
+  layer table is refitted.
+* Spare groups by the registers that an ECO taps: ``regs`` (index and strobes), ``rdata``
+  (read data) and ``bridge``, each within 48 um of its registers' median.
+* ``make signoff`` builds and signs off 3.0. The ECO machinery (release check, a change's own
+  configuration with ``[frozen]``, the metal-only stage, the spare checks) stays for a change on
+  3.0 (``tools/change.mk``, specification section *A next change*).
+
+Release run
+-----------
+
+A fresh clone of commit 05870f5 with no build folder, beside the 3.0 lock, ran exactly ``make
+signoff SIGNOFF_FLAGS=--release`` (run ``release-3.0``, 30 min 40 s, exit 0). It built both
+levels, signed off the partition, wrote its timing models, signed off the top on them with the
+release bars and ran every project script on the top; all passed. ``make handoff
+HANDOFF_RUN=release-3.0`` and ``make handoff-check`` followed, and the checksums are
+``runs/release-3.0.manifest.tsv`` and ``runs/release-3.0.layout.tsv``. The record is
+``runs/release-3.0.rst``.
+
+.. list-table:: Release 3.0 beside release 2.0.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 3.0 (``release-3.0``)
+     - 2.0.1 (``release-2.0.1``)
+   * - ``clk`` period at the slow corner
+     - 6.666 ns (150 MHz)
+     - 7.5 ns (133 MHz)
+   * - fail rate
+     - 600 M fails/s
+     - 533 M fails/s
+   * - setup, partition and top
+     - +0.174 and +0.206 ns
+     - +0.400 and +0.511 ns
+   * - hold, partition and top
+     - +0.071 and +0.086 ns
+     - +0.107 and +0.115 ns
+   * - flat setup and hold
+     - +0.153 and +0.070 ns
+     - +0.502 and +0.052 ns
+   * - ``clk`` insertion, skew
+     - 4.514 to 5.027 ns, 0.512 ns
+     - 4.458 to 5.073 ns, 0.616 ns
+   * - port registers
+     - 4.927 to 5.027 ns
+     - 4.998 to 5.043 ns
+   * - against the neighbors' clock: lanes, ``rpt_ready``
+     - +0.289 and +0.239 ns
+     - +0.571 and +0.586 ns
+   * - logic cells, partition and top (sign-off's)
+     - 18,830 and 14,281
+     - 18,400 and 14,410
+   * - placed cells, partition and top
+     - 25,942 and 22,760
+     - 25,614 and 22,464
+   * - power, partition and top (workload)
+     - 26.6 and 118.8 mW
+     - 24.9 and 111.4 mW
+   * - IR drop, partition and top
+     - 0.04% and 0.23%
+     - 0.04% and 0.21%
+   * - spare cells, partition and top
+     - 640 and 384 (3.15% and 2.50% of the layout's logic cells)
+     - 640 and 384 (3.20% and 2.56%), 16 of the top's used
+   * - global route, gcells over the adjusted capacity
+     - 3,567 and 475, none short of free tracks
+     - 3,779 and 504, none short of free tracks
+   * - starting utilization of the partition
+     - 53.1% with the spares
+     - 51.2% with the spares
+
+The fixed fault: in 2.0 and 2.0.1 a FLUSH pulse that reached the partitions in the last cycle of
+a flush, while ``flush_busy`` was still high, started a new flush, and the fail that followed was
+dropped. The specification ignores such a pulse, and 3.0 does.
+
+Closed in release 3.0
+---------------------
+
+* The FLUSH fault, with its case in the sign-off runs; the pending list is empty.
+* The 150 MHz grade at both levels with the release bars, and every project script on 3.0.
+* The ECO machinery pointed at 3.0, and spare groups by the registers an ECO taps (K2).
+* Release 2.0.1 rebuilt from its commit beside its own lock (W4, ``runs/rebuild-2.0.1.rst``).
+
+Open items and listed misses of release 3.0
+-------------------------------------------
+
+* Global route ends with gcells over the adjusted capacity at both levels (3,567 and 475), in
+  the partition's strips beside its stacked macros and over them, where about 290 and 240 nets
+  cross, and under the partitions' pin rows at the top. None is short of free tracks.
+* The top's branch coverage is 288 of 291 against 290 of 293 before the speed change, with the
+  same three branches uncovered.
+* Only the default mutant draw ran on the 3.0 RTL.
+
+
 Release 2.0.1
 =============
 
