@@ -1049,9 +1049,12 @@ flop by about 0.8 ns and takes 1.3 ns from the fail lanes' input budget.
      - 0.44 ns
 
 The ``clk`` pin is on the west edge at the spine. The tree is planned in three
-parts. A root chain of four delay cells sits at the pin (two ``dlygate4sd3``,
-a ``dlygate4sd2`` and a ``dlygate4sd1``), and a trunk of five ``buf_8`` runs
-east along the spine to x = 1,590 um. Every sink shares these.
+parts. A root chain sits at the pin (two ``dlygate4sd3``, a ``dlygate4sd2``
+and, from release 3.0, a ``buf_2`` in place of a ``dlygate4sd1``), and a trunk
+of five ``buf_8`` runs east along the spine to x = 1,590 um. Every sink shares
+these. The ``buf_2`` took about 0.17 ns from every sink, which brought the
+partitions' latest sinks from 5.129 to under 5.1 ns at 6.666 ns, while the
+top's trim put its own registers back at their target.
 From the trunk's end, branches of our own run to the four partition clock pins
 at the middle of each partition's south edge: a ``buf_16`` each way, a
 ``buf_8`` at the middle of each half and a ``buf_8`` at each pin, the same on
