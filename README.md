@@ -129,6 +129,8 @@ Closed:
   of twelve runs, which check every record and counter read against a cycle-level reference
   ([tb/README.rst](tb/README.rst)). `make bench-clocks` passed all 744 runs at twelve pairs of
   clock periods at commit 05870f5. Coverage and the default mutant draw pass at both levels.
+- `scripts/check_parity` on the 3.0 RTL at 6.666 and 7.5 ns and on the synthesized and final
+  netlists of both levels at 6.666 ns: all ten runs passed on the release's layout.
 - The placed trial of every path class, the two changes for speed with their gains, and the RTL
   freeze ([runs/trial-3.0.rst](runs/trial-3.0.rst)).
 - Layout of both levels to GDS by `make`, with the released outline, pins, macro places and power
