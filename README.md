@@ -38,7 +38,7 @@ PASS at both levels) and ran every project script on the top, all passing, in 30
 hand-off and its checksums followed (commit 38b78ad), and the pending list is empty. The release
 note is [doc/release.rst](doc/release.rst) and the record
 [runs/release-3.0.rst](runs/release-3.0.rst). CI (`.ci/run` on a clean clone with an empty HOME)
-passed at commit 479b43e in 547 s, before the last RTL change.
+passed at commit ceafa9d in 518 s; the commits after it change documents and records only.
 
 Release 3.0 is the 150 MHz speed grade of the block on release 2.0's outline, pins, partition
 places, macro places and power grid, as a new mask set. Its function is release 2.0.1's with the
