@@ -2,7 +2,7 @@ Release run of release 2.0.1, run release-2.0.1
 ===============================================
 
 A fresh clone of commit cbabeaa with an empty build folder ran exactly ``make signoff
-SIGNOFF_FLAGS=--release``, the README's command, with ``../shared/lock`` beside it for the lock
+SIGNOFF_FLAGS=--release``, the README's command, with the lock folder beside it for the lock
 check. It took 25 min 2 s and ended with exit 0. The same commands as release 2.0 built the
 technology set-up, both synthesized netlists and both layouts, then ``make release-check``
 held the rebuilt 2.0 to its release checksums before the change::
