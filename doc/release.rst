@@ -117,7 +117,8 @@ Open items and listed misses of release 3.0
   cross, and under the partitions' pin rows at the top. None is short of free tracks.
 * The top's branch coverage is 288 of 291 against 290 of 293 before the speed change, with the
   same three branches uncovered.
-* Only the default mutant draw ran on the 3.0 RTL.
+* Mutant draws of seeds 0 to 2 pass at both levels on the 3.0 RTL; one survivor of the
+  partition's seed 2 (an age bit that a merge write sets) is not argued.
 
 
 Release 2.0.1

@@ -60,7 +60,7 @@ fail rate (M fails/s)                                 600.06
 
 The partition's worst setup path is a store read (``u_way1_hi`` A_DOUT[6] to
 ``u_store.c2_word[102]``), as planned. The mutant checks passed both bars at both levels; the
-survivors are argued in the bench notes (A1 to A5, A14).
+survivors are argued in the bench notes (A1 to A6).
 
 From the scripts::
 
@@ -118,5 +118,5 @@ Not run in the release
 the working folder on the same sources: the bench clocks at commit 05870f5 (744 of 744), and the
 parity case on the RTL at 6.666 and 7.5 ns and on the synthesized and final netlists of both
 levels at 6.666 ns, all ten passed (``check_parity: PASS``, on the layout that the release
-rebuilt). Draws of the mutant check with seeds other
-than the default were not run on 3.0.
+rebuilt). Draws of the mutant check with seeds 1 and 2 ran
+afterwards at both levels and passed (``runs/mutant-draws.rst``, section *Draws on release 3.0*).

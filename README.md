@@ -156,9 +156,11 @@ Open and listed misses:
   over those macros: about 290 nets cross M1 and M2 and about 240 cross M0, and the macros leave
   them only TopMetal1 and the gaps in Metal4 between their supply pins. The top's lie under the
   partitions' pin rows, where every partition's 125 pins meet the spine's vertical wires.
-- Only the default mutant draw (seed 0) ran on the 3.0 RTL, at both levels. The draws of other
-  seeds in [runs/mutant-draws.rst](runs/mutant-draws.rst) were made on the bench of commit
-  bcd57cc with release 2.0.1's RTL.
+- Mutant draws of seeds 0 to 2 ran on the 3.0 RTL at both levels and all pass
+  ([runs/mutant-draws.rst](runs/mutant-draws.rst), section *Draws on release 3.0*). One
+  survivor of the partition's seed 2, the age bit that a merge write into the lower entry sets
+  (`fce_hot_array` 545), is not argued, and the locked bench has no case for it. Seeds 3 to 7
+  were not run on 3.0.
 
 Weaknesses found by probes and reasoning, not covered by a failing check:
 
@@ -168,7 +170,7 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
   +0.153 ns. The `rpt_ready` figure moved by up to 0.15 ns between layouts that differed only in
   the top's clock and spare cells.
 - The survivors of the default draws are argued in [tb/README.rst](tb/README.rst) by reading the
-  RTL (A1 to A5 and the new A14 in the drain), since the sign-off's proofs did not settle them.
+  RTL (A1 to A6 and A12), since the sign-off's proofs did not settle them.
   The bench is locked, so none could get a new case in this release.
 - The cycle-level reference was written from the specification, and where the text was open,
   the wording follows what the RTL did, so a behaviour that the two share is not questioned by
