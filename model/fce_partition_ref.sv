@@ -206,23 +206,20 @@ package fce_ref_pkg;
              (port[way][1].kind != PORT_IDLE && port[way][1].set == set);
     endfunction
 
-    // Decide a victim's port B command for the next cycle. Two victims may start in one cycle, in
-    // different sets, with one eviction at most.
+    // Decide a victim's port B command for the next cycle. Two victims may start in one cycle, on
+    // different ways, with one eviction at most. A way that the first takes in the second's set is
+    // busy for the second through port[way][1].
     bit decision_evicted;
-    int decision_set;
 
     function bit start_victim(int slot, int set);
       bit free_way[2];
       int way;
-      if (decision_set == set)
-        return 0;
       for (int w = 0; w < 2; w++)
         free_way[w] = !store_valid[set][w] && !set_busy(w, set);
       if (free_way[0] || free_way[1]) begin
         for (int w = 0; w < 2; w++)
           if (free_way[w] && port_open(w)) begin
             port[w][1] = '{PORT_WRITE, set, slot};
-            decision_set = set;
             return 1;
           end
         return 0;
@@ -239,7 +236,6 @@ package fce_ref_pkg;
       credits_used++;
       last_evict_way = way;
       decision_evicted = 1;
-      decision_set = set;
       return 1;
     endfunction
 
@@ -532,7 +528,6 @@ package fce_ref_pkg;
             age = victim_age[v];
           end
         decision_evicted = 0;
-        decision_set = -1;
 
         // A victim that this fail promotes cannot start, and the displaced one may go instead
         if (oldest >= 0 && oldest != promoted_slot) begin

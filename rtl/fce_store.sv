@@ -420,7 +420,7 @@ module fce_store (
     end
 
     // Plan each candidate in age order: a free way whose port is free, else an eviction when the set is
-    // full. Two can start in one cycle on different ways and sets, with one eviction at most.
+    // full. Two can start in one cycle on different ways, with one eviction at most, also in one set.
     blocked = '0;
     candidate_go = '0;
     evict_now = 1'b0;
@@ -433,8 +433,10 @@ module fce_store (
       logic       choice;
 
       for (int w = 0; w < 2; w++) begin
+        // The way that the first candidate takes in the same set counts as taken for the second
         occupied[w] = candidate_lookup[c][w] ||
-                      ((op[w] != PORT_NONE) && (op_set[w] == candidate_set[c]));
+                      ((op[w] != PORT_NONE) && (op_set[w] == candidate_set[c])) ||
+                      ((c == 1) && candidate_go[0] && blocked[w] && (candidate_set[1] == candidate_set[0]));
         // Valid bit of the slot as it will stand when an eviction read issues next cycle
         kept[w] = (candidate_lookup[c][w] &&
                    !(promote_store && (c3_way == 1'(w)) && (c3_set == candidate_set[c]))) ||
@@ -445,8 +447,7 @@ module fce_store (
 
       // The displaced victim is new in its slot, so a promotion of the slot's old victim does not touch it
       candidate_ok = candidate_valid[c] && !freeze && !walk_active &&
-                     !((c == 0) && take_victim && (take_slot == candidate_slot[0])) &&
-                     !((c == 1) && candidate_go[0] && (candidate_set[1] == candidate_set[0]));
+                     !((c == 0) && take_victim && (take_slot == candidate_slot[0]));
       choice = usable[evict_way] ? evict_way : !evict_way;
       if (candidate_ok) begin
         if (!occupied[0] && usable[0]) begin
