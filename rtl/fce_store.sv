@@ -402,7 +402,6 @@ module fce_store (
 
   always_comb begin
     logic [1:0]      port_free;
-    logic [1:0]      blocked;
 
     for (int w = 0; w < 2; w++) begin
       op_next[w] = PORT_NONE;
@@ -420,57 +419,106 @@ module fce_store (
     end
 
     // Plan each candidate in age order: a free way whose port is free, else an eviction when the set is
-    // full. Two can start in one cycle on different ways, with one eviction at most, also in one set.
-    blocked = '0;
-    candidate_go = '0;
-    evict_now = 1'b0;
-    evict_choice = evict_way;
-    for (int c = 0; c < 2; c++) begin
-      logic [1:0] occupied;
-      logic [1:0] kept;
-      logic [1:0] usable;
-      logic       candidate_ok;
-      logic       choice;
+    // full. Two can start in one cycle on different ways, with one eviction at most, also in one set,
+    // where the way that the first takes counts as taken for the second.
+    begin : plan
+      logic [1:0][1:0] occupied;
+      logic [1:0][1:0] kept;
+      logic [1:0]      candidate_ok;
+      logic            same_set;
+      logic [1:0]      first_takes;
+      logic            first_evicts;
+      logic            first_choice;
+      logic [2:0][1:0] second_takes_if;
+      logic [2:0]      second_evicts_if;
+      logic [1:0]      second_takes;
+      logic            second_evicts;
 
-      for (int w = 0; w < 2; w++) begin
-        // The way that the first candidate takes in the same set counts as taken for the second
-        occupied[w] = candidate_lookup[c][w] ||
-                      ((op[w] != PORT_NONE) && (op_set[w] == candidate_set[c])) ||
-                      ((c == 1) && candidate_go[0] && blocked[w] && (candidate_set[1] == candidate_set[0]));
-        // Valid bit of the slot as it will stand when an eviction read issues next cycle
-        kept[w] = (candidate_lookup[c][w] &&
-                   !(promote_store && (c3_way == 1'(w)) && (c3_set == candidate_set[c]))) ||
-                  ((op[w] == PORT_WRITE) && (op_set[w] == candidate_set[c]) &&
-                   !(take_victim && (take_slot == op_slot[w])));
-        usable[w] = port_free[w] && !blocked[w];
+      for (int c = 0; c < 2; c++) begin
+        for (int w = 0; w < 2; w++) begin
+          occupied[c][w] = candidate_lookup[c][w] ||
+                           ((op[w] != PORT_NONE) && (op_set[w] == candidate_set[c]));
+          // Valid bit of the slot as it will stand when an eviction read issues next cycle
+          kept[c][w] = (candidate_lookup[c][w] &&
+                        !(promote_store && (c3_way == 1'(w)) && (c3_set == candidate_set[c]))) ||
+                       ((op[w] == PORT_WRITE) && (op_set[w] == candidate_set[c]) &&
+                        !(take_victim && (take_slot == op_slot[w])));
+        end
       end
 
       // The displaced victim is new in its slot, so a promotion of the slot's old victim does not touch it
-      candidate_ok = candidate_valid[c] && !freeze && !walk_active &&
-                     !((c == 0) && take_victim && (take_slot == candidate_slot[0]));
-      choice = usable[evict_way] ? evict_way : !evict_way;
-      if (candidate_ok) begin
-        if (!occupied[0] && usable[0]) begin
-          candidate_go[c] = 1'b1;
-          blocked[0] = 1'b1;
-          op_next[0] = PORT_WRITE;
-          op_set_next[0] = candidate_set[c];
-          op_slot_next[0] = candidate_slot[c];
-        end else if (!occupied[1] && usable[1]) begin
-          candidate_go[c] = 1'b1;
-          blocked[1] = 1'b1;
-          op_next[1] = PORT_WRITE;
-          op_set_next[1] = candidate_set[c];
-          op_slot_next[1] = candidate_slot[c];
-        end else if (occupied[0] && occupied[1] && usable[choice] && credit_ok && !evict_now) begin
-          candidate_go[c] = 1'b1;
-          blocked[choice] = 1'b1;
-          op_next[choice] = PORT_EVICT;
-          op_set_next[choice] = candidate_set[c];
-          op_slot_next[choice] = candidate_slot[c];
-          op_live_next[choice] = kept[choice];
-          evict_now = 1'b1;
-          evict_choice = choice;
+      candidate_ok[0] = candidate_valid[0] && !freeze && !walk_active &&
+                        !(take_victim && (take_slot == candidate_slot[0]));
+      candidate_ok[1] = candidate_valid[1] && !freeze && !walk_active;
+      same_set = candidate_set[1] == candidate_set[0];
+
+      // Oldest waiting victim
+      first_choice = port_free[evict_way] ? evict_way : !evict_way;
+      first_takes = '0;
+      first_evicts = 1'b0;
+      if (candidate_ok[0]) begin
+        if (!occupied[0][0] && port_free[0]) begin
+          first_takes[0] = 1'b1;
+        end else if (!occupied[0][1] && port_free[1]) begin
+          first_takes[1] = 1'b1;
+        end else if (occupied[0][0] && occupied[0][1] && port_free[first_choice] && credit_ok) begin
+          first_takes[first_choice] = 1'b1;
+          first_evicts = 1'b1;
+        end
+      end
+
+      // Displaced victim, planned for each way the first may take (none, 0, 1) and chosen below, so that
+      // the oldest victim's late decision only selects
+      for (int h = 0; h < 3; h++) begin
+        logic [1:0] taken;
+        logic [1:0] usable;
+        logic [1:0] full;
+        logic       choice;
+        taken = (h == 0) ? 2'b00 : (h == 1) ? 2'b01 : 2'b10;
+        for (int w = 0; w < 2; w++) begin
+          usable[w] = port_free[w] && !taken[w];
+          full[w] = occupied[1][w] || (same_set && taken[w]);
+        end
+        choice = usable[evict_way] ? evict_way : !evict_way;
+        second_takes_if[h] = '0;
+        second_evicts_if[h] = 1'b0;
+        if (candidate_ok[1]) begin
+          if (!full[0] && usable[0]) begin
+            second_takes_if[h][0] = 1'b1;
+          end else if (!full[1] && usable[1]) begin
+            second_takes_if[h][1] = 1'b1;
+          end else if (full[0] && full[1] && usable[choice] && credit_ok) begin
+            second_takes_if[h][choice] = 1'b1;
+            second_evicts_if[h] = 1'b1;
+          end
+        end
+      end
+      second_takes = first_takes[0] ? second_takes_if[1] :
+                     first_takes[1] ? second_takes_if[2] :
+                                      second_takes_if[0];
+      second_evicts = first_takes[0] ? second_evicts_if[1] :
+                      first_takes[1] ? second_evicts_if[2] :
+                                       second_evicts_if[0];
+      if (first_evicts && second_evicts) begin
+        second_takes = '0;
+        second_evicts = 1'b0;
+      end
+
+      candidate_go[0] = |first_takes;
+      candidate_go[1] = |second_takes;
+      evict_now = first_evicts || second_evicts;
+      evict_choice = first_evicts ? first_takes[1] : second_takes[1];
+      for (int w = 0; w < 2; w++) begin
+        if (first_takes[w]) begin
+          op_next[w] = first_evicts ? PORT_EVICT : PORT_WRITE;
+          op_set_next[w] = candidate_set[0];
+          op_slot_next[w] = candidate_slot[0];
+          op_live_next[w] = first_evicts && kept[0][w];
+        end else if (second_takes[w]) begin
+          op_next[w] = second_evicts ? PORT_EVICT : PORT_WRITE;
+          op_set_next[w] = candidate_set[1];
+          op_slot_next[w] = candidate_slot[1];
+          op_live_next[w] = second_evicts && kept[1][w];
         end
       end
     end
