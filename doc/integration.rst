@@ -46,7 +46,10 @@ Clocks
 
 ``clk`` runs at 6.666 ns (150 MHz; 7.5 ns up to release 2.0.1) and ``hclk``, the fabric clock, at 10 ns. The
 two are asynchronous, and the only crossing is inside the register bridge. In
-scan shift the tester drives both at 25 MHz (40 ns).
+scan shift the tester drives both at 25 MHz (40 ns). ``hclk`` may run slower than
+10 ns, never faster, and may stop while ``hresetn`` is low, since the ``clk``
+domain, the registers and the fail path do not need it. The bound of 20 ``hclk``
+cycles on an AHB transfer holds at the nominal clocks.
 
 The block's ``clk`` tree reaches every flop and macro at most 5.1 ns from the
 ``clk`` pin, with at most 0.7 ns of skew (4.8 ns and 0.4 ns planned). The
@@ -184,7 +187,10 @@ clock). They may come in any order, and either may be used alone. A reset of
 ``clk`` alone loses every record and sets the registers to their reset values,
 and the AHB port answers ERROR until the ``clk`` domain is out of reset. A reset
 of ``hclk`` alone resets only the AHB side and keeps the registers. With
-``test_mode`` high both reset pins act directly on their registers.
+``test_mode`` high both reset pins act directly on their registers, except the
+bridge's flag of the ``clk`` reset (``u_bridge.u_clk_reset_flag`` and
+``u_bridge.u_clk_reset_sync``). The flag that the bridge reads still falls and
+rises through its ``hclk`` flops.
 
 After ``rst_n`` software must write ``CTRL.ENABLE`` before the lanes take
 fails, and should reload ``RADIUS`` and the permutation if they were changed.

@@ -85,7 +85,9 @@ Top ports
      - 
      - east
      - 
-     - AHB clock, 10 ns
+     - AHB clock, 10 ns. It may run slower, never faster, and may stop
+       while ``hresetn`` is low (see `Resets and the ports`_). The bound of
+       20 ``hclk`` cycles on a transfer holds at the nominal clocks.
    * - ``hresetn``
      - in
      - 1
@@ -239,17 +241,17 @@ writes all 32 bits of ``hwdata``, and software must use word accesses.
   unknown start in a four-state simulation.
 * Every transfer goes through the handshake to the ``clk`` domain and has wait
   states (``hreadyout`` low with ``hresp`` 0) until the acknowledge returns. At
-  the nominal clocks an isolated transfer takes 6 or 7 wait states, depending
-  on the phase of the two clocks, and a synchronizer that resolves late adds
-  one more. A transfer whose address phase overlaps the previous data phase
-  takes 8 or 9, because it waits for the previous acknowledge to fall. A
+  the nominal clocks an isolated transfer takes 5 to 7 wait states, depending
+  on the phase of the two clocks and on a synchronizer that resolves late. A
+  transfer whose address phase overlaps the previous data phase takes 7 to 9,
+  because it waits for the previous acknowledge to fall. A
   testbench must not depend on an exact count. With both clocks at their
   nominal periods every transfer ends within 20 ``hclk`` cycles of its address
   phase.
 * A read returns its data on ``hrdata`` in the last cycle of its data phase,
   the one with ``hreadyout`` high. At other times ``hrdata`` holds the word of
   the last completed transfer (for a write, the register's old value), or 0
-  after an ``hclk`` reset.
+  after an ``hclk`` reset. An ERROR transfer leaves ``hrdata`` as it was.
 * ``hwdata`` is taken during the data phase, while the master holds it.
 * An ERROR is one or more wait states with OKAY, then one cycle with
   ``hresp`` 1 and ``hreadyout`` 0, then one cycle with ``hresp`` 1 and
@@ -531,8 +533,10 @@ read 0 and ignore writes. The address is the byte address on ``haddr``.
      - ``DRAIN_HWM``
      - RO
      - 0x00000000
-     - [8:0] highest number of records held in the two drain macros (0 to
-       256). The read register and the output FIFO are not counted.
+     - [8:0] highest number of records written into the two drain macros and
+       not yet read (0 to 256). A record in the write register, the read
+       register or the output FIFO is not counted. A read sees a new maximum
+       from the second cycle after the macro write.
 
 Every other word in 0x000 to 0xFFC is unmapped, for example 0x00C to 0x0FC,
 offsets 0x18 and 0x1C of each lane's and each partition's block, 0x180 to
@@ -862,8 +866,9 @@ that is low from time zero never gives them that edge.
    * - An AHB transfer right after ``rst_n`` rises
      - ERROR. The ``clk`` domain leaves reset at the second rising ``clk``
        edge after ``rst_n`` rises, and the bridge learns of it at the fourth
-       rising ``hclk`` edge after that, 40 to 55 ns in all at the nominal
-       clocks. A transfer whose address phase is at that fourth edge or later
+       rising ``hclk`` edge after that, about 37 to 54 ns in all at the
+       nominal clocks (one to two ``clk`` periods and three to four ``hclk``
+       periods). A transfer whose address phase is at that fourth edge or later
        is served normally and reads the reset values.
    * - An AHB transfer in flight when ``rst_n`` asserts
      - The reset flag reaches the bridge's logic two ``hclk`` edges after
@@ -891,6 +896,10 @@ that is low from time zero never gives them that edge.
        the first edge has three wait states more.
    * - Fails and reports during ``hresetn``
      - Not affected. The registers keep their values, ``INIT`` included.
+   * - ``hclk`` stopped while ``hresetn`` is low
+     - Allowed. The ``clk`` domain does not need ``hclk``, so the registers,
+       the fail lanes and the report stream are not affected. ``hclk`` must
+       run again for the last four of its periods before ``hresetn`` rises.
    * - A write that sets ``INIT`` in flight when ``rst_n`` asserts (release
        2.0.1)
      - As for any write in flight: if it ended OKAY it took effect before the

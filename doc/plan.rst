@@ -12,7 +12,7 @@ spine to a drain buffer in the top and leave the block on a 64-bit valid/ready
 stream to the DMA neighbor. An AHB-Lite port on its own clock holds the
 configuration and the statistics counters.
 
-The block is built in IHP SG13G2 and closes at 7.5 ns (133 MHz) at the slow
+The block is built in IHP SG13G2 and closes at 6.666 ns (150 MHz) at the slow
 corner (1.08 V, 125 C). It is hierarchical. One partition is hardened once and
 placed four times above a spine of shared logic.
 
@@ -59,7 +59,7 @@ Clocks, modes and resets
      - uncertainty (hold, setup)
    * - ``clk``
      - everything except the AHB side of the bridge
-     - 7.5 ns
+     - 6.666 ns
      - 40 ns
      - 0.05 ns, 0.25 ns
    * - ``hclk``
@@ -70,8 +70,9 @@ Clocks, modes and resets
 
 The two clocks are asynchronous. The only crossing is the register bridge. In
 ``func`` mode ``scan_en`` and ``test_mode`` are low. In ``shift`` mode both are
-high and the tester drives both clocks at 25 MHz. We use 7.5 ns, slightly
-tighter than 133 MHz.
+high and the tester drives both clocks at 25 MHz. The 150 MHz grade runs
+``clk`` at 6.666 ns. The specification's locked limit is 7.5 ns (133 MHz), at
+which release 2.0.1 and earlier closed.
 
 Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``hresetn`` for ``hclk``. Both are asserted asynchronously and released through
@@ -398,7 +399,9 @@ already clear when it issued.
 
 When a victim is promoted back, a command decided for it in the same cycle is
 squashed. If its eviction read has already issued, the read goes ahead and its
-old record is reported, but no write follows and the slot stays free. If its
+old record is reported, but no write follows and the slot stays free. That
+way's port B takes no other command in the cycle that the write would have
+used. If its
 write issues in that same cycle, the write is made but the valid bit ends
 clear. In a cycle in which the fail in C4 promotes the oldest waiting victim,
 that victim is not scheduled. The victim displaced in the same cycle may then
@@ -492,9 +495,9 @@ f+1 until ``flush_busy`` falls is dropped. The flush runs in this order:
 
 Each step ends in the cycle after the one in which its condition holds, judged
 on the state at the start of that cycle. The hot entry and victim steps send one
-record a cycle. The walk starts in the cycle after the victim step ends, decides
-its first read one cycle later, and is done in the cycle after it steps past set
-255. A flush never changes the eviction way. With the pulse in cycle f, a flush
+record a cycle. The walk decides its first read in the second cycle after the
+one in which the victim step's condition holds, and is done in the cycle after
+it steps past set 255. A flush never changes the eviction way. With the pulse in cycle f, a flush
 of an empty partition keeps ``flush_busy`` high from cycle f+2 to f+264, about
 265 cycles. The walk of a full store takes 512 cycles, one per
 record, which matches the report rate.
@@ -762,10 +765,12 @@ cycle after that edge. The acknowledge rises at the end of the access cycle and
 falls at the end of the first ``clk`` cycle in which the synchronized request is
 low. On the ``hclk`` side, the first edge after the acknowledge rises takes it
 into the first flop, the bridge lowers the request at the second edge after
-that one, and the data phase ends with OKAY at the third. With ``clk`` at 7.5
-ns and ``hclk`` at 10 ns, a transfer on a quiet bus therefore makes its access 4
-or 5 ``clk`` cycles after the cycle of its address phase and waits 6
-``hclk`` cycles. The clocks are asynchronous, so an edge of one that meets an
+that one, and the data phase ends with OKAY at the third. With ``clk`` at
+6.666 ns and ``hclk`` at 10 ns, a transfer on a quiet bus therefore makes its
+access 4 or 5 ``clk`` cycles after the cycle of its address phase and waits 6
+``hclk`` cycles. It waits 5 when the ``clk`` edge that takes the request comes
+less than 2 ps after the request's ``hclk`` edge, because three ``clk`` periods
+(19.998 ns) are then over before the second ``hclk`` edge. The clocks are asynchronous, so an edge of one that meets an
 edge of the other may be taken at either.
 
 The bridge has to know when the ``clk`` domain is in reset. A flag on the
@@ -831,7 +836,7 @@ one whose acknowledge has not arrived ends with ERROR.
      - reset flag ``u_bridge.u_clk_reset_flag``, then
        ``u_bridge.u_clk_reset_sync``
 
-The held words are timed with a maximum delay of 7.5 ns between the clocks,
+The held words are timed with a maximum delay of 6.666 ns between the clocks,
 the shorter period, rather than a false path, so that they settle a full cycle
 before the synchronized control selects them.
 
@@ -985,7 +990,7 @@ Three paths set the pipeline.
 
 * The store read in C2. The macros take 5.25 to 5.55 ns from clock to data at
   the slow corner. With 5% OCV and setup that comes to about 6.2 ns of the
-  7.5 ns, so nothing goes between a macro output and its flop, and the flop
+  6.666 ns, so nothing goes between a macro output and its flop, and the flop
   sits at the macro's pin edge. The drain read register follows the same rule.
 * The C4 loop. It compares, selects and writes back in one cycle. We estimate
   5.5 to 6.2 ns for 8 to 12 entries with both box edges kept in flops and the
@@ -1117,7 +1122,7 @@ The constraints count the port budgets from the mean clock arrival of the
 layout, as sign-off does. The interface check in the *Baseline-FCE integration
 notes* times the lane and report ports against the neighbors' 5.1 ns instead.
 At the fast corner the DMA flop may be clocked after our mean arrival, so the
-flow repairs the report outputs' hold 0.3 ns beyond the budget.
+flow repairs the report outputs' hold 0.2 ns beyond the budget.
 
 ``hclk`` has no insertion target. It enters at the east edge next to the AHB
 pins, and its tree serves only the bridge's ``hclk`` side (99 sinks at 0.888 to
@@ -1485,7 +1490,9 @@ The block is full scan with clock gating. Every clock gate is an
 ``fce_clock_gate`` around ``sg13g2_slgcp_1`` with its scan enable on
 ``scan_en``, so the gates are held open in shift. ``test_mode`` makes every
 ``fce_reset_sync`` pass its raw reset pin through, so the tester controls both
-resets directly.
+resets directly. The bridge's flag of the ``clk`` reset (``u_clk_reset_flag``,
+``u_clk_reset_sync``) is not bypassed. In test mode too, the flag that the
+bridge reads falls and rises through its ``hclk`` flops.
 
 The RTL carries no scan. The flow replaces the flops with scan flops after the
 floorplan and stitches the chains by location after a first global placement.
