@@ -1791,6 +1791,8 @@ module fce_tb;
       longint applied = 0;
       logic [31:0] hwm;
       real per_cycle;
+      int stream_cycles = 3000;
+      longint stream_absorbed;
 
       void'($value$plusargs("window=%d", window));
       void'($value$plusargs("new_percent=%d", new_percent));
@@ -1854,10 +1856,115 @@ module fce_tb;
       end
       if (applied != 4 * window)
         fail($sformatf("FAILS sum %0d, but %0d fails were applied", applied, 4 * window));
-      per_cycle = real'(absorbed) / real'(window);
-      $display("FIGURE fails_per_cycle %0.3f", per_cycle);
       if (absorbed != 4 * window)
+        fail($sformatf("fails per cycle %0.3f in the random window, 4.0 required", real'(absorbed) / real'(window)));
+
+      // lane 0 alone in two sets, then the same stream beside hot hits on lanes 1 to 3
+      for (int lane = 0; lane < LANES; lane++)
+        identity_permutation(lane);
+      set_radius(0);
+      two_set_stream_trial(stream_cycles);
+      hot_lanes_window(stream_cycles, stream_absorbed);
+
+      per_cycle = real'(absorbed + stream_absorbed) / real'(window + stream_cycles);
+      $display("FIGURE fails_per_cycle %0.3f", per_cycle);
+      if (absorbed + stream_absorbed != 4 * (window + stream_cycles))
         fail($sformatf("fails per cycle %0.3f, 4.0 required", per_cycle));
+    endtask
+
+    // One fail a cycle on lane 0 in sets 0x40 and 0x41, with a period of 9. Positions 0 to 4 and 8
+    // open a record in set 0x40 and position 5 one in 0x41. Positions 6 and 7 repeat the fail of the
+    // record opened 10 and 21 new records earlier, counted over both sets, and until that many exist
+    // they open one in 0x40 and 0x41. Record k of a set is a single point in tile k mod 256, two rows
+    // lower for every 256 records, so that no two touch at radius 0.
+    function automatic word_list_t two_set_stream(int cycles);
+      word_list_t words;
+      word_list_t opened;
+      int count[2] = '{0, 0};
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        int position = cycle % 9;
+        int back = position == 6 ? 10 : position == 7 ? 21 : 0;
+        if (back > 0 && opened.size() >= back) begin
+          words.push_back(opened[opened.size() - back]);
+        end else begin
+          int set = (position == 5 || position == 7) ? 1 : 0;
+          int k = count[set];
+          count[set]++;
+          opened.push_back(set_fail('h40 + set, k % 16, (k / 16) % 16, 2 * (k / 256), 'h10));
+          words.push_back(opened[opened.size() - 1]);
+        end
+      end
+      return words;
+    endfunction
+
+    task automatic two_set_stream_trial(int cycles);
+      word_list_t stream = two_set_stream(cycles);
+      logic [31:0] fails;
+      logic [31:0] dropped;
+      logic [31:0] reported;
+
+      epoch_begin();
+      foreach (stream[i])
+        push_fail(0, stream[i]);
+      lanes_drain();
+      clk_wait(40);
+      reg_read(fails_addr(0), fails);
+      reg_read(part_addr(0, OFS_DROPPED), dropped, 0);
+      reg_read(part_addr(0, OFS_REPORTED), reported, 0);
+      note($sformatf("two-set stream on lane 0: FAILS0 %0d, DROPPED0 %0d, %0d records reported", fails, dropped,
+                     reported));
+
+      flush_all(40000);
+      check_conservation(1);
+      check_cover(0);
+      note($sformatf("two-set stream, site 0 after the flush: %0d opened, %0d promoted, %0d records, %0d dropped",
+                     counters[0].opened, counters[0].promoted, counters[0].reported, counters[0].dropped));
+    endtask
+
+    // Lanes 1 to 3 hit four records each that they opened just before, so they stay in the hot arrays
+    // and only partition 0 reports. The fails that open them are left out of the figure.
+    task automatic hot_lanes_window(int cycles, output longint absorbed);
+      word_list_t stream = two_set_stream(cycles);
+      logic [31:0] hot[LANES][4];
+      int openers = 0;
+      longint applied = 0;
+
+      epoch_begin();
+      for (int lane = 1; lane < LANES; lane++)
+        for (int k = 0; k < 4; k++) begin
+          hot[lane][k] = set_fail(16 * k + lane, 4 * k + lane, k, 40 + 3 * k, 60 + 5 * lane);
+          push_fail(lane, hot[lane][k]);
+          openers++;
+        end
+      lanes_drain();
+
+      foreach (stream[i]) begin
+        push_fail(0, stream[i]);
+        for (int lane = 1; lane < LANES; lane++)
+          push_fail(lane, hot[lane][random_below(4)]);
+      end
+      lanes_drain();
+      clk_wait(40);
+      for (int site = 1; site < LANES; site++)
+        if (model.records[site].size() != 0)
+          fail($sformatf("site %0d sent %0d records while its lane hit only hot records", site,
+                         model.records[site].size()));
+
+      flush_all(40000);
+      check_conservation(1);
+      absorbed = 0;
+      for (int site = 0; site < LANES; site++) begin
+        check_cover(site);
+        applied += counters[site].fails;
+        absorbed += counters[site].fails - counters[site].dropped;
+        note($sformatf("hot lanes window, site %0d: %0d fails, %0d opened, %0d promoted, %0d records, %0d dropped",
+                       site, counters[site].fails, counters[site].opened, counters[site].promoted,
+                       counters[site].reported, counters[site].dropped));
+      end
+      applied -= openers;
+      absorbed -= openers;
+      if (applied != 4 * cycles)
+        fail($sformatf("FAILS sum %0d in the hot lanes window, but %0d fails were applied", applied, 4 * cycles));
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1870,6 +1977,35 @@ module fce_tb;
       return set_fail(set, (bank_base + round / 16) % 16, round % 16, 3 * (round % 7) + 1, 2 * (round % 11) + 1);
     endfunction
 
+    // Straight after reset, 25 single fails on lane 0 in sets 0x68 and 0x69, one a cycle, each in a
+    // tile of its own. Fails 11, 15, 16 and 20 repeat fails 1, 4, 2 and 9 and are promoted from the
+    // store or a victim slot. Fail 23 repeats fail 5, whose record is already evicted, and opens a
+    // new one.
+    task automatic two_set_burst_trial();
+      logic [31:0] words[25] = '{
+        32'h0798_0180, 32'hE678_0080, 32'h56D8_0080, 32'hA728_0180, 32'h77F8_0180, 32'h45D8_0380, 32'hD648_0080,
+        32'hD458_0280, 32'h1798_0180, 32'h26A8_0080, 32'h0798_0180, 32'h57D8_0180, 32'h75F8_0380, 32'h0488_0280,
+        32'hA728_0180, 32'hE678_0080, 32'hE768_0180, 32'h1688_0080, 32'h1598_0380, 32'h1798_0180, 32'hA528_0380,
+        32'h9608_0080, 32'h77F8_0180, 32'h24A8_0280, 32'hD758_0180};
+      logic [31:0] fails;
+      logic [31:0] dropped;
+
+      epoch_begin();
+      foreach (words[i])
+        push_fail(0, words[i]);
+      lanes_drain();
+      clk_wait(40);
+      reg_read(fails_addr(0), fails);
+      reg_read(part_addr(0, OFS_DROPPED), dropped, 0);
+      note($sformatf("two-set burst on lane 0: FAILS0 %0d, DROPPED0 %0d", fails, dropped));
+
+      flush_all();
+      check_conservation(1);
+      check_cover(0);
+      note($sformatf("two-set burst, site 0 after the flush: %0d opened, %0d promoted, %0d records, %0d dropped",
+                     counters[0].opened, counters[0].promoted, counters[0].reported, counters[0].dropped));
+    endtask
+
     task automatic test_store();
       int fill = 524;
       int stream = 1200;
@@ -1880,6 +2016,7 @@ module fce_tb;
       start();
       set_radius(0);
       set_enable(1);
+      two_set_burst_trial();
       epoch_begin();
 
       // fill the store of partition 0, then one new record a cycle against the full store
