@@ -722,7 +722,17 @@ Store and hot array
        victim is promoted back, extended.
    * - A fail covering a victim whose eviction read issues in the same cycle
      - The victim is promoted back. The old record that the eviction read is
-       reported, and the slot stays free.
+       reported, and the slot stays free. That way's port B takes no other
+       command in the cycle that the write would have used.
+   * - Two victims of one set that can start in the same cycle (the oldest
+       waiting one and the one displaced in that cycle)
+     - Both start, on different ways. The older takes a free way or evicts,
+       and the younger writes the other way if it is free or evicts it if not.
+       At most one of the two evicts.
+   * - A victim whose set's only free way has its port B busy in the next
+       cycle (the write of an eviction)
+     - The victim waits one cycle and starts beside the next displaced
+       victim.
    * - A promotion from the store and an eviction read of the same slot in the
        same cycle
      - The promotion wins. The eviction reports nothing and writes its victim
@@ -744,7 +754,10 @@ Store and hot array
        victim buffer is full
      - A victim slot counts as free when its write issues in the same cycle or
        when this fail promotes its victim. Without such a slot the fail is
-       dropped and counted. A hot hit and a victim hit are never dropped.
+       dropped and counted. A hot hit and a victim hit are never dropped. While
+       evictions find report credits the buffer holds at most two victims at
+       one displacement a cycle, so this takes back-pressure or a report
+       burst.
    * - A merge whose pair is written by the loop in the same cycle
      - The merge waits and is checked again.
    * - A stored record with a parity error

@@ -356,9 +356,9 @@ Victim buffer and evictions
 
 The victim buffer holds four displaced records with their tile. The store
 control decides the port B commands one cycle ahead, so the macro pins and the
-write history are driven from flops. Each cycle it considers two victims: the
-oldest waiting one, and the one that C4 displaces in this same cycle, which may
-go first when the oldest cannot.
+write history are driven from flops. Each cycle it considers two victims in
+age order: the oldest waiting one, and the one that C4 displaces in this same
+cycle.
 
 * If the victim's set has a free way whose port B is free in the next cycle,
   one port B write puts it there, way 0 first. A way is free when its valid bit
@@ -371,13 +371,16 @@ go first when the oldest cannot.
   the same cycle has taken that way's port B, the eviction takes the other
   way if its port can take the read in the next cycle, which it cannot while
   it writes the second half of the previous eviction, and the victim waits a
-  cycle if not. The next eviction alternates with the way actually taken. Port B reads the old record and clears its valid bit at the end of
-  the read cycle. In the next cycle the same port writes the victim into the slot. The
+  cycle if not. The next eviction alternates with the way actually taken.
+  Port B reads the old record and clears its valid bit at the end of the read
+  cycle. In the next cycle the same port writes the victim into the slot. The
   old record reaches the report queue two cycles after the read. An eviction
   is decided only when the report queue has a credit for that record.
-* Two victims can start in one cycle, in different sets and on different ways,
-  with at most one of them evicting. Consecutive evictions alternate between
-  the ways at one per cycle.
+* Two victims can start in one cycle on different ways, with at most one of
+  them evicting. When both are in one set, the way that the older one takes
+  counts as taken for the younger, which writes the other way if it is free
+  and evicts it if not. Consecutive evictions alternate between the ways at
+  one per cycle.
 
 A victim displaced in C4 in cycle 4 can be decided in that same cycle and
 issue in cycle 5 at the earliest. A write into a free way leaves then. An
@@ -387,9 +390,17 @@ offered on the partition's ``rpt_valid`` in cycle 8.
 A victim leaves the buffer when its write issues. A lookup that read the set
 before or during that write meets the victim either in the buffer at C4 or in
 the write history at C3. A victim stays one cycle for a write into a free way
-or two for an eviction. At one displacement per cycle the buffer therefore
-holds at most two victims, and the other entries cover writes that wait for
-their port.
+or two for an eviction.
+
+At one eviction a cycle the two ports are busy in every cycle, so a victim that
+waits a cycle for its port is made up for only by a cycle with two starts. It
+starts in the next cycle beside the next displaced victim, which is often in
+the same set when the fails keep to one or two sets, and that is why a second
+start in the first one's set is allowed. While every eviction finds a report
+credit and at most one record is displaced a cycle, the buffer then holds at
+most two victims at the end of every cycle, whatever the fails promote (see
+`Model checking`_). The other two entries absorb evictions that wait for a
+credit.
 
 When a promotion from the store and an eviction read take the same slot in the
 same cycle, the promotion wins. The eviction discards what it read, returns its
@@ -441,8 +452,13 @@ every fail that needs an entry while none is free is dropped. Hot hits go on.
 
 Without back-pressure no fail may be dropped. In any pattern whose reports from
 all four partitions stay within one per cycle, with ``rpt_ready`` high, every
-partition takes one fail per cycle, sustained. The ``workload`` run measures
-this. Bursts above that rate are absorbed up to the bounds in `Report
+partition takes one fail per cycle, sustained. A fail displaces at most one
+record, and while evictions find report credits the store control holds at
+most two victims (`Victim buffer and evictions`_), so a displacing fail always
+finds a victim slot. The
+``workload`` run measures this with random clusters on all four lanes and with
+a single-lane stream that promotes records back from the store of two sets, and
+the ``store`` run has a short case of the same kind. Bursts above that rate are absorbed up to the bounds in `Report
 bursts`_, and a stall at the port reaches the partitions only once the drain is
 full.
 
@@ -2036,9 +2052,11 @@ Verification
 The testbench (``tb/fce_tb.sv``) checks the block at its ports against the
 cycle-based reference model in ``model/``. Its runs and what each covers are
 listed in the *Baseline-FCE design review* document. The ``workload`` run keeps
-all four lanes valid on every cycle of its window and prints
-``FIGURE fails_per_cycle``, the fails absorbed without a drop per cycle summed
-over the lanes. A value of 4.0 is the required 532 M fails/s at 7.5 ns.
+all four lanes valid on every cycle of two windows, one of random clusters and
+one in which lane 0 promotes and evicts in two sets while the other lanes hit
+their hot records, and prints ``FIGURE fails_per_cycle``, the fails absorbed
+without a drop per cycle summed over the lanes. A value of 4.0 is 600 M fails/s
+at 6.666 ns, above the locked 532 M fails/s at 7.5 ns.
 
 Model checking
 ==============
@@ -2048,7 +2066,8 @@ wrong, so each was model-checked in Murphi: the store pipeline,
 which reads the store in C1 and acts on what it read in C4, and the register
 bridge under one-sided resets. ``make model`` builds each checker with rumur
 into ``build/model/`` and runs it on two threads. It fails on an error, a
-deadlock or a run over five minutes, and it is not part of CI.
+deadlock or a run over five minutes, and CI runs it. ``make model`` also runs
+the search of the victim scheduling described below.
 
 Store pipeline
 --------------
@@ -2104,6 +2123,29 @@ bound on its length.
 
 The model found no error in 1,347,170 states (222 s on two threads, close to
 the limit on a busy machine).
+
+The model starts at most one victim a cycle and has one set, so the
+scheduling of two victims a cycle and its bound on the victims held are
+checked by the search below.
+
+Victim scheduling
+-----------------
+
+``model/victim_schedule.py`` steps the port B scheduler of ``fce_store`` and
+the victim buffer of ``fce_hot_array`` one ``clk`` cycle at a time and visits
+every reachable state. In each cycle the C4 outcome is free: no displacement,
+or a displacement after an opening, a victim promotion or a store promotion of
+any valid slot, and either promotion also without a displacement. The
+displaced record's set is free among up to four sets of two ways. The report
+queue always has a credit, as for one partition with ``rpt_ready`` high, and
+the flush is left out. The search fails on a drop and on more than two victims
+held at the end of a cycle.
+
+With four sets it visits 122,820 states in about 40 s and finds neither. With
+the second start in the first one's set refused (``--same-set-refused``), as
+before the store control was repaired, two sets are enough for three victims
+held after nine cycles, and for a drop after sixteen when four may be held
+(``--held 4``). ``make model`` checks that the first of these runs fails.
 
 Register bridge
 ---------------

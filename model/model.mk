@@ -11,7 +11,7 @@ MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 
 .PHONY: model $(addprefix model-,$(MODELS))
 
-model: $(addprefix model-,$(MODELS))
+model: $(addprefix model-,$(MODELS)) model-victim_schedule
 
 $(MODELS:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
@@ -31,3 +31,20 @@ $(MODELS:%=model-%): model-%: $(MODEL_BUILD)/%
 	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
 	    echo "model $*: FAILED, see $(MODEL_BUILD)/$*.log"; exit 1; fi; \
 	  echo "model $*: passed"
+
+# The search of the victim scheduling, and the same search with the second start
+# in the first one's set refused, which must find more than two victims held.
+.PHONY: model-victim_schedule
+model-victim_schedule:
+	@mkdir -p $(MODEL_BUILD)
+	@echo "model victim_schedule: checking"
+	@timeout $(MODEL_LIMIT) python3 $(MODEL_DIR)/victim_schedule.py --sets 4 > $(MODEL_BUILD)/victim_schedule.log 2>&1; status=$$?; \
+	  cat $(MODEL_BUILD)/victim_schedule.log; \
+	  if [ $$status -eq 124 ]; then echo "model victim_schedule: over $(MODEL_LIMIT) s"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q "no drop, at most 2 victims held" $(MODEL_BUILD)/victim_schedule.log; then \
+	    echo "model victim_schedule: FAILED"; exit 1; fi
+	@timeout $(MODEL_LIMIT) python3 $(MODEL_DIR)/victim_schedule.py --sets 2 --same-set-refused > $(MODEL_BUILD)/victim_schedule_refused.log 2>&1; status=$$?; \
+	  head -2 $(MODEL_BUILD)/victim_schedule_refused.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL, 3 victims held" $(MODEL_BUILD)/victim_schedule_refused.log; then \
+	    echo "model victim_schedule: the refused variant did not fail as it should"; exit 1; fi; \
+	  echo "model victim_schedule: passed, and the refused variant fails"
