@@ -154,11 +154,10 @@ set ready_hold_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg1
 set hold_margin 0.15
 set hold_margin_routed 0.10
 
-# The flat design's port reference: the mean clock arrival over every register,
-# the partitions' too, came 0.375 ns ahead of the top's own at the fast corner
-# in run route-14, where scan_in[18] missed hold by 0.037 ns. The fail lanes and
-# the scan inputs of clk get that much more hold delay, rounded up; rpt_ready
-# keeps its own delay and its setup margin.
+# Extra hold delay on the fail lanes and the scan inputs of clk beyond their budget,
+# in ns: none. At the fast corner the mean clock arrival over every register, the
+# partitions' too, is within 0.002 ns of the top's own, so the flat design needs no
+# more than the budget. rpt_ready keeps its own delay and its setup margin.
 set flat_hold_inputs {fail_valid[*] fail_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
   scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
   scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}
