@@ -47,7 +47,7 @@ PNR_CLUSTER_INPUTS := flow/cluster/settings.tcl $(PNR_COMMON) constraints/fce_cl
 PNR_STAGES := 1_floorplan 2_grid 3_gplace 3_place
 $(foreach stage,$(PNR_STAGES),$(PNR_CLUSTER)/$(stage).hash): STAMP_TEXT = $(PNR_VERSION) $(PNR_THREADS)
 
-$(PNR_CLUSTER)/1_floorplan.hash: flow/cluster/floorplan.tcl $(PNR_CLUSTER)/synth.v $(PNR_CLUSTER_INPUTS) FORCE
+$(PNR_CLUSTER)/1_floorplan.hash: flow/cluster/floorplan.tcl flow/cluster/pins.tsv $(PNR_CLUSTER)/synth.v $(PNR_CLUSTER_INPUTS) FORCE
 	$(stamp)
 
 $(PNR_CLUSTER)/1_floorplan.odb: $(PNR_CLUSTER)/1_floorplan.hash
@@ -59,7 +59,7 @@ $(PNR_CLUSTER)/2_grid.hash: $(PNR_CLUSTER)/1_floorplan.odb flow/cluster/grid.tcl
 $(PNR_CLUSTER)/2_grid.odb: $(PNR_CLUSTER)/2_grid.hash
 	$(call pnr_run,$(PNR_CLUSTER),fce_cluster,flow/cluster/grid.tcl,2_grid)
 
-$(PNR_CLUSTER)/3_gplace.hash: $(PNR_CLUSTER)/2_grid.odb flow/cluster/gplace.tcl $(PNR_CLUSTER_INPUTS) FORCE
+$(PNR_CLUSTER)/3_gplace.hash: $(PNR_CLUSTER)/2_grid.odb flow/cluster/gplace.tcl flow/cluster/registers.tsv $(PNR_CLUSTER_INPUTS) FORCE
 	$(stamp)
 
 $(PNR_CLUSTER)/3_gplace.odb: $(PNR_CLUSTER)/3_gplace.hash
