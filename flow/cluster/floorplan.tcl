@@ -130,10 +130,29 @@ foreach inst $macros {
 }
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
 
-# Pins on the south edge, clk in the middle
-set_io_pin_constraint -region bottom:* -pin_names [get_ports *]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_margin -min_distance 2 -min_distance_in_tracks
+# Pins on the south edge where release 3.0 placed them, from the table written from its routed
+# partition. The pin placer moved nearly every pin with a small change to the netlist, which
+# moved the logic under the pins and the crowding over M0 with them.
+set pin_file [open [file join $flow_root flow cluster pins.tsv]]
+set placed 0
+foreach line [split [string trim [read $pin_file]] \n] {
+  if {[string match #* $line] || [string match pin\t* $line]} continue
+  lassign [split $line \t] pin layer x0 y0 x1 y1
+  place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  set bterm [$block findBTerm $pin]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set want [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $want} {
+    error "pin $pin placed at [$box xMin] [$box yMin] [$box xMax] [$box yMax], released at $want"
+  }
+  incr placed
+}
+close $pin_file
+if {$placed != [llength [get_ports *]]} {
+  error "$placed pins in the released table, [llength [get_ports *]] ports"
+}
+stage_log "pins: $placed placed as in release 3.0"
 
 scan_swap
 

@@ -16,8 +16,6 @@ set halo_side 2.5
 # since about 290 nets cross M1 and M2 and 240 cross M0, more than the tracks over them.
 set route_strips {u_way0_lo u_way0_hi u_way1_lo}
 set hold_delay_cell sg13g2_dlygate4sd3_1
-set pin_layer_vertical Metal2
-set pin_layer_horizontal Metal3
 
 # Power grid
 # Core Metal5 straps run midway between two rails (rows are 3.78 um). At 1 um
