@@ -7,6 +7,5 @@ source [file join $flow_root flow common route.tcl]
 source [file join $flow_root flow common eco.tcl]
 source [file join $flow_root flow cluster settings.tcl]
 
-# The partition's route stage repairs setup to 0 on extracted wires.
-eco_level [dict create setup_margin_routed 0.0 hold_margin_routed $hold_margin_routed \
+eco_level [dict create setup_margin_routed $setup_margin_routed hold_margin_routed $hold_margin_routed \
   antenna_cell $antenna_cell antenna_margin $antenna_margin fill_cells $fill_cells]

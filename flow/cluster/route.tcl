@@ -17,7 +17,7 @@ stage_log "detailed route: [count_markers $markers] violations"
 # Setup and hold on extracted wires, each round routed again. The shift paths
 # kept their hold margin from global routing, so scan_en is held low here.
 set_case_analysis 0 [get_ports scan_en]
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin_routed \
+repair_routed_timing -setup_margin $setup_margin_routed -hold_margin $hold_margin_routed \
   -extract_args [list -ext_model_file [extraction_rules]] -route_args [list -output_drc $markers]
 repair_wiring_faults $markers $antenna_cell
 set violations [count_markers $markers]
