@@ -141,6 +141,19 @@ proc sync_second_stage {inst} {
   return ""
 }
 
+# Repair must not buffer the net between a synchronizer's stages, or the first stage
+# feeds more than its second and the chains lose the pair. Stitching needs them free.
+proc keep_sync_nets {keep} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[sync_first_stage $inst]} {
+      [[$inst findITerm Q] getNet] setDoNotTouch $keep
+      incr count
+    }
+  }
+  return $count
+}
+
 proc keep_sync_pairs {order} {
   set follower [dict create]
   foreach inst $order {

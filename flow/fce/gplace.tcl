@@ -6,6 +6,7 @@ source [file join $flow_root flow fce settings.tcl]
 
 open_stage [file join $results 2_grid.odb]
 
+stage_log "synchronizer nets kept: [keep_sync_nets 1]"
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Spares take free sites before the chains are stitched, so that their flops
@@ -16,7 +17,9 @@ spares_create $spare_plan $spare_grid $spare_spacing $spare_halo [spare_clock_po
   $spare_clock_keepout $spare_table
 
 # Chains follow the first placement; the second pass then sees their wires.
+keep_sync_nets 0
 set chains [scan_stitch $scan_chains $scan_max_length $scan_strip]
+keep_sync_nets 1
 set chain_file [open [file join $reports scan_chains.txt] w]
 foreach chain $chains {
   puts $chain_file $chain
