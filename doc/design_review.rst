@@ -943,3 +943,56 @@ in the plan's list of bench runs.
        10 and 35 um from the nearest register, ``rdata`` 10 to 27 um,
        ``bridge`` 6 to 14 um (each group within 48 um of its registers'
        median).
+
+Store control after release 3.0
+================================
+
+Release 3.0 dropped fails with ``rpt_ready`` high in single-lane patterns that
+the requirements say must run without a drop. The store control was repaired,
+and the block was laid out and signed off again. The finding and the layout
+faults that the new netlist met are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - Lane 0 alone sends one fail a cycle into two sets, with promotions from
+       the store. A victim whose only free way's port B writes the second half
+       of an eviction waits a cycle, and the other victim of that cycle or the
+       next is in the same set, where a second start was refused. At one
+       eviction a cycle the ports are busy in every cycle, so each lost start
+       keeps one more victim waiting, and the fourth makes a fail drop (1 of
+       25 fails, and 330 of 3,000 in a stream of period 9).
+     - high
+     - Two victims may start in one cycle in one set on different ways. The
+       way that the older one takes counts as taken for the younger, which
+       writes the other way if it is free and evicts it if not. The victim
+       buffer then holds at most two victims.
+     - ``store`` run (25 fails) and ``workload`` run (the stream alone and
+       beside hot hits on lanes 1 to 3, in the throughput figure), both failing
+       on the RTL of release 3.0; ``make model``'s search of the victim
+       scheduling, which finds three victims held with the old rule.
+   * - Z2
+     - The repaired netlist, placed from scratch, left 129 to 2,943 gcell edges
+       with more wires than free tracks over M0, with hot entries drawn under
+       M0 and report queue entries above it. The pin placer had also moved
+       120 of the partition's 128 pins.
+     - high
+     - The partition's pins are placed from release 3.0's table, and its
+       registers start the timing-driven placement from their places in
+       release 3.0.
+     - The floorplan stage, which stops on a pin off its table, and global
+       route of runs ``route-19`` and ``route-20`` with no short edge.
+   * - Z3
+     - The top's timing-driven placement buffered the net between the reset
+       synchronizer's stages, and scan stitching stopped.
+     - medium
+     - The six nets between synchronizer stages are kept from repair.
+     - The top's placement, which stops when a first stage feeds more than
+       its second, and ``crossings`` in sign-off.

@@ -1234,6 +1234,14 @@ strips. With cells there, global route at 6.666 ns left 67 gcell edges with more
 wires than free tracks at the strips' mouths; with the strips kept free it left
 none. This takes about 1 point of starting utilization.
 
+The partition's pins stand where release 3.0 placed them, from a table written
+from that layout, as the top's stand where release 1.0 placed them. Its
+registers start the timing-driven placement from their places in release 3.0
+as well. Placed from scratch, the netlist of the repaired store control drew
+hot entries under M0 and report queue entries above it, about 705 nets then
+crossed M0 against 583, and global route left hundreds of edges short of free
+tracks over it.
+
 .. list-table:: Partition stack at 1,400 um, from the south
    :header-rows: 1
    :widths: 26 12 14 14 34
