@@ -131,3 +131,15 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-22,route-18,fce,5_grt,0.063,0.000,0.145,0,,385074,22754,1662f1c
 2026-12-22,route-18,fce,6_final,0.127,0.000,0.102,,0,385108,22760,1662f1c
 2026-12-22,signoff-25,fce,signoff-timing,0.206,0.000,0.086,,0,385108,22760,1662f1c
+2026-12-23,place-5,fce_cluster,5_grt,-0.319,,,6364,,,,d08f8eb
+2026-12-23,place-6,fce_cluster,5_grt,-0.267,-0.682,0.088,4478,,389570,26844,592dd4e
+2026-12-23,place-7,fce_cluster,5_grt,-0.085,,,4597,,,,592dd4e
+2026-12-23,route-19,fce_cluster,6_final,0.022,0.000,0.050,,0,389387,26430,592dd4e
+2026-12-23,route-20,fce_cluster,4_cts,0.310,0.000,0.136,,,387133,26247,aa919d0
+2026-12-23,route-20,fce_cluster,5_grt,-0.256,-0.373,0.062,4039,,389356,26426,aa919d0
+2026-12-23,route-20,fce_cluster,6_final,0.097,0.000,0.050,,0,389503,26432,aa919d0
+2026-12-23,signoff-26,fce_cluster,signoff-timing,0.085,0.000,0.074,,0,389503,26432,aa919d0
+2026-12-23,route-22,fce,4_cts,-0.118,-0.365,0.150,,,378522,21506,aa919d0
+2026-12-23,route-22,fce,5_grt,-0.025,-0.025,0.119,379,,388586,22867,aa919d0
+2026-12-23,route-22,fce,6_final,0.023,0.000,0.114,,0,388637,22876,aa919d0
+2026-12-23,signoff-27,fce,signoff-timing,0.112,0.000,0.098,,0,388637,22876,aa919d0
