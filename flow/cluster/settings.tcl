@@ -77,8 +77,9 @@ set hold_margin 0.15
 set hold_margin_routed 0.05
 
 # Setup on routed wires. Sign-off read the worst path of a routed partition 0.045 ns
-# worse than the flow's extraction (c2_set to c3_box, -0.023 against +0.022 ns).
-set setup_margin_routed 0.10
+# worse than the flow's extraction (c2_set to c3_box, -0.023 against +0.022 ns), and the
+# top's minimum period from the partition's view needs about 0.1 ns more than 0.10 gave.
+set setup_margin_routed 0.20
 
 # Global route
 # Capacity taken off each layer for pin access and vias. Metal2 carries most

@@ -94,13 +94,13 @@ set top_clock_delay {
 }
 
 # Cells 1 and 2 of the top's delay are sized after the tree is built, so that
-# the top's registers arrive at 4.96 ns on average. Their spread after routing
-# is about -0.08 to +0.10 ns around the mean, the port registers within 0.03 ns
-# of it, which leaves the port registers and the 5.1 ns limit about 0.04 ns.
+# the top's registers arrive at 4.90 ns on average in the flow. Sign-off read
+# them about 0.115 ns later (mean 5.075 ns for a flow aim of 4.96 ns, lanes up
+# to 5.105 ns), and their spread after routing is about -0.08 to +0.10 ns.
 set top_clock_trim {1 2}
 set top_clock_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1
                           sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set top_clock_target 4.96
+set top_clock_target 4.90
 
 # Partition branches: a buffer each way from the trunk's end, one at each
 # half's middle, and one at each pin. Each entry is {cell x y pins}, root first.

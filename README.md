@@ -31,85 +31,72 @@ placement in [doc/images/fce_spares.png](doc/images/fce_spares.png) and
 
 ## Status
 
-**Release 3.0, signed off at 150 MHz.** The release run `release-3.0` was exactly `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit 05870f5 with no build folder, beside the 3.0
-lock. It built both levels, signed off the partition and the top with the release bars (SIGNOFF
-PASS at both levels) and ran every project script on the top, all passing, in 30 min 40 s. The
-hand-off and its checksums followed (commit 38b78ad), and the pending list is empty. The release
-note is [doc/release.rst](doc/release.rst) and the record
-[runs/release-3.0.rst](runs/release-3.0.rst). CI (`.ci/run` on a clean clone with an empty HOME)
-passed at commit ceafa9d in 518 s; the commits after it change documents and records only.
+**Main: the store control is repaired and laid out again; the release bars are not yet met.**
+Release 3.0 dropped fails with `rpt_ready` high in single-lane patterns that the requirements
+allow (design review, Z1): a victim that waited a cycle for its port could not be made up,
+because a second victim start in the first one's set was refused. Main lets two victims start
+in one set on different ways, which keeps the victim buffer at two victims or fewer while every
+eviction finds a report credit. The work, from commit d08f8eb to the last commit:
 
-Release 3.0 is the 150 MHz speed grade of the block on release 2.0's outline, pins, partition
-places, macro places and power grid, as a new mask set. Its function is release 2.0.1's with the
-FLUSH fault fixed, and the testbench that decides it (`tb/fce_tb.sv`, `model/fce_model.sv`,
-`model/fce_partition_ref.sv`) is locked for the release. The work went as follows.
+- RTL: the second candidate counts the way the first takes in its set as taken (d08f8eb), and is
+  planned for each way the first may take, so that the first's late decision only selects
+  (592dd4e, proved equivalent to d08f8eb's scheduler at every register and output).
+- Testbench: the issue's 25-fail case in the `store` run and its 3,000-cycle stream in the
+  `workload` run, alone and beside hot hits on lanes 1 to 3; `FIGURE fails_per_cycle` covers
+  both windows. Both runs fail on release 3.0's RTL (DROPPED0 1, and 330 of 3,000) and pass now.
+  The reference model follows the repaired control.
+- `make model` adds an exhaustive search of the victim scheduling (up to four sets, every C4
+  outcome): no drop and at most two victims held, and three held with the old rule.
+- Specification, interface and integration notes at 6.666 ns, with the repaired store control
+  and the rules that had been left open.
+- Layout: the new netlist, placed from scratch, left 129 to 2,943 gcell edges short of free
+  tracks over M0. The partition's pins now stand where release 3.0 placed them and its registers
+  start placement from their places there; its routed setup is repaired to 0.20 ns; the top keeps
+  the nets between synchronizer stages from repair ([runs/route-19.rst](runs/route-19.rst)).
 
-- Release 2.0.1's patches were folded into `rtl/`, `tb/`, `model/` and the bench notes, equal to
-  its patched tree ([runs/fold-2.0.1.rst](runs/fold-2.0.1.rst)), and `signoff lock` passes.
-- The FLUSH fault is fixed: a pulse that reaches a partition while `flush_busy` is high, its last
-  cycle included, is ignored. Its case (`+late_flush_pulse`) runs in the `flush` run of both
-  levels, since sign-off allows twelve runs and the plan's thirteenth would fail its design check
-  (design review, Y1). The twelve runs of commit b615a16 keep their tests and `hclk` drift.
-- `clk` is 6.666 ns in both design descriptions and SDCs, and both configurations hold
-  `period_clk_ns` to 6.666 ns and the top to 600 M fails/s.
-- A placed trial at 6.666 ns gave the worst path of each class at both levels
-  ([runs/trial-3.0.rst](runs/trial-3.0.rst)). The partition placed at +0.091 ns and the top at
-  -0.064 ns, and after routing only `rpt_ready` fell short (-0.159 ns in the flow's timing). The
-  partition's global route left 67 gcell edges with more wires than free tracks.
-- Two changes at the cause followed. `rpt_ready` now selects between next states computed for
-  both of its values, at a kit `mux2` in front of each drain register it steers, with its hold
-  delay on the port's own net (placed +0.960 ns, +0.239 ns against the neighbors' clock). The
-  partition's strips beside its stacked macros carry no cells, so the nets that cross the macros
-  route (67 edges short of free tracks to none).
-- RTL freeze is at commit dceb66a (partition +0.051 ns and top +0.085 ns at placement). One later
-  change, 1662f1c, took out a ring pop of the drain that no state reaches, for a reason from
-  sign-off's coverage report.
-- The top's clock root chain, port hold margins and one layer table were set again for the
-  shorter cycle, so that the latest sink, the interface check and the RC check pass. The
-  fast-corner gap between the partitions' and the top's clock arrivals measured 0.002 ns, so the
-  lanes lost their 0.4 ns of extra hold delay (W3).
-- Spare groups stand by the registers that an ECO taps (K2), and `main` builds 3.0 only. Releases
-  2.0 and 2.0.1 rebuild from their release commits; 2.0.1 was rebuilt once beside a lock of its
-  own, gave SIGNOFF PASS with the release bars and matched its 27 checksums
-  ([runs/rebuild-2.0.1.rst](runs/rebuild-2.0.1.rst)).
+`make signoff SIGNOFF_FLAGS=--record` on the layout of the working tree at commit 1172256 with
+the settings of the last commit (runs `route-23` and `route-24`, sign-off `signoff-28` and
+`signoff-29`) gave SIGNOFF PASS at both levels without the release bars. `scripts/check_clock`
+fails: the top's port registers arrive at 4.842 to 4.952 ns against the 4.9 to 5.1 ns window,
+since the top's clock trim was aimed 0.06 ns earlier after the run before had put them at up to
+5.105 ns, and the partitions' earliest sinks (4.299 ns) leave 0.032 ns of the 0.7 ns skew limit.
+The other script results are in the table. The release bars (`--release`) were not run, and no
+hand-off was made from this layout. CI (`.ci/run`, clean clone, empty HOME) passed at commit
+1172256 in 726 s; the commits after it change documents, records and two settings.
 
-| target (specification) | limit | measured | from |
+**Release 3.0** remains the last signed-off release: the release run `release-3.0` at commit
+05870f5 gave SIGNOFF PASS with the release bars at both levels, and its hand-off and checksums
+are at commit 38b78ad ([doc/release.rst](doc/release.rst),
+[runs/release-3.0.rst](runs/release-3.0.rst)). It has the drop fault above. The integration and
+hand-off notes describe release 3.0's layout. `make release-check` and the metal-only change
+stage of `tools/change.mk` compare a rebuild against release 3.0's checksums, so they run at
+commit 38b78ad, where the build is release 3.0's; on main they are outside `make signoff` and
+CI and would report the new layout as different.
+
+| target (specification) | limit | main, runs `signoff-28` and `signoff-29` | release 3.0 |
 |---|---|---|---|
-| `clk` period at the slow corner | 6.666 ns for the 150 MHz grade (7.5 ns in the locked limits) | 6.666 ns at both levels | goals `period_clk_ns`, runs `signoff-24` and `signoff-25` in the release run |
-| fail rate, `FIGURE fails_per_cycle` | at least 600 M fails/s (532 locked) | 4.000 a cycle, 600.06 M fails/s | bench and goals, release run |
-| fail pins to record update | at most 6 cycles | 5 cycles | `scripts/check_latency` at commit 05870f5 |
-| update seen by the next fail | one cycle later | yes, back-to-back fails give one record | `scripts/check_latency` at commit 05870f5 |
-| FLUSH during the last busy cycle | ignored | ignored; the case runs in the `flush` run of both levels | bench, release run |
-| `DRAINED` after a flush, `INIT` | as specified | as specified in the twelve runs | bench runs `flush`, `resets` and `regs`, release run |
-| port behaviour | that of release 2.0.1, cycle for cycle | the locked bench passes at both levels; 744 of 744 runs at twelve clock pairs | release run, `make bench-clocks` at 05870f5 |
-| setup at the slow corner (5% OCV, uncertainty) | no violation | +0.174 ns partition, +0.206 ns top | release run |
-| hold at the slow and fast corners | no violation | +0.071 ns partition, +0.086 ns top (both at the fast corner) | release run |
-| flat setup and hold across both levels | no violation | +0.153 ns setup, +0.070 ns hold, both modes and corners | `scripts/check_flat_timing`, release run |
-| partition timing models against flat timing | within 0.05 ns | within 0.012 ns at every corner (largest 0.0120 ns, hold at the slow corner on `u_cluster1/cfg_enable`) | `make handoff-check` after the release run |
-| clk insertion and skew, every sink, spare flops included | at most 5.1 ns and 0.7 ns | 4.514 to 5.027 ns, skew 0.512 ns; 180 spare flops at 4.702 to 5.006 ns | `scripts/check_clock`, release run |
-| port registers against the neighbors' 5.1 ns | 4.9 to 5.1 ns | lanes 4.942 to 5.027 ns, `rpt_ready` and report stream 4.927 to 4.994 ns | `scripts/check_clock`, release run |
-| ports timed against the neighbors' clock | no violation, `rpt_ready` at least +0.2 ns | lanes +0.289, `rpt_ready` +0.239, report stream +0.688 ns (setup, slow); +0.056 ns worst hold (report stream, fast) | `scripts/check_interface`, release run |
-| static IR drop | 1.0% partition, 1.5% top | 0.04% partition, 0.23% top | release run |
-| layer R and C before routing against extraction | within 5% per layer | within 4.5% on every layer of both levels | `scripts/check_rc`, release run |
-| stage margins | no endpoint that met its margin fails after routing | none fails (margins 0.50, 0.30 and 0.10 ns) | `scripts/check_stage_margin`, release run |
-| starting utilization, partition | about 52% | 53.1% with the spare cells, 51.8% without | `scripts/check_utilization`, release run |
-| channels between partitions | at most 40 um | 40.00 um | `scripts/check_utilization`, release run |
-| outline, pins and pin order, macro places, power grid | release 2.0's | as release 2.0 | `scripts/check_floorplan`, release run |
-| scan chains | at most 700 flops, none mixing clocks | 618 to 619 (partition), 604 to 605 and 103 (top), every spare flop on a chain of its clock | `scripts/check_scan`, release run |
-| clock gating, full scan | as specified | pass | `structure` and `equiv` of the release run |
-| spare cells | 2 to 4% of each level's logic cells | partition 640 (3.15% of the layout's logic cells), top 384 (2.50%) | `scripts/check_utilization`, release run |
-| spare groups by the registers an ECO taps | beside them | `regs` 10 and 35 um from the nearest register, `rdata` 10 to 27 um, `bridge` 6 to 14 um | `reports/spare_distances.tsv` of run `route-18` |
-| partition cells, `HOT_ENTRIES` = 8 | about 18,000 (ceiling 36,000) | 18,830 logic cells (sign-off's), 25,942 placed | release run |
-| top cells | about 11,000 (ceiling 22,000) | 14,281 logic cells (sign-off's), 22,760 placed | release run |
-| global route | no overflow | no gcell edge short of free tracks; over the adjusted capacity 3,567 (partition) and 475 (top), see below | runs `route-17` and `route-18` |
-| DRC, antenna and LVS | clean, no waiver | clean at both levels, 0 router violations | release run |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars at both levels | release run |
+| `clk` period at the slow corner | 6.666 ns (7.5 ns locked) | 6.666 ns at both levels | 6.666 ns |
+| fail rate, `FIGURE fails_per_cycle` | at least 600 M fails/s | 4.000 a cycle over both workload windows, 600.06 M fails/s | 4.000, random window only |
+| no drop with `rpt_ready` high, one lane busy | no drop | 0 of 25 and 0 of 3,000 (store and workload runs) | 1 of 25, 330 of 3,000 |
+| victims held at one displacement a cycle | the buffer's 4 | at most 2 (`make model` search, up to four sets) | 3 and more, drops |
+| bench | twelve runs pass | pass at both levels; 744 of 744 in `make bench-clocks` at aa919d0 | pass |
+| setup at the slow corner | no violation | +0.190 ns partition, +0.171 ns top | +0.174, +0.206 ns |
+| hold | no violation | +0.072 ns partition, +0.075 ns top | +0.071, +0.086 ns |
+| flat setup and hold | no violation | +0.076 ns setup, +0.058 ns hold | +0.153, +0.070 ns |
+| clk insertion and skew | at most 5.1 ns and 0.7 ns | 4.299 to 4.968 ns, skew 0.668 ns | 4.514 to 5.027 ns, 0.512 ns |
+| port registers against the neighbours' 5.1 ns | 4.9 to 5.1 ns | **miss**: lanes 4.857 to 4.952 ns, `rpt_ready` 4.842 to 4.952 ns, report stream 4.915 to 4.952 ns | within |
+| ports against the neighbours' clock | `rpt_ready` at least +0.2 ns | **miss**: `rpt_ready` +0.120 ns; lanes +0.284, report stream +0.663 ns; worst hold +0.101 ns | +0.239 ns |
+| layer C before routing against extraction | within 5% | **miss**: partition Metal3 12.6%, Metal4 9.4%, Metal5 10.8% | within 4.5% |
+| stage margins, utilization, floorplan, scan, x-propagation, technology set-up | as specified | pass | pass |
+| spare cells | 2 to 4% | partition 640 (3.12%), top 384 (2.47%) | 3.15%, 2.50% |
+| global route | no short edge | none; 4,039 (partition) and 379 (top) gcells over the adjusted capacity in `route-20`/`route-22` | 3,567 and 475 |
+| DRC, LVS | clean | clean at both levels | clean |
+| sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS at both levels without `--release`; release bars not run | PASS with release bars |
 
-Figures come from the release run `release-3.0` at commit 05870f5 unless the row names another
-run. Sign-off's `logic_cells` is the synthesized netlist less its buffers and ties;
-`scripts/check_utilization` counts the routed layout less buffers, delay cells, ties, physical
-cells and spare cells, which is larger because timing repair added inverters and remapped gates.
+Main's figures come from `make signoff SIGNOFF_FLAGS=--record` on the working tree of commit
+1172256 with the two settings of the commit after it (partition `setup_margin_routed` 0.20,
+top `top_clock_target` 4.90); the run record is [runs/route-19.rst](runs/route-19.rst), whose
+last section gives the run before it.
 
 The run records are in [runs/](runs), with one row per run in [runs/runs.csv](runs/runs.csv) and
 the sign-off figures, as `signoff run --record` writes them, in [runs/signoff.csv](runs/signoff.csv).
@@ -118,6 +105,8 @@ the sign-off figures, as `signoff run --record` writes them, in [runs/signoff.cs
 
 Closed:
 
+- The store control repair: RTL, reference, both cases in the bench, the scheduling search in
+  `make model`, documents, and both levels laid out and signed off without the release bars.
 - Release 3.0 at 6.666 ns: both levels signed off with the release bars in the release run, every
   project script passing on the top, and the hand-off of 3.0 with its checksums.
 - Specification, interface, integration and hand-off notes at 6.666 ns, the design review with
@@ -145,6 +134,17 @@ Closed:
 
 Open and listed misses:
 
+- Main does not meet the release bars: `scripts/check_clock` and `scripts/check_interface` miss
+  (the top's port registers 0.04 to 0.06 ns early; `rpt_ready` +0.120 ns against +0.2), and
+  `scripts/check_rc` misses (the partition's layer tables, fitted to release 3.0, are 9 to 13%
+  low in capacitance on Metal3 to Metal5 for the denser new routing). The next steps are a refit
+  of those tables, then the top's clock aim between 4.90 and 4.96 ns within the 0.7 ns skew left
+  by the partitions' earlier sinks, then the release run and a hand-off.
+- Partition mutant 102 of sign-off's default draw (`second_takes_if[h][1]` inverted) survives.
+  Made for h = 0 the bench catches it, for h = 2 it cannot act; for h = 1 it survived the twelve
+  runs and a random two-set stream, and it is neither caught nor argued.
+- In the issue's 25-fail case, fail 23 does not hit: its record was evicted before it, in the RTL
+  and in the reference alike, so four of the five repeats are promoted.
 - The pending list is empty. No path class was left short of 6.666 ns.
 - Branch coverage of the top is 288 of 291 (98.97%) against 290 of 293 (98.98%) at commit b615a16.
   The three branches left uncovered are the same ones, and the drain's rewrite for `rpt_ready`
