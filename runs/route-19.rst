@@ -141,3 +141,25 @@ Other checks on this RTL and bench
 
 Not run: the release bars (``--release``), since the top fails without them; ``make handoff``
 and ``make handoff-check``; mutant draws other than sign-off's default one; CI on this state.
+
+Second sign-off (routes 23 and 24, settings of commit dad9061)
+--------------------------------------------------------------
+
+The partition's routed setup margin went to 0.20 ns (flow +0.211 ns, route-23) for the view's
+minimum period, and the top's clock aim to 4.90 ns (trim mean 4.869 ns, flow +0.081 ns, route-24).
+``make signoff SIGNOFF_FLAGS=--record``:
+
+::
+
+   SIGNOFF PASS fce_cluster: 29 passed   setup_slack_ns=0.19003 hold_slack_ns=0.072145
+   SIGNOFF PASS fce: 30 passed           setup_slack_ns=0.1713 hold_slack_ns=0.075265
+   check_clock: clk: 12951 sinks, insertion 4.299 to 4.968 ns, skew 0.668 ns
+   check_clock: MISS fail_lanes registers at 4.857 to 4.952 ns, outside 4.9 to 5.1 ns
+   check_clock: MISS report_ready registers at 4.842 to 4.952 ns, outside 4.9 to 5.1 ns
+   check_interface: MISS setup of report_ready at slow under the 0.2 ns target (+0.120 ns)
+   check_rc: MISS fce_cluster Metal3 capacitance differs by 12.6% from the set-up
+   failed: scripts/check_clock scripts/check_interface scripts/check_rc
+
+Flat timing passes (+0.076 ns setup, +0.058 ns hold), as do check_floorplan, check_scan,
+check_xprop, check_stage_margin, check_utilization and check_tech. The aim overshot: 0.06 ns
+earlier moved the port registers about 0.16 ns. The release bars were not run.

@@ -143,3 +143,7 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-23,route-22,fce,5_grt,-0.025,-0.025,0.119,379,,388586,22867,aa919d0
 2026-12-23,route-22,fce,6_final,0.023,0.000,0.114,,0,388637,22876,aa919d0
 2026-12-23,signoff-27,fce,signoff-timing,0.112,0.000,0.098,,0,388637,22876,aa919d0
+2026-12-23,route-23,fce_cluster,6_final,0.211,0.000,0.045,,0,,,dad9061
+2026-12-23,signoff-28,fce_cluster,signoff-timing,0.190,0.000,0.072,,0,,,dad9061
+2026-12-23,route-24,fce,6_final,0.081,0.000,0.107,,0,,,dad9061
+2026-12-23,signoff-29,fce,signoff-timing,0.171,0.000,0.075,,0,,,dad9061
