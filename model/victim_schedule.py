@@ -45,7 +45,7 @@ def outcomes(state, sets):
     return choices
 
 
-def step(state, outcome, same_set_refused):
+def step(state, outcome, same_set_refused, second_way1_refused):
     """One cycle. Returns the next state, or None for a drop."""
     valid, ops, evict_way, victims, age = state
     valid = list(valid)
@@ -104,6 +104,8 @@ def step(state, outcome, same_set_refused):
         if not occupied[0] and usable[0]:
             way, kind = 0, WRITE
         elif not occupied[1] and usable[1]:
+            if index == 1 and second_way1_refused and blocked[0]:
+                continue
             way, kind = 1, WRITE
         elif occupied[0] and occupied[1] and usable[choice] and not evicting:
             way, kind = choice, EVICT
@@ -151,7 +153,7 @@ def trace(parents, state, outcome):
     return list(reversed(path))
 
 
-def search(sets, same_set_refused, held_max):
+def search(sets, same_set_refused, second_way1_refused, held_max):
     first = start_state(sets)
     parents = {first: None}
     queue = deque([first])
@@ -159,7 +161,7 @@ def search(sets, same_set_refused, held_max):
     while queue:
         state = queue.popleft()
         for outcome in outcomes(state, sets):
-            following = step(state, outcome, same_set_refused)
+            following = step(state, outcome, same_set_refused, second_way1_refused)
             if following is None:
                 return len(parents), held, "drop", trace(parents, state, outcome)
             count = sum(victim[0] for victim in following[3])
@@ -177,9 +179,11 @@ def main():
     parser.add_argument("--sets", type=int, default=3)
     parser.add_argument("--same-set-refused", action="store_true",
                         help="refuse a second start in the first one's set, as before the repair")
+    parser.add_argument("--second-way1-refused", action="store_true",
+                        help="refuse the second a free way 1 while the first takes way 0 (partition mutant 102)")
     parser.add_argument("--held", type=int, default=2, help="victims that may be held at the end of a cycle")
     args = parser.parse_args()
-    states, held, fault, path = search(args.sets, args.same_set_refused, args.held)
+    states, held, fault, path = search(args.sets, args.same_set_refused, args.second_way1_refused, args.held)
     print(f"victim_schedule: {args.sets} sets, {states} states, at most {held} victims held")
     if fault is None:
         print(f"victim_schedule: no drop, at most {args.held} victims held")

@@ -2101,6 +2101,10 @@ module fce_tb;
       victim_slots_trial();
       blocked_way_trial();
       other_way_trial();
+
+      // a victim beside the head victim's way 0 write, on either eviction way
+      for (int round = 0; round < 2; round++)
+        second_way1_trial(round);
     endtask
 
     // The chosen partitions fill both ways of the same 48 sets, so their flushes run in step and each
@@ -6430,6 +6434,96 @@ module fce_tb;
         check_order(site, expected, what);
         check_counts(site, taken.size() - 2 + 65, 0, 2, 0, what);
       end
+    endtask
+
+    // Lane 0 alone. SA holds A0 and A1, SC holds C1 in way 1 after C0 is promoted, and SB is empty.
+    // A2, C2 and B0 are then displaced back to back. When A2 evicts on way 0, C2 finds that port busy
+    // and waits, and in the next cycle, as the head victim, it takes way 0 of SC while B0 must take the
+    // free way 1 of SB beside it. B1 is later written into the way that B0 left, so the walk gives B1
+    // first. C0 is hit again so that it stays hot and SC evicts nothing. Evictions alternate, so two
+    // rounds meet way 0 once.
+    task automatic second_way1_trial(int round);
+      int bank = 9;
+      int set_a = 200;
+      int set_c = 201;
+      int set_b = 202;
+      logic [31:0] a[3];
+      logic [31:0] c[3];
+      logic [31:0] b[2];
+      word_list_t early = fillers(100, bank, hot_entries);
+      word_list_t middle = fillers(120, bank, hot_entries - 4);
+      word_list_t displacers = fillers(140, bank, 3);
+      word_list_t late = fillers(150, bank, hot_entries - 1);
+      int way;
+      int place[2];
+      string what = $sformatf("victim written into a free way 1 beside the head's way 0 write, round %0d", round);
+
+      for (int k = 0; k < 3; k++) begin
+        a[k] = set_fail(set_a, bank, 1, 10 + 90 * k, 10);
+        c[k] = set_fail(set_c, bank, 1, 10 + 90 * k, 10);
+      end
+      for (int k = 0; k < 2; k++)
+        b[k] = set_fail(set_b, bank, 1, 10 + 90 * k, 10);
+      set_radius(0);
+      epoch_begin();
+
+      // SA and SC full
+      push_fail(0, a[0]);
+      push_fail(0, a[1]);
+      push_fail(0, c[0]);
+      push_fail(0, c[1]);
+      foreach (early[i])
+        push_fail(0, early[i]);
+      push_idle(0, 8);
+
+      // A2, C2 and B0 hot, then C0 promoted
+      push_fail(0, a[2]);
+      push_fail(0, c[2]);
+      push_fail(0, b[0]);
+      foreach (middle[i])
+        push_fail(0, middle[i]);
+      push_idle(0, 8);
+      push_fail(0, c[0]);
+      push_idle(0, 8);
+
+      // displacements of A2, C2 and B0 in three cycles
+      foreach (displacers[i])
+        push_fail(0, displacers[i]);
+      push_idle(0, 8);
+
+      // B1 into SB
+      push_fail(0, b[1]);
+      for (int i = 0; i < hot_entries - 5; i++)
+        push_fail(0, late[i]);
+      push_fail(0, c[0]);
+      for (int i = hot_entries - 5; i < hot_entries - 1; i++)
+        push_fail(0, late[i]);
+      lanes_drain();
+      clk_wait(20);
+
+      if (model.records[0].size() != 1)
+        fail($sformatf("site 0 %s: %0d records before the flush, one eviction of set %0d expected", what,
+                       model.records[0].size(), set_a));
+      way = way_of(0, 0, a[0], a[1]);
+      if (way < 0)
+        fail($sformatf("site 0 %s: the eviction reported neither record of set %0d", what, set_a));
+      flush_all();
+      check_conservation(1);
+      check_cover(0);
+      check_exact(0, settle(0, model.accepted[0], 0), what);
+
+      // B1 leads at the walk only when B0 went into way 1
+      place = '{-1, -1};
+      foreach (model.records[0][i])
+        for (int k = 0; k < 2; k++)
+          if (box_equal(model.records[0][i], cell_box(0, b[k])))
+            place[k] = i;
+      if (place[0] < 0 || place[1] < 0)
+        fail($sformatf("site 0 %s: records of set %0d missing at the flush", what, set_b));
+      else if (way >= 0 && (place[1] < place[0]) != (way == 0))
+        fail($sformatf("site 0 %s: eviction on way %0d, but B%0d came out of set %0d first", what, way,
+                       place[1] < place[0] ? 1 : 0, set_b));
+      note($sformatf("%s: eviction on way %0d", what, way));
     endtask
 
     // ---------------------------------------------------------------------------------------------
