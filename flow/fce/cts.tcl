@@ -47,6 +47,19 @@ proc top_register_mean {} {
   expr {$sum / $count}
 }
 
+# Mean clock arrival at the given pins, late and without derates
+proc pin_mean_arrival {names} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  expr {$sum / [llength $names]}
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -126,6 +139,7 @@ foreach first $top_clock_trim_cells {
     }
     estimate_parasitics -placement
     set mean [top_register_mean]
+    stage_log [format "top delay tried: %s and %s, registers' mean %.3f ns" $first $second $mean]
     set error [expr {abs($mean - $top_clock_target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $first $second $mean]
@@ -154,8 +168,26 @@ foreach {cell x y pins} $partition_clock_branches {
   lappend names [get_full_name $inst]
   incr index
 }
-set_dont_touch [get_cells $names]
 stage_log "partition clock branches: [llength $names] cells from [$branch_net getName]"
+
+# Trim of the branches' first cell to the planned arrival at the partitions' pins
+set trim_inst [$block findInst [lindex $names 0]]
+set best {}
+foreach master $partition_clock_trim_cells {
+  $trim_inst swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  set mean [pin_mean_arrival $partition_pins]
+  stage_log [format "partition branch tried: %s, pins' mean %.3f ns" $master $mean]
+  set error [expr {abs($mean - $partition_clock_target)}]
+  if {$best eq "" || $error < [lindex $best 0]} {
+    set best [list $error $master $mean]
+  }
+}
+lassign $best error master mean
+$trim_inst swapMaster [[ord::get_db] findMaster $master]
+set_dont_touch [get_cells $names]
+stage_log [format "partition branch trimmed with %s: pins' mean %.3f ns, planned %.3f ns" \
+  $master $mean $partition_clock_target]
 detailed_placement
 
 # Port budgets now count from the mean arrival of the tree.
@@ -229,7 +261,8 @@ foreach master $ready_hold_cells {
   $ready_delay_inst swapMaster [[ord::get_db] findMaster $master]
   set slack [ready_hold_slack $ready_input]
   set chosen [list $master $slack]
-  if {$slack >= $hold_margin} {
+  stage_log [format "hold delay on %s tried: %s, worst hold %.3f ns" $ready_input $master $slack]
+  if {$slack >= $ready_hold_margin} {
     break
   }
 }

@@ -94,18 +94,38 @@ set top_clock_delay {
 }
 
 # Cells 1 and 2 of the top's delay are sized after the tree is built, so that
-# the top's registers arrive at 4.90 ns on average in the flow. Sign-off read
-# them about 0.115 ns later (mean 5.075 ns for a flow aim of 4.96 ns, lanes up
-# to 5.105 ns), and their spread after routing is about -0.08 to +0.10 ns.
+# the top's registers arrive at top_clock_target on average in the flow. After
+# routing they came 0 to 0.09 ns earlier than that estimate, so the routed
+# trim below sets the final sizes.
 set top_clock_trim {1 2}
-set top_clock_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1
-                          sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set top_clock_target 4.90
+set top_clock_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set top_clock_target 4.955
 
-# Partition branches: a buffer each way from the trunk's end, one at each
-# half's middle, and one at each pin. Each entry is {cell x y pins}, root first.
+# Cells 1 to 3 of the top's delay are sized once more on the routed, extracted
+# wires, so that the earliest top register arrives at top_clock_earliest_routed.
+# Sign-off read it 0.095 ns later (run route-33), at 4.956 ns, with the port
+# registers from 4.99 ns and the latest register at 5.07 ns, inside the
+# neighbours' 4.9 to 5.1 ns.
+set top_clock_trim_routed {
+  1 {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  2 {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  3 {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+}
+set top_clock_earliest_routed 4.857
+
+# Partition branches: one buffer for all four, a buffer each way from there,
+# one at each half's middle, and one at each pin. Each entry is {cell x y pins},
+# root first. The first is sized like the top's trim, so that the partitions'
+# clock pins arrive at partition_clock_target on average in the flow. The
+# partitions clock their macros about 0.15 ns ahead of their registers, and the
+# target keeps their earliest macro within the 0.7 ns skew of the top's latest
+# register.
 set partition_clock_pins {u_cluster*/clk}
 set partition_clock_branches {
+  sg13g2_buf_4  1600.0 205.0 {u_cluster0/clk u_cluster1/clk u_cluster2/clk u_cluster3/clk}
   sg13g2_buf_16 1600.0 200.0 {u_cluster0/clk u_cluster1/clk}
   sg13g2_buf_16 1600.0 200.0 {u_cluster2/clk u_cluster3/clk}
   sg13g2_buf_8   800.0 200.0 {u_cluster0/clk u_cluster1/clk}
@@ -115,6 +135,9 @@ set partition_clock_branches {
   sg13g2_buf_8  2000.0 236.0 {u_cluster2/clk}
   sg13g2_buf_8  2800.0 236.0 {u_cluster3/clk}
 }
+set partition_clock_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                                sg13g2_dlygate4sd1_1}
+set partition_clock_target 2.94
 
 # Spare cells: groups beside the logic that a fix is likeliest to touch, the
 # bridge's with hclk flops, the rest on a grid along the spine, every group
@@ -149,6 +172,11 @@ foreach {cell x y pins} $partition_clock_branches {
 set ready_input rpt_ready
 # Delay cells tried, smallest first, for the rpt_ready cone's hold delay on the port's net
 set ready_hold_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# The first cell whose worst hold at the tree stage reaches this margin is kept,
+# and hold repair pads the ends still under hold_margin. Sign-off read the cone's
+# hold 0.12 ns better than this stage (+0.23 ns with a dlygate4sd1, run route-30),
+# and every larger cell costs rpt_ready's setup against the neighbours' clock.
+set ready_hold_margin 0.05
 
 # Hold repair at both corners
 set hold_margin 0.15

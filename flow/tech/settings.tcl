@@ -59,13 +59,14 @@ set track_pitch {
 
 # Layer capacitance by level
 # Share of the neighbouring tracks that carry a wire (occupancy), and share of the adjacent layers
-# that are covered (cover), fitted to the extracted nets over 100 um of each routed level: the mean
-# of runs route-6b and route-7, for the top's Metal3, Metal4 and Metal5 of route-14, whose
-# spine routes more on them over the empty band above u_drain_lo, and for the top's TopMetal1 of
-# the first layout at 6.666 ns, which carries a third less of it than release 2.0's.
+# that are covered (cover), fitted to the extracted nets over 100 um of each routed level. The
+# partition's occupancy is fitted to run route-23, whose pins and register start come from release
+# 3.0 and which routes denser over the macros than the layouts before it. The top's is the mean of
+# runs route-6b and route-7, for Metal3, Metal4 and Metal5 of route-14, whose spine routes more on
+# them over the empty band above u_drain_lo, and for TopMetal1 of the first layout at 6.666 ns.
 # Metal1 and TopMetal2 carry no such nets and keep estimates.
 set track_occupancy {
-    fce_cluster {Metal1 0.50 Metal2 0.07 Metal3 0.16 Metal4 0.36 Metal5 0.19 TopMetal1 0.46 TopMetal2 0.20}
+    fce_cluster {Metal1 0.50 Metal2 0.11 Metal3 0.34 Metal4 0.51 Metal5 0.29 TopMetal1 0.42 TopMetal2 0.20}
     fce         {Metal1 0.50 Metal2 0.07 Metal3 0.30 Metal4 0.15 Metal5 0.28 TopMetal1 0.48 TopMetal2 0.20}
 }
 set track_cover {
@@ -75,7 +76,7 @@ set track_cover {
 
 # Shares of a level not listed above, until a routed trial of its own is fitted
 # The mean of the two levels above, rounded to two places.
-set default_occupancy {Metal1 0.50 Metal2 0.07 Metal3 0.26 Metal4 0.29 Metal5 0.27 TopMetal1 0.56 TopMetal2 0.20}
+set default_occupancy {Metal1 0.50 Metal2 0.09 Metal3 0.32 Metal4 0.33 Metal5 0.29 TopMetal1 0.45 TopMetal2 0.20}
 set default_cover     {Metal1 0.40 Metal2 0.90 Metal3 1.00 Metal4 0.80 Metal5 0.80 TopMetal1 0.50 TopMetal2 0.20}
 
 # Wire estimate before global routing, ohm/um and fF/um, the same for both levels
