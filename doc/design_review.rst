@@ -996,3 +996,24 @@ faults that the new netlist met are listed here.
      - The six nets between synchronizer stages are kept from repair.
      - The top's placement, which stops when a first stage feeds more than
        its second, and ``crossings`` in sign-off.
+   * - Z4
+     - The new partition routes denser over its macros, and its Metal3 to
+       Metal5 read 9 to 13% over the layer tables fitted to release 3.0.
+     - medium
+     - The partition's occupancy is fitted to the extraction of ``route-23``.
+     - ``scripts/check_rc``, every layer within 1.9% in run ``route-25``.
+   * - Z5
+     - The top's tree moved by up to 0.09 ns between the tree stage's
+       estimate and routing, against a window of about 0.04 ns for its
+       earliest register. The port registers landed at 4.842 ns, under the
+       neighbors' 4.9 ns, and ``rpt_ready`` at +0.120 ns against their clock.
+       With the top moved later, the partitions' macros fell out of the
+       0.7 ns skew.
+     - high
+     - Cells 1 to 3 of the top's delay are sized again on the routed,
+       extracted wires against the earliest register, a trimmed buffer drives
+       the partition branches, and the ``rpt_ready`` hold cell is sized to the
+       tree stage's 0.05 ns, since sign-off reads that hold 0.12 ns better.
+     - ``scripts/check_clock`` and ``scripts/check_interface`` in the sign-off
+       of run ``route-33``; runs ``route-26`` to ``route-32`` in the run
+       record, four of which missed.

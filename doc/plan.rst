@@ -996,8 +996,9 @@ trial.
   count and pointers and the output count. The next value of each is computed
   for both values of the port, and the port selects between them with a kit
   ``mux2`` at each register (``fce_ready_select``), so that it reaches select
-  pins only, in one polarity. Its hold delay is one delay cell on the port's
-  own net, behind its input buffer.
+  pins only, in one polarity. Its hold delay is one cell on the port's own
+  net, behind its input buffer, sized at the tree stage (a ``buf_2`` in run
+  ``route-33``), and hold repair pads the ends that need more.
 * The strips beside the macros M0, M1 and M2 of the partition carry no cells
   (`Partition`_), since the nets that cross those macros need all their
   tracks.
@@ -1029,7 +1030,7 @@ Every partition port is registered, so the partition's port budgets follow from
 the top's floorplan. They are listed with the partition ports in the *Baseline-FCE
 interface* document. They are given as delays relative to a clock that reaches
 the outside flop at the same time as the partition's own flops. In the layout
-of record the top's registers are clocked about 0.15 ns after the partitions'
+of record the top's registers are clocked about 0.25 ns after the partitions'
 on average (see `Clocking and insertion`_). The flat timing of both levels
 uses the real arrivals and covers that difference.
 
@@ -1044,7 +1045,7 @@ or the port budgets lose the difference to the neighbors' edge. A tree that is
 early by 1.3 ns, for example, makes the report outputs fail hold at the DMA
 flop by about 0.8 ns and takes 1.3 ns from the fail lanes' input budget.
 
-.. list-table:: Insertion of ``clk``, planned and built (run ``route-13``, flat, sign-off parasitics of runs ``signoff-5`` and ``signoff-6``)
+.. list-table:: Insertion of ``clk``, planned and built (run ``route-33`` on the partition of ``route-25``, flat, sign-off parasitics of runs ``signoff-30`` and ``signoff-31``)
    :header-rows: 1
    :widths: 40 18 12 30
 
@@ -1055,57 +1056,67 @@ flop by about 0.8 ns and takes 1.3 ns from the fail lanes' input budget.
    * - top, clock pin to each partition clock pin
      - 3.0 ns
      - 
-     - 2.97 to 2.98 ns
+     - 2.90 to 2.95 ns (flow extraction)
    * - partition, clock pin to every sink
      - 1.8 ns
      - 
-     - 1.60 to 2.01 ns
+     - 1.6 to 2.1 ns
    * - every flop and macro, from the block's clock pin
      - about 4.8 ns
      - 5.1 ns
-     - 4.57 to 5.01 ns
+     - 4.51 to 5.07 ns
    * - skew over all sinks
      - 0.4 ns
      - 0.7 ns
-     - 0.44 ns
+     - 0.56 ns
 
 The ``clk`` pin is on the west edge at the spine. The tree is planned in three
 parts. A root chain sits at the pin (two ``dlygate4sd3``, a ``dlygate4sd2``
-and, from release 3.0, a ``buf_2`` in place of a ``dlygate4sd1``), and a trunk
-of five ``buf_8`` runs east along the spine to x = 1,590 um. Every sink shares
-these. The ``buf_2`` took about 0.17 ns from every sink, which brought the
-partitions' latest sinks from 5.129 to under 5.1 ns at 6.666 ns, while the
-top's trim put its own registers back at their target.
+and a ``buf_2``), and a trunk of five ``buf_8`` runs east along the spine to
+x = 1,590 um. Every sink shares these.
 From the trunk's end, branches of our own run to the four partition clock pins
-at the middle of each partition's south edge: a ``buf_16`` each way, a
-``buf_8`` at the middle of each half and a ``buf_8`` at each pin, the same on
-both sides. The top's own registers, clock gates and drain macros hang below a
-delay of their own (a ``dlygate4sd3``, two trim cells and a ``buf_4``), under
-which the tree builder makes their tree.
+at the middle of each partition's south edge: one buffer for all four, a
+``buf_16`` each way, a ``buf_8`` at the middle of each half and a ``buf_8`` at
+each pin, the same on both sides. The first buffer is sized once the branches
+stand. Each of six cells (``buf_1`` to ``buf_16`` and a ``dlygate4sd1``) is
+tried, and the one whose estimated mean arrival at the partition clock pins is
+nearest 2.94 ns is kept (a ``buf_8`` in run ``route-33``). The top's own
+registers, clock gates and drain macros hang below a delay of their own (a
+``dlygate4sd3``, three trim cells), under which the tree builder makes their
+tree.
 
 The partition clock pins are taken off the clock net while the tree builder
 works. Left on, they carry the partitions' internal insertion, and the builder
 matched it with a deep chain of buffers sized from the wire estimate, which
 moved the top's registers by 0.5 ns between layouts. The top's own delay
-stands in for the partitions' insertion instead. Its two trim cells are sized
-after the tree is built: every pair of six candidates (``buf_2``, ``buf_4``,
-``buf_8`` and the three delay cells) is tried, and the pair whose estimated
-mean arrival at the top's registers is nearest 4.96 ns is kept. In run
-``route-13`` that was ``buf_8`` and ``buf_2``, at 4.959 ns.
+stands in for the partitions' insertion instead. It is trimmed twice. After the
+tree is built, cells 1 and 2 are sized: every pair of eight candidates
+(``buf_1`` to ``buf_16`` and the three delay cells) is tried against the
+estimated mean arrival at the top's registers, with 4.955 ns as the target.
+The routed tree came up to 0.09 ns away from that estimate, because the repairs
+and routes around it differ from layout to layout, while sign-off reads the
+earliest top register a steady 0.09 ns after the routed flow. So cells 1 to 3
+are sized once more after routing, on extracted wires, so that the earliest top
+register arrives at 4.857 ns in the flow, and the nets they touch are routed
+again. In run ``route-33`` the cells are a ``dlygate4sd2`` and two ``buf_1``.
 
 No register is clocked later on purpose. Latency asked of the tree builder for
 the port registers moved the rest of the tree as well, and late drain registers
-put hold delay on the ``rpt_ready`` paths, so the port registers sit at the
-top's mean. No macro gets a late clock. Inside a partition a trunk runs north
-through the middle to bands S, A and B and to the macro clock pins, which sit
-near the middle of each macro's pin edge. The store macros are clocked about
-0.15 ns ahead of the partition's registers and set the early end of the tree.
+put hold delay on the ``rpt_ready`` paths, so the port registers sit near the
+top's mean, at its early end. No macro gets a late clock. Inside a partition a
+trunk runs north through the middle to bands S, A and B and to the macro clock
+pins, which sit near the middle of each macro's pin edge. The store macros are
+clocked about 0.13 ns ahead of the partition's registers and set the early end
+of the tree.
 
-What was built is later than planned, with the top's registers at 4.96 ns on
-average, and its 0.44 ns of skew is over the planned 0.4 ns. Both stay within
-the limits, and the port registers within their window.
+The window for the top's registers is narrow. They spread over 0.09 to 0.13 ns
+in sign-off, so the earliest must land between about 4.93 and 4.97 ns to keep
+the port registers over 4.9 ns, ``rpt_ready`` at least 0.2 ns inside the
+neighbors' edge and the latest register under 5.1 ns. What was built is later
+than planned, with the top's registers at 5.01 ns on average, and its 0.56 ns of
+skew is over the planned 0.4 ns. Both stay within the limits.
 
-.. list-table:: ``clk`` arrival at the slow corner, run ``route-13`` (``scripts/check_clock``, run ``checks-3``)
+.. list-table:: ``clk`` arrival at the slow corner, run ``route-33`` (``scripts/check_clock`` in the sign-off of runs ``signoff-30`` and ``signoff-31``)
    :header-rows: 1
    :widths: 50 14 36
 
@@ -1113,26 +1124,26 @@ the limits, and the port registers within their window.
      - count
      - arrival
    * - top registers, port registers included
-     - 3,002
-     - 4.91 to 5.01 ns (mean 4.96)
+     - 3,023
+     - 4.956 to 5.069 ns (mean 5.011)
    * - fail lane registers
      - 132
-     - 4.939 to 4.962 ns
+     - 4.992 to 5.034 ns
    * - registers behind ``rpt_ready``
      - 74
-     - 4.931 to 4.985 ns
+     - 4.998 to 5.043 ns
    * - report stream registers
      - 65
-     - 4.931 to 4.944 ns
+     - 4.998 to 5.043 ns
    * - drain macros
      - 2
-     - 4.92 to 4.97 ns
+     - 5.00 to 5.02 ns
    * - partition registers
-     - 4 x 2,433
-     - 4.72 to 4.99 ns (mean 4.82)
+     - 4 x 2,473
+     - 4.65 to 4.99 ns (mean 4.76)
    * - store macros
      - 4 x 4
-     - 4.57 to 4.75 ns
+     - 4.51 to 4.72 ns
 
 The constraints count the port budgets from the mean clock arrival of the
 layout, as sign-off does. The interface check in the *Baseline-FCE integration
@@ -1141,8 +1152,8 @@ At the fast corner the DMA flop may be clocked after our mean arrival, so the
 flow repairs the report outputs' hold 0.2 ns beyond the budget.
 
 ``hclk`` has no insertion target. It enters at the east edge next to the AHB
-pins, and its tree serves only the bridge's ``hclk`` side (99 sinks at 0.888 to
-0.904 ns in run ``route-13``).
+pins, and its tree serves only the bridge's ``hclk`` side (103 sinks at 0.845 to
+0.877 ns in run ``route-33``).
 
 Floorplan
 =========

@@ -147,3 +147,10 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-23,signoff-28,fce_cluster,signoff-timing,0.190,0.000,0.072,,0,,,dad9061
 2026-12-23,route-24,fce,6_final,0.081,0.000,0.107,,0,,,dad9061
 2026-12-23,signoff-29,fce,signoff-timing,0.171,0.000,0.075,,0,,,dad9061
+2026-12-23,route-25,fce_cluster,6_final,0.172,0.000,0.050,3500,0,,,9846730
+2026-12-23,route-27,fce,6_final,0.115,0.000,,,0,,,9846730
+2026-12-23,route-28,fce,6_final,0.063,0.000,,,0,,,9846730
+2026-12-23,route-30,fce,6_final,0.035,0.000,,,0,,,9846730
+2026-12-23,route-33,fce,6_final,0.106,0.000,0.057,,0,388447,23038,9846730
+2026-12-23,signoff-30,fce_cluster,signoff-timing,0.172,0.000,0.059,,0,,,9846730
+2026-12-23,signoff-31,fce,signoff-timing,0.168,0.000,0.113,,0,388447,,9846730
