@@ -126,7 +126,7 @@ ci:
 
 # A change on the routed top starts only once the rebuilt release equals the checksums
 # of its release run (runs/release-$(RELEASE_BASE).*.tsv), which are committed after that run.
-RELEASE_BASE := 3.0
+RELEASE_BASE := 3.1
 RELEASE_BASE_SUMS := runs/release-$(RELEASE_BASE).manifest.tsv runs/release-$(RELEASE_BASE).layout.tsv
 # The partition's views that the top's layout read are the flow's, which the hand-off does not
 # carry, so they are in the layout checksums under names of their own.
@@ -266,10 +266,10 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_VIE
 
 # Names that the manifest gives: the run that made the files that change, as in runs/runs.csv,
 # and the change that the files carry. Each file is marked unchanged, changed or new against
-# the manifest of the release before: 2.0.1 for release 3.0, 3.0 for a change on it.
+# the manifest of the release before: 3.0 for release 3.1, 3.1 for a change on it.
 HANDOFF_RUN ?= unnamed
-HANDOFF_CHANGE ?= $(if $(CHANGE),metal-only change $(CHANGE) on release $(RELEASE_BASE),150 MHz grade$(comma) a new mask set)
-HANDOFF_PREVIOUS ?= $(if $(CHANGE),runs/release-$(RELEASE_BASE).manifest.tsv,runs/release-2.0.1.manifest.tsv)
+HANDOFF_CHANGE ?= $(if $(CHANGE),metal-only change $(CHANGE) on release $(RELEASE_BASE),store control repair$(comma) a new mask set)
+HANDOFF_PREVIOUS ?= $(if $(CHANGE),runs/release-$(RELEASE_BASE).manifest.tsv,runs/release-3.0.manifest.tsv)
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF)/MANIFEST.tsv $(HANDOFF)/LAYOUT.tsv

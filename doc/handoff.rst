@@ -9,6 +9,13 @@ described in the *Baseline-FCE integration notes*. These notes are for the team 
 the views: what each file is, how to read it, what the partition asks of the level above it, and
 how far its timing model can be trusted.
 
+Release 3.1 is the current hand-off. It is release 3.0's 150 MHz grade with the store control
+repaired, laid out again on 3.0's outline, pins, macro places and power grid (layout runs
+``route-25`` for the partition and ``route-33`` for the top, release run ``release-3.1``). On that
+layout ``make handoff-check`` finds the partition's timing models within 0.008 ns of flat timing
+at every corner. The tables below keep the runs that their captions name, and release 3.1's own
+figures are in the integration notes and the release note.
+
 Release 2.0.1 is release 2.0 with ``STATUS[5]`` (``INIT``) made in the top's metal and vias on
 its spare cells (run ``init-2``). Its partition is release 2.0's, file for file, and its top is
 2.0's routed top with 48 nets changed. Release 2.0 laid both levels out again from the RTL of
@@ -30,9 +37,10 @@ the partition's timing models are those written on sign-off's parasitics
 (``build/fce_cluster/views``). The manifest gives for each file its level, view, corner or mode,
 size and SHA-256, the commit that was checked out, whether the working tree was clean, the run
 name given to make, the change that the file carries, and whether the file is unchanged, changed
-or new against the manifest of the release before (``runs/release-2.0.1.manifest.tsv`` for
-release 3.0). Where a metal-only change is defined (``eco/NAME/``), the top is the changed top in
-``build/fce_NAME`` with the change's spare table, and its files are marked against release 3.0.
+or new against the manifest of the release before (``runs/release-3.0.manifest.tsv`` for
+release 3.1). Where a metal-only change is defined (``eco/NAME/``), the top is the changed top in
+``build/fce_NAME`` with the change's spare table, and its files are marked against release 3.1.
+In release 3.1, against 3.0, every file changed, since both levels were laid out again.
 In release 2.0.1, against 2.0, the top's GDS, DEF, netlist, SPEF, timing views and spare table
 changed, and the top's LEF, its constraints and every partition file kept 2.0's checksums. The
 LEF would have changed only if a port net had been routed again, since its antenna areas follow
@@ -43,7 +51,7 @@ views are gathered and their timing model checked with:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=release-3.0
+   make handoff HANDOFF_RUN=release-3.1
    make handoff-check
 
 Without ``HANDOFF_RUN`` the run is written as ``unnamed``. The manifest is written on every call,
@@ -564,11 +572,11 @@ A team that makes a metal-only change on the spares should know the following:
   ``route-16``). The top's ``regs`` groups stand by the register port's index, strobes and read
   data, for the ``INIT`` change planned for release 2.0.1.
 * Release 2.0.1 used 15 gates and the flop of ``spare_regs_01``, ``spare_regs_04`` and
-  ``spare_grid_02`` of 2.0's top (rows marked ``init`` in its ``fce.spares.tsv``). Release 3.0
-  lays the top out again with ``INIT`` in its RTL, so every spare of 3.0 is unused and its
+  ``spare_grid_02`` of 2.0's top (rows marked ``init`` in its ``fce.spares.tsv``). Releases 3.0
+  and 3.1 lay the top out again with ``INIT`` in its RTL, so every spare of 3.1 is unused and its
   ``fce.spares.tsv`` is the top's own table. A next change takes its spares from that table, and
   its sign-off keeps ``base_layers``, placement, pins, pin order, outline, ports and the clock
-  tree against 3.0's routed top, as 2.0.1's did against 2.0's.
+  tree against 3.1's routed top, as 2.0.1's did against 2.0's.
 
 Open items for the receiving team
 =================================
@@ -579,8 +587,9 @@ Open items for the receiving team
   differ from flat timing by up to 0.097 ns at the slow corner (see `Accuracy of the partition's
   timing model`_).
 * The top's tree follows small changes ahead of it by 0.1 to 0.2 ns, which is why its delay is
-  trimmed once the tree stands. Insertion and port timing must be checked again on every new
-  layout.
+  trimmed once the tree stands and again on the routed wires. The window for its earliest
+  register is about 0.04 ns wide, so insertion and port timing must be checked again on every
+  new layout.
 * The layer RC tables are fitted to layouts made with them, so a change of floorplan, wire
   estimate or clock structure needs the RC correlation check again.
 * One metal-only change (2.0.1) has been routed and signed off on the spares; its own stage

@@ -55,9 +55,9 @@ The block's ``clk`` tree reaches every flop and macro at most 5.1 ns from the
 ``clk`` pin, with at most 0.7 ns of skew (4.8 ns and 0.4 ns planned). The
 comparator and the DMA neighbor balance their own trees to 5.1 ns, so their
 port flops are clocked 5.1 ns after the ``clk`` edge at the slow corner. In
-release 3.0 (run ``checks-13``) our tree spans 4.514 to 5.027 ns with 0.512 ns of
-skew, spare flops included, and the port registers are clocked at 4.927 to
-5.027 ns.
+release 3.1 (run ``release-3.1``) our tree spans 4.513 to 5.069 ns with 0.556 ns of
+skew, spare flops included, and the port registers are clocked at 4.992 to
+5.043 ns.
 ``hclk`` has no insertion target, and the AHB budgets assume a short tree on
 both sides.
 
@@ -72,10 +72,10 @@ uses the mean ratio of our port registers. Branches that are built differently
 lowest and highest ratio over every ``clk`` sink of the block, flops and macros
 of the top and of the partitions, rounded outwards to 10 ps. The figures below
 are measured without derates on the flat design, with the parasitics that
-sign-off extracted in the release run of 3.0, as its interface check (run
-``checks-13``) reported them.
+sign-off extracted in the release run of 3.1, as its interface check reported
+them.
 
-.. list-table:: ``clk`` arrival at our sinks, release 3.0 (run ``checks-13``)
+.. list-table:: ``clk`` arrival at our sinks, release 3.1 (run ``release-3.1``)
    :header-rows: 1
    :widths: 34 10 19 19 18
 
@@ -86,27 +86,27 @@ sign-off extracted in the release run of 3.0, as its interface check (run
      - fast over slow
    * - fail lane registers
      - 132
-     - 4.942 to 5.027
-     - 2.106 to 2.153
-     - 0.427 (mean)
+     - 4.992 to 5.034
+     - 2.130 to 2.156
+     - 0.430 (mean)
    * - registers behind ``rpt_ready``
      - 74
-     - 4.927 to 4.994
-     - 2.105 to 2.133
-     - 0.427 (mean)
+     - 4.998 to 5.043
+     - 2.161 to 2.187
+     - 0.430 (mean)
    * - report stream registers
      - 65
-     - 4.927 to 4.994
-     - 2.105 to 2.133
-     - 0.427 (mean)
+     - 4.998 to 5.043
+     - 2.161 to 2.186
+     - 0.430 (mean)
    * - every ``clk`` sink
      - 12,951
-     - 4.514 to 5.027
+     - 4.513 to 5.069
      - 
-     - 0.422 to 0.444
+     - 0.419 to 0.438
 
-The mean ratio over all port registers is 0.427, which puts the neighbors'
-flops at 2.18 ns at the fast corner, within a range of 2.15 to 2.27 ns. Each
+The mean ratio over all port registers is 0.430, which puts the neighbors'
+flops at 2.19 ns at the fast corner, within a range of 2.13 to 2.24 ns. Each
 check takes the end of the range that is worse for it. A late neighbor clock
 is worse for output hold and input setup, and an early one for input hold and
 output setup. The interface check derives the range again from each layout.
@@ -121,8 +121,8 @@ the neighbors' clock instead. It reads the flat design (the top's netlist with
 the four partitions, and the parasitics that sign-off extracted) in ``func``
 mode with the constraints of the top. A virtual clock with ``clk``'s period,
 waveform and uncertainties is added, with a source latency equal to the
-neighbors' insertion (5.1 ns at the slow corner, 2.15 to 2.27 ns at the fast
-corner in release 3.0). The budgets of the fail lanes and the report stream, including their
+neighbors' insertion (5.1 ns at the slow corner, 2.13 to 2.24 ns at the fast
+corner in release 3.1). The budgets of the fail lanes and the report stream, including their
 0 ns minimum delays, are then counted from that clock. Our side keeps its
 propagated tree, and the 5% derates, the driving cell and the output load of
 the constraints still apply.
@@ -134,10 +134,10 @@ constraint names nothing, a port group has no timed path or the timing session
 does not finish. Its reports are written to ``build/checks/interface/fce``.
 
 The layout of record passes. The table gives the worst slack of each check in
-release 3.0, as run ``checks-13`` reported it, with release 2.0.1's at 7.5 ns
-(run ``checks-12``) in brackets.
+release 3.1, as run ``release-3.1`` reported it, with release 3.0's (run
+``checks-13``) in brackets.
 
-.. list-table:: Port timing against the neighbors' clock, release 3.0 (run ``checks-13``)
+.. list-table:: Port timing against the neighbors' clock, release 3.1 (run ``release-3.1``)
    :header-rows: 1
    :widths: 22 18 15 15 15 15
 
@@ -149,30 +149,30 @@ release 3.0, as run ``checks-13`` reported it, with release 2.0.1's at 7.5 ns
      - hold, fast (ns)
    * - fail lanes
      - 132
-     - +0.289 (+0.571)
-     - +0.946 (+1.196)
-     - +2.081 (+2.717)
-     - +0.308 (+0.396)
+     - +0.328 (+0.289)
+     - +0.918 (+0.946)
+     - +2.116 (+2.081)
+     - +0.272 (+0.308)
    * - ``rpt_ready``
      - 74
-     - +0.239 (+0.586)
-     - +0.949 (+1.013)
-     - +1.347 (+2.064)
-     - +0.342 (+0.312)
+     - +0.251 (+0.239)
+     - +0.753 (+0.949)
+     - +1.402 (+1.347)
+     - +0.198 (+0.342)
    * - report stream
      - 65
-     - +0.688 (+0.943)
-     - +0.519 (+0.951)
-     - +1.633 (+2.180)
-     - +0.056 (+0.308)
+     - +0.506 (+0.688)
+     - +0.533 (+0.519)
+     - +1.522 (+1.633)
+     - +0.116 (+0.056)
 
 The cycle is 0.834 ns shorter than in release 2.0.1 and the port budgets are
 the same, so the block's own share of each port path is that much shorter. The
-closest margins are the ``rpt_ready`` setup into the drain's head register
-(``u_drain.head_q[60]``), the fail lanes' setup at the slow corner
-(``fail_data[81]`` into ``u_lane2``) and the report outputs' hold at the fast
+closest margins are the ``rpt_ready`` setup into the drain's output count
+(``u_drain.out_count_q[2]``), the fail lanes' setup at the slow corner
+(``fail_data[24]`` into ``u_lane0``) and the report outputs' hold at the fast
 corner against a DMA flop clocked at the late end of the range
-(``rpt_data[18]``). The flow repairs the report outputs' hold 0.2 ns beyond the
+(``rpt_data[3]``). The flow repairs the report outputs' hold 0.2 ns beyond the
 budget for that reason. In release 2.0.1 it repaired 0.3 ns, which left +0.31
 ns at the neighbor and took 1.4 ns of delay cells that the shorter cycle no
 longer leaves.

@@ -2016,17 +2016,17 @@ read the 2.0.1 table on the changed top (`Checks`_).
 A next change
 -------------
 
-A next metal-only change on the routed top of release 3.0 takes the same
+A next metal-only change on the routed top of release 3.1 takes the same
 steps. Its folder ``eco/NAME/`` holds the patches to ``rtl/``, ``tb/`` and
 ``model/``, the design description of the patched copy, the gate netlist
 (``netlist.tsv``, new nets named ``NAME_*``) and the spare table written from
-it by ``flow/handoff/change_plan.py`` against 3.0's own top table
+it by ``flow/handoff/change_plan.py`` against 3.1's own top table
 (``spares.tsv``). ``make change-config`` writes its sign-off configuration,
 ``signoff/fce_NAME.toml``, from the top's with the ``[frozen]`` table and goals
 of ``signoff/fce_change.toml.in``, and the count of rerouted nets is then set
 from the plan. The stage starts only once ``make release-check`` has matched
-the rebuilt 3.0 with the checksums of its release run, and ``make signoff``
-then signs off the changed top after 3.0's two levels. While ``eco/`` holds no
+the rebuilt 3.1 with the checksums of its release run, and ``make signoff``
+then signs off the changed top after 3.1's two levels. While ``eco/`` holds no
 change, none of this runs.
 
 Functional ECO: drain status (release 1.1)

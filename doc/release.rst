@@ -2,6 +2,125 @@
 Baseline-FCE releases
 =====================
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0's 150 MHz grade with the store control repaired. Release 3.0
+dropped fails with ``rpt_ready`` high in single-lane patterns that the requirements allow (one
+of 25 fails in a burst into two sets, and 330 of 3,000 in a stream of period 9), since a victim
+that waited a cycle for its port could not be made up. It is a new mask set on 3.0's outline,
+pins and pin order, partition outline and places, macro places and power grid. Cells,
+placement, spare cells, clock tree and routing are made again.
+
+How 3.1 differs from 3.0
+------------------------
+
+* Two victims may start in one cycle in one set on different ways (``rtl/fce_store.sv``). The
+  way that the older takes counts as taken for the younger, and the younger is planned for each
+  way the older may take. The victim buffer then holds at most two victims at one displacement
+  a cycle, and no fail drops with ``rpt_ready`` high in any pattern whose reports stay within
+  one a cycle. The ports and registers are unchanged.
+* The bench has both patterns, in the ``store`` and ``workload`` runs, and ``FIGURE
+  fails_per_cycle`` covers the stream as well as the random clusters. A case in the ``store``
+  run checks where a victim displaced beside the head victim's write lands. The reference model
+  follows the repaired control, and ``make model`` searches the victim scheduling over up to four
+  sets.
+* The partition's pins stand where 3.0 placed them and its registers start placement from
+  their places in 3.0. Its layer tables are fitted to the new, denser routing.
+* The top keeps the nets between synchronizer stages from repair, and trims its clock delay
+  once more on the routed wires. A trimmed buffer drives the partition branches, and the
+  ``rpt_ready`` hold cell is smaller.
+* ``make release-check`` and the ECO machinery point at 3.1.
+
+Release run
+-----------
+
+A fresh clone of commit 27195cb with an empty build folder ran exactly ``make signoff
+SIGNOFF_FLAGS=--release`` (run ``release-3.1``, 30 min 46 s, exit 0). It built both levels,
+signed off the partition, wrote its timing models, signed off the top on them with the release
+bars and ran every project script on the top; all passed. The layout equalled that of runs
+``route-25`` and ``route-33`` and the figures those of ``signoff-30`` and ``signoff-31``. The
+clone had no lock folder beside it, so sign-off marked ``lock`` not applicable there; the lock
+check passed at both levels in the working tree on the same commit. ``make handoff
+HANDOFF_RUN=release-3.1`` and ``make handoff-check`` followed, and the checksums are
+``runs/release-3.1.manifest.tsv`` (21 files, all changed against 3.0) and
+``runs/release-3.1.layout.tsv``. The records are ``runs/route-19.rst``, ``runs/route-25.rst``
+and ``runs/release-3.1.rst``. ``make bench-clocks`` passed all 744 runs on the same RTL and bench,
+and ``scripts/check_parity`` and ``scripts/check_latency`` passed on the same layout.
+
+.. list-table:: Release 3.1 beside release 3.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 3.1 (``release-3.1``)
+     - 3.0 (``release-3.0``)
+   * - drops with ``rpt_ready`` high, one lane busy
+     - none (0 of 25, 0 of 3,000)
+     - 1 of 25, 330 of 3,000
+   * - fail rate
+     - 600 M fails/s over both workload windows
+     - 600 M fails/s, random window only
+   * - setup, partition and top
+     - +0.172 and +0.168 ns
+     - +0.174 and +0.206 ns
+   * - hold, partition and top
+     - +0.059 and +0.113 ns
+     - +0.071 and +0.086 ns
+   * - flat setup and hold
+     - +0.084 and +0.024 ns
+     - +0.153 and +0.070 ns
+   * - ``clk`` insertion, skew
+     - 4.513 to 5.069 ns, 0.556 ns
+     - 4.514 to 5.027 ns, 0.512 ns
+   * - port registers
+     - 4.992 to 5.043 ns
+     - 4.927 to 5.027 ns
+   * - against the neighbors' clock: lanes, ``rpt_ready``
+     - +0.328 and +0.251 ns
+     - +0.289 and +0.239 ns
+   * - logic cells, partition and top (sign-off's)
+     - 18,661 and 14,281
+     - 18,830 and 14,281
+   * - placed cells, partition and top
+     - 26,607 and 23,038
+     - 25,942 and 22,760
+   * - power, partition and top (workload)
+     - 34.7 and 156.4 mW, on a workload that includes the stream
+     - 26.6 and 118.8 mW
+   * - IR drop, partition and top
+     - 0.05% and 0.30%
+     - 0.04% and 0.23%
+   * - spare cells, partition and top
+     - 640 and 384 (3.12% and 2.47% of the layout's logic cells)
+     - 640 and 384 (3.15% and 2.50%)
+   * - global route, gcells over the adjusted capacity
+     - 3,500 and 387, none short of free tracks
+     - 3,567 and 475, none short of free tracks
+
+Closed in release 3.1
+---------------------
+
+* The drop fault (design review, Z1), with both patterns in the bench and the scheduling search
+  in ``make model``.
+* The layout faults that the new netlist met (Z2 to Z5), each with its cover.
+* Both levels with the release bars, every project script on 3.1, and the hand-off with its
+  checksums.
+
+Open items and listed misses of release 3.1
+-------------------------------------------
+
+* The window for the top's earliest register is about 0.04 ns wide, and the latest ``clk`` sink
+  is 0.031 ns under 5.1 ns. A new layout can land outside the window, and the clock and interface
+  checks then fail.
+* Flat hold at the fast corner is +0.024 ns, inside the partition (victim registers to the store
+  macro ``u_way0_hi``).
+* Top mutant 103 of the default draw and partition mutant 102 survive and are argued (A15 and
+  A14 in the bench notes). The change of mutant 103, made in the plan for the head victim taking
+  way 1, is reached only in partition 0 of the bench.
+* In the 25-fail pattern, fail 23 does not hit, since its record was evicted before it, in the
+  RTL and the reference alike.
+
 Release 3.0
 ===========
 

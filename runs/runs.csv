@@ -154,3 +154,5 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 2026-12-23,route-33,fce,6_final,0.106,0.000,0.057,,0,388447,23038,9846730
 2026-12-23,signoff-30,fce_cluster,signoff-timing,0.172,0.000,0.059,,0,,,9846730
 2026-12-23,signoff-31,fce,signoff-timing,0.168,0.000,0.113,,0,388447,,9846730
+2026-12-23,release-3.1,fce_cluster,signoff-timing,0.172,0.000,0.059,,0,,,27195cb
+2026-12-23,release-3.1,fce,signoff-timing,0.168,0.000,0.113,,0,388447,23038,27195cb

@@ -16,14 +16,13 @@ run that covers each finding is in [doc/design_review.rst](doc/design_review.rst
 integration needs is in [doc/integration.rst](doc/integration.rst), and the releases are in
 [doc/release.rst](doc/release.rst).
 
-![Top level of release 3.0, layout of run route-18](doc/images/fce_routed.png)
+![Top level of main, layout of run route-33](doc/images/fce_routed.png)
 
-The picture is the routed top of release 3.0 with its supply straps hidden (`make
-readme-pictures` on the layout of run `route-18`, commit 1662f1c, which the release run rebuilt
-byte for byte). The four partitions stand in a row over the spine, and the drain macros under the
-third and fourth. The routed partition is
-[doc/images/fce_cluster_routed.png](doc/images/fce_cluster_routed.png). The spare cells of both
-levels are marked over the global-route overflow in
+The picture is the routed top of main with its supply straps hidden (`make readme-pictures` on
+the layout of run `route-33`, commit 9846730). The four partitions stand in a row over the
+spine, and the drain macros under the third and fourth. The routed partition (run `route-25`)
+is [doc/images/fce_cluster_routed.png](doc/images/fce_cluster_routed.png). The spare cells of
+both levels are marked over the global-route overflow in
 [doc/images/fce_spine_congestion.png](doc/images/fce_spine_congestion.png) and
 [doc/images/fce_cluster_congestion.png](doc/images/fce_cluster_congestion.png), and over the
 placement in [doc/images/fce_spares.png](doc/images/fce_spares.png) and
@@ -31,7 +30,10 @@ placement in [doc/images/fce_spares.png](doc/images/fce_spares.png) and
 
 ## Status
 
-**Main: the store control is repaired and laid out again; the release bars are not yet met.**
+**Release 3.1 (commit 27195cb, checksums at the commit that records them): the store control is
+repaired, and both levels are laid out again and signed off with the release bars, every project
+script passing, and handed off.**
+
 Release 3.0 dropped fails with `rpt_ready` high in single-lane patterns that the requirements
 allow (design review, Z1): a victim that waited a cycle for its port could not be made up,
 because a second victim start in the first one's set was refused. Main lets two victims start
@@ -41,117 +43,126 @@ eviction finds a report credit. The work, from commit d08f8eb to the last commit
 - RTL: the second candidate counts the way the first takes in its set as taken (d08f8eb), and is
   planned for each way the first may take, so that the first's late decision only selects
   (592dd4e, proved equivalent to d08f8eb's scheduler at every register and output).
-- Testbench: the issue's 25-fail case in the `store` run and its 3,000-cycle stream in the
+- Testbench: a 25-fail burst in the `store` run and a 3,000-cycle stream of period 9 in the
   `workload` run, alone and beside hot hits on lanes 1 to 3; `FIGURE fails_per_cycle` covers
   both windows. Both runs fail on release 3.0's RTL (DROPPED0 1, and 330 of 3,000) and pass now.
-  The reference model follows the repaired control.
+  A directed case in the `store` run catches partition mutant 102 of sign-off's default draw
+  (c23e9b6). The reference model follows the repaired control.
 - `make model` adds an exhaustive search of the victim scheduling (up to four sets, every C4
   outcome): no drop and at most two victims held, and three held with the old rule.
 - Specification, interface and integration notes at 6.666 ns, with the repaired store control
   and the rules that had been left open.
-- Layout: the new netlist, placed from scratch, left 129 to 2,943 gcell edges short of free
-  tracks over M0. The partition's pins now stand where release 3.0 placed them and its registers
-  start placement from their places there; its routed setup is repaired to 0.20 ns; the top keeps
-  the nets between synchronizer stages from repair ([runs/route-19.rst](runs/route-19.rst)).
+- Layout: the partition's pins stand where release 3.0 placed them and its registers start
+  placement from their places there (design review, Z2); its layer tables are fitted to the new,
+  denser routing (Z4); the top keeps the nets between synchronizer stages from repair (Z3) and
+  trims its clock again on routed wires, so that its port registers land inside the neighbours'
+  window (Z5). The run records are [runs/route-19.rst](runs/route-19.rst) and
+  [runs/route-25.rst](runs/route-25.rst).
 
-`make signoff SIGNOFF_FLAGS=--record` on the layout of the working tree at commit 1172256 with
-the settings of the last commit (runs `route-23` and `route-24`, sign-off `signoff-28` and
-`signoff-29`) gave SIGNOFF PASS at both levels without the release bars. `scripts/check_clock`
-fails: the top's port registers arrive at 4.842 to 4.952 ns against the 4.9 to 5.1 ns window,
-since the top's clock trim was aimed 0.06 ns earlier after the run before had put them at up to
-5.105 ns, and the partitions' earliest sinks (4.299 ns) leave 0.032 ns of the 0.7 ns skew limit.
-The other script results are in the table. The release bars (`--release`) were not run, and no
-hand-off was made from this layout. CI (`.ci/run`, clean clone, empty HOME) passed at commit
-1172256 in 726 s; the commits after it change documents, records and two settings.
+`make signoff SIGNOFF_FLAGS=--record` at commit 9846730 (layout runs `route-25` and `route-33`,
+sign-off runs `signoff-30` and `signoff-31`) gave SIGNOFF PASS at both levels, and every project
+script passed on the top. The release run `release-3.1`, a fresh clone of 27195cb with an empty
+build folder running `make signoff SIGNOFF_FLAGS=--release`, rebuilt the same layout and gave
+SIGNOFF PASS with the release bars at both levels and every script passing (30 min 46 s). The
+clone had no lock folder beside it, so `lock` was not applicable there; it passed at both levels
+on the working tree of the same commit. `make handoff HANDOFF_RUN=release-3.1` and `make
+handoff-check` followed; the checksums are [runs/release-3.1.manifest.tsv](runs/release-3.1.manifest.tsv)
+and [runs/release-3.1.layout.tsv](runs/release-3.1.layout.tsv), and the record is
+[runs/release-3.1.rst](runs/release-3.1.rst). `make release-check` on main matches the rebuilt
+layout with them (12 files equal release 3.1). CI (`.ci/run`, clean clone, empty HOME)
+has not yet run on release 3.1; it last passed at commit 1172256 (726 s).
 
-**Release 3.0** remains the last signed-off release: the release run `release-3.0` at commit
-05870f5 gave SIGNOFF PASS with the release bars at both levels, and its hand-off and checksums
-are at commit 38b78ad ([doc/release.rst](doc/release.rst),
-[runs/release-3.0.rst](runs/release-3.0.rst)). It has the drop fault above. The integration and
-hand-off notes describe release 3.0's layout. `make release-check` and the metal-only change
-stage of `tools/change.mk` compare a rebuild against release 3.0's checksums, so they run at
-commit 38b78ad, where the build is release 3.0's; on main they are outside `make signoff` and
-CI and would report the new layout as different.
+**Release 3.0** (release run `release-3.0` at commit 05870f5, hand-off and checksums at commit
+38b78ad) has the drop fault above and is replaced by 3.1 ([doc/release.rst](doc/release.rst)).
+The integration notes give release 3.1's clock and port figures. `make release-check` and the
+metal-only change stage of `tools/change.mk` now compare a rebuild against release 3.1's
+checksums; they are outside `make signoff` and CI. At commit 38b78ad they run against 3.0.
 
-| target (specification) | limit | main, runs `signoff-28` and `signoff-29` | release 3.0 |
+| target (specification) | limit | release 3.1, runs `signoff-30`, `signoff-31` and `release-3.1` | release 3.0 |
 |---|---|---|---|
 | `clk` period at the slow corner | 6.666 ns (7.5 ns locked) | 6.666 ns at both levels | 6.666 ns |
 | fail rate, `FIGURE fails_per_cycle` | at least 600 M fails/s | 4.000 a cycle over both workload windows, 600.06 M fails/s | 4.000, random window only |
 | no drop with `rpt_ready` high, one lane busy | no drop | 0 of 25 and 0 of 3,000 (store and workload runs) | 1 of 25, 330 of 3,000 |
 | victims held at one displacement a cycle | the buffer's 4 | at most 2 (`make model` search, up to four sets) | 3 and more, drops |
-| bench | twelve runs pass | pass at both levels; 744 of 744 in `make bench-clocks` at aa919d0 | pass |
-| setup at the slow corner | no violation | +0.190 ns partition, +0.171 ns top | +0.174, +0.206 ns |
-| hold | no violation | +0.072 ns partition, +0.075 ns top | +0.071, +0.086 ns |
-| flat setup and hold | no violation | +0.076 ns setup, +0.058 ns hold | +0.153, +0.070 ns |
-| clk insertion and skew | at most 5.1 ns and 0.7 ns | 4.299 to 4.968 ns, skew 0.668 ns | 4.514 to 5.027 ns, 0.512 ns |
-| port registers against the neighbours' 5.1 ns | 4.9 to 5.1 ns | **miss**: lanes 4.857 to 4.952 ns, `rpt_ready` 4.842 to 4.952 ns, report stream 4.915 to 4.952 ns | within |
-| ports against the neighbours' clock | `rpt_ready` at least +0.2 ns | **miss**: `rpt_ready` +0.120 ns; lanes +0.284, report stream +0.663 ns; worst hold +0.101 ns | +0.239 ns |
-| layer C before routing against extraction | within 5% | **miss**: partition Metal3 12.6%, Metal4 9.4%, Metal5 10.8% | within 4.5% |
+| bench | twelve runs pass | pass at both levels; 744 of 744 in `make bench-clocks` at 27195cb | pass |
+| setup at the slow corner | no violation | +0.172 ns partition, +0.168 ns top | +0.174, +0.206 ns |
+| hold | no violation | +0.059 ns partition, +0.113 ns top | +0.071, +0.086 ns |
+| flat setup and hold | no violation | +0.084 ns setup, +0.024 ns hold | +0.153, +0.070 ns |
+| clk insertion and skew | at most 5.1 ns and 0.7 ns | 4.513 to 5.069 ns, skew 0.556 ns | 4.514 to 5.027 ns, 0.512 ns |
+| port registers against the neighbours' 5.1 ns | 4.9 to 5.1 ns | lanes 4.992 to 5.034 ns, `rpt_ready` and report stream 4.998 to 5.043 ns | within |
+| ports against the neighbours' clock | `rpt_ready` at least +0.2 ns | `rpt_ready` +0.251 ns; worst hold +0.116 ns (report stream, fast) | +0.239 ns |
+| layer C before routing against extraction | within 5% | partition within 1.9%, top within 3.0% | within 4.5% |
 | stage margins, utilization, floorplan, scan, x-propagation, technology set-up | as specified | pass | pass |
 | spare cells | 2 to 4% | partition 640 (3.12%), top 384 (2.47%) | 3.15%, 2.50% |
-| global route | no short edge | none; 4,039 (partition) and 379 (top) gcells over the adjusted capacity in `route-20`/`route-22` | 3,567 and 475 |
+| global route | no short edge | none; 3,500 (partition) and 387 (top) gcells over the adjusted capacity | 3,567 and 475 |
 | DRC, LVS | clean | clean at both levels | clean |
-| sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS at both levels without `--release`; release bars not run | PASS with release bars |
+| sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS at both levels with the release bars (`release-3.1`) | PASS with release bars |
 
-Main's figures come from `make signoff SIGNOFF_FLAGS=--record` on the working tree of commit
-1172256 with the two settings of the commit after it (partition `setup_margin_routed` 0.20,
-top `top_clock_target` 4.90); the run record is [runs/route-19.rst](runs/route-19.rst), whose
-last section gives the run before it.
-
-The run records are in [runs/](runs), with one row per run in [runs/runs.csv](runs/runs.csv) and
-the sign-off figures, as `signoff run --record` writes them, in [runs/signoff.csv](runs/signoff.csv).
+Release 3.1's figures come from the sign-off runs `signoff-30` and `signoff-31` on the layout of
+commit 9846730, recorded in [runs/route-25.rst](runs/route-25.rst); the release run
+`release-3.1` at commit 27195cb gave the same figures. The run records are in
+[runs/](runs), with one row per run in [runs/runs.csv](runs/runs.csv) and the sign-off figures,
+as `signoff run --record` writes them, in [runs/signoff.csv](runs/signoff.csv).
 
 ## What is closed and what is open
 
 Closed:
 
 - The store control repair: RTL, reference, both cases in the bench, the scheduling search in
-  `make model`, documents, and both levels laid out and signed off without the release bars.
+  `make model`, documents, and both levels laid out and signed off with every project script
+  passing (runs `signoff-30` and `signoff-31`), then the release run `release-3.1` with the
+  release bars and the hand-off of 3.1 with its checksums.
+- The partition's layer tables refitted to the new routing, and the top's clock placed inside the
+  neighbours' window by a second trim on routed wires ([runs/route-25.rst](runs/route-25.rst)).
 - Release 3.0 at 6.666 ns: both levels signed off with the release bars in the release run, every
   project script passing on the top, and the hand-off of 3.0 with its checksums.
 - Specification, interface, integration and hand-off notes at 6.666 ns, the design review with
-  the release 3.0 findings W2 to W5, X1, X2, K2 and Y1 and the run that covers each, and the
-  release note with 3.0 beside 2.0.1.
+  the findings W2 to W5, X1, X2, K2, Y1 and Z1 to Z5 and the run that covers each, and the
+  release note with 3.1 beside 3.0.
 - Murphi models of the store pipeline and the bridge (`make model`, in CI): no error, with
   counterexamples for each bypass rule taken out.
-- Full-size RTL of both levels with `DRAINED`, `INIT` and the FLUSH fix, and the locked testbench
-  of twelve runs, which check every record and counter read against a cycle-level reference
-  ([tb/README.rst](tb/README.rst)). `make bench-clocks` passed all 744 runs at twelve pairs of
-  clock periods at commit 05870f5. Coverage and the default mutant draw pass at both levels.
-- `scripts/check_parity` on the 3.0 RTL at 6.666 and 7.5 ns and on the synthesized and final
-  netlists of both levels at 6.666 ns: all ten runs passed on the release's layout.
+- Full-size RTL of both levels with `DRAINED`, `INIT`, the FLUSH fix and the store control
+  repair, and the testbench of twelve runs, which check every record and counter read against a
+  cycle-level reference ([tb/README.rst](tb/README.rst)). `make bench-clocks` passed all 744 runs
+  at twelve pairs of clock periods at commit 27195cb. Coverage and the default mutant draw pass
+  at both levels.
+- `scripts/check_parity` on the 3.1 RTL at 6.666 and 7.5 ns and on the synthesized and final
+  netlists of both levels at 6.666 ns, and `scripts/check_latency` (5 cycles): all passed on
+  release 3.1's layout.
 - The placed trial of every path class, the two changes for speed with their gains, and the RTL
   freeze ([runs/trial-3.0.rst](runs/trial-3.0.rst)).
 - Layout of both levels to GDS by `make`, with the released outline, pins, macro places and power
   grid, the partition's strips kept free for the nets that cross its macros, spare groups by the
   registers an ECO taps, and a clock tree whose latest sink is under 5.1 ns.
-- The partition's timing models on sign-off's parasitics, one corner a session, within 0.012 ns
-  of flat timing.
-- The ECO machinery pointed at 3.0: the release check, a change's configuration with `[frozen]`,
+- The partition's timing models on sign-off's parasitics, one corner a session, within 0.008 ns
+  of flat timing in release 3.1.
+- The ECO machinery pointed at 3.1: the release check, a change's configuration with `[frozen]`,
   the metal-only stage and the spare checks ([tools/README.rst](tools/README.rst), specification
   section *A next change*), and a timing ECO stage for either routed level.
 - The rebuild of release 2.0.1 beside its own lock ([runs/rebuild-2.0.1.rst](runs/rebuild-2.0.1.rst)).
 
 Open and listed misses:
 
-- Main does not meet the release bars: `scripts/check_clock` and `scripts/check_interface` miss
-  (the top's port registers 0.04 to 0.06 ns early; `rpt_ready` +0.120 ns against +0.2), and
-  `scripts/check_rc` misses (the partition's layer tables, fitted to release 3.0, are 9 to 13%
-  low in capacitance on Metal3 to Metal5 for the denser new routing). The next steps are a refit
-  of those tables, then the top's clock aim between 4.90 and 4.96 ns within the 0.7 ns skew left
-  by the partitions' earlier sinks, then the release run and a hand-off.
-- Partition mutant 102 of sign-off's default draw (`second_takes_if[h][1]` inverted) survives.
-  Made for h = 0 the bench catches it, for h = 2 it cannot act; for h = 1 it survived the twelve
-  runs and a random two-set stream, and it is neither caught nor argued.
-- In the issue's 25-fail case, fail 23 does not hit: its record was evicted before it, in the RTL
+- Partition mutant 102 of sign-off's default draw survives. Sign-off makes the change in the
+  logic of `evict_now`, which the constant does not reach, so it is argued (A14 in
+  [tb/README.rst](tb/README.rst)); made in the scheduler's plan, where it can act, it is caught
+  by a case of the `store` run.
+- Top mutant 103 of sign-off's default draw (`!evict_way` stuck at 1 in the displaced victim's
+  plan, in the logic of `candidate_go`) survives in run `signoff-31`. Its mutated netlist puts
+  the change in the plan for the head victim taking no way, where it cannot act (A15 in
+  [tb/README.rst](tb/README.rst)). The same change in the plan for the head taking way 1 can act,
+  and only partition 0 reaches that state in the bench, so a draw that placed it in partitions 1
+  to 3 would survive; no case covers them yet.
+- In the 25-fail burst of the `store` run, fail 23 does not hit: its record was evicted before it, in the RTL
   and in the reference alike, so four of the five repeats are promoted.
 - The pending list is empty. No path class was left short of 6.666 ns.
-- Branch coverage of the top is 288 of 291 (98.97%) against 290 of 293 (98.98%) at commit b615a16.
-  The three branches left uncovered are the same ones, and the drain's rewrite for `rpt_ready`
-  has two fewer covered branches, so the share is 0.007 points lower. Line coverage is 889 of
-  891 against 885 of 887, and the partition's is unchanged (632 of 634, 173 of 175).
-- Global route ends with gcells over the adjusted capacity at both levels: 3,567 in the partition
-  and 475 at the top (3,779 and 504 in release 2.0). No gcell edge is short of free tracks, and
+- Branch coverage in release 3.1 (runs `signoff-30` and `signoff-31`) is 203 of 206 in the
+  partition and 318 of 322 at the top, and line coverage 666 of 668 and 923 of 925. The branches
+  left uncovered are `fce_hot_array` 711, `fce_store` 100 (a saturated fail count) and
+  `fce_store` 456 (the head victim's way choice when the port of `evict_way` is busy, which A11 of
+  the bench notes shows cannot happen), and at the top also `fce_stats` 61.
+- Global route ends with gcells over the adjusted capacity at both levels: 3,500 in the partition
+  and 387 at the top in release 3.1 (3,567 and 475 in release 3.0). No gcell edge is short of free tracks, and
   detailed routing is clean. The partition's hotspots lie in the strips beside M0, M1 and M2 and
   over those macros: about 290 nets cross M1 and M2 and about 240 cross M0, and the macros leave
   them only TopMetal1 and the gaps in Metal4 between their supply pins. The top's lie under the
@@ -159,28 +170,30 @@ Open and listed misses:
 - Mutant draws of seeds 0 to 2 ran on the 3.0 RTL at both levels and all pass
   ([runs/mutant-draws.rst](runs/mutant-draws.rst), section *Draws on release 3.0*). One
   survivor of the partition's seed 2, the age bit that a merge write into the lower entry sets
-  (`fce_hot_array` 545), is not argued, and the locked bench has no case for it. Seeds 3 to 7
-  were not run on 3.0.
+  (`fce_hot_array` 545), is not argued, and the bench has no case for it. Seeds 3 to 7
+  were not run on 3.0. On the 3.1 RTL only the default draw of each level ran (in sign-off).
 
 Weaknesses found by probes and reasoning, not covered by a failing check:
 
-- Margins are small in places: the latest `clk` sink at 5.027 ns (limit 5.1), `rpt_ready` at
-  +0.239 ns against the neighbors' clock (target +0.2), the report outputs' hold at the fast
-  corner at +0.056 ns against a DMA flop at the late end of its range, and flat setup at
-  +0.153 ns. The `rpt_ready` figure moved by up to 0.15 ns between layouts that differed only in
-  the top's clock and spare cells.
+- Margins are small in places. In release 3.1 the latest `clk` sink is at 5.069 ns (limit 5.1),
+  `rpt_ready` at +0.251 ns against the neighbors' clock (target +0.2), flat hold at the fast
+  corner at +0.024 ns inside the partition (victim registers to the store macro `u_way0_hi`),
+  and the report outputs' hold against the neighbours at +0.116 ns. The window for the top's
+  earliest register is about 0.04 ns wide, and the trim steps on routed wires are about 0.01 to
+  0.04 ns, so a new layout can land outside it; the clock and interface scripts then fail.
+- The partitions' clock pins moved by up to 0.08 ns between layouts with the same branch cell,
+  because the long branch nets route differently; their trim is made at the tree stage only.
 - The survivors of the default draws are argued in [tb/README.rst](tb/README.rst) by reading the
-  RTL (A1 to A6 and A12), since the sign-off's proofs did not settle them.
-  The bench is locked, so none could get a new case in this release.
+  RTL (A1 to A15), since the sign-off's proofs did not settle them.
 - The cycle-level reference was written from the specification, and where the text was open,
   the wording follows what the RTL did, so a behaviour that the two share is not questioned by
   it. It holds the design's hot array of 8 entries and leaves STATUS and `DRAIN_HWM` to the other
   checks.
-- The layer tables are fitted to layouts made with them; the top's TopMetal1 was refitted to the
-  first 3.0 layout.
+- The layer tables are fitted to layouts made with them; the partition's to route-23 alone, and
+  the top's TopMetal1 to the first 3.0 layout.
 - The partition timing models agree with flat timing because both read sign-off's extraction.
   Which extraction is nearer the silicon was not judged.
-- The metal-only change stage of `tools/change.mk` has not run on 3.0, since no change exists.
+- The metal-only change stage of `tools/change.mk` has not run on 3.0 or 3.1, since no change exists.
 
 ## Building and testing
 
@@ -196,10 +209,10 @@ Weaknesses found by probes and reasoning, not covered by a failing check:
 | `make cluster-timing-views` | the partition's timing models on sign-off's parasitics, after its sign-off |
 | `make equivalence` | the equivalence check of the partition's last CI netlist, and that only spare flops go unread |
 | `make signoff` | the whole sign-off of the partition and the top, the partition's timing models between them, and the project's sign-off scripts on the top (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make handoff HANDOFF_RUN=run` | the hand-off views, the spare tables, the manifest against release 2.0.1 and the layout checksums in `build/handoff/` |
+| `make handoff HANDOFF_RUN=run` | the hand-off views, the spare tables, the manifest against release 3.0 and the layout checksums in `build/handoff/` |
 | `make handoff-check` | the partition's timing models against flat timing |
-| `make release-check` | a rebuilt release 3.0 against its release checksums, before a metal-only change starts from it |
-| `make change-config`, `make spares-change-case` | the start of a metal-only change on 3.0's routed top, and the spare table's check ([tools/README.rst](tools/README.rst)) |
+| `make release-check` | a rebuilt release 3.1 against its release checksums, before a metal-only change starts from it |
+| `make change-config`, `make spares-change-case` | the start of a metal-only change on 3.1's routed top, and the spare table's check ([tools/README.rst](tools/README.rst)) |
 | `make bench-clocks` | the bench's runs at many pairs of clock periods, in both simulators |
 | `scripts/check_parity` | the parity case on the RTL at 6.666 and 7.5 ns and on the four netlists of gate simulation |
 | `scripts/check_latency` | fail-to-record latency of partition 0 |
