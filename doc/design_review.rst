@@ -1015,5 +1015,5 @@ faults that the new netlist met are listed here.
        the partition branches, and the ``rpt_ready`` hold cell is sized to the
        tree stage's 0.05 ns, since sign-off reads that hold 0.12 ns better.
      - ``scripts/check_clock`` and ``scripts/check_interface`` in the sign-off
-       of run ``route-33``; runs ``route-26`` to ``route-32`` in the run
-       record, four of which missed.
+       of run ``route-33`` and of the release run ``release-3.1``; runs
+       ``route-26`` to ``route-32`` in the run record show the misses.

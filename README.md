@@ -70,7 +70,7 @@ handoff-check` followed; the checksums are [runs/release-3.1.manifest.tsv](runs/
 and [runs/release-3.1.layout.tsv](runs/release-3.1.layout.tsv), and the record is
 [runs/release-3.1.rst](runs/release-3.1.rst). `make release-check` on main matches the rebuilt
 layout with them (12 files equal release 3.1). CI (`.ci/run`, clean clone, empty HOME)
-has not yet run on release 3.1; it last passed at commit 1172256 (726 s).
+passed at commit fc9975c in 771 s; the commit after it changes documents only.
 
 **Release 3.0** (release run `release-3.0` at commit 05870f5, hand-off and checksums at commit
 38b78ad) has the drop fault above and is replaced by 3.1 ([doc/release.rst](doc/release.rst)).
